@@ -1,0 +1,383 @@
+Bellingham-SSC interface
+========================
+
+Bellingham-SSC computes one servo sample at a time. It takes 18 sensor words
+and four blend weights, multiplies the 48-entry operand vector (18 sensors and
+30 states) by the 42x48 controller matrix of each of the four grid points
+around the stage, blends the four results and returns 12 actuator commands.
+The 30 next states stay inside the engine and enter the next sample. The
+coefficients are loaded over a 64-bit refill stream on the fabric clock, which
+also carries the configuration packets.
+
+This page defines what is seen at the ports of ``ssc_top`` and at the ports of
+the hardened tile ``ssc_tile``. The plan (``doc/plan.rst``) explains the
+pipeline and floorplan behind it.
+
+Number formats
+--------------
+
+========================  ==========  ======================================
+Quantity                  Format      Notes
+========================  ==========  ======================================
+Coefficient               Q2.14       signed 16 bits
+Sensor word, state        Q0.19       signed 20 bits
+Blend weight              Q1.16       unsigned 17 bits
+Product                   Q2.33       exact, 36 bits
+Accumulator               48 bits     33 fraction bits, saturates every step
+Blend sum                 67 bits     49 fraction bits, exact
+Actuator command, state   Q0.19       signed 20 bits
+========================  ==========  ======================================
+
+Arithmetic
+----------
+
+The operand vector ``x`` has 48 entries. Entries 0 to 17 are the sample's
+sensor words in the order of arrival, and entries 18 to 47 are states 0 to 29.
+Global row ``r`` (0 to 41) of grid point ``g`` (0 to 3) has coefficients
+``c[g][r][0..47]``. Rows 0 to 11 give actuator commands 0 to 11, and rows 12
+to 41 give next states 0 to 29.
+
+For each row and grid point the engine accumulates, in column groups of four
+(``k`` = 0 to 11, columns ``4k`` to ``4k+3``)::
+
+    acc = 0
+    for k in 0..11:
+        acc = sat48(acc + c[4k]*x[4k] + c[4k+1]*x[4k+1] + c[4k+2]*x[4k+2] + c[4k+3]*x[4k+3])
+
+where ``sat48`` clamps to the range -2^47 to 2^47-1. The four products and
+their sum are exact. The blend then forms, exactly::
+
+    s = w0*acc[0] + w1*acc[1] + w2*acc[2] + w3*acc[3]     (67 bits, 49 fraction bits)
+    y = sat20(round(s / 2^30))
+
+``round`` goes to the nearest integer with ties away from zero, that is
+``floor((s + 2^29 - (1 if s < 0 else 0)) / 2^30)``, and ``sat20`` clamps to
+-2^19 to 2^19-1. ``y`` is actuator command ``r`` for rows 0 to 11 and next
+state ``r - 12`` for rows 12 to 41.
+
+With coefficients and signals in range, a row's sum stays below 2^40 in
+magnitude, so the accumulator never saturates from the ports. It is still
+built, as the specification requires.
+
+Top ports
+---------
+
+All inputs are sampled and all outputs are driven on the rising edge of their
+clock. A transfer happens in a cycle in which both valid and ready are high.
+Valid, once high, may not fall, and data may not change, until the transfer.
+
+======================  =====  ==========  ======  ============================================
+Port                    Dir    Clock       Edge    Function
+======================  =====  ==========  ======  ============================================
+``clk``                 in     \-          SW      compute clock, 115 MHz
+``rst_n``               in     async       west    compute reset, active low
+``fabric_clk``          in     \-          north   fabric clock, 62.5 MHz, asynchronous to clk
+``fabric_rst_n``        in     async       north   fabric reset, active low
+``sens_valid``          in     clk         west    sensor word valid
+``sens_ready``          out    clk         west    sensor word accepted
+``sens_data[19:0]``     in     clk         west    sensor reading, Q0.19
+``wgt_valid``           in     clk         west    weight word valid
+``wgt_ready``           out    clk         west    weight word accepted
+``wgt_data[16:0]``      in     clk         west    blend weight, Q1.16
+``wgt_bank``            in     clk         west    map bank of the sample, read with its first weight
+``act_valid``           out    clk         east    actuator command valid
+``act_ready``           in     clk         east    actuator command taken
+``act_data[19:0]``      out    clk         east    actuator command, Q0.19
+``stat_error[3:0]``     out    clk         east    sticky error flags
+``refill_valid``        in     fabric_clk  north   refill word valid
+``refill_ready``        out    fabric_clk  north   refill word accepted
+``refill_last``         in     fabric_clk  north   last word of a packet
+``refill_data[63:0]``   in     fabric_clk  north   refill or configuration word
+``scan_en``             in     \-          south   scan shift enable
+``test_mode``           in     \-          south   test mode, opens clock gates, bypasses reset synchronizers
+``scan_in[11:0]``       in     \-          south   scan chain inputs
+``scan_out[11:0]``      out    \-          south   scan chain outputs
+======================  =====  ==========  ======  ============================================
+
+In functional use ``scan_en`` and ``test_mode`` are held low.
+
+Samples
+-------
+
+A sample is the next 18 sensor words and the next four weight words after the
+previous sample. The two streams are independent. The first weight word of a
+sample also carries ``wgt_bank``, which selects the slot-map bank that the
+sample uses. ``wgt_bank`` is ignored on the other three weight words.
+
+The words go into the fill buffer. ``sens_ready`` is high while the fill
+buffer holds fewer than 18 sensor words, and ``wgt_ready`` while it holds
+fewer than four weights, in both cases only when the compute domain is out of
+reset. Once a stream has delivered its words for the sample, its ready stays
+low until the sample starts.
+
+A sample starts (the update begins) in the first cycle in which all of the
+following hold:
+
+1. the fill buffer holds 18 sensor words and four weights,
+2. the previous update has written back all 30 states,
+3. the actuator FIFO is empty (all 12 commands of the previous sample have
+   been taken),
+4. the map of the sample's bank is ready (see Slot maps).
+
+At the start the fill buffer becomes the active buffer and the old active
+buffer becomes the fill buffer. Ready rises again in the cycle after the
+start. Each update writes its 30 next states into the fill buffer, where the
+following sample reads them. After a compute reset every state is zero.
+
+The 12 commands of a sample leave in order (command 0 first) through a
+12-word actuator FIFO. ``act_valid`` is high while the FIFO holds a word, and
+``act_data`` shows the oldest word. ``act_ready`` may be held low for any
+time. The engine stalls (condition 3) until the FIFO has drained.
+
+Latency and throughput
+----------------------
+
+The latency of a sample is counted from the cycle in which its last sensor
+word is accepted to the cycle in which its last command (command 11) is first
+presented on ``act_data`` with ``act_valid`` high. It is at most 120 cycles of
+``clk`` when the weights were accepted no later than the last sensor word, the
+previous sample has finished and ``act_ready`` is high. A refill in progress
+does not add to it. The derivation is in the plan (section Latency).
+
+A sample occupies the engine from the cycle in which its last input word is
+accepted to the cycle in which its last state is written back. The occupancy
+is at most 1,150 cycles (it is about 360). A sample that is waiting in the
+fill buffer starts in the cycle after the previous sample's last state is
+written back, if the other start conditions hold, so a testbench can observe
+the occupancy as the rise of ``sens_ready`` when samples are offered back to
+back.
+
+A sample whose weights arrive after its last sensor word starts no earlier
+than the cycle after its last weight word is accepted.
+
+Refill stream and packets
+-------------------------
+
+The refill stream carries packets of 64-bit words. ``refill_last`` marks the
+last word of each packet. The first word of a packet is its header.
+
+======  ================  ===========================================================
+Bits    Field             Meaning
+======  ================  ===========================================================
+63:60   type              1 slot refill, 2 map write, 3 state clear, 4 error clear
+58:56   tile              slot refill: tile number 0 to 5
+54:52   slot              slot refill: slot number 0 to 5
+48      bank              map write: bank 0 (A) or 1 (B)
+14:12   slot3             map write: slot of grid point 3
+10:8    slot2             map write: slot of grid point 2
+6:4     slot1             map write: slot of grid point 1
+2:0     slot0             map write: slot of grid point 0
+======  ================  ===========================================================
+
+Other header bits are reserved. They should be sent as zero and are ignored.
+Type codes 0 and 5 to 15 are unknown types.
+
+========================  ======  ==============================================
+Packet                    Words   Action when accepted
+========================  ======  ==============================================
+Slot refill               85      header and 84 payload words into one slot of one tile
+Map write                 1       writes the four slots of one bank's map
+State clear               1       the next update starts from zero states
+Error clear               1       clears ``stat_error``
+========================  ======  ==============================================
+
+Payload word ``p`` (0 to 83) of a slot refill is written to word address
+``84*slot + p`` of the tile's coefficient SRAM. With ``p = 12j + k``, it holds
+the coefficients of the tile's local row ``j`` (global row ``6j + tile``),
+columns ``4k`` to ``4k+3``, for the grid point that the slot stands for. Bits
+``16i+15`` to ``16i`` hold column ``4k+i`` (lane ``i``).
+
+The fabric delivers at most one word a cycle of ``fabric_clk``. Words pass an
+8-word FIFO into the compute domain, where the decoder takes at most one word
+a cycle.
+
+Slots, maps and validity
+------------------------
+
+Each tile's SRAM holds six slots of 84 words. The decoder keeps, for each tile
+and slot, a valid bit and a stale bit, and for each of the two map banks
+(A = 0, B = 1) four slot numbers and a map-valid bit. All of these are cleared
+by a compute reset and by nothing else except as listed here.
+
+An accepted slot-refill header clears the slot's valid and stale bits in its
+tile and the map-valid bit of every bank whose map names the slot. The slot's
+valid bit is set only when its 84th payload word arrives with ``refill_last``.
+
+An accepted map write sets the bank's four slots and its map-valid bit. A
+bank's map is ready when its map-valid bit is set and each of its four slots is
+valid in all six tiles. A sample starts only on a ready map.
+
+A bank is in use while any of these holds:
+
+* an update on that bank is running (from its start until its last state is
+  written back),
+* it is the bank of the last started update, unless no update is running and
+  the fill buffer's sample has already selected the other bank,
+* the fill buffer's sample has selected it with its first weight word and its
+  map-valid bit is set.
+
+A slot is in use when the map of a bank in use names it. A slot refill into a
+slot in use is dropped and sets the stale bit of that slot in that tile, since
+the fabric meant to replace it. A map write into a bank in use is dropped. A
+map write is valid when its four slots are distinct, each is below 6, and each
+is valid and not stale in all six tiles. A valid map write into a bank that is
+not in use is accepted.
+
+A normal grid crossing goes as follows. The stage runs on bank A. The fabric
+refills the new grid points into free slots of every tile, then writes bank
+B's map. The weight source switches ``wgt_bank`` to B at the crossing sample.
+Once that sample has started, the slots that only A names are free again.
+
+A sample that selects a bank whose map is not ready waits, and its fill
+buffer's ready signals fall once it is full. Its bank is not in use while its
+map-valid bit is clear, so the refills that it waits for are accepted.
+
+Errors
+------
+
+A packet that breaks a rule is dropped: it and every following word up to and
+including the next word with ``refill_last`` have no effect. Each drop sets one
+sticky bit of ``stat_error``. The bits stay set until an error clear or a
+compute reset.
+
+======  ===========  ===============================================================
+Bit     Name         Set by
+======  ===========  ===============================================================
+0       format       an unknown type; a packet of the wrong length
+1       range        a tile or slot code of 6 or 7 in a slot refill or map write
+2       in use       a slot refill into a slot in use; a map write into a bank in use
+3       map          an invalid map write (repeated slot, or a slot not valid or stale in a tile)
+======  ===========  ===============================================================
+
+The checks run in the order of the table, and the first that fails decides the
+flag. A packet that is dropped at its header raises no other flag for its
+length.
+
+Wrong lengths are handled as follows. A one-word packet whose header lacks
+``refill_last`` is dropped. A slot refill whose ``refill_last`` comes before
+the 84th payload word is short, and one whose 84th payload word lacks it is
+long. Both leave the slot invalid, and the words that they wrote stay in the
+SRAM but are never used. The words of a long refill after the 84th are
+dropped.
+
+A flag is set at most 4 cycles of ``clk`` after the word that decides it
+leaves the refill FIFO. A testbench should read ``stat_error`` after the
+stream has been idle for 40 cycles of ``clk``.
+
+Requests that meet
+------------------
+
+===============================================  ==============================================================
+Meeting                                          Outcome
+===============================================  ==============================================================
+refill write and update read at one SRAM port    never happens: the update has priority, and the decoder holds
+                                                 payload words until the update has read its last word
+refill header and a start or first weight word   decided in the order in which they reach the decoder and the
+                                                 fill buffer; in the same cycle the header sees the state before
+                                                 the start. The order at the ports is free, so a fabric must not
+                                                 rely on it
+map write and the bank in use                    dropped with flag 2, as above
+map write and ``wgt_bank`` of the fill sample    as a refill header: the map write wins only if decoded before the
+                                                 first weight word, or if the bank's map-valid bit was clear
+refill and the slot that it frees                the refill is accepted once the crossing sample has started and
+                                                 no running update names the slot, otherwise dropped with flag 2
+state clear and state write-back                 the clear acts at the next start, so the states written back by
+                                                 the running update are replaced by zeros at that start
+two state clears before a start                  the same as one
+reset and a transfer in flight                   the transfer does not happen: ready is low from the cycle in
+                                                 which the reset is asserted
+===============================================  ==============================================================
+
+Resets
+------
+
+Both resets are active low and are asserted asynchronously. Each is released
+through a two-flop reset synchronizer in its own clock domain.
+
+A compute reset (``rst_n``) clears the compute domain: the fill and active
+buffers (every state becomes zero), the actuator FIFO, the sequencer, the
+decoder with both map banks, every valid and stale bit and ``stat_error``. It
+holds ``sens_ready``, ``wgt_ready`` and ``act_valid`` low, and ``stat_error``
+at zero. Through a reset synchronizer in the fabric domain it also holds the
+FIFO's write side in reset and ``refill_ready`` low. SRAM contents are not
+cleared and may be damaged by a reset that is asserted in a write cycle, but no
+sample can start until slots have been refilled and a map written.
+
+The fabric side keeps a flag, cleared only by ``fabric_rst_n``, that is set
+while the stream is inside a packet (after a word without ``refill_last``). If
+the flag is set when a compute reset ends, the fabric side discards the words
+that follow up to and including the next word with ``refill_last``. If the
+stream was between packets, nothing is discarded.
+
+A fabric reset (``fabric_rst_n``) clears the FIFO's write side and holds
+``refill_ready`` low. Its assertion is also synchronized into the compute
+domain through two flops, and that level blocks reads from the FIFO and clears
+the FIFO's read side and the decoder's packet state synchronously. A refill in
+progress is abandoned and its slot stays invalid. Maps, valid and stale bits,
+``stat_error`` and the compute domain's other state are kept, and a running
+update finishes normally. The write pointer reaches the compute domain through
+three flops, one more than the reset level, so that a cleared pointer can
+never be seen before the read side has been cleared.
+
+================  =========================================  ======================================
+Reset             Minimum length (low)                       Ready after release
+================  =========================================  ======================================
+``rst_n``         8 cycles of ``clk`` and 6 of ``fabric_clk``  ``sens_ready``, ``wgt_ready`` within 4 cycles of ``clk``;
+                                                             ``refill_ready`` within 4 cycles of ``fabric_clk``
+``fabric_rst_n``  6 cycles of ``fabric_clk`` and 8 of ``clk``  ``refill_ready`` within 4 cycles of ``fabric_clk``
+================  =========================================  ======================================
+
+Both lengths must be met, whichever is longer in time. Both resets may be
+asserted together or in either order. A transfer offered in the first cycle
+after a reset ends is either accepted normally or not accepted, never damaged.
+
+The sensor and actuator streams carry no sample framing, so ``rst_n`` must
+also reset the neighbouring sensor-interface and amplifier-interface blocks.
+Likewise ``fabric_rst_n`` must reset the fabric's sender, which then starts
+with a header.
+
+Tile ports
+----------
+
+``ssc_tile`` holds one sixth of the rows (local row ``j`` is global row
+``6j + t`` in tile ``t``), one 512x64 SRAM and four lanes. All its ports are
+on ``clk``. Cycle numbers below count from the cycle ``s`` in which
+``cmd_start`` is high.
+
+======================  =====  ============================================================
+Port                    Dir    Function
+======================  =====  ============================================================
+``clk``                 in     compute clock
+``rst_n``               in     compute reset, already synchronized at the top
+``cmd_start``           in     one-cycle start of an update
+``cfg_slot_map[11:0]``  in     slots of grid points 3 to 0 (3 bits each), valid in cycle ``s``
+``op_data[79:0]``       in     four operand entries, 20 bits each, lane 0 in bits 19:0
+``wr_en``               in     write ``wr_data`` to ``wr_addr``
+``wr_addr[8:0]``        in     SRAM word address
+``wr_data[63:0]``       in     SRAM word
+``res_valid``           out    a window's sum is on ``res_data``
+``res_data[47:0]``      out    signed 48-bit sum of one row and grid point
+``scan_en``             in     scan shift enable
+``test_mode``           in     test mode
+``scan_in``             in     scan chain input
+``scan_out``            out    scan chain output
+======================  =====  ============================================================
+
+An update runs 336 steps ``n`` = 0 to 335, ordered as local row ``j`` (0 to
+6), then grid point ``g`` (0 to 3), then group ``k`` (0 to 11), so
+``n = 48j + 12g + k``. Window ``w = 4j + g`` covers steps ``12w`` to
+``12w+11``.
+
+=====================  ======================================================
+Cycle                  Event at the tile's ports
+=====================  ======================================================
+``s``                  ``cmd_start`` high, ``cfg_slot_map`` valid
+``s + 2 + n``          ``op_data`` holds entries ``4k`` to ``4k+3`` for step ``n``
+``s + 18 + 12w``       ``res_valid`` high for one cycle, ``res_data`` holds window ``w``
+                       until the next ``res_valid``
+=====================  ======================================================
+
+``wr_en``, ``wr_addr`` and ``wr_data`` are registered at the tile's edge and
+written one cycle later. ``wr_en`` must be low in cycles ``s`` to ``s+335``,
+while the update reads the SRAM, and ``cmd_start`` may come again only after
+the last ``res_valid``.

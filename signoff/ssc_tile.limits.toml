@@ -1,0 +1,23 @@
+# Bellingham-SSC tile partition: the specification's limits
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 28000
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 8.695
+uncertainty_ns = [0.05, 0.261]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+[routing]
+top_layer = "Metal4"
+top_supply_layer = "Metal5"
+
+[limits]
+ir_drop_pct = 1.0
