@@ -10,8 +10,8 @@ coefficients are loaded over a 64-bit refill stream on the fabric clock, which
 also carries the configuration packets.
 
 This page defines what is seen at the ports of ``ssc_top`` and at the ports of
-the hardened tile ``ssc_tile``. The plan (``doc/plan.rst``) explains the
-pipeline and floorplan behind it.
+the hardened tile ``ssc_tile``. The plan explains the pipeline and floorplan
+behind it.
 
 Number formats
 --------------
@@ -136,8 +136,9 @@ The latency of a sample is counted from the cycle in which its last sensor
 word is accepted to the cycle in which its last command (command 11) is first
 presented on ``act_data`` with ``act_valid`` high. It is at most 120 cycles of
 ``clk`` when the weights were accepted no later than the last sensor word, the
-previous sample has finished and ``act_ready`` is high. A refill in progress
-does not add to it. The derivation is in the plan (section Latency).
+previous sample has finished and ``act_ready`` is high. The bound holds while a refill is in
+progress, because the update has priority over refill writes. The derivation
+is in the plan (section Latency).
 
 A sample occupies the engine from the cycle in which its last input word is
 accepted to the cycle in which its last state is written back. The occupancy
@@ -254,11 +255,13 @@ flag. A packet that is dropped at its header raises no other flag for its
 length.
 
 Wrong lengths are handled as follows. A one-word packet whose header lacks
-``refill_last`` is dropped. A slot refill whose ``refill_last`` comes before
-the 84th payload word is short, and one whose 84th payload word lacks it is
-long. Both leave the slot invalid, and the words that they wrote stay in the
-SRAM but are never used. The words of a long refill after the 84th are
-dropped.
+``refill_last`` is dropped. A slot-refill header that carries ``refill_last``
+is dropped at its header in the same way and changes nothing. Otherwise the
+header is checked as above, and a slot refill whose ``refill_last`` comes
+before the 84th payload word is short, and one whose 84th payload word lacks
+it is long. Both leave the slot invalid (its header has cleared the valid
+bit), and the words that they wrote stay in the SRAM but are never used. The
+words of a long refill after the 84th are dropped.
 
 A flag is set at most 4 cycles of ``clk`` after the word that decides it
 leaves the refill FIFO. A testbench should read ``stat_error`` after the
@@ -316,16 +319,21 @@ the FIFO's read side and the decoder's packet state synchronously. A refill in
 progress is abandoned and its slot stays invalid. Maps, valid and stale bits,
 ``stat_error`` and the compute domain's other state are kept, and a running
 update finishes normally. The write pointer reaches the compute domain through
-three flops, one more than the reset level, so that a cleared pointer can
-never be seen before the read side has been cleared.
+three synchronizer flops, one more than the reset level, and a copy register
+that the flush clears, so that a cleared pointer can never be seen before the
+read side has been cleared. A header that is being checked when the flush
+arrives is abandoned with no effect and no flag.
 
-================  =========================================  ======================================
-Reset             Minimum length (low)                       Ready after release
-================  =========================================  ======================================
-``rst_n``         8 cycles of ``clk`` and 6 of ``fabric_clk``  ``sens_ready``, ``wgt_ready`` within 4 cycles of ``clk``;
-                                                             ``refill_ready`` within 4 cycles of ``fabric_clk``
-``fabric_rst_n``  6 cycles of ``fabric_clk`` and 8 of ``clk``  ``refill_ready`` within 4 cycles of ``fabric_clk``
-================  =========================================  ======================================
+==================  ==================================  =====================================
+Reset               Minimum length (low)                Ready after release
+==================  ==================================  =====================================
+``rst_n``           8 cycles of ``clk`` and 6 cycles    ``sens_ready`` and ``wgt_ready``
+                    of ``fabric_clk``                   within 4 cycles of ``clk``,
+                                                        ``refill_ready`` within 4 cycles of
+                                                        ``fabric_clk``
+``fabric_rst_n``    6 cycles of ``fabric_clk`` and 8    ``refill_ready`` within 4 cycles of
+                    cycles of ``clk``                   ``fabric_clk``
+==================  ==================================  =====================================
 
 Both lengths must be met, whichever is longer in time. Both resets may be
 asserted together or in either order. A transfer offered in the first cycle

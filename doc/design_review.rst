@@ -1,0 +1,200 @@
+Bellingham-SSC design review
+============================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it and reported only faults that they could show with a failing
+case. The first round looked at ordinary operation (O), limits, errors and
+mode changes (L) and the budgets (B). A second round on the corrected plan
+found R1 to R5. Every finding is listed below with its fix. Later work that
+changes the architecture gets the same review.
+
+Tests are the testbench's case scripts of that name. Flow runs are named by
+the step and the script that reports the figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - O1
+     - After reset the map pointed at slots 0 to 3 and refills into the
+       current map were dropped. The slots in use could never be loaded, and
+       the first samples ran on whatever the SRAM held.
+     - serious
+     - A compute reset clears both map banks and every slot-valid bit. No
+       update starts until its bank's map is ready, and refills into slots
+       that no started update uses are accepted.
+     - ``power_up``
+   * - O2
+     - With a current and a pending map covering all six slots, every refill
+       for the next crossing was dropped.
+     - serious
+     - Two map banks, picked per sample by ``wgt_bank``. A slot is in use only
+       while a bank in use names it.
+     - ``workload``, repeated crossings with refills into freed slots
+   * - O3, L5
+     - The write-bus grant stayed up until the start, and the start waited for
+       every write in flight. With a word every 1.84 cycles and a bus two
+       registers deep, a start waited for a whole burst, and the latency
+       reached about 269 cycles.
+     - serious
+     - The update has priority. The grant is withdrawn when every other start
+       condition holds and the sample lacks one sensor word, and the bus is one
+       register deep. The latency table keeps one cycle as an allowance.
+     - ``latency_refill``, refill stream at the full fabric rate, latency at
+       most 120
+   * - O4
+     - The map switched at the first start after the map packet had crossed
+       into the compute domain, not at the sample whose weights belong to the
+       new grid points. The model could not predict the switch.
+     - serious
+     - Each sample selects its bank with ``wgt_bank``, which ties the switch to
+       the weights.
+     - ``crossing``, compared with the model sample by sample
+   * - O5
+     - Weights that arrive k cycles after the last sensor word add k cycles to
+       the latency.
+     - minor
+     - None in the design, because the bound counts from the last sensor word.
+       The integration notes require the weights no later than that word.
+     - ``stalls``, late weights with the extra cycles recorded
+   * - O6
+     - The refill capacity at the fabric's rate is about 440 words a sample,
+       not the 800 free cycles.
+     - minor
+     - The plan states the capacity. A two-slot refill of all tiles takes
+       about 2.3 sample periods.
+     - ``workload``, crossing rate sized from it
+   * - L1
+     - A fabric reset cleared the decoder, which held the live maps and error
+       flags, and every later sample read the wrong slots.
+     - serious
+     - Maps, slot-valid bits and error flags are compute-domain state, cleared
+       only by ``rst_n``. A fabric reset clears only the packet state.
+     - ``fabric_reset``, mid-update and mid-refill, results stay bit-exact and
+       the abandoned slot stays invalid
+   * - L2
+     - After a compute reset alone with the stream idle, the decoder dropped
+       the next whole packet.
+     - serious
+     - A fabric-side in-packet flag, reset only by ``fabric_rst_n``, decides
+       whether the words up to the next ``refill_last`` are discarded.
+     - ``compute_reset``, stream between packets and in mid-packet
+   * - L3
+     - A refill of the wrong length had already written its words. Dropping it
+       left a half-written slot that a map could name.
+     - serious
+     - A valid bit per tile and slot, cleared by the header and set only by the
+       84th payload word with ``refill_last``. A map that names an invalid
+       slot is invalid.
+     - ``wrong_length``, short, long and reset-interrupted refills
+   * - L4
+     - A slot code of 6 or 7 wrapped the address into slots 0 and 1, and a
+       tile code of 6 or 7 was lost without a flag.
+     - serious
+     - Tile and slot codes above 5 are dropped with the range flag.
+     - ``bad_codes``, no SRAM word changes and the flag is set
+   * - L6
+     - A compute reset alone in mid-sample misaligns the sensor stream, which
+       carries no sample framing.
+     - minor
+     - None in the block. The integration notes require ``rst_n`` to reset the
+       sensor-interface and amplifier-interface blocks as well.
+     - ``compute_reset``, stimulus reset with the engine
+   * - L7
+     - An asynchronous reset asserted in a write cycle can corrupt an SRAM
+       word.
+     - minor
+     - None in the SRAM. No slot is used after a compute reset until it has
+       been refilled.
+     - ``power_up``
+   * - L9
+     - The time at which a state clear acts was not defined.
+     - minor
+     - It acts at the next update start.
+     - ``stalls``, state clear between and during updates
+   * - B1
+     - A 160 um spine could not hold the top's 3,500 flops (84 to 100% full),
+       and the outline left out the north margin (1,500 um high, 1.96:1).
+     - serious
+     - Spine sized for at most 55%, refill FIFO cut to 8 words, and the tile
+       and top outlines derived from the synthesized areas (plan, section
+       Floorplan).
+     - first placement of the top, spine utilization and outline ratio from
+       the floorplan check script
+   * - B2
+     - Skew was budgeted only as a whole, and each level could spend all of
+       the 0.6 ns.
+     - minor
+     - 0.25 ns inside a tile, 0.25 ns over the top's registers and 0.1 ns for
+       matching the tile clock pins. The flat timing script checks the total.
+     - clock-tree and flat timing scripts (not written yet)
+   * - B3
+     - ``sample_cycles`` taken as the interval between starts fails at 10 us
+       pacing (1,150.09 cycles) whatever the engine does.
+     - minor
+     - The figure is the engine's occupancy per sample.
+     - ``workload``, prints the figure
+   * - B4
+     - The tile was sized from its synthesized area, but scan, the clock tree
+       and repair add about 30%.
+     - minor
+     - The tile is sized from its synthesized area times 1.3.
+     - first placement of the tile, utilization against 58% from the
+       floorplan check script
+   * - R1
+     - A sample waiting for a new map starts on the bank's old map when the
+       refill ends.
+     - serious
+     - A map-valid bit per bank, set by an accepted map write and cleared by
+       an accepted refill header for a slot that the bank's map names.
+     - ``crossing``
+   * - R2
+     - A dropped refill leaves old coefficients marked valid, and the next map
+       accepts them.
+     - serious
+     - A stale bit per tile and slot, set when a refill is dropped because its
+       slot is in use and cleared by an accepted refill header. A map write
+       that names a stale slot is invalid (flag 3).
+     - ``crossing``
+   * - R3
+     - A diagonal cell crossing hangs the engine until reset. Three grid points
+       change and only two slots are free. The refill for the third is dropped
+       because the old bank still names every other slot, and the sample that
+       waits for the new map never starts.
+     - serious
+     - The last started bank stops counting as in use when no update is
+       running and the fill sample has selected the other bank.
+     - ``crossing``
+   * - R4
+     - The map and slots chosen by an accepted but unstarted sample can be
+       overwritten.
+     - serious
+     - The bank selected by the fill sample's first weight word counts as in
+       use while its map-valid bit is set.
+     - ``crossing``
+   * - R5
+     - A fabric reset alone can corrupt valid coefficients or replay an old
+       packet.
+     - serious
+     - The fabric reset's assertion is synchronized into the compute domain
+       through two flops and clears the read side and the decoder
+       synchronously. The write pointer's synchronizer has three stages.
+     - ``fabric_reset``
+
+Three runs cover rules that no finding named. ``errors`` raises and clears
+every flag of ``stat_error``. ``both_resets`` asserts the two resets together
+and in either order. ``stalls`` also drives commands and states into
+saturation.
+
+The first round also recomputed and found sound the formats and the 2^40
+accumulator bound, 336 cycles an update, the row interleave and the state
+write-back, the SRAM word layout against the pin positions in the SRAM's
+abstract, the top's port budgets (4.9, 4.5 and 7.5 ns), the SRAM read margin
+of about 1.2 ns, the track count of the refill channel and a clock insertion
+of about 3.2 ns.

@@ -1,0 +1,25 @@
+Bellingham-SSC
+==============
+
+Bellingham-SSC is the gain-scheduled state-space controller engine of the
+wafer-stage motion controller. Each servo sample it multiplies a 48-entry
+operand vector of sensor readings and states by the controller matrices of
+the four grid points around the stage, blends the results with bilinear
+weights and returns 12 actuator commands. It is hardened on IHP SG13G2 at
+115 MHz as a top level that holds six identical tiles, each with a 512x64
+coefficient SRAM.
+
+Documents
+---------
+
+=====================================  ==============================================================
+Document                               Contents
+=====================================  ==============================================================
+Bellingham-SSC plan                    the specification: units, schedule, latency, memories, clocks,
+                                       scan, floorplan, budgets and power
+Bellingham-SSC interface               what is seen at the ports of the top and the tile, the packets
+                                       and the reset rules
+Bellingham-SSC integration notes       port budgets, resets, clocks, power feed, hand-off views and
+                                       scan for the chip team
+Bellingham-SSC design review           the review findings, their fixes and the tests that cover them
+=====================================  ==============================================================

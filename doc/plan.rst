@@ -1,0 +1,533 @@
+Bellingham-SSC plan
+===================
+
+Bellingham-SSC is the gain-scheduled state-space controller of the wafer-stage
+motion controller. Every servo sample it takes 18 sensor readings and four
+blend weights, builds a 48-entry operand vector from the sensors and its 30
+states, and multiplies that vector by the 42x48 controller matrix of each of
+the four grid points around the stage. The four results are blended with the
+bilinear weights into 12 actuator commands and 30 next states. The engine runs
+at 115 MHz on IHP SG13G2, and a sample arrives every 10 us.
+
+The matrices live in six coefficient SRAMs, one per tile, and are reloaded
+over a 64-bit refill stream on the fabric clock as the stage crosses grid
+lines. What is seen at the ports, the number formats and the packet rules are
+in the interface specification. This page explains how the engine is built
+and how its sizes and budgets were found.
+
+Levels and units
+----------------
+
+There are two levels. ``ssc_tile`` is hardened once and placed six times, and
+``ssc_top`` holds the six tiles and all of the remaining logic.
+
+=======================  ======  ==============================================================
+Module                   Level   Function
+=======================  ======  ==============================================================
+``ssc_input_stage``      top     takes sensor and weight words, holds the double-buffered
+                                 operand vector (2 x 48 x 20 bits) and weights (2 x 4 x 17 bits)
+``ssc_broadcast``        top     sends four operand entries (80 bits) to all six tiles each cycle
+``ssc_sequencer``        top     update start, buffer swap, tile commands, refill write-bus grant
+``ssc_refill_fifo``      top     asynchronous FIFO from ``fabric_clk`` to ``clk``, 8 words of
+                                 65 bits (data and ``refill_last``), and the fabric-side
+                                 in-packet flag
+``ssc_packet_decoder``   top     refill and configuration packets, the two slot-map banks, the
+                                 valid and stale bits of the 36 slots, the error flags
+``ssc_blend``            top     blend, round and saturate, state write-back, 12-word actuator
+                                 FIFO
+``ssc_feeder``           tile    walks the update's steps and addresses the SRAM
+``ssc_sram``             tile    wrapper of ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+``ssc_lane``             tile    one signed 16x20 multiplier to a registered carry-save pair
+``ssc_reduce``           tile    3:2 tree over the lanes and a carry-propagate add
+``ssc_accumulator``      tile    48-bit saturating accumulator with row clear, result register
+``ssc_clock_gate``       both    wrapper of ``sg13g2_slgcp_1``
+``ssc_sync``             both    multi-flop synchronizer for a level
+``ssc_reset_sync``       both    reset synchronizer, bypassed in test mode
+=======================  ======  ==============================================================
+
+The tile has one sizing parameter, ``LANES``. The requirements allow 2 to 4,
+but only 4 meets the latency bound. The actuator rows alone take 8 windows of
+``48/LANES`` cycles, which is 96 cycles at 4 lanes and already 128 at 3 (see
+Latency). ``LANES`` therefore stays at 4. If trial synthesis comes out far
+from the estimates of 14,000 instances per tile and 16,000 in the top's own
+logic, we correct the planned sizes in Floorplan below and leave the design
+alone.
+
+Arithmetic and schedule
+-----------------------
+
+The formats and the exact arithmetic are given in the interface specification
+(sections Number formats and Arithmetic). In short, a 16x20 product is exact in
+36 bits, the tile adds four of them per cycle and accumulates in 48 bits with
+saturation after every step, and the blend adds four 48x17 products exactly
+before rounding to 20 bits.
+
+Rows are interleaved over the tiles. Tile ``t`` holds global rows ``6j + t``
+for local rows ``j`` = 0 to 6. Local rows 0 and 1 of the six tiles are
+therefore the 12 actuator rows. For example, tile 4 holds rows 4,
+10, 16, 22, 28, 34 and 40, which are commands 4 and 10 and states 4, 10, 16,
+22 and 28.
+
+All six tiles run the same step order in lockstep with the broadcast, one
+column group of four entries per cycle::
+
+    for j in 0..6:            local row
+      for g in 0..3:          grid point
+        for k in 0..11:       column group, entries 4k to 4k+3
+          acc = sat48((k == 0 ? 0 : acc) + sum over lanes i of c[4k+i] * x[4k+i])
+
+One row and grid point is a window of 12 cycles. The 7 x 4 = 28 windows make
+336 cycles an update (1,344 cycles divided by 4 lanes). A sample period at
+100 kHz is 1,150 cycles of ``clk``, so the update leaves about 800 cycles a
+sample for refill writes.
+
+Because all tiles present the same window at the same time, the broadcast
+needs only one operand stream. Every cycle it sends entries ``4k`` to
+``4k+3`` of the active buffer, and the tiles differ only in the coefficients
+that their SRAMs supply.
+
+The blend takes the four windows of a row (one per grid point) as they come,
+multiplies each by its weight and adds it to the row's running sum. The six
+tiles finish a window in the same cycle, so the blend takes their results one
+after another through a 6:1 select. With 12 cycles between windows there is
+time for all six. Next states are written back into the fill buffer, which
+becomes the active buffer at the next start.
+
+Latency
+-------
+
+The latency is counted from the cycle ``c0`` in which the last sensor word is
+accepted, with the weights already in, the previous sample finished and
+``act_ready`` high. The last command is command 11, which is global row 11,
+local row 1 of tile 5, and so comes from window 7 (local row 1, grid point 3).
+
+In the table, the event of cycle ``cN`` is the logic that works in that cycle
+and is registered at its end. The tile's steps follow the interface
+specification (section Tile ports, with ``s`` = c1).
+
+=========  ===================  ===================================================================
+Cycle      Unit                 Event
+=========  ===================  ===================================================================
+c0         input stage          last sensor word accepted
+c1         sequencer            start registered, buffers swapped, ``cmd_start`` and
+                                ``cfg_slot_map`` at the tiles
+c2         feeder               first SRAM address at the SRAM from the feeder's address register
+c3         SRAM, lanes          SRAM read into the coefficient registers, ``op_data`` of step 0
+                                into the operand registers
+c4         lanes                16x20 multiply to carry-save pairs
+c5         reduction            3:2 tree and carry-propagate add to one 38-bit sum
+c6         accumulator          first accumulate (step 0 of window 0)
+c101       accumulator          last accumulate of window 7 (step 95)
+c102       accumulator          window end, the sum moves into the tile's result register
+c103       tile ports, blend    ``res_valid`` high with window 7, the blend's 6:1 select register
+                                takes tile 0's result (command 6)
+c104       blend                48x17 multiply, first stage (two partial products on the halves
+                                of the weight)
+c105       blend                second stage, merged with the add into the row's running sum
+c106       blend                round and saturate, command 6 written into the actuator FIFO
+c107       ports                command 6 presented on ``act_data``
+c112       ports                command 11 presented (tile 5 is five cycles behind tile 0)
++1         sequencer            allowance for a start that meets a word on the write bus
+=========  ===================  ===================================================================
+
+The blend's cycles (c103 to c112) are read from its RTL and are to be
+confirmed by the testbench's latency figure. The count is then 112 cycles, or
+113 with the allowance, against the bound of 120. Any stage added on this
+path must be paid for by removing another, because the bound comes from the
+servo's phase budget and the actuator rows cannot absorb extra stages.
+
+The general form is ``5 + 8 x 48/LANES + 11 + 1`` cycles. The 8 windows of the
+actuator rows dominate, which is why ``LANES`` cannot drop below 4.
+
+An update starts when the fill buffer holds 18 sensor words and four weights,
+the previous update has written back all 30 states, the actuator FIFO is empty
+and the map of the sample's bank is ready. The update has priority over
+refill writes, and the refill write bus is one register deep. The sequencer
+decides the start in c0 and withdraws the write-bus grant in any cycle in
+which every other start condition holds and one more word can complete the
+sample. No new word enters the bus in the start cycle, and a word already on
+it reaches the SRAM in c1, one cycle before the first read. The start is
+therefore not delayed, and we keep the cycle in the count only as an
+allowance until the testbench has measured it. The grant is never withdrawn
+while a start waits only for a ready map, because the refill that makes the
+map ready needs the bus.
+
+The occupancy of a sample runs to the write-back of its last state. Window 27
+presents its results in c343, and the last state is written back about ten
+cycles later. That makes an occupancy of about 360 cycles against the 1,150 of
+a sample period.
+
+Memories and refill
+-------------------
+
+Each tile's SRAM (512 words of 64 bits) holds six slots of 84 words, one slot
+per grid point that the tile may need. Word address ``84s + 12j + k`` holds
+slot ``s``, local row ``j`` and column group ``k``, and bits ``16i+15`` to
+``16i`` are the coefficient for lane ``i`` (column ``4k + i``). Words 504 to
+511 are not used. For example, slot 2, local row 3, group 5 is word
+``168 + 36 + 5 = 209``.
+
+Four slots are in use at a time and two can be refilled. The slot map of a
+bank gives the slot of each grid point, and each sample picks one of the two
+banks with ``wgt_bank``. The switch to new grid points is therefore tied to
+the weights that belong to them, and the model can follow it sample by sample.
+The rules that decide when a slot or bank is in use, and what makes a map
+ready, are in the interface specification (section Slots, maps and validity).
+
+The SRAM has one port. The feeder reads one word a cycle during an update, and
+the decoder writes one word a cycle on a write bus shared by the six tiles, but
+only while the sequencer grants the bus. Reads and writes therefore cannot
+meet at the port.
+
+The refill capacity is set by the fabric, which delivers at most one word
+every 16 ns. The bus is closed for about 340 cycles of each sample, so::
+
+    words a sample = (1,150 - 340) x 8.695 ns / 16 ns = about 440
+
+plus the 8 words that wait in the FIFO. A normal grid crossing refills two
+slots in every tile and writes one map, which is ``6 x 2 x 85 + 1 = 1,021``
+words, or about 2.3 sample periods. The fabric must therefore begin the
+refills for a crossing at least three sample periods before the crossing
+sample, and the workload sizes its crossing rate from this.
+
+Clocks, modes and resets
+------------------------
+
+==============  ================  ==========  ========  ==========================================
+Clock           Port              Function    Shift     Domain
+==============  ================  ==========  ========  ==========================================
+``clk``         ``clk``           8.695 ns    40 ns     everything but the FIFO's write side
+``fabric_clk``  ``fabric_clk``    16.0 ns     40 ns     FIFO write side, ``refill_ready``
+==============  ================  ==========  ========  ==========================================
+
+The two clocks are asynchronous. There are two modes. In ``func`` the clocks
+run at their functional periods and ``scan_en`` and ``test_mode`` are low. In
+``shift`` both are high and both clocks run at 25 MHz. ``test_mode`` opens
+every clock gate through its test enable and passes both raw resets straight
+to the registers, which gives the tester direct control of clocks and resets.
+
+Timing is signed off at the slow corner (1.08 V, 125 C) and the fast corner
+(1.32 V). The cell library's fast corner is characterized at -40 C and the
+SRAM's at -55 C, and we pair the two. Setup uncertainty is 3% of each period
+(0.261 ns on ``clk``, 0.48 ns on ``fabric_clk``, 1.2 ns in shift) and hold
+uncertainty is 50 ps, with 5% OCV on cells and nets.
+
+Both resets are active low, asserted asynchronously and released through a
+reset synchronizer in the domain that they reset. What each reset clears, and the
+minimum lengths, are in the interface specification (section Resets). The
+table lists every crossing.
+
+=============================================  ==================================================  ======
+Crossing                                       Scheme                                              Stages
+=============================================  ==================================================  ======
+refill words, ``fabric_clk`` to ``clk``        asynchronous FIFO, Gray-coded pointers, write        3
+                                               pointer into ``clk``
+FIFO read pointer, ``clk`` to ``fabric_clk``   Gray-coded pointer synchronizer                      2
+``rst_n`` release in ``clk``                   reset synchronizer                                   2
+``rst_n`` into the fabric domain               reset synchronizer in ``fabric_clk``, holds the      2
+                                               FIFO write side in reset and ``refill_ready`` low
+``fabric_rst_n`` release in ``fabric_clk``     reset synchronizer                                   2
+``fabric_rst_n`` assertion into ``clk``        level synchronizer, clears the FIFO read side and    2
+                                               the decoder's packet state synchronously
+=============================================  ==================================================  ======
+
+The write pointer gets three stages on purpose. A fabric reset clears the
+pointer at once, and its level reaches the read side through two flops. With
+one stage more on the pointer, the read side is always cleared before it can
+see the cleared pointer. It cannot take a falling pointer for new words and
+replay old ones.
+
+The fabric side keeps its in-packet flag in the fabric domain, reset only by
+``fabric_rst_n``. After a compute reset alone it decides whether the rest of
+a packet is discarded. This needs no crossing.
+
+Scan
+----
+
+Scan is full mux-D scan with ``sg13g2_sdfrbpq_1`` and its relatives. It is
+inserted after the floorplan and stitched by location after the first global
+placement. Each clock domain has separate chains, and each tile has one chain
+on its scan ports, which keeps one tile abstract for all six.
+
+=========  ==============  ========================================================  ==============
+Chains     Clock           Flops                                                     Length
+=========  ==============  ========================================================  ==============
+0 to 5     ``clk``         tile ``t`` is chain ``t``                                 about 700
+6 to 10    ``clk``         the top's ``clk``-domain flops, by location along         about 590 each
+                           the spine
+11         ``fabric_clk``  FIFO storage, write pointer, read-pointer synchronizer,   about 540
+                           fabric-side flags
+=========  ==============  ========================================================  ==============
+
+The lengths are estimates. The tile's count comes from its registers (80
+operand, 64 coefficient, 304 in the lanes' carry-save pairs, 38 in the
+reduction, 96 in the accumulator and result, 74 in the write register and
+about 45 in the feeder). The top's comes from its estimate of about 3,500
+flops. At 40 ns a load of the longest chain takes about 28 us.
+
+No chain ends on a synchronizer's first stage. That flop should drive only
+its second stage and one short scan hop, not the long wire to a ``scan_out``
+pin, to keep its resolution time. The scan ports are on the south
+edge beside the clock pin.
+
+Clock gating
+------------
+
+All gates are ``ssc_clock_gate`` instances, and ``test_mode`` opens them
+through the cell's test enable.
+
+=====================  ======================================================================
+Gated registers        Open while
+=====================  ======================================================================
+operand buffers        the buffer is the fill buffer and takes a sensor word or a state
+weight buffers         the buffer is the fill buffer and takes a weight word
+tile datapath          ``cmd_start``, and the tile is busy until its last window end
+=====================  ======================================================================
+
+A tile's datapath runs about 343 cycles of the 1,150 in a sample period and
+is idle for the other 70% or so. Its coefficient registers are behind the gate
+while the SRAM is on the free-running clock. The gate makes the registers'
+clock later than the SRAM's, which is the safe direction for the SRAM read,
+and the clock tree must not make it earlier.
+
+Floorplan
+---------
+
+The top is twice as wide as it is high. The six tiles stand in two rows of
+three, with a horizontal spine between the rows that holds all of the top's
+own logic. Data flows west to east along the spine::
+
+              +--------------------------------------------------------------+
+              |  north margin       refill pins                              |
+              |    +---------------+ || +---------------+    +---------------+
+              |    |    tile, MX   | || |    tile, MX   |    |    tile, MX   |
+              |    +---------------+ vv +---------------+    +---------------+
+         west | input stage, sequencer   FIFO read, decoder           blend  | east
+              |    +---------------+    +---------------+    +---------------+
+              |    |    tile, R0   |    |    tile, R0   |    |    tile, R0   |
+              +----+---------------+----+---------------+----+---------------+
+              clk, scan pins
+
+The input stage and sequencer sit at the spine's west end beside the sensor
+and weight pins, the blend at its east end beside the actuator pins, and the
+FIFO read side and decoder in the middle. The broadcast and the refill write
+bus run east along the spine, the results reach the blend over a distributed
+6:1 select, and the state write-back runs west. Every tile has its pins on the
+edge that faces the spine. The lower row is placed R0 and the upper row MX, so
+one tile abstract serves both.
+
+Plain channels between tile columns are 30 um wide or just under. A west
+margin of the same width carries the clock trunk from the southwest corner up
+to the spine, and a north margin of 30 um gathers the refill pins, which enter
+the spine down the channel between the upper tiles of columns 0 and 1. That
+channel has 62 tracks on each of Metal2 and Metal4 for about 70 signals. The
+FIFO write side sits at the foot of the channel, and ``fabric_clk`` comes down
+the same way.
+
+Top pins
+~~~~~~~~
+
+The sensor, weight and ``rst_n`` pins are placed on the spine's stretch of the
+west edge, and the actuator and ``stat_error`` pins on its stretch of the east
+edge. No input or output has to cross a tile. The refill pins, ``fabric_clk``
+and ``fabric_rst_n`` are on the north edge above the channel between columns
+0 and 1. ``clk`` is at the southwest corner, and the scan pins are on the
+south edge next to it.
+
+Inside a tile
+~~~~~~~~~~~~~
+
+The SRAM lies along the tile's outer edge, centred, oriented MX in the tile's
+frame so that its pins face the logic. Its pins are spread along its 784 um
+pin edge. The 16 ``A_DOUT`` bits of a lane lie in a group about 170 um wide
+(lane 0 from x = 11 um, lane 3 to x = 774 um in the SRAM's frame), each beside
+its ``A_DIN`` bit, and the address, clock and control pins are in the middle
+(x = 376 to 408 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Tile pins, on the spine-facing edge
+     - Position
+   * - ``op_data`` and ``wr_data`` of lane ``i``
+     - above lane ``i``
+   * - ``clk``, ``rst_n``, ``cmd_start``, ``cfg_slot_map``, ``wr_en``, ``wr_addr``
+     - middle, above the SRAM's control pins
+   * - ``res_valid``, ``res_data``
+     - middle, above the accumulator
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - middle
+
+The four lanes stand side by side, each under its coefficient bits and its
+operand pins. The reduction tree and accumulator sit in the middle above the
+SRAM's control pins, and each coefficient register stands within a few tens
+of microns of its ``A_DOUT`` pins.
+
+Sizes
+~~~~~
+
+The sizes follow from the synthesized areas, so we keep the inputs in one
+table and derive the rest. When trial synthesis gives the real areas, we
+change the estimates and redo the steps. If the cells come out smaller than
+estimated, the outline shrinks. We do not pad the design to fit an old
+outline.
+
+==========  ===============================================  ===================
+Symbol      Input                                            First estimate
+==========  ===============================================  ===================
+A_cells     synthesized cell area of one tile (about         161,500 um2
+            14,000 instances)
+A_top       synthesized cell area of the top's own logic     300,000 um2
+            (about 16,000 instances, 3,500 flops)
+g           growth from scan (11 to 13%) and from the        1.3
+            clock tree and repair (15 to 20%)
+A_sram      SRAM outline, 784.48 x 191.34 um                 150,102 um2
+U_tile      utilization of the tile's core                   0.58
+U_spine     spine utilization, at most                       0.55
+W_tile      tile width, the one free choice (see below)      990 um
+c           channel between tile columns                     30 um
+m           west margin and north margin of the top          30 um
+==========  ===============================================  ===================
+
+The tile's core is inset from its outline by 10 sites (4.8 um) at the east
+and west and by one row (3.78 um) at the north and south, and it is sized in
+whole sites of 0.48 um and whole rows of 3.78 um. The tile and the top then
+come out as::
+
+    A_core  = (g x A_cells + A_sram) / U_tile          = (209,950 + 150,102) / 0.58  = 620,780 um2
+    W_core  = W_tile - 2 x 4.8, down to whole sites    = 980.16 um
+    H_core  = A_core / W_core, up to whole rows        = 168 rows                    = 635.04 um
+    H_tile  = H_core + 2 x 3.78                        = 642.60 um
+    W_top   = m + 3 x W_tile + 2 x c                   = 30 + 2,970 + 60             = 3,060 um
+    H_top   = W_top / 2                                = 1,530 um
+    S       = H_top - m - 2 x H_tile                   = 1,530 - 30 - 1,285.2        = 215 um
+    U       = g x A_top / (S x W_top)                  = 390,000 / 657,900           = 59%
+
+The upper tile row is snapped to the row grid, which keeps the north margin
+at 30 um or just under. The tile columns are snapped to the track grid in the
+same way.
+
+==================  ========================  ====================================
+Item                Size                      Check
+==================  ========================  ====================================
+tile                990 x 642.6 um            core 980.16 x 635.04 um at 58%
+top                 3,060 x 1,530 um          2:1, 4.68 mm2
+spine               3,060 x 215 um            59%, above the 55% we size it for
+channels, margins   30 um or less             the requirement's limit
+==================  ========================  ====================================
+
+``W_tile`` is the only free choice. A wider tile makes the top wider, and
+with the 2:1 outline also taller, while the tile itself gets shorter. The
+spine therefore grows with the tile's width. With the first estimates the
+spine is at 55.0% for a 995 um tile and at 51% for a 1,000 um tile (spine
+246 um, top 3,090 x 1,545 um). We keep 990 um until trial synthesis gives the
+real areas, and then take the smallest width, in steps of 10 um, at which the
+spine is at most 55%.
+
+Inside the tile, the SRAM takes 784 of the 990 um width and 191 of the
+643 um height. A keep-out halo of 10 um around its west, east and north sides
+keeps cells off its pin edge. That leaves about 100 um at each end and a band
+of about 430 um for the logic.
+
+Timing budgets
+--------------
+
+==================================  ============================================================
+Path                                Budget at the slow corner
+==================================  ============================================================
+SRAM read                           clock to ``A_DOUT`` is 6.42 to 6.66 ns in Liberty, about
+                                    6.9 ns with OCV. ``8.695 - 0.261 - 6.9`` less the setup
+                                    leaves about 1.2 ns for wire and skew. Only the
+                                    coefficient register may follow the SRAM
+accumulate loop                     48-bit add, saturation and row clear in one cycle, about
+                                    4 ns with a scan flop at each end
+broadcast                           source register at the spine's west end to the farthest
+                                    lane's operand register, about 2.9 mm of buffered wire
+                                    (about 1.6 ns), in one cycle
+refill input                        ``16 - 8.0 - 0.48 = 7.5`` ns from the north pins to the
+                                    FIFO write register
+sensor and weight inputs            ``8.695 - 3.5 - 0.261 = 4.9`` ns from pin to first register
+actuator outputs                    ``8.695 - 3.9 - 0.261 = 4.5`` ns from last register to pin
+tile inputs                         input delay 3.0 ns, which leaves 5.4 ns inside the tile
+tile outputs                        output delay 3.5 ns, which leaves 4.9 ns inside the tile
+==================================  ============================================================
+
+The top's port budgets are listed in the integration notes (section Ports).
+The accumulate loop is the one path that cannot be pipelined without changing
+the arithmetic. We took the carry-propagate add of the tree out of it (it is
+done in the reduction stage), so only the 48-bit add, the saturation and the
+row clear select remain in the loop.
+
+The tile's port budgets come from the top floorplan. An ``op_data`` bit leaves
+the top's source flop at the west end of the spine and crosses up to about
+2.9 mm of buffered spine wire (about 1.6 ns) to the farthest tile. With the
+flop's clock-to-output and the skew shares below, it arrives at about 2.4 ns.
+The tile's inputs get an input delay of 3.0 ns, which keeps some margin. A
+result leaves the tile's result register, which is close to its pins, and
+crosses up to about 2 mm and the distributed select to the blend's select
+register. That side gets 3.5 ns as the tile's output delay. The tile's part
+of either path has few logic levels, and the rest of the period is ample for
+it.
+
+The ports are constrained with the following drivers and loads.
+
+============  ========================  =========================
+Level         Driver on every input     Load on every output
+============  ========================  =========================
+``ssc_top``   ``sg13g2_buf_4``          10 fF
+``ssc_tile``  ``sg13g2_buf_4``          20 fF
+============  ========================  =========================
+
+The tile's outputs get the larger load because they drive the first stretch
+of spine wire before the top's first buffer.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the southwest corner. Its trunk runs up the west margin to
+the spine and east along it to the top's registers and the six tile clock
+pins. The tile clock pins are balanced against the insertion delay inside a
+tile, and the top's tree therefore reaches a tile pin earlier than the top's
+registers. The insertion budget is 5.9 ns through the hierarchy, and we
+expect about 2 ns of trunk and spine and 1.2 ns inside a tile.
+
+The skew budget of 0.6 ns covers every register and SRAM of both levels. Each
+level's sign-off sees only its own registers, and the budget is shared out as
+follows.
+
+==========================================  ==========
+Share                                       Skew
+==========================================  ==========
+inside a tile                               0.25 ns
+over the top's own registers                0.25 ns
+matching the six tile clock pins            0.1 ns
+==========================================  ==========
+
+The flat timing script checks the whole across the hierarchy. ``fabric_clk``
+comes down the refill channel to the FIFO write side on a separate tree.
+
+Power
+-----
+
+The static IR-drop limit of 3% per rail is shared between the levels, because
+a tile cell sees the top's drop to the tile's supply pins plus the tile's own.
+We give 1.0% to the tile and 2.0% to the top.
+
+Inside the tile, the standard cells get Metal1 rails, Metal4 straps run
+vertically over the logic, and Metal5 straps run horizontally across the whole
+tile. The Metal5 straps cross the SRAM's vertical Metal4 supply pins and
+connect to them there. The Metal5 straps are also the tile's supply pins in
+its abstract. The tile routes signals on Metal1 to Metal4 only.
+
+At the top, TopMetal1 (vertical) and TopMetal2 (horizontal) carry power only.
+Over each tile a macro grid connects TopMetal1 down to the tile's Metal5
+straps. Because TopMetal1 runs vertically, it crosses the Metal5 straps of an
+R0 tile and of an MX tile alike. Over the spine and channels, the Metal1 rails
+connect to TopMetal1 through via stacks. The chip's bumps feed the grid on
+TopMetal2.
+
+TopMetal2 lines wider than 5 um must keep 5 um apart where they run side by
+side for more than 50 um (the kit's rule TM2.bR). This applies to straps and
+rings alike, and the grid's widths and pitches are chosen for it. It is
+measured on the final layout.
