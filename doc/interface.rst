@@ -264,8 +264,9 @@ bit), and the words that they wrote stay in the SRAM but are never used. The
 words of a long refill after the 84th are dropped.
 
 A flag is set at most 4 cycles of ``clk`` after the word that decides it
-leaves the refill FIFO. A testbench should read ``stat_error`` after the
-stream has been idle for 40 cycles of ``clk``.
+leaves the refill FIFO. Payload words can wait in the FIFO while an update
+runs, so a testbench should read ``stat_error`` only after the stream and the
+engine have both been idle for 40 cycles of ``clk``.
 
 Requests that meet
 ------------------
@@ -282,8 +283,10 @@ refill header and a start or first weight word   decided in the order in which t
 map write and the bank in use                    dropped with flag 2, as above
 map write and ``wgt_bank`` of the fill sample    as a refill header: the map write wins only if decoded before the
                                                  first weight word, or if the bank's map-valid bit was clear
-refill and the slot that it frees                the refill is accepted once the crossing sample has started and
-                                                 no running update names the slot, otherwise dropped with flag 2
+refill and the slot that it frees                the refill is accepted once the slot is no longer in use (after
+                                                 the crossing sample has started, or once the old bank's update has
+                                                 finished and the waiting sample has selected the other bank),
+                                                 otherwise dropped with flag 2
 state clear and state write-back                 the clear acts at the next start, so the states written back by
                                                  the running update are replaced by zeros at that start
 two state clears before a start                  the same as one
