@@ -1,0 +1,37 @@
+# Tools of the flow, and the variables that select them.
+# The project Makefile includes this file and uses only the names below.
+
+NUM_CORES ?= 8
+TOOL_VERSIONS = $(shell $(SYNTH_EXE) --version; $(PNR_EXE) -version; $(EQUIV_EXE) --version)
+
+# Synthesis (gatesyn)
+# synthesize runs tools/synth.tcl, which takes SYNTH_TOP, SYNTH_RTL,
+# SYNTH_SDC, SYNTH_OUT, SYNTH_LIBS, SYNTH_TECH_LEF, SYNTH_DONT_USE and
+# NUM_CORES from the environment. The first Liberty file sets the units, so
+# the slow standard cells come first and the macros last.
+SYNTH_EXE := gatesyn
+synthesize = $(SYNTH_EXE) tools/synth.tcl
+SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 \
+  sg13g2_sdf* sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp \
+  sg13g2_fill* sg13g2_decap*
+
+# Place and route (laypnr)
+# The stock flow runs laypnr in place of openroad. It reads the synthesized
+# netlist through SYNTH_NETLIST_FILES, so its own synthesis step only copies.
+PNR_EXE := $(shell command -v laypnr)
+FLOW_TOOLS := OPENROAD_EXE=$(PNR_EXE)
+pnr = $(PNR_EXE) -no_splash -exit -threads $(NUM_CORES)
+
+# Equivalence (eqcheck)
+# $(call equivalence,top,clocks,rtl,libraries,netlist,stages,folder,scan)
+# writes the job with tools/eqcheck_job.tcl and runs it in the folder, whose
+# real path eqcheck needs. Only exit 0 is a proof.
+EQUIV_EXE := eqcheck
+equivalence = NUM_CORES=$(NUM_CORES) EQUIV_TOP=$(1) EQUIV_CLOCKS="$(2)" EQUIV_RTL="$(3)" \
+  EQUIV_LIBS="$(4)" EQUIV_NETLIST=$(5) EQUIV_STAGES=$(6) EQUIV_WORK=$(7) EQUIV_SCAN=$(8) \
+  tclsh tools/eqcheck_job.tcl; \
+  status=0; (cd $$(realpath $(7)) && $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1) || status=$$?; \
+  tail -1 $(7)/eqcheck.log; exit $$status
+
+# Simulation (Poppy)
+SIM_EXE := poppy
