@@ -143,12 +143,12 @@ module ssc_tile #(
 
   // Interface rules
   // The update reads in s+1 to s+336, so a registered write in one of those
-  // cycles means wr_en was high in s to s+335. The reset clears read_en,
-  // write_en and busy, so neither rule needs to be disabled in reset.
-  assert property (@(posedge clk) !(write_en && read_en))
+  // cycles means wr_en was high in s to s+335. Both rules hold only once the
+  // reset has been seen, since the registers start at random.
+  assert property (@(posedge clk) !rst_n || !(write_en && read_en))
     else $error("wr_en high in the cycles s to s+335 of an update");
 
-  assert property (@(posedge clk) !(cmd_start && busy))
+  assert property (@(posedge clk) !rst_n || !(cmd_start && busy))
     else $error("cmd_start while the previous update is busy");
 
 endmodule

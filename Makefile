@@ -1,0 +1,185 @@
+# Bellingham-SSC: synthesis, layout and sign-off of the tile and the top
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include tools/tools.mk
+
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT_SRAM)/lib/$(SRAM)_slow_1p08V_125C.lib
+
+.PHONY: all FORCE
+all: place-tile
+FORCE:
+
+# Content stamps
+# A stage's stamp holds a hash of the contents of its inputs and of its
+# settings, and is rewritten only when that hash changes. A stage therefore
+# reruns when what it reads changes, never for a new date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); printf '%s\n' '$(2)' '$(TOOL_VERSIONS)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# A constraint that names nothing is only a warning to the timer, so the
+# stage log is searched for one.
+define unmatched_constraints
+	@if grep -E "not found\.|does nothing" $(1); then echo "constraints name objects that do not exist"; exit 1; fi
+endef
+
+# ---------------------------------------------------------------------------
+# Tile
+
+TILE := build/ssc_tile
+TILE_RTL := rtl/ssc_clock_gate.sv rtl/ssc_sram.sv rtl/ssc_feeder.sv rtl/ssc_lane.sv \
+  rtl/ssc_reduce.sv rtl/ssc_accumulator.sv rtl/ssc_tile.sv
+TILE_SDC := constraints/ssc_tile_func.sdc constraints/ssc_tile_ports.sdc
+TILE_CONFIG := flow/ssc_tile/config.mk
+TILE_RESULTS = $(TILE)/results/ihp-sg13g2/ssc_tile/base
+TILE_LOGS = $(TILE)/logs/ihp-sg13g2/ssc_tile/base
+TILE_REPORTS = $(TILE)/reports/ihp-sg13g2/ssc_tile/base
+TILE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(TILE_CONFIG)) WORK_HOME=$(abspath $(TILE)) \
+  SYNTH_NETLIST_FILES=$(abspath $(TILE)/synth/ssc_tile.v) $(FLOW_TOOLS)
+
+.PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile final-tile abstract-tile
+synth-tile: $(TILE)/synth/ssc_tile.v
+floorplan-tile: $(TILE_RESULTS)/2_floorplan.odb
+place-tile: $(TILE)/placed.def
+cts-tile: $(TILE_RESULTS)/4_cts.odb
+route-tile: $(TILE_RESULTS)/5_route.odb
+final-tile: $(TILE)/final/ssc_tile.def
+abstract-tile: $(TILE)/abstract/ssc_tile.lef
+
+# Synthesis
+$(TILE)/stamps/synth: FORCE
+	$(call stamp,$(TILE_RTL) $(TILE_SDC) $(SLOW_LIBS) tools/synth.tcl tools/tools.mk,$(SYNTH_DONT_USE))
+
+$(TILE)/synth/ssc_tile.v: $(TILE)/stamps/synth
+	mkdir -p $(@D)
+	SYNTH_TOP=ssc_tile SYNTH_RTL="$(TILE_RTL)" SYNTH_SDC=constraints/ssc_tile_func.sdc SYNTH_OUT=$(@D) \
+	  SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	  NUM_CORES=$(NUM_CORES) FLOW_SCAN_FREE=1 $(synthesize) > $(@D)/synth.log 2>&1
+	cat $(@D)/results.rpt
+
+# Floorplan, scan swap and power grid
+$(TILE)/stamps/floorplan: $(TILE)/synth/ssc_tile.v FORCE
+	$(call stamp,$< $(TILE_SDC) $(TILE_CONFIG) flow/ssc_tile/floorplan.tcl flow/ssc_tile/pins.tcl \
+	  flow/ssc_tile/pdn.tcl flow/scan_swap.tcl flow/check_grid.tcl)
+
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE)/stamps/floorplan
+	$(TILE_FLOW) do-yosys do-1_synth
+	$(call unmatched_constraints,$(TILE_LOGS)/1_synth.log)
+	$(TILE_FLOW) do-floorplan
+
+# Global placement, scan stitch, repair and detailed placement
+$(TILE)/stamps/place: $(TILE_RESULTS)/2_floorplan.odb FORCE
+	$(call stamp,$< $(TILE_RESULTS)/2_floorplan.sdc $(TILE_CONFIG) flow/scan_stitch.tcl flow/check_constraints.tcl flow/placed_checks.tcl)
+
+$(TILE_RESULTS)/3_place.odb: $(TILE)/stamps/place
+	$(TILE_FLOW) do-place
+
+$(TILE)/placed.def: $(TILE_RESULTS)/3_place.odb
+	cp $(TILE_RESULTS)/3_place.def $@
+	cp $(TILE_RESULTS)/3_place.v $(TILE)/placed.v
+	cat $(TILE_REPORTS)/3_placed_slack.rpt
+
+# Clock tree
+$(TILE)/stamps/cts: $(TILE_RESULTS)/3_place.odb FORCE
+	$(call stamp,$< $(TILE_RESULTS)/3_place.sdc $(TILE_CONFIG) flow/post_cts.tcl)
+
+$(TILE_RESULTS)/4_cts.odb: $(TILE)/stamps/cts
+	$(TILE_FLOW) do-cts
+
+# Routing
+$(TILE)/stamps/route: $(TILE_RESULTS)/4_cts.odb FORCE
+	$(call stamp,$< $(TILE_RESULTS)/4_cts.sdc $(TILE_CONFIG))
+
+$(TILE_RESULTS)/5_route.odb: $(TILE)/stamps/route
+	$(TILE_FLOW) do-route
+
+# Fill, final reports and GDS
+$(TILE)/stamps/final: $(TILE_RESULTS)/5_route.odb FORCE
+	$(call stamp,$< $(TILE_RESULTS)/5_route.sdc $(TILE_CONFIG))
+
+$(TILE)/final/ssc_tile.def: $(TILE)/stamps/final
+	$(TILE_FLOW) do-final do-gds
+	mkdir -p $(@D)
+	cp $(TILE_RESULTS)/6_final.def $@
+	cp $(TILE_RESULTS)/6_final.gds $(@D)/ssc_tile.gds
+	cp $(TILE_RESULTS)/6_final.v $(@D)/ssc_tile.v
+
+# Abstract and timing views, one corner a session
+# With several corners loaded, every view gets the slow corner's
+# clock-to-output, which would hide hold misses at the top. The views are
+# written from a copy of the final SDC without its driving cells, which name
+# the slow library and would add their delay to every arc.
+$(TILE)/abstract/ssc_tile.lef: $(TILE)/final/ssc_tile.def
+	mkdir -p $(@D)
+	cp $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_views.odb
+	cp $(TILE_RESULTS)/6_final.spef $(TILE_RESULTS)/6_views.spef
+	grep -v "^set_driving_cell" $(TILE_RESULTS)/6_final.sdc > $(TILE_RESULTS)/6_views.sdc
+	for corner in fast typ slow; do \
+	  $(TILE_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=$$corner; \
+	  cp $(TILE_RESULTS)/ssc_tile_$$corner.lib $(@D)/; \
+	done
+	cp $(TILE_RESULTS)/ssc_tile.lef $@
+
+# Checks of the placed tile
+# CHECK_DEF may name another layout, as the floorplan tests do.
+.PHONY: check-floorplan-tile test-floorplan-tile equiv-tile early-tile ci-tile
+CHECK_DEF ?= $(TILE)/placed.def
+
+check-floorplan-tile: $(CHECK_DEF)
+	CHECK_DEF=$< CHECK_LEFS="$(TECH_LEF) $(CELL_LEF) $(KIT_SRAM)/lef/$(SRAM).lef" \
+	CHECK_CONFIG=$(TILE_CONFIG) CHECK_LIMITS=signoff/ssc_tile.limits.toml \
+	CHECK_NETLIST=$(TILE)/synth/ssc_tile.v openroad -no_splash -exit flow/check_floorplan.tcl
+
+test-floorplan-tile: $(TILE)/placed.def
+	tests/floorplan/bad_inputs.sh $< $(TILE)/floorplan_tests
+
+equiv-tile: $(TILE)/equiv/synth/pass $(TILE)/equiv/placed/pass
+
+$(TILE)/equiv/synth/pass: $(TILE)/synth/ssc_tile.v $(TILE_RTL)
+	$(call equivalence,ssc_tile,clk,$(TILE_RTL),$(SLOW_LIBS),$<,$(TILE)/synth/stages,$(@D),)
+	touch $@
+
+$(TILE)/equiv/placed/pass: $(TILE)/placed.def $(TILE_RTL)
+	$(call equivalence,ssc_tile,clk,$(TILE_RTL),$(SLOW_LIBS),$(TILE)/placed.v,$(TILE)/synth/stages,$(@D),scan_in:scan_en:scan_out)
+	touch $@
+
+early-tile: $(TILE)/placed.def
+	signoff run signoff/ssc_tile.toml --early $<
+
+ci-tile: check-floorplan-tile test-floorplan-tile equiv-tile early-tile
+
+# ---------------------------------------------------------------------------
+# Top
+# The top's targets come from its own include, which adds signoff-top to
+# signoff and makes it wait for signoff-tile. It takes the tile's placed
+# database for its first abstract.
+
+TILE_PLACED := $(TILE_RESULTS)/3_place.odb
+-include flow/ssc_top/top.mk
+
+# ---------------------------------------------------------------------------
+# Sign-off
+
+.PHONY: signoff signoff-tile
+signoff: signoff-tile
+
+signoff-tile: final-tile
+	signoff run signoff/ssc_tile.toml
+
+.PHONY: clean-tile
+clean-tile:
+	rm -rf $(TILE)

@@ -1,0 +1,14 @@
+Runs
+====
+
+Each run that decided something has a record of its own in this folder.
+Slack is at the slow corner for setup and the fast corner for hold, in ns.
+Placed figures are taken with ideal clocks and before hold repair.
+
+====  ========  ===================  ======  ======  ======  ========  ===  =============
+Run   Level     Stage reached        WNS     TNS     Hold    Overflow  DRC  Area (um2)
+====  ========  ===================  ======  ======  ======  ========  ===  =============
+001   ssc_tile  placed, density 0.6  -0.092  -0.092  -0.609  n/a       n/a  135,694 logic
+001   ssc_tile  placed, density 0.7  +0.299  0.000   -0.609  n/a       n/a  135,694 logic
+002   ssc_top   placed               +1.370  0.000   +0.160  n/a       n/a  412,754 logic
+====  ========  ===================  ======  ======  ======  ========  ===  =============

@@ -1,0 +1,39 @@
+# Bellingham-SSC tile partition: sign-off configuration
+include = "signoff/ssc_tile.limits.toml"
+design = "designs/ssc_tile.json"
+
+[files]
+synth = "build/ssc_tile/synth/ssc_tile.v"
+def = "build/ssc_tile/final/ssc_tile.def"
+gds = "build/ssc_tile/final/ssc_tile.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ssc_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ssc_tile_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flops and their chain are put in after the floorplan and stitched after the first placement"
+
+# Port budgets derived in the plan from the top floorplan
+[[timing.port]]
+name = "*"
+input_ns = [0.3, 3.0]
+output_ns = [0.0, 3.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.3, 10.0]
+output_ns = [0.0, 10.0]
