@@ -111,7 +111,8 @@ reset. Once a stream has delivered its words for the sample, its ready stays
 low until the sample starts.
 
 A sample starts (the update begins) in the first cycle in which all of the
-following hold:
+following hold, or one cycle later when the actuator FIFO was the last to
+become ready:
 
 1. the fill buffer holds 18 sensor words and four weights,
 2. the previous update has written back all 30 states,
