@@ -1,0 +1,99 @@
+# ssc_top, from the tile abstract to placement
+# Included by the project's Makefile after the tile's rules, whose stamp and
+# unmatched_constraints it uses.
+
+TOP := build/ssc_top
+TOP_RTL := rtl/ssc_sync.sv rtl/ssc_reset_sync.sv rtl/ssc_clock_gate.sv \
+  rtl/ssc_refill_fifo.sv rtl/ssc_packet_decoder.sv rtl/ssc_input_stage.sv \
+  rtl/ssc_broadcast.sv rtl/ssc_sequencer.sv rtl/ssc_blend.sv rtl/ssc_top.sv
+TOP_SDC := constraints/ssc_top_func.sdc constraints/ssc_top_shift.sdc constraints/ssc_top_ports.sdc
+TOP_CONFIG := flow/ssc_top/config.mk
+TOP_RESULTS = $(TOP)/results/ihp-sg13g2/ssc_top/base
+TOP_LOGS = $(TOP)/logs/ihp-sg13g2/ssc_top/base
+TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP)) \
+  SYNTH_NETLIST_FILES=$(abspath $(TOP)/synth/ssc_top.v) TILE_ABSTRACT=$(abspath $(TILE_ABSTRACT)) \
+  $(FLOW_TOOLS)
+
+.PHONY: abstract-tile-placed synth-top floorplan-top place-top early-top
+abstract-tile-placed: $(TILE_ABSTRACT)/ssc_tile.lef
+synth-top: $(TOP)/synth/ssc_top.v
+floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
+place-top: $(TOP)/placed.def
+
+# Tile abstract from its placed database
+# One Liberty view a corner, each from a session with only that corner's
+# libraries, so that the fast view keeps the fast clock-to-output. The tile's
+# constraints are read with the test pins free, so that the top's shift mode
+# finds arcs on scan_in and scan_out, and without set_driving_cell, whose
+# cell would be counted into every arc.
+TILE_PLACED ?= $(TILE_RESULTS)/3_place.odb
+TILE_ABSTRACT := $(TOP)/abstract
+TILE_LIBS_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT_SRAM)/lib/$(SRAM)_slow_1p08V_125C.lib
+TILE_LIBS_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT_SRAM)/lib/$(SRAM)_typ_1p20V_25C.lib
+TILE_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT_SRAM)/lib/$(SRAM)_fast_1p32V_m55C.lib
+
+$(TOP)/stamps/abstract: FORCE
+	$(call stamp,$(TILE_PLACED) $(TILE_SDC) flow/ssc_top/abstract.tcl)
+
+$(TILE_ABSTRACT)/ssc_tile.lef: $(TOP)/stamps/abstract
+	mkdir -p $(@D)
+	awk '/^source constraints\//{while ((getline line < $$2) > 0) print line; next} {print}' \
+	  constraints/ssc_tile_func.sdc | grep -v '^set_driving_cell' > $(@D)/ssc_tile.sdc
+	for corner in fast typ slow; do \
+	  case $$corner in \
+	    fast) libs="$(TILE_LIBS_fast)" ;; \
+	    typ) libs="$(TILE_LIBS_typ)" ;; \
+	    slow) libs="$(TILE_LIBS_slow)" ;; \
+	  esac; \
+	  TILE_CORNER=$$corner TILE_LIBS="$$libs" TILE_DATABASE=$(TILE_PLACED) TILE_ABSTRACT_DIR=$(@D) \
+	  TILE_ABSTRACT_SDC=$(@D)/ssc_tile.sdc TILE_MACRO_LEFS=$(KIT_SRAM)/lef/$(SRAM).lef \
+	  TECH_LEF=$(TECH_LEF) SC_LEF=$(CELL_LEF) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SCAN_FREE=1 \
+	    $(pnr) flow/ssc_top/abstract.tcl > $(@D)/$$corner.log 2>&1; \
+	done
+
+# Synthesis
+# The tile is a black box, timed by its slow view, which is read last.
+$(TOP)/stamps/synth: $(TILE_ABSTRACT)/ssc_tile.lef FORCE
+	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(SLOW_LIBS) $(TILE_ABSTRACT)/ssc_tile_slow.lib tools/synth.tcl tools/tools.mk,$(SYNTH_DONT_USE))
+
+$(TOP)/synth/ssc_top.v: $(TOP)/stamps/synth
+	mkdir -p $(@D)
+	SYNTH_TOP=ssc_top SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=constraints/ssc_top_func.sdc SYNTH_OUT=$(@D) \
+	  SYNTH_LIBS="$(SLOW_LIBS) $(TILE_ABSTRACT)/ssc_tile_slow.lib" SYNTH_TECH_LEF=$(TECH_LEF) \
+	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" NUM_CORES=$(NUM_CORES) FLOW_SCAN_FREE=1 \
+	  $(synthesize) > $(@D)/synth.log 2>&1
+	awk '$$3 ~ /^sg13g2_/ {print $$3, $$1}' $(@D)/cells.rpt > $(@D)/top_cells.txt
+	cat $(@D)/results.rpt
+
+# Floorplan, scan swap and power grid
+$(TOP)/stamps/floorplan: $(TOP)/synth/ssc_top.v FORCE
+	$(call stamp,$< $(TOP_SDC) $(TILE_ABSTRACT)/ssc_tile.lef $(TOP_CONFIG) flow/ssc_top/floorplan.tcl \
+	  flow/ssc_top/keepouts.tcl flow/ssc_top/pins.tcl flow/ssc_top/pdn.tcl flow/scan_swap.tcl)
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP)/stamps/floorplan
+	$(TOP_FLOW) do-yosys do-1_synth
+	$(call unmatched_constraints,$(TOP_LOGS)/1_synth.log)
+	$(TOP_FLOW) do-floorplan
+
+# Global placement, scan stitch, repair and detailed placement
+# Placed timing is then reported at the slow corner in both modes, with the
+# test pins held as sign-off holds them.
+$(TOP)/stamps/place: $(TOP_RESULTS)/2_floorplan.odb FORCE
+	$(call stamp,$< $(TOP_CONFIG) flow/scan_stitch.tcl flow/ssc_top/check_constraints.tcl flow/placed_checks.tcl \
+	  flow/ssc_top/report_place.tcl)
+
+$(TOP_RESULTS)/3_place.odb: $(TOP)/stamps/place
+	$(TOP_FLOW) do-place
+
+$(TOP)/placed.def: $(TOP_RESULTS)/3_place.odb
+	cp $(TOP_RESULTS)/3_place.def $@
+	cp $(TOP_RESULTS)/3_place.v $(TOP)/placed.v
+	for mode in func shift; do \
+	  TOP_MODE=$$mode TOP_DATABASE=$< TOP_REPORTS=$(TOP)/place TILE_ABSTRACT=$(TILE_ABSTRACT) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(pnr) flow/ssc_top/report_place.tcl > $(TOP)/place_$$mode.log 2>&1; \
+	done
+	cat $(TOP)/place/func/summary.rpt
+
+early-top: $(TOP)/placed.def
+	signoff run signoff/ssc_top.toml --early $< -D tile_views=$(TILE_ABSTRACT)
