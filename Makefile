@@ -183,3 +183,19 @@ signoff-tile: final-tile
 .PHONY: clean-tile
 clean-tile:
 	rm -rf $(TILE)
+
+# ---------------------------------------------------------------------------
+# Layout pictures for the README and the run records
+# The pictures in runs/pictures/ are made by this target from the placed
+# (or, once they exist, final) layouts.
+
+PICTURE_LEFS := $(TECH_LEF) $(CELL_LEF) $(KIT_SRAM)/lef/$(SRAM).lef
+picture = QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(1)" PICTURE_DEF=$(2) PICTURE_PNG=$(3) \
+  PICTURE_WIDTH=$(4) openroad -no_splash -exit flow/picture.tcl > $(3).log 2>&1
+
+.PHONY: pictures
+pictures: $(TILE)/placed.def $(TOP)/placed.def
+	mkdir -p runs/pictures
+	$(call picture,$(PICTURE_LEFS),$(TILE)/placed.def,runs/pictures/ssc_tile_placed.png,600)
+	$(call picture,$(PICTURE_LEFS) $(TILE_ABSTRACT)/ssc_tile.lef,$(TOP)/placed.def,runs/pictures/ssc_top_placed.png,600)
+	rm -f runs/pictures/*.log
