@@ -18,8 +18,10 @@ SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 \
 # Place and route (laypnr)
 # The stock flow runs laypnr in place of openroad. It reads the synthesized
 # netlist through SYNTH_NETLIST_FILES, so its own synthesis step only copies.
+# TOOL_CTS_TCL gives laypnr's own settings for the tree and later repairs; a
+# partition's PRE_CTS_TCL sources it.
 PNR_EXE := $(shell command -v laypnr)
-FLOW_TOOLS := OPENROAD_EXE=$(PNR_EXE)
+FLOW_TOOLS := OPENROAD_EXE=$(PNR_EXE) TOOL_CTS_TCL=$(abspath tools/clock_tree.tcl)
 pnr = $(PNR_EXE) -no_splash -exit -threads $(NUM_CORES)
 
 # Equivalence (eqcheck)
@@ -34,4 +36,9 @@ equivalence = NUM_CORES=$(NUM_CORES) EQUIV_TOP=$(1) EQUIV_CLOCKS="$(2)" EQUIV_RT
   tail -1 $(7)/eqcheck.log; exit $$status
 
 # Simulation (Poppy)
+# $(call simulate,bench,file list,folder) compiles and runs a bench in four
+# states from the project's root, with specify blocks off and in at most two
+# threads, and writes folder/sim.log. It exits 1 on $error or a failed
+# assertion.
 SIM_EXE := poppy
+simulate = $(SIM_EXE) sim -f $(2) --top $(1) -nospecify --threads 2 --build-threads 2 > $(3)/sim.log 2>&1
