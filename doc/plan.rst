@@ -368,67 +368,67 @@ Sizes
 ~~~~~
 
 The sizes follow from the synthesized areas, so we keep the inputs in one
-table and derive the rest. When trial synthesis gives the real areas, we
-change the estimates and redo the steps. If the cells come out smaller than
-estimated, the outline shrinks. We do not pad the design to fit an old
-outline.
+table and derive the rest. The first estimates (14,000 instances and
+161,500 um2 a tile, 16,000 instances and 300,000 um2 in the top's own logic)
+were replaced by the trial synthesis (runs 001 and 002). The tile came out
+smaller and the top's own logic larger than estimated. We corrected the
+planned sizes and left the design as it is.
 
-==========  ===============================================  ===================
-Symbol      Input                                            First estimate
-==========  ===============================================  ===================
-A_cells     synthesized cell area of one tile (about         161,500 um2
-            14,000 instances)
-A_top       synthesized cell area of the top's own logic     300,000 um2
-            (about 16,000 instances, 3,500 flops)
-g           growth from scan (11 to 13%) and from the        1.3
+==========  ===============================================  ==================  ==================
+Symbol      Input                                            First estimate      Trial synthesis
+==========  ===============================================  ==================  ==================
+A_cells     synthesized cell area of one tile                161,500 um2         119,342 um2
+                                                                                 (9,825 cells)
+A_top       synthesized cell area of the top's own logic     300,000 um2         339,344 um2
+                                                                                 (20,556 cells)
+g           growth from scan (11 to 13%) and from the        1.3                 1.3
             clock tree and repair (15 to 20%)
-A_sram      SRAM outline, 784.48 x 191.34 um                 150,102 um2
-U_tile      utilization of the tile's core                   0.58
-U_spine     spine utilization, at most                       0.55
-W_tile      tile width, the one free choice (see below)      990 um
-c           channel between tile columns                     30 um
-m           west margin and north margin of the top          30 um
-==========  ===============================================  ===================
+A_sram      SRAM outline, 784.48 x 191.34 um                 150,102 um2         150,102 um2
+U_tile      utilization of the tile's core                   0.58                0.58
+W_tile      tile width, the one free choice (see below)      990 um              990 um
+c           channel between tile columns                     30 um               30 um
+m           west margin and north margin of the top          30 um               30 um
+==========  ===============================================  ==================  ==================
 
 The tile's core is inset from its outline by 10 sites (4.8 um) at the east
 and west and by one row (3.78 um) at the north and south, and it is sized in
-whole sites of 0.48 um and whole rows of 3.78 um. The tile and the top then
-come out as::
+whole sites of 0.48 um and whole rows of 3.78 um. The channels and margins
+are snapped down to the track and row grids, so they come out just under
+30 um. With the trial figures the tile and the top come out as::
 
-    A_core  = (g x A_cells + A_sram) / U_tile          = (209,950 + 150,102) / 0.58  = 620,780 um2
+    A_core  = (g x A_cells + A_sram) / U_tile          = (155,145 + 150,102) / 0.58  = 526,288 um2
     W_core  = W_tile - 2 x 4.8, down to whole sites    = 980.16 um
-    H_core  = A_core / W_core, up to whole rows        = 168 rows                    = 635.04 um
-    H_tile  = H_core + 2 x 3.78                        = 642.60 um
-    W_top   = m + 3 x W_tile + 2 x c                   = 30 + 2,970 + 60             = 3,060 um
-    H_top   = W_top / 2                                = 1,530 um
-    S       = H_top - m - 2 x H_tile                   = 1,530 - 30 - 1,285.2        = 215 um
-    U       = g x A_top / (S x W_top)                  = 390,000 / 657,900           = 59%
+    H_core  = A_core / W_core, up to whole rows        = 143 rows                    = 540.54 um
+    H_tile  = H_core + 2 x 3.78                        = 548.10 um
+    W_top   = m + 3 x W_tile + 2 x c                   = 29.76 + 2,969.28 + 59.52    = 3,059.28 um (rounded to the site grid)
+    H_top   = W_top / 2                                = 1,529.64 um
+    S       = H_top - m - 2 x H_tile                   = 1,529.64 - 28.98 - 1,096.2  = 404.46 um
+    U       = g x A_top / (S x W_top)                  = 441,147 / 1,237,356         = 36%
 
-The upper tile row is snapped to the row grid, which keeps the north margin
-at 30 um or just under. The tile columns are snapped to the track grid in the
-same way.
-
-==================  ========================  ====================================
-Item                Size                      Check
-==================  ========================  ====================================
-tile                990 x 642.6 um            core 980.16 x 635.04 um at 58%
-top                 3,060 x 1,530 um          2:1, 4.68 mm2
-spine               3,060 x 215 um            59%, above the 55% we size it for
-channels, margins   30 um or less             the requirement's limit
-==================  ========================  ====================================
+==================  ==========================  ====================================
+Item                Size                        Check
+==================  ==========================  ====================================
+tile                989.76 x 548.10 um          core 980.16 x 540.54 um at 58%
+top                 3,059.28 x 1,529.64 um      2:1, 4.68 mm2
+spine               3,059.28 x 404.46 um        36% after growth, 33.4% placed
+channels, margins   29.76 um (west, channels),  the requirement's limit of 30 um
+                    28.98 um (north)
+==================  ==========================  ====================================
 
 ``W_tile`` is the only free choice. A wider tile makes the top wider, and
 with the 2:1 outline also taller, while the tile itself gets shorter. The
-spine therefore grows with the tile's width. With the first estimates the
-spine is at 55.0% for a 995 um tile and at 51% for a 1,000 um tile (spine
-246 um, top 3,090 x 1,545 um). We keep 990 um until trial synthesis gives the
-real areas, and then take the smallest width, in steps of 10 um, at which the
-spine is at most 55%.
+spine therefore grows with the tile's width. With the trial figures a tile of
+940 um would bring the spine to about 55% and the die to about 4.23 mm2, and
+930 um would overfill it (62%). The first pass through layout keeps 990 um,
+with a spine at 36%, because both levels' flows were built and timed on it.
+Narrowing the tile to 940 um is planned for the next floorplan iteration: it
+saves about 10% of the die and shortens the broadcast by about 150 um, and it
+changes no target.
 
 Inside the tile, the SRAM takes 784 of the 990 um width and 191 of the
-643 um height. A keep-out halo of 10 um around its west, east and north sides
+548 um height. A keep-out halo of 10 um around its west, east and north sides
 keeps cells off its pin edge. That leaves about 100 um at each end and a band
-of about 430 um for the logic.
+of about 340 um for the logic.
 
 Timing budgets
 --------------

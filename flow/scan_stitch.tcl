@@ -81,23 +81,34 @@ dict for {clock ends} $chains {
     set chain [lrange $order [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
     incr index
 
-    # Synchronizer away from the end
+    # Last flop of the chain
     # A synchronizer's first stage (SCAN_NOT_LAST) should drive only its
     # second stage and a short hop, not the wire to scan_out, to keep its
-    # resolution time.
+    # resolution time. The last flop must also have a real reset, so that
+    # scan_out is known once the functional reset has acted.
     set last [expr {[llength $chain] - 1}]
     for {set spare $last} {$spare >= 0} {incr spare -1} {
-      set name [[lindex $chain $spare] getName]
+      set candidate [lindex $chain $spare]
       set settled 1
       foreach pattern $::env(SCAN_NOT_LAST) {
-        if {[string match $pattern $name]} {
+        if {[string match $pattern [$candidate getName]]} {
           set settled 0
+        }
+      }
+      set reset [$candidate findITerm RESET_B]
+      if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+        set settled 0
+      } else {
+        foreach iterm [[$reset getNet] getITerms] {
+          if {[$iterm isOutputSignal] && [string match -nocase *tie* [[[$iterm getInst] getMaster] getName]]} {
+            set settled 0
+          }
         }
       }
       if {$settled} break
     }
     if {$spare < 0} {
-      utl::error FLW 934 "chain $input to $output holds only synchronizer first stages"
+      utl::error FLW 934 "chain $input to $output has no flop with a reset outside a synchronizer's first stage"
     }
     set chain [linsert [lreplace $chain $spare $spare] end [lindex $chain $spare]]
 

@@ -1,0 +1,91 @@
+# Scan shift and four-state reset simulations, included by the Makefile
+
+# Netlists under test
+# The routed netlists by default. Until they exist, the placed ones can be
+# given on the command line, for example
+#   make scan-shift-tile CHECK_TILE_NETLIST=build/ssc_tile/placed.v
+CHECK_TILE_NETLIST ?= $(TILE)/final/ssc_tile.v
+CHECK_TOP_NETLIST ?= $(TOP)/final/ssc_top.v
+CHECK_RTL ?= $(sort $(TILE_RTL) $(TOP_RTL))
+SIM_OUT ?= build/checks
+
+$(TILE)/final/ssc_tile.v: $(TILE)/final/ssc_tile.def
+$(TOP)/final/ssc_top.v: $(TOP)/final/ssc_top.def
+
+# Cell models
+# Scan shift runs on models built from the Liberty views, whose flops update
+# with nonblocking assignments and so cannot race a clock tree. They leave out
+# the clock gate, whose model comes from tb/cells. The four-state check needs
+# the kit's own models instead, which keep an unknown reset unknown.
+SIM_CELL_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SIM_SRAM_LIB := $(KIT_SRAM)/lib/$(SRAM)_slow_1p08V_125C.lib
+LIBERTY_MODELS := build/checks/cells/liberty_cells.v
+
+$(LIBERTY_MODELS): $(SIM_CELL_LIB) $(SIM_SRAM_LIB)
+	mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $(SIM_CELL_LIB); write_verilog -noattr $(@D)/stdcell.v"
+	yosys -q -p "read_liberty -lib $(SIM_SRAM_LIB); write_verilog -noattr -blackboxes $(@D)/sram.v"
+	{ echo '`timescale 1ns/1ps'; cat $(@D)/stdcell.v $(@D)/sram.v; } > $@
+
+KIT_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SHIFT_MODELS := $(LIBERTY_MODELS) tb/cells/sg13g2_slgcp_1.v
+FOUR_STATE_MODELS := -v $(KIT_CELL_MODELS)/sg13g2_stdcell.v -v $(KIT_CELL_MODELS)/sg13g2_udp.v \
+  -v $(KIT_SRAM)/verilog/$(SRAM).v -v $(KIT_SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# A check fails when the simulator is not set up, and when its log lacks the
+# bench's own pass line, as after a crash.
+define simulator_ready
+	@test -n '$(value simulate)' || { echo "tools/tools.mk defines no simulate"; exit 1; }
+endef
+
+# $(call scan_shift,top module,folder,netlists,defines)
+# The chains are traced first, and the bench takes their lengths from
+# folder/chains.svh.
+define scan_shift
+	$(simulator_ready)
+	rm -rf $(2)
+	mkdir -p $(2)
+	tclsh checks/scan_chains.tcl -top $(1) -out $(2) -libs "$(SIM_CELL_LIB) $(SIM_SRAM_LIB)" -netlists "$(3)"
+	printf '%s\n' +incdir+$(2) $(4) $(SHIFT_MODELS) $(3) checks/scan_shift_tb.sv > $(2)/files.f
+	timeout 900 $(call simulate,scan_shift_tb,$(2)/files.f,$(2)) || { tail -20 $(2)/sim.log; exit 1; }
+	grep -E "^(chain|scan shift)" $(2)/sim.log
+	grep -q "^scan shift passed" $(2)/sim.log
+endef
+
+# $(call four_state,folder,design files)
+define four_state
+	$(simulator_ready)
+	rm -rf $(1)
+	mkdir -p $(1)
+	printf '%s\n' +define+FUNCTIONAL $(FOUR_STATE_MODELS) $(2) checks/four_state_tb.sv > $(1)/files.f
+	timeout 900 $(call simulate,four_state_tb,$(1)/files.f,$(1)) || { tail -30 $(1)/sim.log; exit 1; }
+	grep -E "^(four-state|[a-z_]+(\[[0-9]+\])?: FAIL)" $(1)/sim.log
+	grep -q "^four-state check passed" $(1)/sim.log
+endef
+
+.PHONY: scan-shift-tile scan-shift-top four-state four-state-rtl four-state-netlist test-own-checks-sim
+
+scan-shift-tile: $(CHECK_TILE_NETLIST) $(LIBERTY_MODELS)
+	$(call scan_shift,ssc_tile,$(SIM_OUT)/shift_tile,$(CHECK_TILE_NETLIST),)
+
+# The top's netlist holds the tile as a block, so the tile's netlist goes in
+# with it and the tile chains are shifted through real flops.
+scan-shift-top: $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(LIBERTY_MODELS)
+	$(call scan_shift,ssc_top,$(SIM_OUT)/shift_top,$(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST),+define+SHIFT_TOP)
+
+four-state: four-state-rtl four-state-netlist
+
+four-state-rtl: $(CHECK_RTL)
+	$(call four_state,$(SIM_OUT)/four_state_rtl,$(CHECK_RTL))
+
+four-state-netlist: $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST)
+	$(call four_state,$(SIM_OUT)/four_state_netlist,$(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST))
+
+own-checks: scan-shift-tile scan-shift-top four-state
+
+# Bad inputs that each check must refuse, made from the placed netlists and the RTL
+# The placed netlists are taken as they stand and not rebuilt, so that this
+# test never starts the flow under a layout in progress.
+test-own-checks-sim: $(LIBERTY_MODELS)
+	test -f $(TILE)/placed.v && test -f $(TOP)/placed.v
+	checks/bad_inputs.sh $(TILE)/placed.v $(TOP)/placed.v build/checks/bad "$(CHECK_RTL)"
