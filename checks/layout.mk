@@ -1,0 +1,149 @@
+# Flat timing, clock tree and floorplan rules of both levels
+
+LAYOUT_CHECKS ?= build/checks
+LAYOUT_TESTS ?= build/checks/tests
+
+# Layouts
+# The checks judge the final layouts. LAYOUT_STAGE=placed runs them on the
+# placed ones, with estimated parasitics, while the routing is not done.
+LAYOUT_STAGE ?= final
+ifeq ($(LAYOUT_STAGE),final)
+LAYOUT_TILE_DEF ?= $(TILE)/final/ssc_tile.def
+LAYOUT_TOP_DEF ?= $(TOP)/final/ssc_top.def
+LAYOUT_TILE_LEF ?= $(TILE)/abstract/ssc_tile.lef
+LAYOUT_PARASITICS ?= signoff
+FLAT_CLOCKS ?= propagated
+else ifeq ($(LAYOUT_STAGE),placed)
+LAYOUT_TILE_DEF ?= $(TILE)/placed.def
+LAYOUT_TOP_DEF ?= $(TOP)/placed.def
+LAYOUT_TILE_LEF ?= $(TILE_ABSTRACT)/ssc_tile.lef
+LAYOUT_PARASITICS ?= estimate
+FLAT_CLOCKS ?= ideal
+else
+$(error LAYOUT_STAGE is final or placed, not $(LAYOUT_STAGE))
+endif
+LAYOUT_LEFS := $(TECH_LEF) $(CELL_LEF) $(KIT_SRAM)/lef/$(SRAM).lef
+
+# Netlists and parasitics
+# The sign-off run extracts each corner with its own RC rules and writes the
+# netlist that matches its SPEF. LAYOUT_PARASITICS=extract or estimate makes
+# one SPEF a level here instead, from the DEF and its own netlist, and uses
+# it at both corners.
+FLAT_CORNER_slow := slow_1p08V_125C
+FLAT_CORNER_fast := fast_1p32V_m40C
+ifeq ($(LAYOUT_PARASITICS),signoff)
+FLAT_TILE_NETLIST ?= build/signoff/ssc_tile/layout/final.v
+FLAT_TOP_NETLIST ?= build/signoff/ssc_top/layout/final.v
+flat_spef = build/signoff/$(1)/parasitics/$(FLAT_CORNER_$(2)).spef
+else
+FLAT_TILE_NETLIST ?= $(basename $(LAYOUT_TILE_DEF)).v
+FLAT_TOP_NETLIST ?= $(basename $(LAYOUT_TOP_DEF)).v
+flat_spef = $(LAYOUT_CHECKS)/parasitics/$(1).spef
+endif
+FLAT_TILE_SPEF_slow ?= $(call flat_spef,ssc_tile,slow)
+FLAT_TILE_SPEF_fast ?= $(call flat_spef,ssc_tile,fast)
+FLAT_TOP_SPEF_slow ?= $(call flat_spef,ssc_top,slow)
+FLAT_TOP_SPEF_fast ?= $(call flat_spef,ssc_top,fast)
+
+# Under make signoff, the flat sessions wait for the sign-off runs that
+# write their netlists and parasitics.
+ifeq ($(LAYOUT_PARASITICS)$(filter signoff,$(MAKECMDGOALS)),signoffsignoff)
+FLAT_AFTER := | signoff-tile signoff-top
+endif
+
+# $(call layout_session,script,log) runs one session of the router's timer
+# and shows the check's own report lines. When the script stopped before it
+# could judge, the end of the log says why.
+layout_session = status=0; $(pnr) $(1) > $(2) 2>&1 || status=$$?; \
+  grep -E '^(  |FAIL |Flat timing|Layout check)' $(2) || true; \
+  if [ $$status -ne 0 ] && ! grep -q '^FAIL ' $(2); then tail -n 3 $(2); fi; exit $$status
+
+.PHONY: own-checks-layout flat-timing check-top-layout check-tile-layout test-own-checks-layout
+own-checks: own-checks-layout
+own-checks-layout: flat-timing check-top-layout check-tile-layout
+
+# Parasitics of one level
+$(LAYOUT_CHECKS)/parasitics/ssc_tile.spef: $(LAYOUT_TILE_DEF) checks/parasitics.tcl
+	mkdir -p $(@D)
+	CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_LIBS="$(TILE_LIBS_slow)" CHECK_DEF=$< CHECK_SPEF=$@ \
+	  CHECK_PARASITICS=$(LAYOUT_PARASITICS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(pnr) checks/parasitics.tcl > $@.log 2>&1 || { tail -n 3 $@.log; exit 1; }
+
+$(LAYOUT_CHECKS)/parasitics/ssc_top.spef: $(LAYOUT_TOP_DEF) $(LAYOUT_TILE_LEF) checks/parasitics.tcl
+	mkdir -p $(@D)
+	CHECK_LEFS="$(LAYOUT_LEFS) $(LAYOUT_TILE_LEF)" CHECK_LIBS="$(TILE_LIBS_slow)" CHECK_DEF=$< CHECK_SPEF=$@ \
+	  CHECK_PARASITICS=$(LAYOUT_PARASITICS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(pnr) checks/parasitics.tcl > $@.log 2>&1 || { tail -n 3 $@.log; exit 1; }
+
+# Flat timing and clock tree, one session a mode and corner
+FLAT_SDC_func ?= constraints/ssc_top_func.sdc
+FLAT_SDC_shift ?= constraints/ssc_top_shift.sdc
+
+define flat_session
+flat-timing: $(LAYOUT_CHECKS)/flat/$(1)_$(2)/pass
+$(LAYOUT_CHECKS)/flat/$(1)_$(2)/pass: $(LAYOUT_TILE_DEF) $(LAYOUT_TOP_DEF) $(FLAT_TILE_NETLIST) $(FLAT_TOP_NETLIST) \
+  $(FLAT_TILE_SPEF_$(2)) $(FLAT_TOP_SPEF_$(2)) $(FLAT_SDC_$(1)) $(TOP_SDC) checks/flat_timing.tcl $(FLAT_AFTER)
+	mkdir -p $$(@D)
+	export CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_REPORTS=$$(@D) CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_LIBS="$(TILE_LIBS_$(2))" \
+	  CHECK_TILE_NETLIST=$(FLAT_TILE_NETLIST) CHECK_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	  CHECK_TILE_SPEF=$(FLAT_TILE_SPEF_$(2)) CHECK_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) CHECK_SDC=$(FLAT_SDC_$(1)) \
+	  CHECK_CLOCKS=$(FLAT_CLOCKS); \
+	  $$(call layout_session,checks/flat_timing.tcl,$$(@D)/session.log)
+	touch $$@
+endef
+$(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call flat_session,$(mode),$(corner)))))
+
+# Floorplan rules of both levels
+check-top-layout: $(LAYOUT_CHECKS)/top_layout/pass
+$(LAYOUT_CHECKS)/top_layout/pass: $(LAYOUT_TOP_DEF) $(LAYOUT_TILE_LEF) checks/top_layout.tcl
+	mkdir -p $(@D)
+	export CHECK_LEFS="$(LAYOUT_LEFS) $(LAYOUT_TILE_LEF)" CHECK_DEF=$(LAYOUT_TOP_DEF); \
+	  $(call layout_session,checks/top_layout.tcl,$(@D)/session.log)
+	touch $@
+
+check-tile-layout: $(LAYOUT_CHECKS)/tile_layout/pass
+$(LAYOUT_CHECKS)/tile_layout/pass: $(LAYOUT_TILE_DEF) $(TILE_CONFIG) checks/tile_layout.tcl
+	mkdir -p $(@D)
+	export CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_DEF=$(LAYOUT_TILE_DEF) CHECK_CONFIG=$(TILE_CONFIG); \
+	  $(call layout_session,checks/tile_layout.tcl,$(@D)/session.log)
+	touch $@
+
+# Bad inputs
+# Each breaks one rule of a good input, and the checks must refuse it.
+$(LAYOUT_TESTS)/bad/top.done: $(LAYOUT_TOP_DEF) $(LAYOUT_TILE_LEF) checks/bad_layouts.tcl
+	mkdir -p $(@D)
+	CHECK_LEVEL=top CHECK_BAD=$(@D) CHECK_LEFS="$(LAYOUT_LEFS) $(LAYOUT_TILE_LEF)" CHECK_DEF=$(LAYOUT_TOP_DEF) \
+	  $(pnr) checks/bad_layouts.tcl > $(@D)/top.log 2>&1 || { tail -n 3 $(@D)/top.log; exit 1; }
+	touch $@
+
+$(LAYOUT_TESTS)/bad/tile.done: $(LAYOUT_TILE_DEF) $(TILE_CONFIG) checks/bad_layouts.tcl
+	mkdir -p $(@D)
+	CHECK_LEVEL=tile CHECK_BAD=$(@D) CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_DEF=$(LAYOUT_TILE_DEF) CHECK_CONFIG=$(TILE_CONFIG) \
+	  $(pnr) checks/bad_layouts.tcl > $(@D)/tile.log 2>&1 || { tail -n 3 $(@D)/tile.log; exit 1; }
+	touch $@
+
+# A period of 4 ns and a hold uncertainty of 2 ns on clk
+$(LAYOUT_TESTS)/bad/tight.sdc: $(FLAT_SDC_func) checks/layout.mk
+	mkdir -p $(@D)
+	sed -e '/create_clock -name clk /s/-period [0-9.]*/-period 4.0/' \
+	  -e '/-hold .*get_clocks clk\]/s/-hold [0-9.]*/-hold 2.0/' $< > $@
+
+# A clock-path transition limit that no tree meets
+$(LAYOUT_TESTS)/bad/clock_slew.sdc: $(FLAT_SDC_func) checks/layout.mk
+	mkdir -p $(@D)
+	{ cat $<; echo 'set_max_transition 0.02 -clock_path [get_clocks clk]'; } > $@
+
+# The wire to one tile's clock pin, and the clock's first wire, made slow
+$(LAYOUT_TESTS)/bad/tile_pin_late.spef: $(FLAT_TOP_SPEF_slow) checks/bad_parasitics.tcl checks/layout.mk
+	mkdir -p $(@D)
+	tclsh checks/bad_parasitics.tcl $< $@ u_tile3:clk 20000
+
+$(LAYOUT_TESTS)/bad/root_slow.spef: $(FLAT_TOP_SPEF_slow) checks/bad_parasitics.tcl checks/layout.mk
+	mkdir -p $(@D)
+	tclsh checks/bad_parasitics.tcl $< $@ clk 200000
+
+LAYOUT_BAD_INPUTS := $(addprefix $(LAYOUT_TESTS)/bad/,top.done tile.done tight.sdc clock_slew.sdc \
+  tile_pin_late.spef root_slow.spef)
+
+test-own-checks-layout: $(LAYOUT_BAD_INPUTS)
+	LAYOUT_TESTS=$(LAYOUT_TESTS) MAKE="$(MAKE)" checks/test_layout.sh
