@@ -51,6 +51,10 @@ TILE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(TILE_CONFIG)) WORK_HOME=$(abspath $(TILE)) \
   SYNTH_NETLIST_FILES=$(abspath $(TILE)/synth/ssc_tile.v) $(FLOW_TOOLS)
 
+# The tile's layout flow runs on four threads (config.mk), and synthesis and
+# the equivalence checks of the tile take the same, so that its runs repeat.
+$(TILE)/synth/ssc_tile.v $(TILE)/equiv/synth/pass $(TILE)/equiv/placed/pass: NUM_CORES := 4
+
 .PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile final-tile abstract-tile
 synth-tile: $(TILE)/synth/ssc_tile.v
 floorplan-tile: $(TILE_RESULTS)/2_floorplan.odb
@@ -74,7 +78,7 @@ $(TILE)/synth/ssc_tile.v: $(TILE)/stamps/synth
 # Floorplan, scan swap and power grid
 $(TILE)/stamps/floorplan: $(TILE)/synth/ssc_tile.v FORCE
 	$(call stamp,$< $(TILE_SDC) $(TILE_CONFIG) flow/ssc_tile/floorplan.tcl flow/ssc_tile/pins.tcl \
-	  flow/ssc_tile/pdn.tcl flow/scan_swap.tcl flow/check_grid.tcl)
+	  flow/ssc_tile/pdn.tcl flow/ssc_tile/tracks.tcl flow/ssc_tile/fastroute.tcl flow/scan_swap.tcl flow/check_grid.tcl)
 
 $(TILE_RESULTS)/2_floorplan.odb: $(TILE)/stamps/floorplan
 	$(TILE_FLOW) do-yosys do-1_synth
@@ -95,7 +99,8 @@ $(TILE)/placed.def: $(TILE_RESULTS)/3_place.odb
 
 # Clock tree
 $(TILE)/stamps/cts: $(TILE_RESULTS)/3_place.odb FORCE
-	$(call stamp,$< $(TILE_RESULTS)/3_place.sdc $(TILE_CONFIG) flow/post_cts.tcl)
+	$(call stamp,$< $(TILE_RESULTS)/3_place.sdc $(TILE_CONFIG) flow/ssc_tile/pre_cts.tcl flow/ssc_tile/post_cts.tcl \
+	  flow/post_cts.tcl tools/clock_tree.tcl)
 
 $(TILE_RESULTS)/4_cts.odb: $(TILE)/stamps/cts
 	$(TILE_FLOW) do-cts
@@ -172,10 +177,19 @@ TILE_PLACED := $(TILE_RESULTS)/3_place.odb
 -include flow/ssc_top/top.mk
 
 # ---------------------------------------------------------------------------
+# The project's own checks: what the sign-off command does not measure
+# (scan shift, four-state reset, flat timing, clock tree, floorplan rules).
+# Each include adds its targets to own-checks.
+
+.PHONY: own-checks
+-include checks/simulation.mk
+-include checks/layout.mk
+
+# ---------------------------------------------------------------------------
 # Sign-off
 
 .PHONY: signoff signoff-tile
-signoff: signoff-tile
+signoff: signoff-tile own-checks
 
 signoff-tile: final-tile
 	signoff run signoff/ssc_tile.toml
@@ -199,3 +213,11 @@ pictures: $(TILE)/placed.def $(TOP)/placed.def
 	$(call picture,$(PICTURE_LEFS),$(TILE)/placed.def,runs/pictures/ssc_tile_placed.png,600)
 	$(call picture,$(PICTURE_LEFS) $(TILE_ABSTRACT)/ssc_tile.lef,$(TOP)/placed.def,runs/pictures/ssc_top_placed.png,600)
 	rm -f runs/pictures/*.log
+
+# Final tile picture
+.PHONY: pictures-tile
+pictures: pictures-tile
+pictures-tile: $(TILE)/final/ssc_tile.def
+	mkdir -p runs/pictures
+	$(call picture,$(PICTURE_LEFS),$<,runs/pictures/ssc_tile_final.png,600)
+	rm -f runs/pictures/ssc_tile_final.png.log

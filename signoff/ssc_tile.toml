@@ -37,3 +37,13 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.3, 10.0]
 output_ns = [0.0, 10.0]
+
+# Power from the top testbench's sustained workload, seen at the first tile
+[power]
+workload = "case=workload"
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "ssc_accumulator"
+text = ["end else if (total[48]) begin"]
+reason = "saturation is unreachable from the ports: a window's sum stays below 2^40, proved by the accumulator-bound proof in formal/ on z3"

@@ -10,7 +10,7 @@ KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export TILE_SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
 
 # Repeatable runs
-export NUM_CORES = 8
+export NUM_CORES = 4
 export OR_SEED = 1
 
 # Netlist and constraints
@@ -39,9 +39,14 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal4
 
 # Floorplan
+export MAKE_TRACKS = $(TILE_SCRIPTS)/tracks.tcl
+export FASTROUTE_TCL = $(TILE_SCRIPTS)/fastroute.tcl
 export PRE_FLOORPLAN_TCL = $(TILE_SCRIPTS)/floorplan.tcl
+# The growth of the logic from synthesis to the routed tile (scan, clock
+# tree, repair and hold buffers) is taken from the first routed tile, where
+# 119,342 um2 of synthesized cells became 139,665 um2.
 export TILE_UTILIZATION = 0.58
-export TILE_LOGIC_GROWTH = 1.3
+export TILE_LOGIC_GROWTH = 1.17
 export TILE_WIDTH = 990
 export TILE_MARGIN_SITES = 10
 export TILE_MARGIN_ROWS = 1
@@ -81,11 +86,30 @@ export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/check_constraints.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/placed_checks.tcl
 
 # Clock tree
+# Liberty's fanout limit of 8 binds the tree too, at the leaves and along the
+# trunk. The tree is balanced, with no skew on purpose, except that the SRAM
+# is clocked 0.1 ns ahead of the registers that take its read data.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 200
+export PRE_CTS_TCL = $(TILE_SCRIPTS)/pre_cts.tcl
+export TILE_SRAM_CLOCK = A_CLK
+export TILE_SRAM_CLOCK_LEAD = 0.1
+
+# Repair after the tree
 # Port budgets follow the tree, so the tree step's own repair is skipped and
 # post_cts.tcl reads the SDC again before repairing. The flow unsets SDC_FILE
 # by then, so the path goes under a name of our own. Hold into the SRAM
 # needs the larger margin.
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+export POST_CTS_TCL = $(TILE_SCRIPTS)/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1
+
+# Routing
+# Antenna repair runs after global routing and again after the router.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Fill
+# Plain fill cells only, since the kit's decap cells break M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -22,10 +22,10 @@ set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
 set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
 
 # Core size
-# Scan adds 11 to 13% and the clock tree and repair 15 to 20% to the
-# synthesized logic, so the core holds 1.3 times that area beside the SRAM at
-# the target utilization. The tile's width is set by the top's floorplan, and
-# its height follows from the area, rounded up to whole rows.
+# Scan, the clock tree and repair add to the synthesized logic, so the core
+# holds TILE_LOGIC_GROWTH times that area beside the SRAM at the target
+# utilization. The tile's width is set by the top's floorplan, and its height
+# follows from the area, rounded up to whole rows.
 set growth $::env(TILE_LOGIC_GROWTH)
 set utilization $::env(TILE_UTILIZATION)
 set core_area [expr {($logic_area * $growth + $sram_width * $sram_height) / $utilization}]
