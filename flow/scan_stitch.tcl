@@ -31,6 +31,29 @@ proc output_net {block inst} {
   return $net
 }
 
+# Whether a flop may end a chain
+# A synchronizer's first stage (SCAN_NOT_LAST) should drive only its second
+# stage and a short hop, not the wire to scan_out, to keep its resolution
+# time. The last flop must also have a real reset, so that scan_out is known
+# once the functional reset has acted.
+proc can_end {inst} {
+  foreach pattern $::env(SCAN_NOT_LAST) {
+    if {[string match $pattern [$inst getName]]} {
+      return 0
+    }
+  }
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$reset getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match -nocase *tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # A buffer for a scan port, placed in the core next to the port's pin, with
 # its input and output pins
 proc port_buffer {block port} {
@@ -75,6 +98,41 @@ dict for {clock ends} $chains {
   set count [llength $ends]
   set size [expr {([llength $order] + $count - 1) / $count}]
 
+  # A piece of the snake in which no flop can end a chain swaps its nearest
+  # flop with the nearest one outside that can, from a piece that keeps
+  # another. A region of datapath flops without reset can fill a piece.
+  set enders [lmap inst $order {can_end $inst}]
+  for {set piece 0} {$piece < $count} {incr piece} {
+    set first [expr {$piece * $size}]
+    set last [expr {min(($piece + 1) * $size, [llength $order]) - 1}]
+    if {1 in [lrange $enders $first $last]} {
+      continue
+    }
+    set best ""
+    foreach index [lsearch -all $enders 1] {
+      set donor [expr {$index / $size}]
+      set donor_first [expr {$donor * $size}]
+      set donor_last [expr {min(($donor + 1) * $size, [llength $order]) - 1}]
+      if {[llength [lsearch -all [lrange $enders $donor_first $donor_last] 1]] < 2} {
+        continue
+      }
+      set distance [expr {$index < $first ? $first - $index : $index - $last}]
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list $index $distance]
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    set index [lindex $best 0]
+    set near [expr {$index < $first ? $first : $last}]
+    set moved [lindex $order $index]
+    lset order $index [lindex $order $near]
+    lset order $near $moved
+    lset enders $index [lindex $enders $near]
+    lset enders $near 1
+  }
+
   set index 0
   foreach pair $ends {
     lassign $pair input output
@@ -82,30 +140,9 @@ dict for {clock ends} $chains {
     incr index
 
     # Last flop of the chain
-    # A synchronizer's first stage (SCAN_NOT_LAST) should drive only its
-    # second stage and a short hop, not the wire to scan_out, to keep its
-    # resolution time. The last flop must also have a real reset, so that
-    # scan_out is known once the functional reset has acted.
     set last [expr {[llength $chain] - 1}]
     for {set spare $last} {$spare >= 0} {incr spare -1} {
-      set candidate [lindex $chain $spare]
-      set settled 1
-      foreach pattern $::env(SCAN_NOT_LAST) {
-        if {[string match $pattern [$candidate getName]]} {
-          set settled 0
-        }
-      }
-      set reset [$candidate findITerm RESET_B]
-      if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
-        set settled 0
-      } else {
-        foreach iterm [[$reset getNet] getITerms] {
-          if {[$iterm isOutputSignal] && [string match -nocase *tie* [[[$iterm getInst] getMaster] getName]]} {
-            set settled 0
-          }
-        }
-      }
-      if {$settled} break
+      if {[can_end [lindex $chain $spare]]} break
     }
     if {$spare < 0} {
       utl::error FLW 934 "chain $input to $output has no flop with a reset outside a synchronizer's first stage"
