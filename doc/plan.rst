@@ -370,9 +370,10 @@ Sizes
 The sizes follow from the synthesized areas, so we keep the inputs in one
 table and derive the rest. The first estimates (14,000 instances and
 161,500 um2 a tile, 16,000 instances and 300,000 um2 in the top's own logic)
-were replaced by the trial synthesis (runs 001 and 002). The tile came out
-smaller and the top's own logic larger than estimated. We corrected the
-planned sizes and left the design as it is.
+were replaced by the trial synthesis (runs 001 and 002), and the growth by
+the one measured on the routed tile (run 007). The tile came out smaller and
+the top's own logic larger than estimated. We corrected the planned sizes and
+left the design as it is.
 
 ==========  ===============================================  ==================  ==================
 Symbol      Input                                            First estimate      Trial synthesis
@@ -381,8 +382,8 @@ A_cells     synthesized cell area of one tile                161,500 um2        
                                                                                  (9,825 cells)
 A_top       synthesized cell area of the top's own logic     300,000 um2         339,344 um2
                                                                                  (20,556 cells)
-g           growth from scan (11 to 13%) and from the        1.3                 1.3
-            clock tree and repair (15 to 20%)
+g           growth from scan and from the clock tree and     1.3                 1.17, measured
+            repair, synthesized to routed cell area                              on the routed tile
 A_sram      SRAM outline, 784.48 x 191.34 um                 150,102 um2         150,102 um2
 U_tile      utilization of the tile's core                   0.58                0.58
 W_tile      tile width, the one free choice (see below)      990 um              990 um
@@ -396,39 +397,38 @@ whole sites of 0.48 um and whole rows of 3.78 um. The channels and margins
 are snapped down to the track and row grids, so they come out just under
 30 um. With the trial figures the tile and the top come out as::
 
-    A_core  = (g x A_cells + A_sram) / U_tile          = (155,145 + 150,102) / 0.58  = 526,288 um2
+    A_core  = (g x A_cells + A_sram) / U_tile          = (139,630 + 150,102) / 0.58  = 499,538 um2
     W_core  = W_tile - 2 x 4.8, down to whole sites    = 980.16 um
-    H_core  = A_core / W_core, up to whole rows        = 143 rows                    = 540.54 um
-    H_tile  = H_core + 2 x 3.78                        = 548.10 um
+    H_core  = A_core / W_core, up to whole rows        = 135 rows                    = 510.30 um
+    H_tile  = H_core + 2 x 3.78                        = 517.86 um
     W_top   = m + 3 x W_tile + 2 x c                   = 29.76 + 2,969.28 + 59.52    = 3,059.28 um (rounded to the site grid)
     H_top   = W_top / 2                                = 1,529.64 um
-    S       = H_top - m - 2 x H_tile                   = 1,529.64 - 28.98 - 1,096.2  = 404.46 um
-    U       = g x A_top / (S x W_top)                  = 441,147 / 1,237,356         = 36%
+    S       = H_top - m - 2 x H_tile                   = 1,529.64 - 28.98 - 1,035.72 = 464.94 um
+    U       = g x A_top / (S x W_top)                  = 397,032 / 1,422,381         = 28%
 
 ==================  ==========================  ====================================
 Item                Size                        Check
 ==================  ==========================  ====================================
-tile                989.76 x 548.10 um          core 980.16 x 540.54 um at 58%
+tile                989.76 x 517.86 um          core 980.16 x 510.30 um, 58.1% routed
 top                 3,059.28 x 1,529.64 um      2:1, 4.68 mm2
-spine               3,059.28 x 404.46 um        36% after growth, 33.4% placed
+spine               3,059.28 x 464.94 um        28% after growth
 channels, margins   29.76 um (west, channels),  the requirement's limit of 30 um
                     28.98 um (north)
 ==================  ==========================  ====================================
 
 ``W_tile`` is the only free choice. A wider tile makes the top wider, and
 with the 2:1 outline also taller, while the tile itself gets shorter. The
-spine therefore grows with the tile's width. With the trial figures a tile of
-940 um would bring the spine to about 55% and the die to about 4.23 mm2, and
-930 um would overfill it (62%). The first pass through layout keeps 990 um,
-with a spine at 36%, because both levels' flows were built and timed on it.
-Narrowing the tile to 940 um is planned for the next floorplan iteration: it
-saves about 10% of the die and shortens the broadcast by about 150 um, and it
-changes no target.
+spine therefore grows with the tile's width. With the measured figures a
+tile of about 910 um would bring the spine to about 55% and the die to about
+4.0 mm2 (2,820 x 1,410 um). The first pass through layout keeps 990 um, with a spine at 28%,
+because both levels' flows were built and timed on it. Narrowing the tile is
+planned for the next floorplan iteration: it saves about 15% of the die and
+shortens the broadcast by about 240 um, and it changes no target.
 
 Inside the tile, the SRAM takes 784 of the 990 um width and 191 of the
-548 um height. A keep-out halo of 10 um around its west, east and north sides
+518 um height. A keep-out halo of 10 um around its west, east and north sides
 keeps cells off its pin edge. That leaves about 100 um at each end and a band
-of about 340 um for the logic.
+of about 310 um for the logic.
 
 Timing budgets
 --------------
@@ -526,6 +526,19 @@ straps. Because TopMetal1 runs vertically, it crosses the Metal5 straps of an
 R0 tile and of an MX tile alike. Over the spine and channels, the Metal1 rails
 connect to TopMetal1 through via stacks. The chip's bumps feed the grid on
 TopMetal2.
+
+The TopMetal2 straps are 10 um wide and alternate VSS and VDD every 30 um
+(VSS centred at y = 18.78 um + 60k, VDD at 48.78 um + 60k). The bumps form a
+regular array with a pitch of 180 um for each rail. VDD bumps sit on every
+third VDD strap from y = 108.78 um, at x = 90 um and every 180 um after it.
+VSS bumps sit on every third VSS strap from y = 198.78 um, at x = 180 um and
+every 180 um after it. The two rails are therefore staggered by 90 um in
+both directions, and the block has 136 VDD and 128 VSS bumps. At this pitch
+no point of the grid is more than about 130 um of thick metal away from a
+bump of its own rail, and every tile lies under about 15 bumps of each rail,
+so most of the drop stays in the via stacks and inside the tiles rather than
+in TopMetal1 and TopMetal2. Sign-off takes these positions as the feed
+points of its IR analysis.
 
 TopMetal2 lines wider than 5 um must keep 5 um apart where they run side by
 side for more than 50 um (the kit's rule TM2.bR). This applies to straps and
