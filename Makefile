@@ -189,7 +189,7 @@ TILE_PLACED := $(TILE_RESULTS)/3_place.odb
 # Sign-off
 
 .PHONY: signoff signoff-tile
-signoff: signoff-tile own-checks
+signoff: signoff-tile own-checks formal
 
 signoff-tile: final-tile
 	signoff run signoff/ssc_tile.toml
@@ -221,3 +221,12 @@ pictures-tile: $(TILE)/final/ssc_tile.def
 	mkdir -p runs/pictures
 	$(call picture,$(PICTURE_LEFS),$<,runs/pictures/ssc_tile_final.png,600)
 	rm -f runs/pictures/ssc_tile_final.png.log
+
+# ---------------------------------------------------------------------------
+# Formal proof of the accumulator bound (the reason for the coverage
+# exclusion of its saturation)
+
+.PHONY: formal
+formal:
+	mkdir -p build/formal
+	sby -f -d build/formal/accumulator_bound formal/accumulator_bound.sby
