@@ -24,6 +24,13 @@ PNR_EXE := $(shell command -v laypnr)
 FLOW_TOOLS := OPENROAD_EXE=$(PNR_EXE) TOOL_CTS_TCL=$(abspath tools/clock_tree.tcl)
 pnr = $(PNR_EXE) -no_splash -exit -threads $(NUM_CORES)
 
+# $(call routable,log) fails unless global routing left every gcell edge
+# with free tracks. laypnr reports edges over the adjusted capacity as
+# GRT-9010 and says there whether any is over its tracks.
+routable = last=$$(grep "GRT-9010" $(1) | tail -1); \
+  if [ -n "$$last" ] && [[ "$$last" != *"all have free tracks"* ]]; then \
+    echo "global route ends with overflow: $$last"; exit 1; fi
+
 # Equivalence (eqcheck)
 # $(call equivalence,top,clocks,rtl,libraries,netlist,stages,folder,scan)
 # writes the job with tools/eqcheck_job.tcl and runs it in the folder, whose
