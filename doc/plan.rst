@@ -538,7 +538,9 @@ no point of the grid is more than about 130 um of thick metal away from a
 bump of its own rail, and every tile lies under about 15 bumps of each rail,
 so most of the drop stays in the via stacks and inside the tiles rather than
 in TopMetal1 and TopMetal2. Sign-off takes these positions as the feed
-points of its IR analysis.
+points of its IR analysis. With the workload's 38.9 mW (26.3 mW of it in
+the six tiles) it reads a drop of 0.11% (1.3 mV) at the top, far inside the
+top's 2.0%, so the grid would also serve a chip with a coarser bump array.
 
 TopMetal2 lines wider than 5 um must keep 5 um apart where they run side by
 side for more than 50 um (the kit's rule TM2.bR). This applies to straps and

@@ -11,6 +11,8 @@ Run   Level     Stage reached        WNS     TNS     Hold    Overflow  DRC  Area
 001   ssc_tile  placed, density 0.6  -0.092  -0.092  -0.609  n/a       n/a  135,694 logic
 001   ssc_tile  placed, density 0.7  +0.299  0.000   -0.609  n/a       n/a  135,694 logic
 002   ssc_top   placed               +1.370  0.000   +0.160  n/a       n/a  412,754 logic
+005   ssc_top   GDS, placed tile     +1.885  0.000   +0.102  0         n/a  n/a
 006   ssc_tile  routed, 54.7% used   +1.301  0.000   +0.071  0         0    139,665 logic
 007   ssc_tile  signed off           +1.100  0.000   +0.050  0         0    140,333 logic
+008   ssc_top   signed off           +1.438  0.000   +0.090  0         0    439,878 logic
 ====  ========  ===================  ======  ======  ======  ========  ===  =============

@@ -8,7 +8,7 @@ PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_FLOW := $(PROJECT_DIR)/flow/ssc_top
 
 # Repeatable runs
-export NUM_CORES = 8
+export NUM_CORES = 6
 export OR_SEED = 1
 
 # Netlist and constraints
@@ -20,8 +20,8 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/ssc_top_func.sdc
 export FLOW_SCAN_FREE = 1
 
 # Libraries
-# The tiles are macros, timed by the abstract made from the tile's placed
-# database, one Liberty file for each corner.
+# The tiles are macros with one Liberty view for each corner, from the placed
+# tile's abstract or the routed tile's own views (TILE_VIEWS in top.mk).
 export TILE_ABSTRACT ?= $(PROJECT_DIR)/build/ssc_top/abstract
 export CORNERS = slow fast
 export ADDITIONAL_LEFS = $(TILE_ABSTRACT)/ssc_tile.lef
@@ -36,6 +36,8 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
 export TOP_CHANNEL = 30
 export TOP_MARGIN = 30
+export MAKE_TRACKS = $(TOP_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 
 # The tiles are placed already, and the soft blockages of keepouts.tcl
 # stand in for halos. With the platform's 40 um halo the spine would lose a
@@ -75,11 +77,62 @@ export SCAN_NOT_LAST = *_sync.stage\[0\]* *_sync.first*
 
 # Repair and detailed placement
 # The stitched netlist must time every endpoint and port, and the placed
-# design must be legal with every supply pin on its net.
+# design must be legal with every supply pin on its net. Extraction reads
+# long nets a few percent above the estimates that repair works on, which
+# put a tile output 2% over its capacitance limit, so repair keeps 10% of
+# each limit in hand.
 export PRE_RESIZE_TCL = $(TOP_FLOW)/check_constraints.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/placed_checks.tcl
+export CAP_MARGIN = 10
 
 # Routing layers
 # Signals stay on Metal1 to Metal5. TopMetal1 and TopMetal2 carry power only.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# Clock tree
+# clock_trunk.tcl builds both trunks and the taps, and hands the tap nets to
+# the tree builder, which makes the leaf trees. IHP's fanout limit of 8 binds
+# the leaves too. The trunk's buffers stand at most 800 um apart, where the
+# wire still adds less than the buffer.
+export PRE_CTS_TCL = $(TOP_FLOW)/clock_trunk.tcl
+export TOP_FLOW_DIR = $(TOP_FLOW)
+export TOP_TRUNK_BUFFER = sg13g2_buf_16
+export TOP_TAP_BUFFER = sg13g2_buf_8
+export TOP_TRUNK_STEP = 800
+export TOP_REGISTER_TAPS = 8
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 200
+export CLOCK_SKEW_LIMIT = 0.1
+
+# Balance and repair after the tree
+# balance_tree.tcl evens out the taps against each other and against the
+# tiles' insertion delay, then the SDC is read again before repair, since the
+# port budgets count from the mean clock arrival of the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+export FLOW_SDC = $(SDC_FILE)
+export TILE_SLOW_LIB = $(TILE_ABSTRACT)/ssc_tile_slow.lib
+export TOP_PAD_BUFFERS = sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16
+export TOP_PORT_BUFFER = sg13g2_buf_4
+export HOLD_SLACK_MARGIN = 0.05
+
+# Routing
+# The tiles' abstracts carry no antenna values, so tile_antennas.tcl puts
+# diodes at their edges before global routing. The router then repairs what
+# its own check finds, after global and after detailed routing.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
+export TOP_ANTENNA_CELL = sg13g2_antennanp
+
+# Fill cells only: decap cells break the kit's M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# GDS
+# The tile's GDS holds its SRAM. With the placed tile's views there is no
+# tile GDS yet, so top.mk lets the tiles stay empty in the GDS.
+export TILE_GDS ?=
+export ADDITIONAL_GDS = $(TILE_GDS)
+
+# ECO on the routed database
+export ECO_HOLD_MARGIN = 0.02

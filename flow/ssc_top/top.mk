@@ -1,4 +1,4 @@
-# ssc_top, from the tile abstract to placement
+# ssc_top, from the tile's views to GDS and sign-off
 # Included by the project's Makefile after the tile's rules, whose stamp and
 # unmatched_constraints it uses.
 
@@ -9,17 +9,47 @@ TOP_RTL := rtl/ssc_sync.sv rtl/ssc_reset_sync.sv rtl/ssc_clock_gate.sv \
 TOP_SDC := constraints/ssc_top_func.sdc constraints/ssc_top_shift.sdc constraints/ssc_top_ports.sdc
 TOP_CONFIG := flow/ssc_top/config.mk
 TOP_RESULTS = $(TOP)/results/ihp-sg13g2/ssc_top/base
+TOP_ECO_RESULTS = $(TOP)/results/ihp-sg13g2/ssc_top/eco
 TOP_LOGS = $(TOP)/logs/ihp-sg13g2/ssc_top/base
+TOP_REPORTS = $(TOP)/reports/ihp-sg13g2/ssc_top/base
+TOP_CORES := 6
+
+# Tile views
+# TILE_VIEWS=placed times the tiles by an abstract of the placed tile, which
+# lets the top go ahead before the tile is routed, as the landing checks do.
+# TILE_VIEWS=final takes the routed tile's own views and GDS, and sign-off
+# builds the top on them.
+TILE_VIEWS ?= placed
+TILE_PLACED_VIEWS := $(TOP)/abstract
+ifeq ($(TILE_VIEWS),final)
+TILE_ABSTRACT := $(TILE)/abstract
+TILE_LAYOUT := $(TILE)/final/ssc_tile.def
+TILE_GDS_ARGS := TILE_GDS=$(abspath $(TILE)/final/ssc_tile.gds)
+else
+TILE_ABSTRACT := $(TILE_PLACED_VIEWS)
+TILE_LAYOUT :=
+TILE_GDS_ARGS := GDS_ALLOW_EMPTY='ssc_tile|RM_IHPSG13_.*'
+endif
+
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP)) \
   SYNTH_NETLIST_FILES=$(abspath $(TOP)/synth/ssc_top.v) TILE_ABSTRACT=$(abspath $(TILE_ABSTRACT)) \
-  $(FLOW_TOOLS)
+  $(TILE_GDS_ARGS) $(FLOW_TOOLS)
 
 .PHONY: abstract-tile-placed synth-top floorplan-top place-top early-top
-abstract-tile-placed: $(TILE_ABSTRACT)/ssc_tile.lef
+.PHONY: cts-top grt-top route-top eco-top final-top signoff-top
+abstract-tile-placed: $(TILE_PLACED_VIEWS)/ssc_tile.lef
 synth-top: $(TOP)/synth/ssc_top.v
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 place-top: $(TOP)/placed.def
+cts-top: $(TOP_RESULTS)/4_cts.odb
+grt-top: $(TOP_RESULTS)/5_1_grt.odb
+route-top: $(TOP_RESULTS)/5_route.odb
+eco-top: $(TOP_ECO_RESULTS)/5_route.odb
+final-top: $(TOP)/final/ssc_top.def
+
+# Every step of the top runs on the top's own share of the machine
+$(TOP)/%: private NUM_CORES := $(TOP_CORES)
 
 # Tile abstract from its placed database
 # One Liberty view a corner, each from a session with only that corner's
@@ -28,7 +58,6 @@ place-top: $(TOP)/placed.def
 # finds arcs on scan_in and scan_out, and without set_driving_cell, whose
 # cell would be counted into every arc.
 TILE_PLACED ?= $(TILE_RESULTS)/3_place.odb
-TILE_ABSTRACT := $(TOP)/abstract
 TILE_LIBS_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT_SRAM)/lib/$(SRAM)_slow_1p08V_125C.lib
 TILE_LIBS_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT_SRAM)/lib/$(SRAM)_typ_1p20V_25C.lib
 TILE_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT_SRAM)/lib/$(SRAM)_fast_1p32V_m55C.lib
@@ -36,7 +65,7 @@ TILE_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT_S
 $(TOP)/stamps/abstract: FORCE
 	$(call stamp,$(TILE_PLACED) $(TILE_SDC) flow/ssc_top/abstract.tcl)
 
-$(TILE_ABSTRACT)/ssc_tile.lef: $(TOP)/stamps/abstract
+$(TILE_PLACED_VIEWS)/ssc_tile.lef: $(TOP)/stamps/abstract
 	mkdir -p $(@D)
 	awk '/^source constraints\//{while ((getline line < $$2) > 0) print line; next} {print}' \
 	  constraints/ssc_tile_func.sdc | grep -v '^set_driving_cell' > $(@D)/ssc_tile.sdc
@@ -69,7 +98,7 @@ $(TOP)/synth/ssc_top.v: $(TOP)/stamps/synth
 # Floorplan, scan swap and power grid
 $(TOP)/stamps/floorplan: $(TOP)/synth/ssc_top.v FORCE
 	$(call stamp,$< $(TOP_SDC) $(TILE_ABSTRACT)/ssc_tile.lef $(TOP_CONFIG) flow/ssc_top/floorplan.tcl \
-	  flow/ssc_top/keepouts.tcl flow/ssc_top/pins.tcl flow/ssc_top/pdn.tcl flow/scan_swap.tcl)
+	  flow/ssc_top/keepouts.tcl flow/ssc_top/pins.tcl flow/ssc_top/pdn.tcl flow/ssc_top/tracks.tcl flow/scan_swap.tcl)
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP)/stamps/floorplan
 	$(TOP_FLOW) do-yosys do-1_synth
@@ -97,3 +126,71 @@ $(TOP)/placed.def: $(TOP_RESULTS)/3_place.odb
 
 early-top: $(TOP)/placed.def
 	signoff run signoff/ssc_top.toml --early $< -D tile_views=$(TILE_ABSTRACT)
+
+# Clock tree
+# Both trunks and the taps are built by clock_trunk.tcl, the leaves by the
+# tree builder, and the taps are balanced against each other and against the
+# tiles' insertion delay before repair.
+$(TOP)/stamps/cts: $(TOP_RESULTS)/3_place.odb FORCE
+	$(call stamp,$< $(TOP_RESULTS)/3_place.sdc $(TOP_SDC) $(TOP_CONFIG) $(TILE_ABSTRACT)/ssc_tile_slow.lib \
+	  flow/ssc_top/clock_trunk.tcl flow/ssc_top/balance_tree.tcl flow/ssc_top/post_cts.tcl)
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP)/stamps/cts
+	$(TOP_FLOW) do-cts
+	cat $(TOP_REPORTS)/4_clock_balance.rpt
+
+# Global routing
+# Detailed routing starts only from a global route that leaves no gcell edge
+# over its tracks. Edges over the adjusted capacity that still have free
+# tracks are allowed.
+$(TOP)/stamps/grt: $(TOP_RESULTS)/4_cts.odb FORCE
+	$(call stamp,$< $(TOP_RESULTS)/4_cts.sdc $(TOP_CONFIG) flow/ssc_top/global_route.tcl flow/ssc_top/tile_antennas.tcl)
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP)/stamps/grt
+	$(TOP_FLOW) do-5_1_grt
+	@$(call routable,$(TOP_LOGS)/5_1_grt.log)
+
+# Detailed routing and fill cells
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# ECO on the routed database
+# eco.tcl repairs what the extracted timing and the router's last checks
+# show, and writes the result as the routed database of the flow variant
+# eco, from which the final steps run.
+$(TOP)/stamps/eco: $(TOP_RESULTS)/5_route.odb FORCE
+	$(call stamp,$< $(TOP_RESULTS)/5_route.sdc $(TOP_CONFIG) flow/ssc_top/eco.tcl)
+
+$(TOP_ECO_RESULTS)/5_route.odb: $(TOP)/stamps/eco
+	rm -f $@
+	$(TOP_FLOW) FLOW_VARIANT=eco ECO_SOURCE=$(abspath $(TOP_RESULTS)) RUN_SCRIPT=$(abspath flow/ssc_top/eco.tcl) \
+	  RUN_LOG_NAME_STEM=5_eco run
+	test -f $@
+	cat $(TOP)/reports/ihp-sg13g2/ssc_top/eco/5_eco.rpt
+
+# Final reports, GDS and the files that sign-off reads
+# The platform's layer map puts pin shapes on the drawing datatype of their
+# layer as well as on the pin datatype, so the kit's decks see them as they
+# are.
+$(TOP)/final/ssc_top.def: $(TOP_ECO_RESULTS)/5_route.odb $(TILE_LAYOUT)
+	$(TOP_FLOW) FLOW_VARIANT=eco do-final do-gds
+	mkdir -p $(@D)
+	cp $(TOP_ECO_RESULTS)/6_final.def $@
+	cp $(TOP_ECO_RESULTS)/6_final.v $(@D)/ssc_top.v
+	cp $(TOP_ECO_RESULTS)/6_final.spef $(@D)/ssc_top.spef
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(@D)/ssc_top.gds
+
+# Sign-off of the top, after the tile's, on the routed tile's views
+signoff: signoff-top
+signoff-top: signoff-tile
+	$(MAKE) --no-print-directory final-top TILE_VIEWS=final
+	signoff run signoff/ssc_top.toml
+
+# Final layout picture
+.PHONY: pictures-top
+pictures: pictures-top
+pictures-top:
+	$(MAKE) --no-print-directory final-top TILE_VIEWS=final
+	mkdir -p runs/pictures
+	$(call picture,$(PICTURE_LEFS) $(TILE)/abstract/ssc_tile.lef,$(TOP)/final/ssc_top.def,runs/pictures/ssc_top_final.png,600)
+	rm -f runs/pictures/*.log

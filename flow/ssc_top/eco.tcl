@@ -1,0 +1,74 @@
+# ECO on the routed top, from the base run into this flow variant
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_SOURCE)/5_route.odb
+read_sdc $::env(ECO_SOURCE)/5_route.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set report [open $::env(REPORTS_DIR)/5_eco.rpt w]
+
+proc eco_figures {report label} {
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  set figures [format "%-26s setup %7.3f ns, hold %7.3f ns, antennas %d" $label \
+    [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] [check_antennas]]
+  puts $report $figures
+  utl::info FLW 960 $figures
+  return [list [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+}
+
+# Extracted timing of the routed database
+# The extraction reaches the timer only through a SPEF file.
+proc eco_extract {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+}
+
+define_process_corner -ext_model_index 0 X
+eco_extract $::env(RESULTS_DIR)/5_eco_routed.spef
+lassign [eco_figures $report "routed"] setup hold
+set antennas [check_antennas]
+
+# Repair
+# Where nothing fails, the database passes through unchanged. Otherwise the
+# fillers come out so that repair has room, and only the nets whose pins
+# changed are routed again.
+if {$setup < 0 || $hold < $::env(ECO_HOLD_MARGIN) || $antennas} {
+  report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields {slew cap} \
+    -digits 3 > $::env(REPORTS_DIR)/5_eco_hold.rpt
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap} \
+    -digits 3 > $::env(REPORTS_DIR)/5_eco_setup.rpt
+  # The incremental route falls back on estimated parasitics, so the
+  # extracted ones are read in again for the repair.
+  remove_fillers
+  global_route -start_incremental
+  read_spef $::env(RESULTS_DIR)/5_eco_routed.spef
+  if {$setup < 0} {
+    repair_timing -setup -setup_margin 0 -verbose
+  }
+  if {$hold < $::env(ECO_HOLD_MARGIN)} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+
+  # Antennas on the rerouted nets
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+  }
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+}
+
+# The database goes out before the last extraction, which drops the
+# router's patches.
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+write_db $::env(RESULTS_DIR)/5_route.odb
+eco_extract $::env(RESULTS_DIR)/5_eco_final.spef
+eco_figures $report "after ECO"
+close $report
