@@ -176,6 +176,9 @@ ci-tile: check-floorplan-tile test-floorplan-tile equiv-tile early-tile
 TILE_PLACED := $(TILE_RESULTS)/3_place.odb
 -include flow/ssc_top/top.mk
 
+# Hand-off views of both levels (make handoff)
+-include flow/handoff.mk
+
 # ---------------------------------------------------------------------------
 # The project's own checks: what the sign-off command does not measure
 # (scan shift, four-state reset, flat timing, clock tree, floorplan rules).

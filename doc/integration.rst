@@ -125,6 +125,50 @@ SDC                  ``ssc_top``            constraints for the ``func`` and ``s
                                             modes
 ===================  =====================  ==================================================
 
+Hand-off files
+--------------
+
+``make handoff`` collects the views in ``build/handoff``. It builds the top on
+the routed tile's views and takes the parasitics from the sign-off run of each
+level, so it must follow ``make signoff``. It stops if that run read another
+layout than the one in ``build``.
+
+======================  ================================================================
+File                    Contents
+======================  ================================================================
+``ssc_top.gds``         layout of the top, with the six tiles and their SRAMs merged in
+``ssc_top.lef``         abstract of the top, with antenna data on the pins
+``ssc_top.v``           final netlist of the top, with six instances of ``ssc_tile``
+``ssc_top_slow.lib``    timing model of the top at the slow corner
+``ssc_top_fast.lib``    timing model of the top at the fast corner
+``ssc_top_slow.spef``   parasitics of the top at the slow corner
+``ssc_top_fast.spef``   parasitics of the top at the fast corner
+``ssc_top_func.sdc``    constraints of the functional mode
+``ssc_top_shift.sdc``   constraints of the scan shift mode
+``ssc_tile.gds``        layout of the tile, with its SRAM
+``ssc_tile.lef``        abstract of the tile
+``ssc_tile.v``          final netlist of the tile
+``ssc_tile_slow.lib``   timing model of the tile at the slow corner
+``ssc_tile_typ.lib``    timing model of the tile at the typical corner (1.20 V, 25 C)
+``ssc_tile_fast.lib``   timing model of the tile at the fast corner
+``ssc_tile_slow.spef``  parasitics of the tile at the slow corner
+``ssc_tile_fast.spef``  parasitics of the tile at the fast corner
+======================  ================================================================
+
+Each timing model was written in a session that had only its own corner's
+libraries and parasitics loaded. Its arcs include the block's clock tree but
+no on-chip variation, so the chip must derate them like its own cells. For
+example, ``act_valid`` follows ``clk`` by 3.57 to 3.81 ns in the slow model
+and by 1.43 to 1.55 ns in the fast one, at a sharp clock edge and no load.
+The models leave the test pins free, so ``scan_en``, ``test_mode``,
+``scan_in`` and ``scan_out`` have arcs for the shift mode as well.
+
+The parasitics come from one extraction of the final layout, with the
+capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast one. The
+SDC files were written out on the final layout. Their port budgets refer to a
+register clock pin near the mean clock arrival (``-reference_pin``), and they
+need no other file.
+
 Scan
 ----
 

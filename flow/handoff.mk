@@ -1,0 +1,73 @@
+# Hand-off views of the tile and the top, collected in build/handoff
+# Included by the project's Makefile after top.mk, whose variables it uses.
+
+HANDOFF := build/handoff
+SIGNOFF_OUT := build/signoff
+TOP_LIBS_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(TILE)/abstract/ssc_tile_slow.lib
+TOP_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(TILE)/abstract/ssc_tile_fast.lib
+
+$(HANDOFF)/%: private NUM_CORES := $(TOP_CORES)
+
+# The top's views must come from the top built on the routed tile
+.PHONY: handoff
+ifeq ($(TILE_VIEWS),final)
+handoff: $(HANDOFF)/ssc_tile.lef $(HANDOFF)/ssc_top.gds $(HANDOFF)/ssc_top.lef \
+  $(HANDOFF)/ssc_top_func.sdc $(HANDOFF)/ssc_top_shift.sdc
+	ls -l $(HANDOFF)
+else
+handoff:
+	$(MAKE) --no-print-directory handoff TILE_VIEWS=final
+endif
+
+# Parasitics from sign-off
+# Sign-off extracts a level once and scales its capacitance for each corner,
+# and the top was signed off on those files. They are taken only if that run
+# read this very layout, which its report records by hash.
+signoff_layout = hash=$$(sha256sum < $(2) | cut -c1-64); \
+  if ! grep -q "$$hash" $(SIGNOFF_OUT)/$(1)/report.json; then \
+    echo "$(1): no sign-off run of $(2) in $(SIGNOFF_OUT), so there are no parasitics to hand off"; exit 1; fi
+
+# Tile
+$(HANDOFF)/ssc_tile.lef: $(TILE)/abstract/ssc_tile.lef $(TILE)/final/ssc_tile.def
+	@$(call signoff_layout,ssc_tile,$(TILE)/final/ssc_tile.def)
+	mkdir -p $(@D)
+	cp $(TILE)/final/ssc_tile.gds $(TILE)/final/ssc_tile.v $(@D)/
+	cp $(TILE)/abstract/ssc_tile_slow.lib $(TILE)/abstract/ssc_tile_typ.lib $(TILE)/abstract/ssc_tile_fast.lib $(@D)/
+	cp $(SIGNOFF_OUT)/ssc_tile/parasitics/slow_1p08V_125C.spef $(@D)/ssc_tile_slow.spef
+	cp $(SIGNOFF_OUT)/ssc_tile/parasitics/fast_1p32V_m40C.spef $(@D)/ssc_tile_fast.spef
+	cp $< $@
+
+# Top layout, netlist and parasitics
+$(HANDOFF)/ssc_top.gds: $(TOP)/final/ssc_top.def
+	@$(call signoff_layout,ssc_top,$<)
+	mkdir -p $(@D)
+	cp $(TOP)/final/ssc_top.v $(@D)/
+	cp $(SIGNOFF_OUT)/ssc_top/parasitics/slow_1p08V_125C.spef $(@D)/ssc_top_slow.spef
+	cp $(SIGNOFF_OUT)/ssc_top/parasitics/fast_1p32V_m40C.spef $(@D)/ssc_top_fast.spef
+	cp $(TOP)/final/ssc_top.gds $@
+
+# Top abstract and timing views, one corner a session
+# A session loads only its own corner's libraries and parasitics. With both
+# corners loaded, the fast view would get the slow clock-to-output. The SDC
+# is the flow's final one without set_driving_cell, because the buffer that
+# it puts on clk would be counted into every arc.
+$(HANDOFF)/ssc_top.lef: $(HANDOFF)/ssc_top.gds
+	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_views.odb
+	grep -v "^set_driving_cell" $(TOP_ECO_RESULTS)/6_final.sdc > $(TOP_ECO_RESULTS)/6_views.sdc
+	for corner in slow fast; do \
+	  cp $(@D)/ssc_top_$$corner.spef $(TOP_ECO_RESULTS)/6_views.spef; \
+	  $(TOP_FLOW) FLOW_VARIANT=eco do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=$$corner \
+	    > $(TOP)/views_$$corner.log 2>&1; \
+	  cp $(TOP_ECO_RESULTS)/ssc_top_$$corner.lib $(@D)/; \
+	done
+	cp $(TOP_ECO_RESULTS)/ssc_top.lef $@
+
+# Constraints of each mode
+# The port budgets count from the mean clock arrival of the built tree, so
+# the files are written out from a session with the final layout loaded.
+# Unlike the views, they keep set_driving_cell.
+$(HANDOFF)/ssc_top_%.sdc: $(HANDOFF)/ssc_top.gds constraints/ssc_top_%.sdc constraints/ssc_top_ports.sdc
+	HANDOFF_DATABASE=$(TOP_ECO_RESULTS)/6_final.odb HANDOFF_MODE_SDC=constraints/ssc_top_$*.sdc \
+	  HANDOFF_LIBS_slow="$(TOP_LIBS_slow)" HANDOFF_LIBS_fast="$(TOP_LIBS_fast)" \
+	  HANDOFF_SPEF_slow=$(@D)/ssc_top_slow.spef HANDOFF_SPEF_fast=$(@D)/ssc_top_fast.spef \
+	  HANDOFF_SDC=$@ $(pnr) flow/handoff_sdc.tcl > $(TOP)/handoff_$*.log 2>&1
