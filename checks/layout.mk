@@ -95,14 +95,14 @@ $(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call flat_session,
 
 # Floorplan rules of both levels
 check-top-layout: $(LAYOUT_CHECKS)/top_layout/pass
-$(LAYOUT_CHECKS)/top_layout/pass: $(LAYOUT_TOP_DEF) $(LAYOUT_TILE_LEF) checks/top_layout.tcl
+$(LAYOUT_CHECKS)/top_layout/pass: $(LAYOUT_TOP_DEF) $(LAYOUT_TILE_LEF) checks/top_layout.tcl checks/layout_setup.tcl
 	mkdir -p $(@D)
 	export CHECK_LEFS="$(LAYOUT_LEFS) $(LAYOUT_TILE_LEF)" CHECK_DEF=$(LAYOUT_TOP_DEF); \
 	  $(call layout_session,checks/top_layout.tcl,$(@D)/session.log)
 	touch $@
 
 check-tile-layout: $(LAYOUT_CHECKS)/tile_layout/pass
-$(LAYOUT_CHECKS)/tile_layout/pass: $(LAYOUT_TILE_DEF) $(TILE_CONFIG) checks/tile_layout.tcl
+$(LAYOUT_CHECKS)/tile_layout/pass: $(LAYOUT_TILE_DEF) $(TILE_CONFIG) checks/tile_layout.tcl checks/layout_setup.tcl
 	mkdir -p $(@D)
 	export CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_DEF=$(LAYOUT_TILE_DEF) CHECK_CONFIG=$(TILE_CONFIG); \
 	  $(call layout_session,checks/tile_layout.tcl,$(@D)/session.log)

@@ -402,6 +402,41 @@ proc is_input {module net} {
                 [dict get $::modules $module ports $net] eq "input"}]
 }
 
+# One step back from a net towards its source, for the clock and chain
+# traces. An assign, buffer or inverter is passed: the caller's net moves to
+# its input, an inverter toggles the caller's inverted flag, and the result
+# is empty. Any other driver gives {cell INST CELL PIN}, a bad driver {error
+# TEXT}, and a cell that the trace has passed before {loop TEXT}.
+proc step_back {module net_name inverted_name seen_name} {
+  upvar 1 $net_name net $inverted_name inverted $seen_name seen
+  set found [driver $module $net]
+  if {[lindex $found 0] eq "error"} {
+    return $found
+  }
+  lassign $found -> inst pin
+  if {$inst eq ""} {
+    set net $pin
+    return {}
+  }
+  if {[dict exists $seen $inst]} {
+    return [list loop "loop through $inst"]
+  }
+  dict set seen $inst 1
+  set cell [cell_of $module $inst]
+  switch [kind $cell] {
+    buffer {
+      set net [net_of $module $inst [lindex [dict get $::cells $cell inputs] 0]]
+      return {}
+    }
+    inverter {
+      set inverted [expr {!$inverted}]
+      set net [net_of $module $inst [lindex [dict get $::cells $cell inputs] 0]]
+      return {}
+    }
+  }
+  return [list cell $inst $cell $pin]
+}
+
 # Clock root of a net: the module input that it comes from through buffers,
 # inverters and clock gates, with a leading ! when inverted
 proc clock_root {module net} {
@@ -412,35 +447,18 @@ proc clock_root {module net} {
   set inverted 0
   set seen {}
   while {![is_input $module $net]} {
-    set found [driver $module $net]
-    if {[lindex $found 0] eq "error"} {
-      return [list error "clock of $module: [lindex $found 1]"]
-    }
-    lassign $found -> inst pin
-    if {$inst eq ""} {
-      set net $pin
+    set step [step_back $module net inverted seen]
+    if {$step eq ""} {
       continue
     }
-    if {[dict exists $seen $inst]} {
-      return [list error "clock of $module: loop through $inst"]
+    if {[lindex $step 0] ne "cell"} {
+      return [list error "clock of $module: [lindex $step 1]"]
     }
-    dict set seen $inst 1
-    set cell [cell_of $module $inst]
-    switch [kind $cell] {
-      buffer {
-        set net [net_of $module $inst [lindex [dict get $::cells $cell inputs] 0]]
-      }
-      inverter {
-        set inverted [expr {!$inverted}]
-        set net [net_of $module $inst [lindex [dict get $::cells $cell inputs] 0]]
-      }
-      gate {
-        set net [net_of $module $inst [dict get $::cells $cell gate_clock]]
-      }
-      default {
-        return [list error "clock of $module passes through $cell $inst"]
-      }
+    lassign $step -> inst cell
+    if {[kind $cell] ne "gate"} {
+      return [list error "clock of $module passes through $cell $inst"]
     }
+    set net [net_of $module $inst [dict get $::cells $cell gate_clock]]
   }
   set root [expr {$inverted ? "!$net" : $net}]
   dict set ::clock_roots $module $start [list ok $root]
@@ -458,28 +476,20 @@ proc chain {module net} {
   set seen {}
   set inverted 0
   while {![is_input $module $net]} {
-    set found [driver $module $net]
-    if {[lindex $found 0] eq "error"} {
-      return [list error "in $module after [llength $flops] flops: [lindex $found 1]"]
+    set step [step_back $module net inverted seen]
+    switch [lindex $step 0] {
+      "" {
+        continue
+      }
+      error {
+        return [list error "in $module after [llength $flops] flops: [lindex $step 1]"]
+      }
+      loop {
+        return [list error "in $module: [lindex $step 1]"]
+      }
     }
-    lassign $found -> inst pin
-    if {$inst eq ""} {
-      set net $pin
-      continue
-    }
-    if {[dict exists $seen $inst]} {
-      return [list error "in $module: loop through $inst"]
-    }
-    dict set seen $inst 1
-    set cell [cell_of $module $inst]
+    lassign $step -> inst cell pin
     switch [kind $cell] {
-      buffer {
-        set net [net_of $module $inst [lindex [dict get $::cells $cell inputs] 0]]
-      }
-      inverter {
-        set inverted [expr {!$inverted}]
-        set net [net_of $module $inst [lindex [dict get $::cells $cell inputs] 0]]
-      }
       scan {
         set scan [dict get $::cells $cell scan]
         if {[dict exists $scan test_scan_out_inverted] && $pin eq [dict get $scan test_scan_out_inverted]} {

@@ -1,25 +1,7 @@
 # Floorplan rules of the ssc_tile layout
 
-set failures 0
-proc fail {check text} {
-  global failures
-  incr failures
-  puts "FAIL $check: $text"
-}
-
-proc report {name value} {
-  puts [format "  %-34s %s" $name $value]
-}
-
-foreach lef $::env(CHECK_LEFS) {
-  read_lef $lef
-}
-read_def $::env(CHECK_DEF)
-set block [ord::get_db_block]
-set dbu [expr {double([$block getDbUnitsPerMicron])}]
-set die [$block getDieArea]
+source [file join [file dirname [info script]] layout_setup.tcl]
 set core [$block getCoreArea]
-puts "Layout check of $::env(CHECK_DEF)"
 
 # Utilization after the tree
 # Cells and the SRAM over the core, without fill and decap cells (class CORE

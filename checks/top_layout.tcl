@@ -1,25 +1,7 @@
 # Floorplan rules of the ssc_top layout
 
-set failures 0
-proc fail {check text} {
-  global failures
-  incr failures
-  puts "FAIL $check: $text"
-}
-
-proc report {name value} {
-  puts [format "  %-34s %s" $name $value]
-}
-
-foreach lef $::env(CHECK_LEFS) {
-  read_lef $lef
-}
-read_def $::env(CHECK_DEF)
-set block [ord::get_db_block]
+source [file join [file dirname [info script]] layout_setup.tcl]
 set tech [[ord::get_db] getTech]
-set dbu [expr {double([$block getDbUnitsPerMicron])}]
-set die [$block getDieArea]
-puts "Layout check of $::env(CHECK_DEF)"
 
 proc um {value} {
   global dbu

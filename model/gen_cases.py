@@ -283,10 +283,14 @@ class Stage:
         return self.script.sample(bank, weights, sensors, points)
 
 
-def begin(name, seed, purpose):
+def begin(name, seed, purpose, heading=None):
+    """Both resets, then cell (0,0) refilled into slots 0 to 3 and mapped on bank A, as every case starts."""
     script = CaseScript(name, seed, matrix_of, [HEADER, "# " + purpose])
     stage = Stage(script, seed)
     script.reset("both")
+    if heading:
+        script.comment(heading)
+    stage.load(0, cell_points(0, 0), (0, 1, 2, 3))
     return script, stage
 
 
@@ -299,6 +303,21 @@ def usable_slots(script):
 def error_clear(script):
     script.packet([error_clear_header()])
     script.check_error(0)
+
+
+def settle_and_check(script):
+    script.settle()
+    script.check_error(0)
+
+
+def check_and_clear(script, flags):
+    script.check_error(flags)
+    error_clear(script)
+
+
+def expect_error(script, words, flags):
+    script.packet(words)
+    check_and_clear(script, flags)
 
 
 # Cases
@@ -319,24 +338,75 @@ def tie_sample(script, stage, bank, weights, seed):
     return index
 
 
-def reload(script, stage, bank, cell, slots):
+# Cell (1,0) adds grid points (2,0) and (2,1) to cell (0,0) in slots 4 and 5, so bank B names it as slots 1, 4, 3, 5.
+SECOND_CELL_POINTS = {4: grid(2, 0), 5: grid(2, 1)}
+SECOND_CELL_SLOTS = (1, 4, 3, 5)
+
+
+def second_cell(stage):
+    for slot, point in SECOND_CELL_POINTS.items():
+        stage.refill(slot, point)
+    stage.write_map(1, cell_points(1, 0))
+
+
+def lose_slot(script, stage, tile, slot):
+    stage.content[tile][slot] = None
+    expect_error(script, [map_header(1, SECOND_CELL_SLOTS)], FLAG_MAP)
+
+
+def rewrite_slot(stage, tile, slot):
+    stage.refill(slot, SECOND_CELL_POINTS[slot], tiles=[tile])
+    stage.write_map(1, cell_points(1, 0))
+
+
+def cut_refill(script, stage, tile, word, delay):
+    script.reset("fabric", "word", word, delay, cut=refill_packet(tile, 4, matrix_of(grid(2, 0))))
+    lose_slot(script, stage, tile, 4)
+
+
+def finish_cell(stage, bank, cell, first, second):
+    """Refills the two new slots of a cell, the first of which tile 0 already holds, and maps the cell."""
+    stage.refill(*first, tiles=range(1, 6))
+    stage.refill(*second)
+    stage.write_map(bank, cell_points(*cell))
+
+
+class WaitingSample:
+    """A sample sent before the map that it waits for, with what it needs to be worked out under the old map."""
+
+    def __init__(self, script, stage, bank, weights, points):
+        self.script = script
+        self.weights = weights
+        states = script.reference.states
+        sensors = stage.signals.next()
+        self.operands = tuple(sensors) + states
+        self.index = script.sample(bank, weights, sensors, points)
+
+    def same_under(self, old_points):
+        old = compute_rows([matrix_of(point) for point in old_points], self.weights, self.operands)
+        return tuple(old[:COMMANDS]) == self.script.reference_results[self.index]
+
+
+def reload(script, stage, bank, cell, slots, positions, waiting=None):
+    """Refills and maps a cell after a reset and runs samples on it. A waiting sample goes in before the refills."""
     stage.forget()
+    if waiting:
+        stage.sample(bank, *waiting, points=cell_points(*cell))
     stage.load(bank, cell_points(*cell), slots)
+    for fx, fy in positions:
+        stage.sample(bank, fx, fy)
+    settle_and_check(script)
 
 
 def workload():
-    script, stage = begin("workload", 11, "sustained workload at 100 kHz with three grid crossings, then back-to-back pairs")
-
-    script.comment("first map, cell (0,0) on bank A")
-    stage.load(0, cell_points(0, 0), (0, 1, 2, 3))
+    script, stage = begin("workload", 11, "sustained workload at 100 kHz with three grid crossings, then back-to-back pairs",
+                          heading="first map, cell (0,0) on bank A")
     script.sync()
 
     script.comment("cell (0,0), refill for cell (1,0) at the full fabric rate, crossing to B at sample 5")
     script.setting("pace", 1150)
     script.setting("refill_rate", 100)
-    stage.refill(4, grid(2, 0))
-    stage.refill(5, grid(2, 1))
-    stage.write_map(1, cell_points(1, 0))
+    second_cell(stage)
     for n in range(5):
         stage.sample(0, 0.55 + 0.09 * n, 0.30 + 0.06 * n)
     crossing = stage.sample(1, 0.02, 0.60)
@@ -348,9 +418,7 @@ def workload():
     stage.sample(1, 0.10, 0.66)
     stage.sample(1, 0.18, 0.72)
     script.sync()
-    stage.refill(0, grid(1, 2), tiles=range(1, 6))
-    stage.refill(2, grid(2, 2))
-    stage.write_map(0, cell_points(1, 1))
+    finish_cell(stage, 0, (1, 1), (0, grid(1, 2)), (2, grid(2, 2)))
     stage.sample(1, 0.26, 0.80)
     stage.sample(1, 0.34, 0.90)
     crossing = stage.sample(0, 0.42, 0.03)
@@ -362,9 +430,7 @@ def workload():
     stage.refill(1, grid(3, 1), tiles=[0])
     stage.sample(0, 0.62, 0.17)
     script.sync()
-    stage.refill(1, grid(3, 1), tiles=range(1, 6))
-    stage.refill(4, grid(3, 2))
-    stage.write_map(1, cell_points(2, 1))
+    finish_cell(stage, 1, (2, 1), (1, grid(3, 1)), (4, grid(3, 2)))
     stage.sample(0, 0.72, 0.24)
     stage.sample(0, 0.82, 0.30)
     crossing = stage.sample(1, 0.01, 0.36)
@@ -376,53 +442,34 @@ def workload():
         stage.sample(1, 0.05 + 0.04 * n, 0.40 + 0.02 * n)
         if n == 1:
             script.settle()
-    script.settle()
-    script.check_error(0)
+    settle_and_check(script)
     return script
 
 
 def power_up():
-    script, stage = begin("power_up", 12, "refill, map and first samples after power-up and after compute resets")
-
-    script.comment("first refill, map and samples")
-    stage.load(0, cell_points(0, 0), (0, 1, 2, 3))
+    script, stage = begin("power_up", 12, "refill, map and first samples after power-up and after compute resets",
+                          heading="first refill, map and samples")
     for n in range(3):
         stage.sample(0, 0.2 + 0.1 * n, 0.5)
-    script.settle()
-    script.check_error(0)
+    settle_and_check(script)
 
     script.comment("compute reset while idle, then a map before any refill")
     script.reset("compute")
     stage.forget()
-    script.packet([map_header(0, (0, 1, 2, 3))])
-    script.check_error(FLAG_MAP)
-    error_clear(script)
+    expect_error(script, [map_header(0, (0, 1, 2, 3))], FLAG_MAP)
 
     script.comment("a sample waits for the new map, the slots get other grid points")
-    first = cell_points(5, 5)
-    script.sample(0, bilinear(0.4, 0.4), stage.signals.next(), first)
-    stage.load(0, first, (3, 2, 1, 0))
-    stage.sample(0, 0.45, 0.45)
-    script.settle()
-    script.check_error(0)
+    reload(script, stage, 0, (5, 5), (3, 2, 1, 0), [(0.45, 0.45)], waiting=(0.4, 0.4))
 
     script.comment("the same again")
     script.reset("compute")
-    stage.forget()
-    second = cell_points(8, 2)
-    script.sample(1, bilinear(0.7, 0.1), stage.signals.next(), second)
-    stage.load(1, second, (5, 1, 4, 2))
-    stage.sample(1, 0.75, 0.15)
-    stage.sample(1, 0.8, 0.2)
-    script.settle()
-    script.check_error(0)
+    reload(script, stage, 1, (8, 2), (5, 1, 4, 2), [(0.75, 0.15), (0.8, 0.2)], waiting=(0.7, 0.1))
     return script
 
 
 def latency_refill():
     script, stage = begin("latency_refill", 13, "latency while the refill stream runs at the full fabric rate")
 
-    stage.load(0, cell_points(0, 0), (0, 1, 2, 3))
     script.sync()
 
     script.comment("two rounds of refills into the free slots 4 and 5 beside twelve samples")
@@ -439,22 +486,18 @@ def latency_refill():
     stage.write_map(1, cell_points(1, 0))
     stage.sample(1, 0.05, 0.45)
     stage.sample(1, 0.1, 0.5)
-    script.settle()
-    script.check_error(0)
+    settle_and_check(script)
     return script
 
 
 def crossing():
     script, stage = begin("crossing", 14, "grid crossings sample by sample, the map cases R1 to R4 and refills that clear a map")
 
-    stage.load(0, cell_points(0, 0), (0, 1, 2, 3))
     script.sync()
 
     script.comment("crossing from cell (0,0) on A to cell (1,0) on B at sample 4")
     script.setting("pace", 400)
-    stage.refill(4, grid(2, 0))
-    stage.refill(5, grid(2, 1))
-    stage.write_map(1, cell_points(1, 0))
+    second_cell(stage)
     for n in range(4):
         stage.sample(0, 0.6 + 0.1 * n, 0.3)
     crossing_sample = stage.sample(1, 0.02, 0.32)
@@ -465,9 +508,7 @@ def crossing():
     stage.refill(0, grid(1, 2), tiles=[0])
     stage.sample(1, 0.12, 0.55)
     script.sync()
-    stage.refill(0, grid(1, 2), tiles=range(1, 6))
-    stage.refill(2, grid(2, 2))
-    stage.write_map(0, cell_points(1, 1))
+    finish_cell(stage, 0, (1, 1), (0, grid(1, 2)), (2, grid(2, 2)))
     stage.sample(1, 0.16, 0.80)
     stage.sample(0, 0.18, 0.05)
     stage.sample(0, 0.20, 0.15)
@@ -477,25 +518,17 @@ def crossing():
     script.setting("pace", 0)
     stage.refill(1, grid(0, 1), tiles=[0])
     script.settle()
-    states = script.reference.states
-    weights = bilinear(0.9, 0.2)
-    sensors = stage.signals.next()
-    waiting = script.sample(1, weights, sensors, cell_points(0, 1))
-    stage.refill(1, grid(0, 1), tiles=range(1, 6))
-    stage.refill(4, grid(0, 2))
-    stage.write_map(1, cell_points(0, 1))
+    waiting = WaitingSample(script, stage, 1, bilinear(0.9, 0.2), cell_points(0, 1))
+    finish_cell(stage, 1, (0, 1), (1, grid(0, 1)), (4, grid(0, 2)))
     script.sync()
-    old = compute_rows([matrix_of(point) for point in cell_points(1, 0)], weights, tuple(sensors) + states)
-    if tuple(old[:12]) == script.reference_results[waiting]:
+    if waiting.same_under(cell_points(1, 0)):
         raise SystemExit("crossing: the old map of R1 gives the same commands")
 
     script.comment("R2: a refill into a slot in use marks it stale, a map naming it is invalid")
     stage.refill(3, grid(7, 7), tiles=[2], accepted=False)
-    script.check_error(FLAG_IN_USE)
-    error_clear(script)
+    check_and_clear(script, FLAG_IN_USE)
     stage.write_map(0, cell_points(1, 1), accepted=False)
-    script.check_error(FLAG_MAP)
-    error_clear(script)
+    check_and_clear(script, FLAG_MAP)
 
     script.comment("R2 recovery: cross to cell (0,2) on A, rewrite the stale slot, name it again on B")
     stage.refill(2, grid(0, 3))
@@ -508,8 +541,7 @@ def crossing():
     script.sync()
     stage.write_map(1, cell_points(0, 1))
     stage.sample(1, 0.5, 0.95)
-    script.settle()
-    script.check_error(0)
+    settle_and_check(script)
 
     script.comment("R3: diagonal crossing to cell (1,0) needs three new points with two free slots")
     stage.refill(2, grid(1, 0))
@@ -535,11 +567,9 @@ def crossing():
     script.packet([map_header(1, (3, 4, 1, 0))])
     script.wait_cycles(200)
     script.setting("act_ready", 100)
-    script.check_error(FLAG_IN_USE)
-    error_clear(script)
+    check_and_clear(script, FLAG_IN_USE)
     stage.sample(1, 0.15, 0.1)
-    script.settle()
-    script.check_error(0)
+    settle_and_check(script)
 
     script.comment("refill into a slot that one field of a ready map names, then a sample that waits for a new map")
     plan = [(0, 3, 2), (1, 2, 0), (0, 1, 4), (1, 3, 1), (0, 0, 3), (1, 1, 5), (0, 2, 1), (1, 0, 4)]
@@ -558,15 +588,11 @@ def crossing():
         swapped = list(points)
         other = (field + 1) % 4
         swapped[field], swapped[other] = points[other], points[field]
-        states = script.reference.states
-        weights = bilinear(0.3, 0.2)
-        sensors = stage.signals.next()
-        waiting = script.sample(bank, weights, sensors, swapped)
+        waiting = WaitingSample(script, stage, bank, bilinear(0.3, 0.2), swapped)
         script.select_barrier()
         stage.write_map(bank, swapped)
         script.settle()
-        old = compute_rows([matrix_of(point) for point in points], weights, tuple(sensors) + states)
-        if tuple(old[:12]) == script.reference_results[waiting]:
+        if waiting.same_under(points):
             raise SystemExit("crossing: the old map gives the same commands for field %d" % field)
     script.check_error(0)
     return script
@@ -575,10 +601,7 @@ def crossing():
 def fabric_reset():
     script, stage = begin("fabric_reset", 15, "fabric reset alone during updates, refills and an idle stream")
 
-    stage.load(0, cell_points(0, 0), (0, 1, 2, 3))
-    stage.refill(4, grid(2, 0))
-    stage.refill(5, grid(2, 1))
-    stage.write_map(1, cell_points(1, 0))
+    second_cell(stage)
     script.sync()
     stage.sample(0, 0.3, 0.3)
     script.settle()
@@ -595,40 +618,23 @@ def fabric_reset():
     for delay, word in zip(range(6), (10, 25, 41, 60, 72, 78)):
         tile = delay
         script.sync()
-        script.reset("fabric", "word", word, delay, cut=refill_packet(tile, 4, matrix_of(grid(2, 0))))
-        stage.content[tile][4] = None
-        script.packet([map_header(1, (1, 4, 3, 5))])
-        script.check_error(FLAG_MAP)
-        error_clear(script)
-        stage.refill(4, grid(2, 0), tiles=[tile])
-        stage.write_map(1, cell_points(1, 0))
+        cut_refill(script, stage, tile, word, delay)
+        rewrite_slot(stage, tile, 4)
         stage.sample(1, 0.2, 0.4)
         stage.sample(0, 0.8, 0.4)
         script.settle()
 
     script.comment("at the header of a refill into a slot that is already invalid")
     for word, delay in ((0, 0), (1, 3)):
-        script.packet([refill_header(0, 4)] + matrix_words(grid(2, 0), 0)[:20])
-        script.check_error(FLAG_FORMAT)
-        error_clear(script)
-        script.reset("fabric", "word", word, delay, cut=refill_packet(0, 4, matrix_of(grid(2, 0))))
-        stage.content[0][4] = None
-        script.packet([map_header(1, (1, 4, 3, 5))])
-        script.check_error(FLAG_MAP)
-        error_clear(script)
-    stage.refill(4, grid(2, 0), tiles=[0])
-    stage.write_map(1, cell_points(1, 0))
+        expect_error(script, [refill_header(0, 4)] + matrix_words(grid(2, 0), 0)[:20], FLAG_FORMAT)
+        cut_refill(script, stage, 0, word, delay)
+    rewrite_slot(stage, 0, 4)
     script.sync()
 
     script.comment("during an update and a refill together")
     stage.sample(0, 0.6, 0.6)
-    script.reset("fabric", "word", 40, 2, cut=refill_packet(3, 4, matrix_of(grid(2, 0))))
-    stage.content[3][4] = None
-    script.packet([map_header(1, (1, 4, 3, 5))])
-    script.check_error(FLAG_MAP)
-    error_clear(script)
-    stage.refill(4, grid(2, 0), tiles=[3])
-    stage.write_map(1, cell_points(1, 0))
+    cut_refill(script, stage, 3, 40, 2)
+    rewrite_slot(stage, 3, 4)
     stage.sample(1, 0.3, 0.7)
     stage.sample(0, 0.7, 0.7)
     script.settle()
@@ -647,15 +653,13 @@ def fabric_reset():
     script.reset("fabric")
     stage.sample(0, 0.5, 0.7)
     stage.sample(0, 0.5, 0.75)
-    script.settle()
-    script.check_error(0)
+    settle_and_check(script)
     return script
 
 
 def compute_reset():
     script, stage = begin("compute_reset", 16, "compute reset alone during an update, inside a packet and between packets")
 
-    stage.load(0, cell_points(0, 0), (0, 1, 2, 3))
     for n in range(3):
         stage.sample(0, 0.3 + 0.1 * n, 0.3)
     script.sync()
@@ -663,137 +667,80 @@ def compute_reset():
     script.comment("during an update: the sample is lost, the next sample and packet come at once")
     stage.sample(0, 0.6, 0.3)
     script.reset("compute", "update", 0, 12)
-    stage.forget()
-    stage.bank_points[0] = cell_points(3, 3)
-    stage.sample(0, 0.5, 0.5)
-    reload(script, stage, 0, (3, 3), (0, 1, 2, 3))
-    stage.sample(0, 0.55, 0.5)
-    script.settle()
-    script.check_error(0)
+    reload(script, stage, 0, (3, 3), (0, 1, 2, 3), [(0.55, 0.5)], waiting=(0.5, 0.5))
 
     script.comment("inside a refill: the rest of the packet is discarded, the next packet applies")
     tail = [(0xF << 60) | word for word in junk_words(61, 85)]
     cut = [refill_header(2, 4)] + tail[:84]
     script.reset("compute", "word", 30, 3, cut=cut)
-    reload(script, stage, 0, (3, 3), (0, 1, 2, 3))
-    stage.sample(0, 0.6, 0.5)
-    stage.sample(0, 0.65, 0.5)
-    script.settle()
-    script.check_error(0)
+    reload(script, stage, 0, (3, 3), (0, 1, 2, 3), [(0.6, 0.5), (0.65, 0.5)])
 
     script.comment("with the stream idle: the next packet applies whole")
     script.reset("compute")
-    reload(script, stage, 1, (6, 1), (2, 3, 4, 5))
-    stage.sample(1, 0.2, 0.2)
-    stage.sample(1, 0.25, 0.2)
-    script.settle()
-    script.check_error(0)
+    reload(script, stage, 1, (6, 1), (2, 3, 4, 5), [(0.2, 0.2), (0.25, 0.2)])
 
     script.comment("two cycles after the last word of a packet: nothing is discarded")
     script.reset("compute", "word", 0, 2, cut=[error_clear_header()])
-    reload(script, stage, 1, (6, 1), (5, 4, 3, 2))
-    stage.sample(1, 0.3, 0.2)
-    script.settle()
-    script.check_error(0)
+    reload(script, stage, 1, (6, 1), (5, 4, 3, 2), [(0.3, 0.2)])
 
     script.comment("after the first word of a four-word packet: the rest is discarded up to refill_last")
     stage.sample(1, 0.35, 0.2)
     script.settle()
     script.reset("compute", "word", 0, 0, cut=[state_clear_header(), 7 << 60, 9 << 60, 5 << 60])
-    reload(script, stage, 0, (1, 1), (0, 1, 2, 3))
-    stage.sample(0, 0.4, 0.4)
-    stage.sample(0, 0.45, 0.4)
-    script.settle()
-    script.check_error(0)
+    reload(script, stage, 0, (1, 1), (0, 1, 2, 3), [(0.4, 0.4), (0.45, 0.4)])
     return script
 
 
 def wrong_length():
     script, stage = begin("wrong_length", 17, "short, long and cut refills leave their slot unusable until rewritten")
 
-    stage.load(0, cell_points(0, 0), (0, 1, 2, 3))
-    stage.refill(4, grid(2, 0))
-    stage.refill(5, grid(2, 1))
-    stage.write_map(1, cell_points(1, 0))
+    second_cell(stage)
     stage.sample(0, 0.4, 0.4)
     script.settle()
 
     script.comment("short refill, 40 payload words")
-    script.packet([refill_header(1, 4)] + matrix_words(grid(9, 9), 1)[:40])
-    stage.content[1][4] = None
-    script.check_error(FLAG_FORMAT)
-    error_clear(script)
-    script.packet([map_header(1, (1, 4, 3, 5))])
-    script.check_error(FLAG_MAP)
-    error_clear(script)
+    expect_error(script, [refill_header(1, 4)] + matrix_words(grid(9, 9), 1)[:40], FLAG_FORMAT)
+    lose_slot(script, stage, 1, 4)
     script.comment("a sample on B waits until the slot is rewritten and the map written")
     stage.sample(1, 0.1, 0.4)
-    stage.refill(4, grid(2, 0), tiles=[1])
-    stage.write_map(1, cell_points(1, 0))
+    rewrite_slot(stage, 1, 4)
     stage.sample(0, 0.9, 0.4)
     script.settle()
 
     script.comment("long refill, 85 payload words, the extra word a state clear that must be dropped")
-    script.packet(refill_packet(3, 5, matrix_of(grid(9, 8))) + [state_clear_header()])
-    stage.content[3][5] = None
-    script.check_error(FLAG_FORMAT)
-    error_clear(script)
-    script.packet([map_header(1, (1, 4, 3, 5))])
-    script.check_error(FLAG_MAP)
-    error_clear(script)
-    stage.refill(5, grid(2, 1), tiles=[3])
-    stage.write_map(1, cell_points(1, 0))
+    expect_error(script, refill_packet(3, 5, matrix_of(grid(9, 8))) + [state_clear_header()], FLAG_FORMAT)
+    lose_slot(script, stage, 3, 5)
+    rewrite_slot(stage, 3, 5)
     stage.sample(1, 0.2, 0.5)
     stage.sample(0, 0.8, 0.5)
     script.settle()
 
     script.comment("long refill with 90 payload words, short refills of 1 and 83 payload words")
-    script.packet(refill_packet(5, 4, matrix_of(grid(2, 0))) + junk_words(71, 6))
-    script.check_error(FLAG_FORMAT)
-    error_clear(script)
-    script.packet([refill_header(5, 4)] + matrix_words(grid(2, 0), 5)[:1])
-    script.check_error(FLAG_FORMAT)
-    error_clear(script)
-    script.packet([refill_header(5, 4)] + matrix_words(grid(2, 0), 5)[:83])
-    stage.content[5][4] = None
-    script.check_error(FLAG_FORMAT)
-    error_clear(script)
-    script.packet([map_header(1, (1, 4, 3, 5))])
-    script.check_error(FLAG_MAP)
-    error_clear(script)
+    expect_error(script, refill_packet(5, 4, matrix_of(grid(2, 0))) + junk_words(71, 6), FLAG_FORMAT)
+    expect_error(script, [refill_header(5, 4)] + matrix_words(grid(2, 0), 5)[:1], FLAG_FORMAT)
+    expect_error(script, [refill_header(5, 4)] + matrix_words(grid(2, 0), 5)[:83], FLAG_FORMAT)
+    lose_slot(script, stage, 5, 4)
 
     script.comment("a refill header that carries refill_last, into a slot that is already invalid")
-    script.packet([refill_header(5, 4)])
-    script.check_error(FLAG_FORMAT)
-    error_clear(script)
-    stage.refill(4, grid(2, 0), tiles=[5])
-    stage.write_map(1, cell_points(1, 0))
+    expect_error(script, [refill_header(5, 4)], FLAG_FORMAT)
+    rewrite_slot(stage, 5, 4)
     stage.sample(1, 0.3, 0.5)
     stage.sample(0, 0.7, 0.5)
     script.settle()
 
     script.comment("refill cut by a fabric reset")
-    script.reset("fabric", "word", 50, 1, cut=refill_packet(4, 4, matrix_of(grid(2, 0))))
-    stage.content[4][4] = None
-    script.packet([map_header(1, (1, 4, 3, 5))])
-    script.check_error(FLAG_MAP)
-    error_clear(script)
+    cut_refill(script, stage, 4, 50, 1)
     stage.sample(1, 0.4, 0.5)
-    stage.refill(4, grid(2, 0), tiles=[4])
-    stage.write_map(1, cell_points(1, 0))
+    rewrite_slot(stage, 4, 4)
     stage.sample(0, 0.6, 0.5)
-    script.settle()
-    script.check_error(0)
+    settle_and_check(script)
     return script
 
 
 def bad_codes():
     script, stage = begin("bad_codes", 18, "tile and slot codes 6 and 7 change no SRAM word and no map")
 
-    stage.load(0, cell_points(0, 0), (0, 1, 2, 3))
-    stage.refill(4, grid(2, 0))
-    stage.refill(5, grid(2, 1))
-    stage.write_map(1, cell_points(1, 0))
+    second_cell(stage)
     stage.sample(0, 0.5, 0.5)
     stage.sample(1, 0.5, 0.5)
     stage.sample(0, 0.6, 0.5)
@@ -802,21 +749,15 @@ def bad_codes():
     script.comment("refills with tile or slot code 6 or 7")
     codes = [(6, 0), (7, 1), (0, 6), (1, 7), (6, 6), (7, 7), (2, 6), (5, 7), (6, 3), (3, 7)]
     for number, (tile, slot) in enumerate(codes):
-        script.packet([refill_header(tile, slot)] + junk_words(100 + number, 84))
-        script.check_error(FLAG_RANGE)
-        error_clear(script)
+        expect_error(script, [refill_header(tile, slot)] + junk_words(100 + number, 84), FLAG_RANGE)
 
     script.comment("map writes with slot code 6 or 7 in each field")
     for field in range(4):
         for code in (6, 7):
             slots = [1, 4, 3, 5]
             slots[field] = code
-            script.packet([map_header(1, slots)])
-            script.check_error(FLAG_RANGE)
-            error_clear(script)
-    script.packet([map_header(0, (7, 7, 7, 7))])
-    script.check_error(FLAG_RANGE)
-    error_clear(script)
+            expect_error(script, [map_header(1, slots)], FLAG_RANGE)
+    expect_error(script, [map_header(0, (7, 7, 7, 7))], FLAG_RANGE)
 
     script.comment("every slot and both maps are unchanged")
     stage.sample(1, 0.4, 0.6)
@@ -825,15 +766,13 @@ def bad_codes():
     stage.write_map(1, [grid(2, 0), grid(2, 1), grid(1, 1), grid(1, 0)])
     script.sync()
     stage.sample(1, 0.3, 0.6)
-    script.settle()
-    script.check_error(0)
+    settle_and_check(script)
     return script
 
 
 def errors():
     script, stage = begin("errors", 19, "every error flag, the order of the checks and error clear")
 
-    stage.load(0, cell_points(0, 0), (0, 1, 2, 3))
     stage.refill(4, grid(2, 0))
     stage.refill(5, grid(2, 1), tiles=[0, 1, 2, 3, 5])
     stage.sample(0, 0.5, 0.5)
@@ -846,9 +785,7 @@ def errors():
             words += [state_clear_header(), error_clear_header()]
         elif kind % 3 == 1:
             words += [map_header(1, (1, 4, 3, 5))]
-        script.packet(words)
-        script.check_error(FLAG_FORMAT)
-        error_clear(script)
+        expect_error(script, words, FLAG_FORMAT)
 
     script.comment("reserved header bits set to one are ignored")
     refill_reserved = ((1 << 60) - 1) & ~(7 << 56) & ~(7 << 52)
@@ -862,40 +799,29 @@ def errors():
     script.sync()
     stage.sample(1, 0.5, 0.5)
     stage.sample(0, 0.5, 0.5)
-    script.settle()
-    script.check_error(0)
+    settle_and_check(script)
 
     script.comment("one-word packets without refill_last, the next word is dropped with them")
     script.packet([state_clear_header(), error_clear_header()])
     script.check_error(FLAG_FORMAT)
     script.packet([error_clear_header(), error_clear_header()])
     script.check_error(FLAG_FORMAT)
-    script.packet([map_header(1, (0, 1, 2, 4)), state_clear_header()])
-    script.check_error(FLAG_FORMAT)
-    error_clear(script)
+    expect_error(script, [map_header(1, (0, 1, 2, 4)), state_clear_header()], FLAG_FORMAT)
 
     script.comment("in use: a refill into a slot of the last started bank, a map write into that bank")
-    script.packet(refill_packet(2, 2, matrix_of(grid(7, 7))))
-    script.check_error(FLAG_IN_USE)
-    error_clear(script)
-    script.packet([map_header(0, (0, 1, 2, 4))])
-    script.check_error(FLAG_IN_USE)
-    error_clear(script)
+    expect_error(script, refill_packet(2, 2, matrix_of(grid(7, 7))), FLAG_IN_USE)
+    expect_error(script, [map_header(0, (0, 1, 2, 4))], FLAG_IN_USE)
 
     script.comment("invalid maps: repeated slot, slot not valid in tile 4, slot stale in tile 2")
     for slots in ((1, 1, 3, 4), (1, 4, 3, 5), (1, 4, 2, 0)):
-        script.packet([map_header(1, slots)])
-        script.check_error(FLAG_MAP)
-        error_clear(script)
+        expect_error(script, [map_header(1, slots)], FLAG_MAP)
 
     script.comment("a repeated slot in each pair of fields, the other slots usable")
     for first in range(4):
         for second in range(first + 1, 4):
             slots = [1, 3, 4, 0]
             slots[second] = slots[first]
-            script.packet([map_header(1, slots)])
-            script.check_error(FLAG_MAP)
-            error_clear(script)
+            expect_error(script, [map_header(1, slots)], FLAG_MAP)
 
     script.comment("the first failing check decides")
     priority = [
@@ -911,9 +837,7 @@ def errors():
         ([11 << 60, 0, 0], FLAG_FORMAT),
     ]
     for words, flag in priority:
-        script.packet(words)
-        script.check_error(flag)
-        error_clear(script)
+        expect_error(script, words, flag)
 
     script.comment("flags stay set and add up until an error clear")
     script.packet([13 << 60])
@@ -927,8 +851,7 @@ def errors():
     error_clear(script)
     stage.sample(0, 0.4, 0.5)
     stage.sample(0, 0.3, 0.5)
-    script.settle()
-    script.check_error(0)
+    settle_and_check(script)
 
     script.comment("clear the stale and invalid slots left above, running on B and then on A")
     stage.refill(5, grid(2, 1), tiles=[4])
@@ -951,13 +874,10 @@ def errors():
             if slot not in script.reference.maps[bank]:
                 raise SystemExit("errors: slot %d is not in use" % slot)
             stage.refill(slot, grid(7, 7), tiles=[tile], accepted=False)
-            script.check_error(FLAG_IN_USE)
-            error_clear(script)
+            check_and_clear(script, FLAG_IN_USE)
             others = [other for other in usable_slots(script) if other != slot][:3]
             field = (2 * number + order) % 4
-            script.packet([map_header(free, others[:field] + [slot] + others[field:])])
-            script.check_error(FLAG_MAP)
-            error_clear(script)
+            expect_error(script, [map_header(free, others[:field] + [slot] + others[field:])], FLAG_MAP)
         stage.write_map(free, [stage.content[0][slot] for slot in usable_slots(script)])
         script.sync()
         stage.sample(free, 0.2 + 0.2 * number, 0.7)
@@ -969,55 +889,37 @@ def errors():
     script.sync()
     stage.sample(0, 0.4, 0.2)
     stage.sample(1, 0.5, 0.2)
-    script.settle()
-    script.check_error(0)
+    settle_and_check(script)
     return script
 
 
 def both_resets():
     script, stage = begin("both_resets", 20, "both resets together from the start and during traffic, and one after the other")
 
-    stage.load(0, cell_points(0, 0), (0, 1, 2, 3))
     for n in range(3):
         stage.sample(0, 0.2 + 0.1 * n, 0.6)
-    script.settle()
-    script.check_error(0)
+    settle_and_check(script)
 
     script.comment("during an update with a refill in flight")
     script.setting("refill_rate", 100)
     stage.sample(0, 0.5, 0.6)
     script.reset("both", "update", 0, 10, cut=refill_packet(0, 4, matrix_of(grid(2, 0))), accepted=(1, 24))
-    reload(script, stage, 0, (2, 2), (0, 1, 2, 3))
-    stage.sample(0, 0.3, 0.3)
-    stage.sample(0, 0.35, 0.3)
-    script.settle()
-    script.check_error(0)
+    reload(script, stage, 0, (2, 2), (0, 1, 2, 3), [(0.3, 0.3), (0.35, 0.3)])
 
     script.comment("inside a refill while a sample waits for bank B")
     stage.sample(1, 0.1, 0.1, points=cell_points(2, 2))
     script.reset("both", "word", 20, 3, cut=refill_packet(0, 4, matrix_of(grid(4, 2))))
-    reload(script, stage, 1, (4, 2), (4, 5, 0, 1))
-    stage.sample(1, 0.5, 0.5)
-    stage.sample(1, 0.55, 0.5)
-    script.settle()
-    script.check_error(0)
+    reload(script, stage, 1, (4, 2), (4, 5, 0, 1), [(0.5, 0.5), (0.55, 0.5)])
 
     script.comment("compute reset, then at once a fabric reset")
     script.reset("compute")
     script.reset("fabric")
-    reload(script, stage, 0, (0, 0), (0, 1, 2, 3))
-    stage.sample(0, 0.6, 0.6)
-    script.settle()
-    script.check_error(0)
+    reload(script, stage, 0, (0, 0), (0, 1, 2, 3), [(0.6, 0.6)])
 
     script.comment("fabric reset inside a refill, then at once a compute reset")
     script.reset("fabric", "word", 30, 2, cut=refill_packet(1, 5, matrix_of(grid(0, 0))))
     script.reset("compute")
-    reload(script, stage, 1, (1, 1), (5, 4, 3, 2))
-    stage.sample(1, 0.3, 0.6)
-    stage.sample(1, 0.35, 0.6)
-    script.settle()
-    script.check_error(0)
+    reload(script, stage, 1, (1, 1), (5, 4, 3, 2), [(0.3, 0.6), (0.35, 0.6)])
     return script
 
 
@@ -1025,7 +927,6 @@ def stalls():
     script, stage = begin("stalls", 21, "back-pressure, back-to-back samples, late weights, state clears, saturation, "
                                         "rounding and full-range values")
 
-    stage.load(0, cell_points(0, 0), (0, 1, 2, 3))
     stage.refill(4, ("saturate", 1))
     stage.refill(5, ("saturate", -1))
     stage.write_map(1, [("saturate", 1), ("saturate", -1), grid(0, 0), grid(1, 0)])
@@ -1085,8 +986,7 @@ def stalls():
     doubled = [2 * value for value in ROUNDING_SENSORS[:10]] + ROUNDING_SENSORS[10:] + [0] * 6
     stage.sample(1, 0, 0, sensors=doubled, weights=(ONE // 2, 0, 0, 0))
     stage.sample(0, 0.5, 0.4)
-    script.settle()
-    script.check_error(0)
+    settle_and_check(script)
 
     script.comment("full-range coefficients, sensors and states, every command one step of the sum from the next")
     full = [("full", number) for number in range(4)]
@@ -1102,8 +1002,7 @@ def stalls():
     script.sync()
     for seed, multiples in enumerate(((1, 2, 1, 2), (3, 1, 2, 1), (1, 1, 1, 1), (1, 2, 2, 1)), 1):
         tie_sample(script, stage, 0, [TIE_WEIGHT * multiple for multiple in multiples], seed)
-    script.settle()
-    script.check_error(0)
+    settle_and_check(script)
     return script
 
 
