@@ -372,7 +372,9 @@ table and derive the rest. The first estimates (14,000 instances and
 161,500 um2 a tile, 16,000 instances and 300,000 um2 in the top's own logic)
 were replaced by the trial synthesis (runs 001 and 002), and the growth by
 the one measured on the routed tile (run 007). The tile came out smaller and
-the top's own logic larger than estimated. We corrected the planned sizes and
+the top's own logic larger than estimated, and the routed design has about
+93,000 placed instances in all (six tiles of 11,055 and 26,513 at the top)
+rather than the 100,000 first estimated. We corrected the planned sizes and
 left the design as it is.
 
 ==========  ===============================================  ==================  ==================

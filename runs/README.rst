@@ -15,4 +15,5 @@ Run   Level     Stage reached        WNS     TNS     Hold    Overflow  DRC  Area
 006   ssc_tile  routed, 54.7% used   +1.301  0.000   +0.071  0         0    139,665 logic
 007   ssc_tile  signed off           +1.100  0.000   +0.050  0         0    140,333 logic
 008   ssc_top   signed off           +1.438  0.000   +0.090  0         0    439,878 logic
+010   both      make signoff, clean  +1.099  0.000   +0.050  0         0    as 007, 008
 ====  ========  ===================  ======  ======  ======  ========  ===  =============
