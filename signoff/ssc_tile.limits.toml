@@ -15,6 +15,14 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
+# Scan capture at the tester's shift clock, once a capture mode is defined
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+optional = true
+
 [routing]
 top_layer = "Metal4"
 top_supply_layer = "Metal5"
