@@ -20,6 +20,26 @@ SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT_SRAM)/
 all: place-tile
 FORCE:
 
+# Speed grade
+# GRADE=115 builds the 115 MHz grade of release 1.0 and GRADE=135 the
+# 135 MHz grade, in the same outline and pins. Each grade builds in its own
+# folders and has its own sign-off runs, named after the level with the
+# grade's variant. The constraints read the grade from SSC_GRADE.
+GRADE ?= 115
+ifeq ($(GRADE),115)
+BUILD := build
+VARIANT :=
+SIGNOFF_GRADE :=
+else ifeq ($(GRADE),135)
+BUILD := build/grade135
+VARIANT := -135
+SIGNOFF_GRADE := -D grade=135 -D variant=$(VARIANT) -D build=$(BUILD) -D top_design=designs/ssc_top$(VARIANT).json
+else
+$(error GRADE is 115 or 135, not $(GRADE))
+endif
+export SSC_GRADE := $(GRADE)
+SIGNOFF_OUT := build/signoff
+
 # Content stamps
 # A stage's stamp holds a hash of the contents of its inputs and of its
 # settings, and is rewritten only when that hash changes. A stage therefore
@@ -39,10 +59,10 @@ endef
 # ---------------------------------------------------------------------------
 # Tile
 
-TILE := build/ssc_tile
+TILE := $(BUILD)/ssc_tile
 TILE_RTL := rtl/ssc_clock_gate.sv rtl/ssc_sram.sv rtl/ssc_feeder.sv rtl/ssc_lane.sv \
   rtl/ssc_reduce.sv rtl/ssc_accumulator.sv rtl/ssc_tile.sv
-TILE_SDC := constraints/ssc_tile_func.sdc constraints/ssc_tile_ports.sdc
+TILE_SDC := constraints/ssc_grade.sdc constraints/ssc_tile_func.sdc constraints/ssc_tile_ports.sdc
 TILE_CONFIG := flow/ssc_tile/config.mk
 TILE_RESULTS = $(TILE)/results/ihp-sg13g2/ssc_tile/base
 TILE_LOGS = $(TILE)/logs/ihp-sg13g2/ssc_tile/base
@@ -163,7 +183,7 @@ $(TILE)/equiv/placed/pass: $(TILE)/placed.def $(TILE_RTL)
 	touch $@
 
 early-tile: $(TILE)/placed.def
-	signoff run signoff/ssc_tile.toml --early $<
+	signoff run signoff/ssc_tile.toml --early $< $(SIGNOFF_GRADE)
 
 ci-tile: check-floorplan-tile test-floorplan-tile equiv-tile early-tile
 
@@ -209,7 +229,7 @@ signoff:
 	exit $$status
 
 signoff-tile: final-tile
-	signoff run signoff/ssc_tile.toml $(SIGNOFF_ARGS)
+	signoff run signoff/ssc_tile.toml $(SIGNOFF_GRADE) $(SIGNOFF_ARGS)
 
 .PHONY: clean-tile
 clean-tile:

@@ -1,7 +1,7 @@
 # Flat timing, clock tree and floorplan rules of both levels
 
-LAYOUT_CHECKS ?= build/checks
-LAYOUT_TESTS ?= build/checks/tests
+LAYOUT_CHECKS ?= $(BUILD)/checks
+LAYOUT_TESTS ?= $(BUILD)/checks/tests
 
 # Layouts
 # The checks judge the final layouts. LAYOUT_STAGE=placed runs them on the
@@ -32,9 +32,9 @@ LAYOUT_LEFS := $(TECH_LEF) $(CELL_LEF) $(KIT_SRAM)/lef/$(SRAM).lef
 FLAT_CORNER_slow := slow_1p08V_125C
 FLAT_CORNER_fast := fast_1p32V_m40C
 ifeq ($(LAYOUT_PARASITICS),signoff)
-FLAT_TILE_NETLIST ?= build/signoff/ssc_tile/layout/final.v
-FLAT_TOP_NETLIST ?= build/signoff/ssc_top/layout/final.v
-flat_spef = build/signoff/$(1)/parasitics/$(FLAT_CORNER_$(2)).spef
+FLAT_TILE_NETLIST ?= $(SIGNOFF_OUT)/ssc_tile$(VARIANT)/layout/final.v
+FLAT_TOP_NETLIST ?= $(SIGNOFF_OUT)/ssc_top$(VARIANT)/layout/final.v
+flat_spef = $(SIGNOFF_OUT)/$(1)$(VARIANT)/parasitics/$(FLAT_CORNER_$(2)).spef
 else
 FLAT_TILE_NETLIST ?= $(basename $(LAYOUT_TILE_DEF)).v
 FLAT_TOP_NETLIST ?= $(basename $(LAYOUT_TOP_DEF)).v
@@ -119,7 +119,7 @@ $(LAYOUT_TESTS)/bad/tile.done: $(LAYOUT_TILE_DEF) $(TILE_CONFIG) checks/bad_layo
 # A period of 4 ns and a hold uncertainty of 2 ns on clk
 $(LAYOUT_TESTS)/bad/tight.sdc: $(FLAT_SDC_func) checks/layout.mk
 	mkdir -p $(@D)
-	sed -e '/create_clock -name clk /s/-period [0-9.]*/-period 4.0/' \
+	sed -e '/create_clock -name clk /s/-period [^ ]*/-period 4.0/' \
 	  -e '/-hold .*get_clocks clk\]/s/-hold [0-9.]*/-hold 2.0/' $< > $@
 
 # A clock-path transition limit that no tree meets

@@ -7,7 +7,7 @@
 CHECK_TILE_NETLIST ?= $(TILE)/final/ssc_tile.v
 CHECK_TOP_NETLIST ?= $(TOP)/final/ssc_top.v
 CHECK_RTL ?= $(sort $(TILE_RTL) $(TOP_RTL))
-SIM_OUT ?= build/checks
+SIM_OUT ?= $(BUILD)/checks
 
 $(TILE)/final/ssc_tile.v: $(TILE)/final/ssc_tile.def
 $(TOP)/final/ssc_top.v: $(TOP)/final/ssc_top.def
@@ -19,7 +19,7 @@ $(TOP)/final/ssc_top.v: $(TOP)/final/ssc_top.def
 # the kit's own models instead, which keep an unknown reset unknown.
 SIM_CELL_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SIM_SRAM_LIB := $(KIT_SRAM)/lib/$(SRAM)_slow_1p08V_125C.lib
-LIBERTY_MODELS := build/checks/cells/liberty_cells.v
+LIBERTY_MODELS := $(BUILD)/checks/cells/liberty_cells.v
 
 $(LIBERTY_MODELS): $(SIM_CELL_LIB) $(SIM_SRAM_LIB)
 	mkdir -p $(@D)
@@ -124,4 +124,4 @@ test-bound-checks:
 # test never starts the flow under a layout in progress.
 test-own-checks-sim: $(LIBERTY_MODELS)
 	test -f $(TILE)/placed.v && test -f $(TOP)/placed.v
-	checks/bad_inputs.sh $(TILE)/placed.v $(TOP)/placed.v build/checks/bad "$(CHECK_RTL)"
+	checks/bad_inputs.sh $(TILE)/placed.v $(TOP)/placed.v $(BUILD)/checks/bad "$(CHECK_RTL)"

@@ -1,6 +1,6 @@
 # Hand-off views held to the final layouts and to the routed top's timing
 
-VIEWS_CHECKS ?= build/checks/views
+VIEWS_CHECKS ?= $(BUILD)/checks/views
 VIEWS_TESTS ?= $(VIEWS_CHECKS)/tests
 
 # Views and layouts

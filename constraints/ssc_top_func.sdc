@@ -1,7 +1,8 @@
 # ssc_top, functional mode
 
 # Compute clock
-create_clock -name clk -period 8.695 [get_ports clk]
+source constraints/ssc_grade.sdc
+create_clock -name clk -period $compute_period [get_ports clk]
 set_clock_uncertainty -setup 0.261 [get_clocks clk]
 set_clock_uncertainty -hold 0.050 [get_clocks clk]
 

@@ -6,6 +6,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# Compute period of the grade, which bounds the crossings
+source constraints/ssc_grade.sdc
+
 # Neighbouring blocks
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
@@ -45,7 +48,7 @@ set_output_delay {*}$fabric -min 0.0 [get_ports refill_ready]
 # tree within one compute period. Hold is not checked on it, because in
 # functional use only the synchronizers' first stages sample its release, and
 # they are there to absorb metastability.
-set_max_delay -ignore_clock_latency 8.695 -from [get_ports {rst_n fabric_rst_n}]
+set_max_delay -ignore_clock_latency $compute_period -from [get_ports {rst_n fabric_rst_n}]
 set_false_path -hold -from [get_ports {rst_n fabric_rst_n}]
 
 # Crossings between clk and fabric_clk
@@ -54,7 +57,7 @@ set_false_path -hold -from [get_ports {rst_n fabric_rst_n}]
 # compute period, the shorter of the two, so the bits of a pointer arrive
 # within one cycle of each other and a word has settled before its pointer
 # leaves the synchronizer. Hold is meaningless between unrelated clocks.
-set_max_delay -ignore_clock_latency 8.695 -from [get_clocks clk] -to [get_clocks fabric_clk]
-set_max_delay -ignore_clock_latency 8.695 -from [get_clocks fabric_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $compute_period -from [get_clocks clk] -to [get_clocks fabric_clk]
+set_max_delay -ignore_clock_latency $compute_period -from [get_clocks fabric_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks clk]

@@ -1,8 +1,7 @@
-# Hand-off views of the tile and the top, collected in build/handoff
+# Hand-off views of the tile and the top, collected in the grade's handoff folder
 # Included by the project's Makefile after top.mk, whose variables it uses.
 
-HANDOFF := build/handoff
-SIGNOFF_OUT := build/signoff
+HANDOFF := $(BUILD)/handoff
 TOP_LIBS_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(TILE)/abstract/ssc_tile_slow.lib
 TOP_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(TILE)/abstract/ssc_tile_fast.lib
 
@@ -32,22 +31,22 @@ signoff_layout = hash=$$(sha256sum < $(2) | cut -c1-64); \
 
 # Tile
 $(HANDOFF)/ssc_tile.lef: $(TILE)/abstract/ssc_tile.lef $(TILE)/final/ssc_tile.def
-	@$(call signoff_layout,ssc_tile,$(TILE)/final/ssc_tile.def)
+	@$(call signoff_layout,ssc_tile$(VARIANT),$(TILE)/final/ssc_tile.def)
 	mkdir -p $(@D)
 	cp $(TILE)/final/ssc_tile.gds $(@D)/
-	cp $(SIGNOFF_OUT)/ssc_tile/layout/final.v $(@D)/ssc_tile.v
+	cp $(SIGNOFF_OUT)/ssc_tile$(VARIANT)/layout/final.v $(@D)/ssc_tile.v
 	cp $(TILE)/abstract/ssc_tile_slow.lib $(TILE)/abstract/ssc_tile_typ.lib $(TILE)/abstract/ssc_tile_fast.lib $(@D)/
-	cp $(SIGNOFF_OUT)/ssc_tile/parasitics/slow_1p08V_125C.spef $(@D)/ssc_tile_slow.spef
-	cp $(SIGNOFF_OUT)/ssc_tile/parasitics/fast_1p32V_m40C.spef $(@D)/ssc_tile_fast.spef
+	cp $(SIGNOFF_OUT)/ssc_tile$(VARIANT)/parasitics/slow_1p08V_125C.spef $(@D)/ssc_tile_slow.spef
+	cp $(SIGNOFF_OUT)/ssc_tile$(VARIANT)/parasitics/fast_1p32V_m40C.spef $(@D)/ssc_tile_fast.spef
 	cp $< $@
 
 # Top layout, netlist and parasitics
 $(HANDOFF)/ssc_top.gds: $(TOP)/final/ssc_top.def
-	@$(call signoff_layout,ssc_top,$<)
+	@$(call signoff_layout,ssc_top$(VARIANT),$<)
 	mkdir -p $(@D)
-	cp $(SIGNOFF_OUT)/ssc_top/layout/final.v $(@D)/ssc_top.v
-	cp $(SIGNOFF_OUT)/ssc_top/parasitics/slow_1p08V_125C.spef $(@D)/ssc_top_slow.spef
-	cp $(SIGNOFF_OUT)/ssc_top/parasitics/fast_1p32V_m40C.spef $(@D)/ssc_top_fast.spef
+	cp $(SIGNOFF_OUT)/ssc_top$(VARIANT)/layout/final.v $(@D)/ssc_top.v
+	cp $(SIGNOFF_OUT)/ssc_top$(VARIANT)/parasitics/slow_1p08V_125C.spef $(@D)/ssc_top_slow.spef
+	cp $(SIGNOFF_OUT)/ssc_top$(VARIANT)/parasitics/fast_1p32V_m40C.spef $(@D)/ssc_top_fast.spef
 	cp $(TOP)/final/ssc_top.gds $@
 
 # Top abstract and timing views, one corner a session

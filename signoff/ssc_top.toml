@@ -1,24 +1,33 @@
 # Bellingham-SSC top level: sign-off configuration
-include = "signoff/ssc_top.limits.toml"
-design = "design.json"
+include = ["signoff/ssc_top.limits.toml", "signoff/grade$grade.toml"]
+name = "ssc_top$variant"
+design = "$top_design"
 
-# The tile's views: the routed tile's for a whole run; an early run may point
-# at the views of the placed tile (-D tile_views=build/ssc_top/abstract).
+# Speed grade: 115 MHz by default; make passes the 135 MHz grade's variant,
+# whose layouts are built under build/grade135. The tile's views are the
+# routed tile's for a whole run; an early run may point at the views of the
+# placed tile (-D tile_views=build/ssc_top/abstract).
 [vars]
-tile_views = "build/ssc_tile/abstract"
+grade = "115"
+variant = ""
+build = "build"
+top_design = "design.json"
+tile_views = "$build/ssc_tile/abstract"
 
 [files]
-synth = "build/ssc_top/synth/ssc_top.v"
-def = "build/ssc_top/final/ssc_top.def"
-gds = "build/ssc_top/final/ssc_top.gds"
+synth = "$build/ssc_top/synth/ssc_top.v"
+def = "$build/ssc_top/final/ssc_top.def"
+gds = "$build/ssc_top/final/ssc_top.gds"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/ssc_top_func.sdc"]
+vars = { SSC_GRADE = "$grade" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/ssc_top_shift.sdc"]
+vars = { SSC_GRADE = "$grade" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -26,7 +35,8 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "ssc_tile"
 lef = "$tile_views/ssc_tile.lef"
-gds = "build/ssc_tile/final/ssc_tile.gds"
+gds = "$build/ssc_tile/final/ssc_tile.gds"
+report = "build/signoff/ssc_tile$variant/report.json"
 lib = { slow = "$tile_views/ssc_tile_slow.lib", typical = "$tile_views/ssc_tile_typ.lib", fast = "$tile_views/ssc_tile_fast.lib" }
 
 [[inserted]]

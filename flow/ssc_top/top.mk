@@ -2,11 +2,11 @@
 # Included by the project's Makefile after the tile's rules, whose stamp and
 # unmatched_constraints it uses.
 
-TOP := build/ssc_top
+TOP := $(BUILD)/ssc_top
 TOP_RTL := rtl/ssc_sync.sv rtl/ssc_reset_sync.sv rtl/ssc_clock_gate.sv \
   rtl/ssc_refill_fifo.sv rtl/ssc_packet_decoder.sv rtl/ssc_input_stage.sv \
   rtl/ssc_broadcast.sv rtl/ssc_sequencer.sv rtl/ssc_blend.sv rtl/ssc_top.sv
-TOP_SDC := constraints/ssc_top_func.sdc constraints/ssc_top_shift.sdc constraints/ssc_top_ports.sdc
+TOP_SDC := constraints/ssc_grade.sdc constraints/ssc_top_func.sdc constraints/ssc_top_shift.sdc constraints/ssc_top_ports.sdc
 TOP_CONFIG := flow/ssc_top/config.mk
 TOP_RESULTS = $(TOP)/results/ihp-sg13g2/ssc_top/base
 TOP_ECO_RESULTS = $(TOP)/results/ihp-sg13g2/ssc_top/eco
@@ -125,7 +125,7 @@ $(TOP)/placed.def: $(TOP_RESULTS)/3_place.odb
 	cat $(TOP)/place/func/summary.rpt
 
 early-top: $(TOP)/placed.def
-	signoff run signoff/ssc_top.toml --early $< -D tile_views=$(TILE_ABSTRACT)
+	signoff run signoff/ssc_top.toml --early $< $(SIGNOFF_GRADE) -D tile_views=$(TILE_ABSTRACT)
 
 # Clock tree
 # Both trunks and the taps are built by clock_trunk.tcl, the leaves by the
@@ -204,7 +204,7 @@ test-bumps: $(TOP)/placed.def
 signoff-top: final-tile
 	$(MAKE) --no-print-directory final-top TILE_VIEWS=final
 	$(MAKE) --no-print-directory check-bumps BUMPS_DEF=$(TOP)/final/ssc_top.def
-	signoff run signoff/ssc_top.toml $(SIGNOFF_ARGS)
+	signoff run signoff/ssc_top.toml $(SIGNOFF_GRADE) $(SIGNOFF_ARGS)
 
 # Final layout picture
 .PHONY: pictures-top
