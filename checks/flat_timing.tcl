@@ -121,6 +121,19 @@ foreach {side check} {max setup min hold} {
     -fields {slew cap fanout} -digits 3 > $reports/$check.rpt
 }
 
+# The 50 worst setup endpoints, for flow/path_classes.tcl
+set rows {}
+foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -sort_by_slack] {
+  lappend rows [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+    [get_full_name [get_property $path endpoint]]]
+}
+set table [open $reports/worst_paths.tsv w]
+puts $table "slack\tstart\tend"
+foreach row [lrange [lsort -real -index 0 $rows] 0 49] {
+  puts $table [format "%.3f\t%s\t%s" {*}$row]
+}
+close $table
+
 # Paths across the tile boundary
 # Neither level's own sign-off sees these whole, so their worst slack is
 # reported apart.
@@ -160,8 +173,15 @@ proc arrival {pin} {
   list $early $late [expr {($early + $late) / 2}]
 }
 
+# The tile clocks its SRAM ahead of the registers by design (CHECK_SRAM_LEAD,
+# the grade's lead), so an SRAM's clock pin is measured against that target
+# and its arrival counts as that much later. The lead that was built is
+# reported apart.
+set sram_lead [expr {[info exists ::env(CHECK_SRAM_LEAD)] ? $::env(CHECK_SRAM_LEAD) : 0.0}]
 set clock [get_clocks $clock_name]
 set groups {}
+set sram_arrivals {}
+set register_arrivals {}
 set unclocked {}
 foreach pin [all_registers -clock_pins -clock $clock] {
   set name [get_full_name $pin]
@@ -172,8 +192,26 @@ foreach pin [all_registers -clock_pins -clock $clock] {
   }
   set owner [lindex [split $name /] 0]
   set group [expr {$owner in $tiles ? $owner : "top"}]
+  if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    dict lappend sram_arrivals $group [lindex $times 2]
+    set times [lmap time $times {expr {$time + $sram_lead}}]
+  } else {
+    dict lappend register_arrivals $group [lindex $times 2]
+  }
   dict lappend groups $group [list $name {*}$times]
   dict lappend groups all [list $name {*}$times]
+}
+set built_leads {}
+foreach group [dict keys $sram_arrivals] {
+  set registers [dict get $register_arrivals $group]
+  set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$registers]] / [llength $registers]}]
+  foreach sram [dict get $sram_arrivals $group] {
+    lappend built_leads [expr {$mean - $sram}]
+  }
+}
+if {[llength $built_leads]} {
+  figure sram_clock_lead_ns [format "%.3f to %.3f (target %.3f)" [tcl::mathfunc::min {*}$built_leads] \
+    [tcl::mathfunc::max {*}$built_leads] $sram_lead]
 }
 if {[llength $unclocked]} {
   fail clock_tree "[llength $unclocked] clock pins see no $clock_name, such as [join [lrange $unclocked 0 4]]"
@@ -246,6 +284,39 @@ foreach {share label} {tile "inside a tile" top "over the top's registers" pins 
   figure clock_skew_${share}_ns [format %.3f $spread]
   if {$spread > [dict get $share_limits $share]} {
     fail clock_tree [format "skew %.3f ns %s, share %.2f ns" $spread $label [dict get $share_limits $share]]
+  }
+}
+
+# Other clocks
+# fabric_clk has a tree of its own at the top, which the chip balances
+# against its crossbar's clock. Its insertion and skew are measured the same
+# way and held to the same limits.
+foreach other [get_clocks *] {
+  set name [get_name $other]
+  if {$name eq $clock_name} {
+    continue
+  }
+  set sinks {}
+  foreach pin [all_registers -clock_pins -clock $other] {
+    set times [arrival $pin]
+    if {[llength $times]} {
+      lappend sinks $times
+    }
+  }
+  if {![llength $sinks]} {
+    fail clock_tree "no register is clocked by $name"
+    continue
+  }
+  set latest [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 1}]]
+  set middles [lmap sink $sinks {lindex $sink 2}]
+  set spread [expr {[tcl::mathfunc::max {*}$middles] - [tcl::mathfunc::min {*}$middles]}]
+  figure ${name}_insertion_ns [format %.3f $latest]
+  figure ${name}_skew_ns [format %.3f $spread]
+  if {$latest > $insertion_limit} {
+    fail clock_tree [format "%s insertion delay %.3f ns, limit %.1f ns" $name $latest $insertion_limit]
+  }
+  if {$spread > $skew_limit} {
+    fail clock_tree [format "%s skew %.3f ns, limit %.2f ns" $name $spread $skew_limit]
   }
 }
 

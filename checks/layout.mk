@@ -72,6 +72,7 @@ $(LAYOUT_CHECKS)/parasitics/ssc_top.spef: $(LAYOUT_TOP_DEF) $(LAYOUT_TILE_LEF) c
 # Flat timing and clock tree, one session a mode and corner
 FLAT_SDC_func ?= constraints/ssc_top_func.sdc
 FLAT_SDC_shift ?= constraints/ssc_top_shift.sdc
+FLAT_SDC_capture ?= constraints/ssc_top_capture.sdc
 
 define flat_session
 flat-timing: $(LAYOUT_CHECKS)/flat/$(1)_$(2)/pass
@@ -81,11 +82,11 @@ $(LAYOUT_CHECKS)/flat/$(1)_$(2)/pass: $(LAYOUT_TILE_DEF) $(LAYOUT_TOP_DEF) $(FLA
 	export CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_REPORTS=$$(@D) CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_LIBS="$(TILE_LIBS_$(2))" \
 	  CHECK_TILE_NETLIST=$(FLAT_TILE_NETLIST) CHECK_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	  CHECK_TILE_SPEF=$(FLAT_TILE_SPEF_$(2)) CHECK_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) CHECK_SDC=$(FLAT_SDC_$(1)) \
-	  CHECK_CLOCKS=$(FLAT_CLOCKS); \
+	  CHECK_CLOCKS=$(FLAT_CLOCKS) CHECK_SRAM_LEAD=$(SRAM_CLOCK_LEAD); \
 	  $$(call layout_session,checks/flat_timing.tcl,$$(@D)/session.log)
 	touch $$@
 endef
-$(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call flat_session,$(mode),$(corner)))))
+$(foreach mode,func shift capture,$(foreach corner,slow fast,$(eval $(call flat_session,$(mode),$(corner)))))
 
 # Floorplan rules of both levels
 check-top-layout: $(LAYOUT_CHECKS)/top_layout/pass
@@ -136,8 +137,12 @@ $(LAYOUT_TESTS)/bad/root_slow.spef: $(FLAT_TOP_SPEF_slow) checks/bad_parasitics.
 	mkdir -p $(@D)
 	tclsh checks/bad_parasitics.tcl $< $@ clk 200000
 
+$(LAYOUT_TESTS)/bad/fabric_root_slow.spef: $(FLAT_TOP_SPEF_slow) checks/bad_parasitics.tcl checks/layout.mk
+	mkdir -p $(@D)
+	tclsh checks/bad_parasitics.tcl $< $@ fabric_clk 200000
+
 LAYOUT_BAD_INPUTS := $(addprefix $(LAYOUT_TESTS)/bad/,top.done tile.done tight.sdc clock_slew.sdc \
-  tile_pin_late.spef root_slow.spef)
+  tile_pin_late.spef root_slow.spef fabric_root_slow.spef)
 
 test-own-checks-layout: $(LAYOUT_BAD_INPUTS)
 	LAYOUT_TESTS=$(LAYOUT_TESTS) MAKE="$(MAKE)" checks/test_layout.sh

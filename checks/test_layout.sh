@@ -73,6 +73,8 @@ expect tile_pin_late "FAIL clock_tree: skew .* between the tile clock pins" $tes
   FLAT_TOP_SPEF_slow=$bad/tile_pin_late.spef FLAT_CLOCKS=propagated
 expect root_slow "FAIL clock_tree: insertion delay" $tests/root_slow/$session FLAT_TOP_SPEF_slow=$bad/root_slow.spef \
   FLAT_CLOCKS=propagated
+expect fabric_root_slow "FAIL clock_tree: fabric_clk insertion delay" $tests/fabric_root_slow/$session \
+  FLAT_TOP_SPEF_slow=$bad/fabric_root_slow.spef FLAT_CLOCKS=propagated
 expect missing_parasitics "No rule to make target .*missing.spef" $tests/missing_parasitics/$session \
   FLAT_TOP_SPEF_slow=$bad/missing.spef
 

@@ -232,6 +232,43 @@ capture. It opens every clock gate and passes ``rst_n`` and ``fabric_rst_n``
 straight to every register's reset. ``scan_en`` selects shift. In functional
 use both are held low.
 
+Scan capture
+------------
+
+In capture ``scan_en`` is low and ``test_mode`` stays high, so every clock
+gate is open and the raw resets drive the registers' resets. The capture
+mode is timed with both clocks at 40 ns, the shift period.
+
+Each capture pattern must pulse exactly one of ``clk`` and ``fabric_clk``,
+and the other clock must stay low until shifting resumes. The two trees are
+balanced separately, and the ``fabric_clk`` tree is much shorter than the
+``clk`` tree. At a common edge the FIFO's write pointer would change before
+the first stage of its synchronizer in ``clk`` had sampled it, and hold
+would fail there. With one clock a pattern the other domain keeps the state
+that was shifted in, so no path between the clocks is launched and captured
+by the same pulse. The paths between them therefore keep their functional
+treatment in capture, a bound of one compute period and no hold check. A
+fault on such a path is still tested, by a pattern that pulses only the
+capturing clock. For example, a ``clk`` pattern captures the write pointer
+that was shifted into the ``fabric_clk`` flops.
+
+The capture constraints also assume the following:
+
+* ``scan_en`` and ``test_mode`` change only while both clocks are stopped,
+  at least one period before the next edge, because every mode holds them
+  by case analysis.
+* ``rst_n`` and ``fabric_rst_n`` are held high around every capture pulse.
+  They keep the bound of their functional use and have no removal check. A
+  pattern that tests a reset pulses it with both clocks stopped and changes
+  it at least 10 ns away from any clock edge at the pins.
+* The edge ports keep their budgets (see Ports and budgets), because in
+  capture they still face the neighbours' scan flops on the same tester
+  clock.
+* The scan ports get 10.0 ns in and out, as in shift, because they run to
+  the chip's test pins and the tester.
+
+Capture at the functional clock (at-speed test) is not timed.
+
 Timing models
 -------------
 

@@ -25,6 +25,11 @@ name = "shift"
 sdc = ["constraints/ssc_tile_shift.sdc"]
 vars = { SSC_GRADE = "$grade" }
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/ssc_tile_capture.sdc"]
+vars = { SSC_GRADE = "$grade" }
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
@@ -43,6 +48,14 @@ reason = "scan flops and their chain are put in after the floorplan and stitched
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
+input_ns = [0.3, 10.0]
+output_ns = [0.0, 10.0]
+
+# In capture the scan ports keep the shift budgets, because they run to the
+# tester, and the spine ports fall to the general entry.
+[[timing.port]]
+name = "scan_*"
+modes = ["capture"]
 input_ns = [0.3, 10.0]
 output_ns = [0.0, 10.0]
 

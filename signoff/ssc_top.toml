@@ -29,6 +29,11 @@ name = "shift"
 sdc = ["constraints/ssc_top_shift.sdc"]
 vars = { SSC_GRADE = "$grade" }
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/ssc_top_capture.sdc"]
+vars = { SSC_GRADE = "$grade" }
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
@@ -64,6 +69,27 @@ modes = ["shift"]
 input_ns = [0.0, 3.5]
 output_ns = [0.0, 3.9]
 
+# In capture the scan ports keep the shift budgets, because they run to the
+# tester, and the edge ports keep their functional budgets, because they
+# still face the neighbours' flops
+[[timing.port]]
+name = "scan_*"
+modes = ["capture"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "refill_*"
+modes = ["capture"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "*"
+modes = ["capture"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.9]
+
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
@@ -78,7 +104,7 @@ reason = "saturation is unreachable from the ports: a window's sum stays below 2
 [[coverage.exclude]]
 module = "ssc_reset_sync"
 text = ["assign rst_out_n = test_mode ? rst_in_n : second;"]
-reason = "test_mode is high only in the shift mode, which the project's scan shift simulation exercises on the netlists"
+reason = "test_mode is high only in scan test (the shift and capture modes), and the project's scan shift simulation holds it high on the netlists"
 
 # Crossings between clk and fabric_clk, all inside the refill FIFO
 [[crossing]]
@@ -105,8 +131,8 @@ scheme = "qualified"
 from = ["u_refill_fifo.word_data", "u_refill_fifo.word_last"]
 reason = "FIFO words, written on fabric_clk and read on clk only once the write pointer has come through its synchroniser"
 
-# Reset release, synchronized in the domain it resets. In shift the test
-# mode passes both resets straight to the registers.
+# Reset release, synchronized in the domain it resets. In shift and capture
+# the test mode passes both resets straight to the registers.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "fabric_rst_n"]
@@ -116,7 +142,7 @@ reason = "both resets are released through ssc_reset_sync in each domain that th
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "fabric_rst_n"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 reason = "test_mode bypasses the reset synchronizers, so the tester drives every register's reset directly"
 
 # Power from the testbench's sustained workload. The block is fed at the
