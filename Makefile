@@ -25,15 +25,21 @@ FORCE:
 # 135 MHz grade, in the same outline and pins. Each grade builds in its own
 # folders and has its own sign-off runs, named after the level with the
 # grade's variant. The constraints read the grade from SSC_GRADE.
+# The SRAM clock lead is a grade's setting that the flat timing check needs
+# as well, so it is set here for the tile's flow.
 GRADE ?= 115
 ifeq ($(GRADE),115)
 BUILD := build
 VARIANT :=
+SRAM_CLOCK_LEAD := 0.1
 SIGNOFF_GRADE :=
+SIGNOFF_TOP_GRADE :=
 else ifeq ($(GRADE),135)
 BUILD := build/grade135
 VARIANT := -135
-SIGNOFF_GRADE := -D grade=135 -D variant=$(VARIANT) -D build=$(BUILD) -D top_design=designs/ssc_top$(VARIANT).json
+SRAM_CLOCK_LEAD := 0.4
+SIGNOFF_GRADE := -D grade=135 -D variant=$(VARIANT) -D build=$(BUILD)
+SIGNOFF_TOP_GRADE := $(SIGNOFF_GRADE) -D top_design=designs/ssc_top$(VARIANT).json
 else
 $(error GRADE is 115 or 135, not $(GRADE))
 endif
@@ -69,7 +75,7 @@ TILE_LOGS = $(TILE)/logs/ihp-sg13g2/ssc_tile/base
 TILE_REPORTS = $(TILE)/reports/ihp-sg13g2/ssc_tile/base
 TILE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(TILE_CONFIG)) WORK_HOME=$(abspath $(TILE)) \
-  SYNTH_NETLIST_FILES=$(abspath $(TILE)/synth/ssc_tile.v) $(FLOW_TOOLS)
+  SYNTH_NETLIST_FILES=$(abspath $(TILE)/synth/ssc_tile.v) TILE_SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD) $(FLOW_TOOLS)
 
 # The tile's layout flow runs on four threads (config.mk), and synthesis and
 # the equivalence checks of the tile take the same, so that its runs repeat.
@@ -120,7 +126,7 @@ $(TILE)/placed.def: $(TILE_RESULTS)/3_place.odb
 # Clock tree
 $(TILE)/stamps/cts: $(TILE_RESULTS)/3_place.odb FORCE
 	$(call stamp,$< $(TILE_RESULTS)/3_place.sdc $(TILE_CONFIG) flow/ssc_tile/pre_cts.tcl flow/ssc_tile/post_cts.tcl \
-	  flow/post_cts.tcl tools/clock_tree.tcl)
+	  flow/post_cts.tcl tools/clock_tree.tcl,$(SRAM_CLOCK_LEAD))
 
 $(TILE_RESULTS)/4_cts.odb: $(TILE)/stamps/cts
 	$(TILE_FLOW) do-cts

@@ -52,6 +52,12 @@ export TILE_MARGIN_SITES = 10
 export TILE_MARGIN_ROWS = 1
 export TILE_SRAM_HALO = 10
 
+# The 135 MHz grade keeps release 1.0's outline, whose core has 147 rows,
+# although its faster synthesis alone would give it one row more.
+ifeq ($(SSC_GRADE),135)
+export TILE_ROWS = 147
+endif
+
 # Scan swap
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export SCAN_ENABLE_PORT = scan_en
@@ -88,12 +94,15 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/placed_checks.tcl
 # Clock tree
 # Liberty's fanout limit of 8 binds the tree too, at the leaves and along the
 # trunk. The tree is balanced, with no skew on purpose, except that the SRAM
-# is clocked 0.1 ns ahead of the registers that take its read data.
+# is clocked ahead of the registers that take its read data. The project's
+# Makefile gives the lead of each speed grade: 0.1 ns at 115 MHz, and 0.4 ns
+# at 135 MHz, whose read path has no other margin. The SRAM's address and
+# data inputs pay for the lead.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 200
 export PRE_CTS_TCL = $(TILE_SCRIPTS)/pre_cts.tcl
 export TILE_SRAM_CLOCK = A_CLK
-export TILE_SRAM_CLOCK_LEAD = 0.1
+export TILE_SRAM_CLOCK_LEAD ?= 0.1
 
 # Repair after the tree
 # Port budgets follow the tree, so the tree step's own repair is skipped and

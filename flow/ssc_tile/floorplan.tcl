@@ -42,6 +42,12 @@ set margin_y [expr {$::env(TILE_MARGIN_ROWS) * $row_height}]
 set sites [expr {int(($::env(TILE_WIDTH) - 2 * $margin_x) / $site_width)}]
 set core_width [expr {$sites * $site_width}]
 set rows [expr {int(ceil($core_area / $core_width / $row_height))}]
+
+# A speed grade that must keep another grade's outline gives its rows
+if {[info exists ::env(TILE_ROWS)]} {
+  utl::info FLW 904 [format "%d rows from the area, %d kept from the released outline" $rows $::env(TILE_ROWS)]
+  set rows $::env(TILE_ROWS)
+}
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]

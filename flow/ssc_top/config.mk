@@ -88,6 +88,16 @@ export PRE_RESIZE_TCL = $(TOP_FLOW)/check_constraints.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/placed_checks.tcl
 export CAP_MARGIN = 10
 
+# Control nets to the tiles in the 135 MHz grade
+# cmd_start, the slot map, the tiles' reset and the test pins get a chain of
+# buffers along the spine, one for each tile column, ahead of the repair
+# (control_nets.tcl). The 115 MHz grade keeps release 1.0's repair alone.
+ifeq ($(SSC_GRADE),135)
+export PRE_RESIZE_TCL = $(TOP_FLOW)/pre_resize.tcl
+export TOP_CONTROL_PINS = cmd_start cfg_slot_map* rst_n scan_en test_mode
+export TOP_CONTROL_BUFFER = sg13g2_buf_8
+endif
+
 # Routing layers
 # Signals stay on Metal1 to Metal5. TopMetal1 and TopMetal2 carry power only.
 export MIN_ROUTING_LAYER = Metal2

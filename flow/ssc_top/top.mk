@@ -110,7 +110,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP)/stamps/floorplan
 # test pins held as sign-off holds them.
 $(TOP)/stamps/place: $(TOP_RESULTS)/2_floorplan.odb FORCE
 	$(call stamp,$< $(TOP_CONFIG) flow/scan_stitch.tcl flow/ssc_top/check_constraints.tcl flow/placed_checks.tcl \
-	  flow/ssc_top/report_place.tcl)
+	  flow/ssc_top/report_place.tcl flow/ssc_top/pre_resize.tcl flow/ssc_top/control_nets.tcl,$(SSC_GRADE))
 
 $(TOP_RESULTS)/3_place.odb: $(TOP)/stamps/place
 	$(TOP_FLOW) do-place
@@ -125,7 +125,7 @@ $(TOP)/placed.def: $(TOP_RESULTS)/3_place.odb
 	cat $(TOP)/place/func/summary.rpt
 
 early-top: $(TOP)/placed.def
-	signoff run signoff/ssc_top.toml --early $< $(SIGNOFF_GRADE) -D tile_views=$(TILE_ABSTRACT)
+	signoff run signoff/ssc_top.toml --early $< $(SIGNOFF_TOP_GRADE) -D tile_views=$(TILE_ABSTRACT)
 
 # Clock tree
 # Both trunks and the taps are built by clock_trunk.tcl, the leaves by the
@@ -203,8 +203,8 @@ test-bumps: $(TOP)/placed.def
 # make signoff runs it after the tile's own sign-off.
 signoff-top: final-tile
 	$(MAKE) --no-print-directory final-top TILE_VIEWS=final
-	$(MAKE) --no-print-directory check-bumps BUMPS_DEF=$(TOP)/final/ssc_top.def
-	signoff run signoff/ssc_top.toml $(SIGNOFF_GRADE) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory check-bumps TILE_VIEWS=final BUMPS_DEF=$(TOP)/final/ssc_top.def
+	signoff run signoff/ssc_top.toml $(SIGNOFF_TOP_GRADE) $(SIGNOFF_ARGS)
 
 # Final layout picture
 .PHONY: pictures-top
@@ -213,3 +213,24 @@ pictures-top:
 	mkdir -p runs/pictures
 	$(call picture,$(PICTURE_LEFS) $(TILE)/abstract/ssc_tile.lef,$(TOP)/final/ssc_top.def,runs/pictures/ssc_top_final.png,800,clk fabric_clk,clk_* fabric_clk_*)
 	rm -f runs/pictures/*.log
+
+# Worst paths by class
+# make paths takes the 50 worst setup paths of the placed tile and of the
+# top after global routing, at the slow corner, and classes them together
+# with those of the flat timing check where it has run. The layouts are read
+# as they stand, and none is rebuilt.
+PATHS := $(BUILD)/paths
+.PHONY: paths
+paths:
+	test -f $(TILE_RESULTS)/3_place.odb && test -f $(TOP_RESULTS)/5_1_grt.odb
+	mkdir -p $(PATHS)
+	PATHS_LIBS=$(KIT_SRAM)/lib/$(SRAM)_slow_1p08V_125C.lib PATHS_DATABASE=$(TILE_RESULTS)/3_place.odb \
+	  PATHS_SDC=constraints/ssc_tile_func.sdc PATHS_CLOCKS=ideal PATHS_PARASITICS=placement PATHS_COUNT=50 \
+	  PATHS_OUT=$(PATHS)/tile_placed.tsv PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(pnr) flow/worst_paths.tcl > $(PATHS)/tile_placed.log 2>&1
+	PATHS_LIBS=$(TILE_ABSTRACT)/ssc_tile_slow.lib PATHS_DATABASE=$(TOP_RESULTS)/5_1_grt.odb \
+	  PATHS_SDC=constraints/ssc_top_func.sdc PATHS_CLOCKS=propagated PATHS_PARASITICS=global_routing PATHS_COUNT=50 \
+	  PATHS_OUT=$(PATHS)/top_global_route.tsv PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(pnr) flow/worst_paths.tcl > $(PATHS)/top_global_route.log 2>&1
+	tclsh flow/path_classes.tcl $(PATHS)/tile_placed.tsv $(PATHS)/top_global_route.tsv \
+	  $(wildcard $(LAYOUT_CHECKS)/flat/func_slow/worst_paths.tsv) | tee $(PATHS)/classes.txt
