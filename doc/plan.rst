@@ -193,18 +193,21 @@ sample, and the workload sizes its crossing rate from this.
 Clocks, modes and resets
 ------------------------
 
-==============  ================  ==========  ========  ==========================================
-Clock           Port              Function    Shift     Domain
-==============  ================  ==========  ========  ==========================================
-``clk``         ``clk``           8.695 ns    40 ns     everything but the FIFO's write side
-``fabric_clk``  ``fabric_clk``    16.0 ns     40 ns     FIFO write side, ``refill_ready``
-==============  ================  ==========  ========  ==========================================
+==============  ================  ==========  ========  ========  ==========================================
+Clock           Port              Function    Shift     Capture   Domain
+==============  ================  ==========  ========  ========  ==========================================
+``clk``         ``clk``           8.695 ns    40 ns     40 ns     everything but the FIFO's write side
+``fabric_clk``  ``fabric_clk``    16.0 ns     40 ns     40 ns     FIFO write side, ``refill_ready``
+==============  ================  ==========  ========  ========  ==========================================
 
-The two clocks are asynchronous. There are two modes. In ``func`` the clocks
-run at their functional periods and ``scan_en`` and ``test_mode`` are low. In
-``shift`` both are high and both clocks run at 25 MHz. ``test_mode`` opens
-every clock gate through its test enable and passes both raw resets straight
-to the registers, which gives the tester direct control of clocks and resets.
+The two clocks are asynchronous. There are three modes. In ``func`` the
+clocks run at their functional periods and ``scan_en`` and ``test_mode`` are
+low. In ``shift`` both are high and both clocks run at 25 MHz. In
+``capture`` ``scan_en`` is low and ``test_mode`` high, and the tester pulses
+one of the two clocks at a time at 25 MHz. ``test_mode`` opens every clock
+gate through its test enable and passes both raw resets straight to the
+registers, which gives the tester direct control of clocks and resets. The
+135 MHz grade runs ``clk`` at 7.407 ns in ``func`` (section Speed grades).
 
 Timing is signed off at the slow corner (1.08 V, 125 C) and the fast corner
 (1.32 V). The cell library's fast corner is characterized at -40 C and the
@@ -371,11 +374,9 @@ The sizes follow from the synthesized areas, so we keep the inputs in one
 table and derive the rest. The first estimates (14,000 instances and
 161,500 um2 a tile, 16,000 instances and 300,000 um2 in the top's own logic)
 were replaced by the trial synthesis (runs 001 and 002), and the growth by
-the one measured on the routed tile (run 007). The tile came out smaller and
-the top's own logic larger than estimated, and the routed design has about
-93,000 placed instances in all (six tiles of 11,055 and 26,513 at the top)
-rather than the 100,000 first estimated. We corrected the planned sizes and
-left the design as it is.
+the one measured on the routed tile (run 007). The instance counts of the
+final layout are compared with the specification's estimates at the end of
+this section.
 
 ==========  ===============================================  ==================  ==================
 Symbol      Input                                            First estimate      Trial synthesis
@@ -442,6 +443,91 @@ Inside the tile, the SRAM takes 784 of the 910 um width and 191 of the
 563 um height. A keep-out halo of 10 um around its west, east and north sides
 keeps cells off its pin edge. That leaves about 48 um at each end beside the
 halo and a band of about 355 um for the logic.
+
+The specification estimates about 14,000 instances a tile and about 16,000
+in the top's own logic, about 100,000 in all. The released layout (run 014)
+has 92,275 placed instances. The tile has four lanes, the most that the
+specification accepts, and still comes out 21% below its estimate, while the
+top's own logic comes out 63% above it.
+
+=================  ==========  =================  ============  ==========
+Level              Estimate    Synthesized,       Placed,       Placed
+                               run 014            run 014       against
+                                                                estimate
+=================  ==========  =================  ============  ==========
+tile, each         14,000      9,824              11,043        -21%
+top's own logic    16,000      20,605             26,017        +63%
+whole block        100,000     79,549             92,275        -8%
+=================  ==========  =================  ============  ==========
+
+The counts are standard cells without fillers. They leave out the tile's
+SRAM and the top's six tiles, and the placed counts include tie cells,
+antenna diodes and the clock and repair buffers. In the next table each
+synthesized cell is counted in the unit whose registers it feeds, and a cell
+that feeds several units is counted as shared.
+
+=====  ==========================================================  =======
+Level  Unit                                                        Cells
+=====  ==========================================================  =======
+tile   four lanes, with operand and coefficient registers          7,443
+tile   reduction tree and carry-propagate add                      1,226
+tile   accumulator and result register                             671
+tile   write registers of the SRAM port                            227
+tile   feeder                                                      220
+tile   SRAM inputs, clock gate, shared                             37
+top    blend, with the actuator FIFO                               7,743
+top    operand and weight double buffers                           7,324
+top    refill FIFO                                                 1,872
+top    broadcast                                                   1,815
+top    packet decoder                                              1,558
+top    sequencer, input control, reset synchronizer, clock gates   137
+top    shared, scan outputs                                        156
+=====  ==========================================================  =======
+
+Layout removes the buffers of synthesis and adds its own cells. The counts
+come from the synthesized netlists and the final DEFs of run 014.
+
+======================================  ========  ========
+Cells                                   Tile      Top
+======================================  ========  ========
+synthesized                             9,824     20,605
+synthesis buffers and ties, remapping   -223      -2,188
+repair buffers and inverters            +608      +4,642
+clock tree                              +140      +865
+tie cells                               +310      +516
+port buffers                            +221      +158
+hold buffers                            +161      0
+antenna diodes                          +2        +1,419
+placed                                  11,043    26,017
+======================================  ========  ========
+
+The tile is smaller than estimated because its datapath maps to few cells.
+Each lane forms the Baugh-Wooley partial products of its 16x20 multiply and
+reduces them with 3:2 compressors to a registered carry-save pair, so no lane
+has a carry-propagate adder of its own. A lane with its operand and
+coefficient registers comes to about 1,860 cells. The tile holds only 670
+flops on a die 0.91 mm wide, so layout adds just 12%. Of its 310 tie
+cells, 207 hold the SRAM's constant pins and 102 the reset pins of the 623
+flops without reset.
+
+The top's own logic is already 29% over the estimate after synthesis. The
+operand and weight double buffers are 2,056 flops (2 x 48 x 20 and
+2 x 4 x 17 bits), and their write selects and enables take 5,268 more
+cells, so the buffers alone are almost half the estimate. The blend is
+about as large, and about half of it (3,706 cells) is the first stage of its
+48x17 multiply with the product registers. Layout then adds 26%, for these
+reasons:
+
+* Repair puts in 4,642 buffers and inverters. Of these, 827 fan ``scan_en``
+  out to the 3,846 scan flops and the tiles, and 626 drive the buses and
+  controls into the tile pins along the 2.8 mm spine. Another 993 buffer
+  wide fan-outs inside the blend, and 911 those of the double buffers and
+  their sensor and weight inputs.
+* The clock tree takes 865 cells for the 3,846 flops spread along the spine.
+* 1,419 antenna diodes are placed, 1,327 of them at the tiles' edges,
+  because the tile abstract carries no antenna data.
+* 516 tie cells hold the reset pins of the 3,565 flops without reset, at
+  most eight pins each.
 
 Timing budgets
 --------------
@@ -525,6 +611,113 @@ matching the six tile clock pins            0.1 ns
 
 The flat timing script checks the whole across the hierarchy. ``fabric_clk``
 comes down the refill channel to the FIFO write side on a separate tree.
+
+Speed grades
+------------
+
+The block is built in two speed grades from the same RTL, in the same
+outline, with the same pins and bump array at both levels. The 115 MHz grade
+(8.695 ns) is release 1.0. The 135 MHz grade (7.407 ns) serves a stage whose
+servo gains phase margin from a shorter delay: its 112 cycles of latency take
+830 ns instead of 974 ns. Everything but the compute period stays as it is:
+``fabric_clk`` at 16 ns, shift at 40 ns, the port budgets, hold at the fast
+corner, the clock tree limits, IR drop and the cycle counts. The setup
+uncertainty stays at 0.261 ns, which is more than 3% of 7.407 ns. The
+crossing and reset bounds of the constraints follow the compute period.
+
+``make GRADE=135`` selects the faster grade. Its layouts are built under
+``build/grade135``, and its sign-off runs are variants of the same
+configurations (``ssc_tile-135`` and ``ssc_top-135``), with a goal that
+proves the period. Three settings differ between the grades:
+
+=================================  ===============  ======================================
+Setting                            115 MHz          135 MHz
+=================================  ===============  ======================================
+SRAM clock lead in the tile        0.1 ns           0.4 ns
+tile core rows                     from the area    147, as in 1.0
+control nets to the tiles          repair alone     a buffer chain per net (below)
+=================================  ===============  ======================================
+
+Budgets at 7.407 ns
+~~~~~~~~~~~~~~~~~~~
+
+==================================  ============================================================
+Path                                Budget at the slow corner, 135 MHz
+==================================  ============================================================
+SRAM read                           clock to ``A_DOUT`` 6.78 ns with the late derate, 0.34 ns
+                                    setup of the scan flop and 0.261 ns uncertainty leave
+                                    0.03 ns, so the SRAM must be clocked ahead of the
+                                    coefficient register
+accumulate loop                     48-bit add, saturation and row clear, 7.15 ns with the
+                                    uncertainty
+sensor and weight inputs            ``7.407 - 3.5 - 0.261 = 3.65`` ns from pin to first register
+actuator outputs                    ``7.407 - 3.9 - 0.261 = 3.25`` ns from last register to pin
+refill input                        7.5 ns as before, on ``fabric_clk``
+tile inputs                         input delay 3.0 ns, which leaves 4.15 ns inside the tile
+tile outputs                        output delay 3.5 ns, which leaves 3.65 ns inside the tile
+crossings and reset release         bounded to 7.407 ns
+==================================  ============================================================
+
+Paths at 7.407 ns on the 1.0 floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We placed both levels of the 1.0 floorplan with the 1.0 settings at 7.407 ns
+and classed the worst 50 setup paths of each (``make paths``, run 015). The
+tile was read after placement with ideal clocks, and the top after global
+routing with the tree built. The worst 50 of the tile are all SRAM reads,
+so the table also gives the worst of each other class among its 400 worst.
+
+==========================  =====  ============  =========================================
+Class                       Paths  Worst slack   Where
+==========================  =====  ============  =========================================
+tile: SRAM read             50     +0.02 ns      ``A_DOUT`` to the lane's coefficient register
+tile: inputs                0      +0.21 ns      ``cmd_start`` to the feeder's read address
+tile: reduction tree        0      +0.31 ns      lane sum register to the 38-bit add
+tile: accumulate loop       0      +0.48 ns      feeder's row clear to the accumulator
+top: blend                  30     +0.37 ns      weight select to the 48x17 product
+top: control fan-out        6      +0.70 ns      ``u_sequencer.cmd_start`` to a tile pin
+top: outputs                12     +0.87 ns      actuator FIFO read pointer to ``act_data``
+top: inputs, other          2      +0.93 ns      ``sens_valid`` to the buffer enable
+==========================  =====  ============  =========================================
+
+The broadcast, the refill bus and the results to the blend are not among the
+worst 50, and neither are the resets. At placement, before the tree, the top
+also showed ``scan_out[7]`` at -0.06 ns: chain 7 ends at the blend's read
+pointer at the east end, 3.4 mm of wire from its pin, and ``scan_out`` keeps
+the edge budget of 3.9 ns in the functional mode. Repair closed it by the
+tree. So the SRAM read is the only path that the layout alone cannot close,
+and the accumulate loop keeps about 0.5 ns.
+
+Plan of fixes
+~~~~~~~~~~~~~
+
+* SRAM read. The tile's tree clocks the SRAM 0.4 ns ahead of the registers
+  that take its read data. That gives the read path about 0.4 ns of margin.
+  The SRAM's address, data and enable inputs lose the same 0.4 ns, and they
+  had more than 3 ns. Hold into the SRAM gains it, and hold from ``A_DOUT``
+  loses it against a clock-to-output of more than 2 ns at the fast corner.
+  The lead is a designed offset, not skew. The flat timing check therefore
+  measures each SRAM's clock pin against its target (the registers' mean less
+  the lead) within the tile's skew share, and reports the lead as built.
+* Control fan-out. ``cmd_start``, the twelve slot-map bits, the tiles'
+  synchronized reset and the test pins each reach a pin of all six tiles.
+  At 1.0 repair drove them with ``sg13g2_buf_1`` buffers at up to 1 ns of
+  slew. In the 135 MHz grade, ``flow/ssc_top/control_nets.tcl`` finds these
+  nets by their tile pins before repair, takes off the buffers that
+  placement put on them and builds one chain a net: an ``sg13g2_buf_8`` at
+  each tile column, midway between the lower and the upper tile's pin, the
+  farthest column first. Each buffer drives its column's two pins and the
+  next column's buffer, about 900 um of spine wire. The tiles' input budget
+  of 3.0 ns then holds, with 4.15 ns inside the tile for the feeder's
+  address select.
+* Blend, outputs and inputs. These are repaired by the flow and keep
+  0.4 ns or more at global routing. No change.
+* Accumulate loop. It cannot be pipelined, and it keeps about 0.5 ns.
+* The RTL is not changed, so the model, the latency of 112 cycles and the
+  testbench stay exactly as released.
+
+The 115 MHz grade keeps its lead of 0.1 ns and its repair of the control
+nets, so that ``make`` rebuilds release 1.0's layouts.
 
 Power
 -----

@@ -65,6 +65,27 @@ placed instances                    about 100,000           92,275 (6 x 11,043 +
 power, sustained workload           none                    39.6 mW, typical corner
 ==================================  ======================  ===============================
 
+The top's smallest setup margin is on the start command, which the
+sequencer sends to all six tiles. Two ``sg13g2_buf_1`` fan-out buffers drive
+about 161 fF and 126 fF on the way, and the command reaches tiles 5 and 2
+with a slew of 0.8 ns, against a modelled setup of 3.18 ns at the tile pin.
+The slot map to the tiles follows at +0.862 ns, and the blend's worst path
+has +1.212 ns. Run 012 first placed the +0.636 ns in the blend, which was a
+misreading. From the top's sign-off report
+(``timing/func/slow_1p08V_125C/setup.rpt``, run 014)::
+
+    Startpoint: u_sequencer.cmd_start$_DFF_PP0_
+    Endpoint: u_tile5 (rising edge-triggered flip-flop clocked by clk)
+                                            0.6357   slack (MET)
+
+    Startpoint: u_sequencer.cfg_slot_map[1]$_DFFE_PP0P_
+    Endpoint: u_tile5 (rising edge-triggered flip-flop clocked by clk)
+                                            0.8622   slack (MET)
+
+    Startpoint: u_blend.select_weight[10]$_DFFE_PP_
+    Endpoint: u_blend.product_high[55]$_DFFE_PP_
+                                            1.2118   slack (MET)
+
 Rebuilding
 ----------
 
@@ -107,11 +128,6 @@ Known weaknesses
 * The power and the IR drops are estimates: the power was taken at the
   typical corner, from activity without cell delays, and the SRAMs enter the
   IR analysis through their abstracts.
-* The locked limits plan 28,000 cells for the tile and 32,000 for the top,
-  twice the requirements' estimates of 14,000 and 16,000. The size check
-  only bounds from above, so nothing fails, but the limits may misstate the
-  planned size. The design has 9,407 logic cells in a tile and 18,644 at the
-  top. This is the one row of ``signoff/pending``.
 * The scan ports carry the edge budgets (3.5 and 3.9 ns) in the functional
   mode as well, so that no input is unconstrained.
 * Not checked: metal density and fill, crosstalk, current density and

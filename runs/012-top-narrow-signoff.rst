@@ -45,6 +45,32 @@ sign-off. A path this deep has room for one more register stage in the
 blend, which the latency budget (112 of 120 cycles) allows, but the RTL is
 frozen and nothing fails.
 
+This reading was wrong for the sign-off. Run 014 repeated this layout
+exactly. Its global-route report does put the blend path first (+0.80 ns),
+but its sign-off report gives the blend path +1.212 ns, and the +0.636 ns
+belongs to the start command. ``u_sequencer.cmd_start`` reaches the tiles
+through two ``sg13g2_buf_1`` fan-out buffers, which drive about 161 fF and
+126 fF and give slews of 1.0 ns and 0.8 ns, into a tile pin whose modelled
+setup is 3.18 ns at that slew. The slot map to the tiles follows at +0.862 ns. The
+margin is therefore set by the start command's fan-out, and an extra stage
+in the blend would not raise it. From the top's sign-off report of run 014
+(``timing/func/slow_1p08V_125C/setup.rpt``)::
+
+    Startpoint: u_sequencer.cmd_start$_DFF_PP0_
+    Endpoint: u_tile5 (rising edge-triggered flip-flop clocked by clk)
+         3  161.1747    1.0193    0.9013    3.7497 ^ fanout10150/X (sg13g2_buf_1)
+         4  125.7292    0.7958    0.7228    5.8070 ^ fanout10380/X (sg13g2_buf_1)
+                                 -3.1842    6.4776   library setup time
+                                            0.6357   slack (MET)
+
+    Startpoint: u_sequencer.cfg_slot_map[1]$_DFFE_PP0P_
+    Endpoint: u_tile5 (rising edge-triggered flip-flop clocked by clk)
+                                            0.8622   slack (MET)
+
+    Startpoint: u_blend.select_weight[10]$_DFFE_PP_
+    Endpoint: u_blend.product_high[55]$_DFFE_PP_
+                                            1.2118   slack (MET)
+
 Sign-off
 --------
 

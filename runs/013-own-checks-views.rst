@@ -51,6 +51,17 @@ register to the blend's select register, and is within 0.04 ns of the top's
 own sign-off figure. The clock slews (0.154 ns worst at the slow corner) are
 reported and not judged, since no SDC limits them.
 
+The path named for the worst setup was wrong. The flat worst path runs from
+the sequencer's start command into the feeder's read address register of
+tiles 5 and 2, the same start command that sets the top's own figure
+(corrected in run 012). The blend's worst path follows at +1.211 ns. From
+the flat timing check's report of the same layout
+(``build/checks/flat/func_slow/setup.rpt``)::
+
+    Startpoint: u_sequencer.cmd_start$_DFF_PP0_
+    Endpoint: u_tile5/u_feeder.read_addr[8]$_DFFE_PN0P_
+                                         0.672   slack (MET)
+
 Views
 -----
 

@@ -52,6 +52,33 @@ Every figure equals the one of runs 011 to 013. The bench, the mutants (93%
 and 90% at the top, 97% and 85% in the tile) and the coverage gave the same
 results, and the accumulator proof passed.
 
+The top's worst setup path is the start command from the sequencer to the
+tiles, not a path in the blend as run 012 had it. ``cmd_start`` reaches
+tiles 5 and 2 through two ``sg13g2_buf_1`` fan-out buffers (about 161 fF and
+126 fF, slews of 1.0 ns and 0.8 ns), and the tile's model asks for 3.18 ns
+of setup at that pin. The slot map to the tiles follows at +0.862 ns and the
+blend's worst path at +1.212 ns. From the top's sign-off report
+(``timing/func/slow_1p08V_125C/setup.rpt``)::
+
+    Startpoint: u_sequencer.cmd_start$_DFF_PP0_
+    Endpoint: u_tile5 (rising edge-triggered flip-flop clocked by clk)
+                                            0.6357   slack (MET)
+
+    Startpoint: u_sequencer.cfg_slot_map[1]$_DFFE_PP0P_
+    Endpoint: u_tile5 (rising edge-triggered flip-flop clocked by clk)
+                                            0.8622   slack (MET)
+
+    Startpoint: u_blend.select_weight[10]$_DFFE_PP_
+    Endpoint: u_blend.product_high[55]$_DFFE_PP_
+                                            1.2118   slack (MET)
+
+The flat timing's worst path (+0.672 ns, in
+``build/checks/flat/func_slow/setup.rpt``) is the same start command, traced
+on into the feeder's read address register of tile 5
+(``u_tile5/u_feeder.read_addr[8]``). The tile's worst (+1.341 ns, in the
+tile's ``timing/func/slow_1p08V_125C/setup.rpt``) is the SRAM read into a
+lane's coefficient register.
+
 Hand-off views
 --------------
 

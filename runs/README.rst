@@ -25,3 +25,24 @@ Run   Level     Stage reached        WNS     TNS     Hold    Overflow  DRC  Area
 014   both      release 1.0, clean   +0.636  0.000   +0.024  0         0    as 011, 012
                 make signoff
 ====  ========  ===================  ======  ======  ======  ========  ===  =============
+
+Corrections
+-----------
+
+These records were corrected after the release.
+
+==============================  ==============================================================
+Record                          Correction
+==============================  ==============================================================
+runs 012 to 014, release notes  The top's worst setup path at sign-off (+0.636 ns) is
+                                ``u_sequencer.cmd_start`` to the ``cmd_start`` pin of tiles 5
+                                and 2, not a path in the blend, whose worst is +1.212 ns. The
+                                flat worst path (+0.672 ns) is the same command into the
+                                feeder of tile 5, not a tile's result into the blend. Run 012
+                                keeps its first reading.
+plan, README, release notes     The plan (section Sizes) states the measured instance counts
+                                of run 014 against the specification's estimates and why they
+                                differ. The README and the release notes no longer describe
+                                the planned-size row, which was removed from the list of open
+                                items because it marked no miss.
+==============================  ==============================================================
