@@ -2,6 +2,7 @@
 # tclsh checks/bad_views.tcl move_pin LEF OUT PIN MICRONS
 # tclsh checks/bad_views.tcl drop_arc LIBERTY OUT PIN TIMING_TYPE
 # tclsh checks/bad_views.tcl slow_arc LIBERTY OUT PIN TIMING_TYPE NANOSECONDS
+# tclsh checks/bad_views.tcl shrink_arc LIBERTY OUT PIN TIMING_TYPE NANOSECONDS SLEW
 
 lassign $argv action source target pin
 set file [open $source]
@@ -85,6 +86,38 @@ switch $action {
         set line [string replace $line $from $to [format %.5f [expr {$number + $delay}]]]
       }
       lset lines $index $line
+      incr index
+    }
+  }
+  shrink_arc {
+    # The arc's rise_constraint made smaller from the given data slew up
+    lassign [lrange $argv 5 6] delay slew
+    lassign [find_timing $lines $pin [lindex $argv 4]] first last
+    set table [lsearch -regexp [lrange $lines $first $last] {^\s*rise_constraint\(}]
+    if {$table < 0} {
+      error "the arc has no rise_constraint table"
+    }
+    set index [expr {$first + $table}]
+    regexp {rise_constraint\((\w+)\)} [lindex $lines $index] -> template
+    set head [lsearch -regexp $lines "^\\s*lu_table_template\\($template\\)"]
+    if {$head < 0} {
+      error "no table template $template"
+    }
+    set axis ""
+    foreach line [lrange $lines $head [group_end $lines $head]] {
+      regexp {^\s*index_2\("([^"]*)"\)} $line -> axis
+    }
+    set columns [lmap value [split $axis ,] {expr {$value >= $slew}}]
+    if {[lsearch $columns 1] < 0} {
+      error "the table has no data slew at or above $slew"
+    }
+    incr index
+    while {![regexp {\}} [lindex $lines $index]]} {
+      set line [lindex $lines $index]
+      if {[regexp {^(\s*(?:values\()?")([^"]*)(".*)$} $line -> before row after]} {
+        set row [lmap value [split $row ,] shrink $columns {expr {$shrink ? [format %.5f [expr {$value - $delay}]] : $value}}]
+        lset lines $index "$before[join $row ,]$after"
+      }
       incr index
     }
   }

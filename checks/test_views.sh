@@ -37,10 +37,12 @@ expect() {
 }
 
 expect moved_pin "FAIL pin_shapes: 1 LEF pins differ .*cfg_slot_map\[0\]" VIEWS_TILE_LEF=$bad/moved_pin.lef
-expect dropped_arc "FAIL timing: slow sensor_weight_in: .* 0 setup_rising arcs .* sens_valid setup" \
+expect dropped_arc "FAIL timing: slow sensor_weight_in: the model has no setup arc for sens_valid" \
   VIEWS_TOP_LIB_slow=$bad/dropped_arc.lib
-expect slowed_arc "FAIL timing: fast act_out: model differs .* by \+0\.1[0-9]* ns at act_valid late rise" \
+expect slowed_arc "FAIL timing: fast act_out late: the model is pessimistic by 0\.10[0-9] ns at act_valid rise" \
   VIEWS_TOP_LIB_fast=$bad/slowed_arc.lib
+expect shrunk_setup "FAIL timing: slow act_ready_in setup: the model is optimistic by 0\.0[5-9][0-9] ns at act_ready rise .*pin slew 0\.5 ns" \
+  VIEWS_TOP_LIB_slow=$bad/shrunk_setup.lib
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -20,10 +20,15 @@ VIEWS_LEFS = $(TECH_LEF) $(CELL_LEF) $(KIT_SRAM)/lef/$(SRAM).lef
 VIEWS_CELL_LIB_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 VIEWS_CELL_LIB_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 
-# Input slew and output load at which the model is compared, in ns and pF.
-# The load is the constraints' own.
-VIEWS_SLEW ?= 0.15
-VIEWS_LOAD ?= 0.010
+# Points of the comparison, in ns and pF
+# The chip drives an input with a slew of up to 0.5 ns, at the pin itself or
+# at the input of the constraints' driving cell, and loads an output with
+# up to 50 fF.
+VIEWS_CLOCK_SLEWS ?= 0.05 0.15 0.3 0.5
+VIEWS_SLEWS ?= 0.05 0.15 0.3 0.5
+VIEWS_DRIVER_SLEWS ?= $(VIEWS_SLEWS)
+VIEWS_LOADS ?= 0.005 0.010 0.025 0.050
+VIEWS_DRIVER ?= $(shell sed -n 's/^set_driving_cell -lib_cell \([^ ]*\) -pin \([^ ]*\) .*/\1 \2/p' constraints/ssc_top_ports.sdc)
 
 # The build's own views are brought up to date first, which needs both
 # sign-off runs, whose parasitics and netlists they carry. make signoff runs
@@ -42,23 +47,30 @@ views_session = status=0; $(pnr) $(1) > $(2) 2>&1 || status=$$?; \
 check-views test-own-checks-views: NUM_CORES := 4
 own-checks: check-views
 
-# Routed timing of the top, one corner a session, then the check of each
-# level. Every session runs, so that one report shows every failure.
+# Port timing of the routed top and of its model, one corner a session,
+# then the check of each level. Every session runs, so that one report
+# shows every failure.
 check-views:
 	$(VIEWS_UPDATE)
 	rm -rf $(VIEWS_CHECKS)/run
 	mkdir -p $(VIEWS_CHECKS)/run
+	export VIEWS_NETLIST=$(VIEWS_TOP_NETLIST) VIEWS_SDC=$(VIEWS_TOP_SDC) VIEWS_CLOCK_SLEWS="$(VIEWS_CLOCK_SLEWS)" \
+	  VIEWS_SLEWS="$(VIEWS_SLEWS)" VIEWS_DRIVER_SLEWS="$(VIEWS_DRIVER_SLEWS)" VIEWS_LOADS="$(VIEWS_LOADS)" \
+	  VIEWS_DRIVER="$(VIEWS_DRIVER)"; \
 	failed=0; \
 	for corner in slow fast; do \
 	  case $$corner in \
-	    slow) libs="$(VIEWS_CELL_LIB_slow) $(VIEWS_TILE_LIB_slow)"; spef=$(VIEWS_TOP_SPEF_slow) ;; \
-	    fast) libs="$(VIEWS_CELL_LIB_fast) $(VIEWS_TILE_LIB_fast)"; spef=$(VIEWS_TOP_SPEF_fast) ;; \
+	    slow) cells=$(VIEWS_CELL_LIB_slow); tile=$(VIEWS_TILE_LIB_slow); spef=$(VIEWS_TOP_SPEF_slow); model=$(VIEWS_TOP_LIB_slow) ;; \
+	    fast) cells=$(VIEWS_CELL_LIB_fast); tile=$(VIEWS_TILE_LIB_fast); spef=$(VIEWS_TOP_SPEF_fast); model=$(VIEWS_TOP_LIB_fast) ;; \
 	  esac; \
-	  mkdir -p $(VIEWS_CHECKS)/run/$$corner; \
-	  VIEWS_LIBS="$$libs" VIEWS_NETLIST=$(VIEWS_TOP_NETLIST) VIEWS_SPEF=$$spef VIEWS_SDC=$(VIEWS_TOP_SDC) \
-	    VIEWS_SLEW=$(VIEWS_SLEW) VIEWS_LOAD=$(VIEWS_LOAD) VIEWS_FIGURES=$(VIEWS_CHECKS)/run/$$corner/figures.txt \
-	    $(pnr) checks/views_timing.tcl > $(VIEWS_CHECKS)/run/$$corner/session.log 2>&1 \
-	    || { echo "routed timing at $$corner stopped:"; tail -n 3 $(VIEWS_CHECKS)/run/$$corner/session.log; }; \
+	  run=$(VIEWS_CHECKS)/run/$$corner; \
+	  mkdir -p $$run; \
+	  VIEWS_LIBS="$$cells $$tile" VIEWS_SPEF=$$spef VIEWS_FIGURES=$$run/routed.txt \
+	    $(pnr) checks/views_timing.tcl > $$run/routed.log 2>&1 \
+	    || { echo "routed timing at $$corner stopped:"; tail -n 3 $$run/routed.log; }; \
+	  VIEWS_LIBS=$$cells VIEWS_MODEL=$$model VIEWS_FIGURES=$$run/model.txt \
+	    $(pnr) checks/views_timing.tcl > $$run/model.log 2>&1 \
+	    || { echo "model timing at $$corner stopped:"; tail -n 3 $$run/model.log; }; \
 	done; \
 	( export VIEWS_LEVEL=ssc_tile VIEWS_REPORTS=$(VIEWS_CHECKS)/run/ssc_tile VIEWS_LEFS="$(VIEWS_LEFS)" \
 	    VIEWS_LEF=$(VIEWS_TILE_LEF) VIEWS_DEF=$(VIEWS_TILE_DEF) \
@@ -67,7 +79,7 @@ check-views:
 	( export VIEWS_LEVEL=ssc_top VIEWS_REPORTS=$(VIEWS_CHECKS)/run/ssc_top VIEWS_LEFS="$(VIEWS_LEFS) $(VIEWS_TILE_LEF)" \
 	    VIEWS_LEF=$(VIEWS_TOP_LEF) VIEWS_DEF=$(VIEWS_TOP_DEF) \
 	    VIEWS_LIBERTY="slow $(VIEWS_TOP_LIB_slow) fast $(VIEWS_TOP_LIB_fast)" \
-	    VIEWS_FIGURES="slow $(VIEWS_CHECKS)/run/slow/figures.txt fast $(VIEWS_CHECKS)/run/fast/figures.txt"; \
+	    VIEWS_FIGURES="$(foreach corner,slow fast,$(corner) $(VIEWS_CHECKS)/run/$(corner)/routed.txt $(VIEWS_CHECKS)/run/$(corner)/model.txt)"; \
 	  $(call views_session,checks/views.tcl,$(VIEWS_CHECKS)/run/ssc_top.log) ) || failed=1; \
 	exit $$failed
 
@@ -85,7 +97,12 @@ $(VIEWS_TESTS)/bad/slowed_arc.lib: $(VIEWS_TOP_LIB_fast) checks/bad_views.tcl
 	mkdir -p $(@D)
 	tclsh checks/bad_views.tcl slow_arc $< $@ act_valid rising_edge 0.1
 
-VIEWS_BAD_INPUTS := $(addprefix $(VIEWS_TESTS)/bad/,moved_pin.lef dropped_arc.lib slowed_arc.lib)
+# Optimistic only at the slowest pin slew, which a check at one slew misses
+$(VIEWS_TESTS)/bad/shrunk_setup.lib: $(VIEWS_TOP_LIB_slow) checks/bad_views.tcl
+	mkdir -p $(@D)
+	tclsh checks/bad_views.tcl shrink_arc $< $@ act_ready setup_rising 0.1 0.5
+
+VIEWS_BAD_INPUTS := $(addprefix $(VIEWS_TESTS)/bad/,moved_pin.lef dropped_arc.lib slowed_arc.lib shrunk_setup.lib)
 
 test-own-checks-views: $(VIEWS_BAD_INPUTS)
 	VIEWS_TESTS=$(VIEWS_TESTS) MAKE="$(MAKE)" checks/test_views.sh

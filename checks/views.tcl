@@ -92,66 +92,6 @@ proc liberty_pins {cell} {
   return $pins
 }
 
-# Table lookup
-# Linear between the two nearest index points and beyond the last, as a
-# timer reads the table.
-proc interpolate {axis values at} {
-  if {[llength $axis] == 1} {
-    return [lindex $values 0]
-  }
-  set last [expr {[llength $axis] - 2}]
-  set low 0
-  while {$low < $last && $at > [lindex $axis $low+1]} {
-    incr low
-  }
-  set x0 [lindex $axis $low]
-  set x1 [lindex $axis $low+1]
-  set y0 [lindex $values $low]
-  set y1 [lindex $values $low+1]
-  expr {$y0 + ($y1 - $y0) * ($at - $x0) / ($x1 - $x0)}
-}
-
-proc lookup {templates table point} {
-  set template [lindex $table 1]
-  set values [attribute $table values]
-  if {$template eq "scalar"} {
-    return [lindex $values 0]
-  }
-  if {![dict exists $templates $template]} {
-    error "table template $template is not defined"
-  }
-  set variables [dict get $templates $template]
-  set axes {}
-  foreach index {index_1 index_2} variable {variable_1 variable_2} {
-    set axis [attribute $table $index]
-    if {$axis eq ""} {
-      set axis [dict get $variables $index]
-    }
-    if {[dict exists $variables $variable]} {
-      set name [dict get $variables $variable]
-      if {![dict exists $point $name]} {
-        error "no value for the table variable $name"
-      }
-      lappend axes [list $axis [dict get $point $name]]
-    }
-  }
-  if {[llength $axes] == 1} {
-    lassign [lindex $axes 0] axis at
-    return [interpolate $axis $values $at]
-  }
-  lassign [lindex $axes 0] rows row_at
-  lassign [lindex $axes 1] columns column_at
-  set width [llength $columns]
-  if {[llength $values] != [llength $rows] * $width} {
-    error "table of [llength $values] values for a $template of [llength $rows] by $width"
-  }
-  set column_values {}
-  for {set row 0} {$row < [llength $rows]} {incr row} {
-    lappend column_values [interpolate $columns [lrange $values [expr {$row * $width}] [expr {$row * $width + $width - 1}]] $column_at]
-  }
-  interpolate $rows $column_values $row_at
-}
-
 # Views
 set lef_path $::env(VIEWS_LEF)
 set def_path $::env(VIEWS_DEF)
@@ -354,36 +294,70 @@ if {[dict size $libraries] != [llength $liberty_paths] / 2} {
   fail liberty "only [dict size $libraries] of [expr {[llength $liberty_paths] / 2}] Liberty views were read"
 }
 
+
 # Timing model against the routed top
-# Tolerance 0.025 ns. The routed figures are taken at one input slew and
-# load, and the model is read at the same point by linear interpolation
-# between its index points. Its setup times on the long west and north
-# input nets come out up to about 0.02 ns below the routed ones, more at
-# larger slews, because the writer takes each table point from its own
-# worst path. Everything else agrees within a few picoseconds. The model's
-# load axis counts the port's own capacitance, so a table is read at the
-# pin's capacitance plus the external load.
-set tolerance 0.025
-set arc_types {
-  setup {setup_rising 0 rise_constraint fall_constraint}
-  hold {hold_rising 0 rise_constraint fall_constraint}
-  late {rising_edge 0 cell_rise cell_fall}
-  early {rising_edge 1 cell_rise cell_fall}
+# Both are timed by the same timer at the same points: the routed top with
+# its parasitics, and the model as an instance in a wrapper, as a chip
+# reads it. An error is the model's figure less the routed top's, turned
+# for early clock-to-output, so that a negative error is optimistic: a
+# setup or hold requirement too small, a late delay too fast or an early
+# delay too slow. Optimism is allowed only within the interpolation
+# between table points. Setup and hold may be pessimistic by their margins
+# and by what the chip's driver adds, since the chip loads it with the
+# pin's whole capacitance where the routed top shields part of it behind
+# the wire's resistance.
+set optimism_limit 0.005
+set pessimism_limits {setup 0.200 hold 0.200 late 0.025 early 0.025}
+
+proc read_figures {corner path design} {
+  if {[catch {open $path} file]} {
+    fail timing "$corner: no $design figures in $path"
+    return {}
+  }
+  set lines [split [string trim [read $file]] \n]
+  close $file
+  if {[lindex $lines 0] ne "design $design" || [lindex $lines end] ne "end"} {
+    fail timing "$corner: $path is not a complete set of $design figures"
+    return {}
+  }
+  set figures {}
+  foreach line [lrange $lines 1 end-1] {
+    if {[regexp {^figure (\S+) (\S+) (\S+) (setup|hold|late|early) (rise|fall) (\S+) (slew|driver|load)=(\S+) (\S+)$} $line \
+        -> group port clock check edge clock_slew kind at value] && [string is double -strict $value]} {
+      dict set figures [list $group $check $port $clock $edge $clock_slew $kind $at] $value
+    } elseif {[regexp {^ungrouped (\S+)$} $line -> port]} {
+      fail timing "$corner: port $port is in no group of the $design figures"
+    } elseif {[regexp {^untimed (\S+) (\S+)$} $line -> group port]} {
+      fail timing "$corner $group: the $design has no timed path at $port"
+    } else {
+      fail timing "$corner: line not understood in $path: $line"
+    }
+  }
+  return $figures
+}
+
+proc point {clock_slew kind at} {
+  set where "clock slew $clock_slew ns, "
+  append where [dict get {slew "pin slew" driver "driver input slew" load "load"} $kind]
+  append where " $at [expr {$kind eq "load" ? "pF" : "ns"}]"
+}
+
+proc ns {value} {
+  format %+.3f [expr {round($value * 1000) / 1000.0}]
 }
 
 if {[info exists ::env(VIEWS_FIGURES)]} {
-  foreach {corner path} $::env(VIEWS_FIGURES) {
+  item errors "model less routed top, negative where optimistic"
+  foreach {corner routed_path model_path} $::env(VIEWS_FIGURES) {
     if {![dict exists $libraries $corner]} {
-      fail timing "no $corner Liberty view to compare with $path"
+      fail timing "no $corner Liberty view to compare with $routed_path"
       continue
     }
-    lassign [dict get $libraries $corner] liberty_path library cell
-    set name [file tail $liberty_path]
 
     # Netlist against parasitics
     # A SPEF connection to a pin that the netlist lacks is dropped by the
     # timer, with its capacitance.
-    set log [file join [file dirname $path] session.log]
+    set log [file rootname $routed_path].log
     if {[catch {open $log} file]} {
       fail timing "$corner: no session log $log"
       continue
@@ -404,89 +378,95 @@ if {[info exists ::env(VIEWS_FIGURES)]} {
       fail parasitics "$corner: the SPEF connects $count pins that the netlist lacks, such as [examples $unmatched]"
     }
 
-    set templates {}
-    foreach template [children $library lu_table_template] {
-      dict set templates [lindex $template 1] [lindex $template 2]
-    }
-    set pins {}
-    foreach pin [liberty_pins $cell] {
-      dict set pins [lindex $pin 1] $pin
-    }
-
-    if {[catch {open $path} file]} {
-      fail timing "$corner: no routed figures in $path"
+    set routed [read_figures $corner $routed_path routed]
+    set model [read_figures $corner $model_path model]
+    if {![dict size $routed] || ![dict size $model]} {
+      fail timing "$corner: nothing compared"
       continue
     }
-    set lines [split [string trim [read $file]] \n]
-    close $file
-    if {[lindex $lines end] ne "end"} {
-      fail timing "$corner: $path is not complete"
-      continue
+
+    # Points
+    set points {}
+    dict for {key value} $routed {
+      lassign $key group check port clock edge clock_slew kind at
+      dict set points clock $clock_slew 1
+      dict set points $kind $at 1
     }
-    set point {}
-    set differences {}
-    foreach line [lrange $lines 0 end-1] {
-      if {[regexp {^(slew|load) (\S+)$} $line -> key value]} {
-        dict set point $key $value
-        continue
+    set range {}
+    foreach {kind name unit} {clock "clock slews" ns slew "pin slews" ns driver "driver input slews" ns load loads pF} {
+      if {[dict exists $points $kind]} {
+        lappend range "$name [join [lsort -real [dict keys [dict get $points $kind]]] {, }] $unit"
       }
-      if {![regexp {^figure (\S+) (\S+) (\S+) (setup|hold|late|early) (rise|fall) (\S+)$} $line -> group port clock check edge routed]} {
-        fail timing "$corner: line not understood in $path: $line"
-        continue
-      }
-      dict lappend differences $group {}
-      set where "$port $check $edge from $clock"
-      if {![string is double -strict $routed]} {
-        fail timing "$corner $group: no routed path for $where"
-        continue
-      }
-      if {![dict exists $pins $port]} {
-        fail timing "$corner $group: $name has no pin $port"
-        continue
-      }
-      lassign [dict get $arc_types $check] type early rise_table fall_table
-      set arcs [lmap timing [children [dict get $pins $port] timing] {
-        expr {[attribute $timing related_pin] eq $clock && [attribute $timing timing_type] eq $type &&
-          ([attribute $timing sdf_cond] ne "") == $early ? $timing : [continue]}
-      }]
-      set table_name [expr {$edge eq "rise" ? $rise_table : $fall_table}]
-      set tables [lmap arc $arcs {lindex [children $arc $table_name] 0}]
-      if {[llength $tables] != 1 || [lindex $tables 0] eq ""} {
-        fail timing "$corner $group: $name has [llength $tables] $type[expr {$early ? { early} : {}}] arcs with $table_name for $where"
-        continue
-      }
-      set slew [dict get $point slew]
-      set load [expr {[dict get $point load] + [attribute [dict get $pins $port] capacitance]}]
-      set at [dict create related_pin_transition $slew constrained_pin_transition $slew \
-        input_net_transition $slew total_output_net_capacitance $load]
-      if {[catch {lookup $templates [lindex $tables 0] $at} model]} {
-        fail timing "$corner $group: $where: $model"
-        continue
-      }
-      set difference [expr {$model - $routed}]
-      puts $details [format "timing %s %s %s model %.4f routed %.4f difference %+.4f" $corner $group $where $model $routed $difference]
-      dict lappend differences $group [list $difference $where $model $routed]
     }
-    if {![dict exists $point slew] || ![dict exists $point load]} {
-      fail timing "$corner: $path gives no slew or load"
+    item points_$corner [join $range "; "]
+
+    # Errors by arc, and the extremes of each group and check
+    set missing {}
+    set arcs {}
+    dict for {key value} $routed {
+      lassign $key group check port clock edge clock_slew kind at
+      set arc "$port $edge from $clock"
+      if {![dict exists $model $key]} {
+        dict set missing [list $group $check] $arc 1
+        continue
+      }
+      set error [expr {[dict get $model $key] - $value}]
+      if {$check eq "early"} {
+        set error [expr {-$error}]
+      }
+      set entry [list $error $arc [point $clock_slew $kind $at] [dict get $model $key] $value]
+      set name [list $group $check]
+      if {![dict exists $arcs $name $arc]} {
+        dict set arcs $name $arc [list $entry $entry]
+        continue
+      }
+      lassign [dict get $arcs $name $arc] low high
+      if {$error < [lindex $low 0]} {
+        set low $entry
+      }
+      if {$error > [lindex $high 0]} {
+        set high $entry
+      }
+      dict set arcs $name $arc [list $low $high]
+    }
+    set extra [lmap key [dict keys $model] {expr {[dict exists $routed $key] ? [continue] : $key}}]
+    if {[llength $extra]} {
+      fail timing "$corner: the model has [llength $extra] figures that the routed top lacks, such as\
+        [examples [lmap key $extra {format {%s %s %s from %s} [lindex $key 2] [lindex $key 1] [lindex $key 4] [lindex $key 3]}]]"
+    }
+    dict for {name arcs_missing} $missing {
+      lassign $name group check
+      fail timing "$corner $group: the model has no $check arc for [examples [lsort -dictionary [dict keys $arcs_missing]]]"
     }
 
-    # Largest difference per group
-    dict for {group entries} $differences {
-      set entries [lsearch -all -inline -not $entries {}]
-      if {![llength $entries]} {
-        fail timing "$corner $group: nothing compared"
-        continue
+    foreach name [lsort [dict keys $arcs]] {
+      lassign $name group check
+      set low {}
+      set high {}
+      dict for {arc extremes} [dict get $arcs $name] {
+        lassign $extremes arc_low arc_high
+        foreach entry $extremes {
+          lassign $entry error arc where model_value routed_value
+          puts $details [format "timing %s %s %s %s at %s: model %.4f routed %.4f error %+.4f" \
+            $corner $group $check $arc $where $model_value $routed_value $error]
+        }
+        if {$low eq "" || [lindex $arc_low 0] < [lindex $low 0]} {
+          set low $arc_low
+        }
+        if {$high eq "" || [lindex $arc_high 0] > [lindex $high 0]} {
+          set high $arc_high
+        }
       }
-      set largest [lindex [lsort -real -decreasing -command {apply {{a b} {
-        expr {abs([lindex $a 0]) < abs([lindex $b 0]) ? -1 : abs([lindex $a 0]) > abs([lindex $b 0])}
-      }}} $entries] 0]
-      lassign $largest difference where model routed
-      item "${group}_$corner" [format "%3d arcs, largest difference %+.3f ns (%s, model %.3f, routed %.3f)" \
-        [llength $entries] [expr {round($difference * 1000) / 1000.0}] $where $model $routed]
-      if {abs($difference) > $tolerance} {
-        fail timing [format "%s %s: model differs from the routed top by %+.3f ns at %s, tolerance %.3f ns" \
-          $corner $group $difference $where $tolerance]
+      item "${group}_${check}_$corner" [format "%3d arcs, %s ns (%s, %s) to %s ns (%s, %s)" \
+        [dict size [dict get $arcs $name]] [ns [lindex $low 0]] [lindex $low 1] [lindex $low 2] \
+        [ns [lindex $high 0]] [lindex $high 1] [lindex $high 2]]
+      if {-[lindex $low 0] > $optimism_limit} {
+        fail timing [format "%s %s %s: the model is optimistic by %.3f ns at %s (%s), limit %.3f ns" \
+          $corner $group $check [expr {-[lindex $low 0]}] [lindex $low 1] [lindex $low 2] $optimism_limit]
+      }
+      if {[lindex $high 0] > [dict get $pessimism_limits $check]} {
+        fail timing [format "%s %s %s: the model is pessimistic by %.3f ns at %s (%s), limit %.3f ns" \
+          $corner $group $check [lindex $high 0] [lindex $high 1] [lindex $high 2] [dict get $pessimism_limits $check]]
       }
     }
   }

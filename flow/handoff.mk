@@ -11,6 +11,7 @@ $(HANDOFF)/%: private NUM_CORES := $(TOP_CORES)
 .PHONY: handoff
 ifeq ($(TILE_VIEWS),final)
 handoff: $(HANDOFF)/ssc_tile.lef $(HANDOFF)/ssc_top.gds $(HANDOFF)/ssc_top.lef \
+  $(HANDOFF)/ssc_top_slow.lib $(HANDOFF)/ssc_top_fast.lib \
   $(HANDOFF)/ssc_top_func.sdc $(HANDOFF)/ssc_top_shift.sdc \
   $(HANDOFF)/ssc_tile_lvs.v $(HANDOFF)/ssc_top_lvs.v $(HANDOFF)/ssc_tile_synth.v $(HANDOFF)/ssc_top_synth.v
 	ls -l $(HANDOFF)
@@ -61,9 +62,34 @@ $(HANDOFF)/ssc_top.lef: $(HANDOFF)/ssc_top.gds
 	  cp $(@D)/ssc_top_$$corner.spef $(TOP_ECO_RESULTS)/6_views.spef; \
 	  $(TOP_FLOW) FLOW_VARIANT=eco do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=$$corner \
 	    > $(TOP)/views_$$corner.log 2>&1; \
-	  cp $(TOP_ECO_RESULTS)/ssc_top_$$corner.lib $(@D)/; \
 	done
 	cp $(TOP_ECO_RESULTS)/ssc_top.lef $@
+
+# Margins of the top's timing views
+# As written, the views are optimistic on the long inputs: the writer takes
+# an input wire's delay at a step, and a chip's timer loads its driver with
+# the pin's whole capacitance. Every setup, hold and clock-to-output table
+# is moved by its largest shortfall against the routed top, measured with
+# the view check's timing script over the chip's range at more points than
+# the check uses (integration notes, section Timing models).
+TOP_LIB_CLOCK_SLEWS := 0.05 0.15 0.3 0.5
+TOP_LIB_SLEWS := 0.05 0.1 0.15 0.2 0.3 0.4 0.5
+TOP_LIB_LOADS := 0.005 0.01 0.015 0.025 0.035 0.05
+TOP_LIB_DRIVER := $(shell sed -n 's/^set_driving_cell -lib_cell \([^ ]*\) -pin \([^ ]*\) .*/\1 \2/p' constraints/ssc_top_ports.sdc)
+
+$(HANDOFF)/ssc_top_%.lib: $(HANDOFF)/ssc_top.lef flow/handoff_margins.tcl checks/views_timing.tcl
+	mkdir -p $(TOP)/margins
+	export VIEWS_NETLIST=$(@D)/ssc_top.v VIEWS_SDC=$(TOP_ECO_RESULTS)/6_final.sdc \
+	  VIEWS_CLOCK_SLEWS="$(TOP_LIB_CLOCK_SLEWS)" VIEWS_SLEWS="$(TOP_LIB_SLEWS)" VIEWS_DRIVER_SLEWS="$(TOP_LIB_SLEWS)" \
+	  VIEWS_LOADS="$(TOP_LIB_LOADS)" VIEWS_DRIVER="$(TOP_LIB_DRIVER)"; \
+	VIEWS_LIBS="$(TOP_LIBS_$*)" VIEWS_SPEF=$(@D)/ssc_top_$*.spef VIEWS_FIGURES=$(TOP)/margins/routed_$*.txt \
+	  $(pnr) checks/views_timing.tcl > $(TOP)/margins/routed_$*.log 2>&1; \
+	VIEWS_LIBS=$(firstword $(TOP_LIBS_$*)) VIEWS_MODEL=$(TOP_ECO_RESULTS)/ssc_top_$*.lib \
+	  VIEWS_FIGURES=$(TOP)/margins/model_$*.txt $(pnr) checks/views_timing.tcl > $(TOP)/margins/model_$*.log 2>&1
+	HANDOFF_LIB_IN=$(TOP_ECO_RESULTS)/ssc_top_$*.lib HANDOFF_ROUTED=$(TOP)/margins/routed_$*.txt \
+	  HANDOFF_MODEL=$(TOP)/margins/model_$*.txt HANDOFF_MARGINS=$(TOP)/margins/ssc_top_$*.txt HANDOFF_LIB_OUT=$@ \
+	  tclsh flow/handoff_margins.tcl
+	head -n 3 $(TOP)/margins/ssc_top_$*.txt
 
 # Constraints of each mode
 # The port budgets count from the mean clock arrival of the built tree, so
