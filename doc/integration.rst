@@ -286,8 +286,56 @@ free, so ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` have arcs of
 the shift paths as well. Path exceptions between ``clk`` and ``fabric_clk``
 are left out of the views, which is harmless because they bound only paths
 between registers inside the block. ``make check-views`` holds the LEF,
-Liberty and netlists to the layouts and the top's Liberty to the routed top's
-own timing within 0.025 ns.
+Liberty and netlists to the layouts, and the top's Liberty to the routed top's
+own timing as described below.
+
+The top's models hold over the range that a chip is expected to use: clock
+and input slews of 0.05 to 0.5 ns at the pins, or the specification's driver
+(``sg13g2_buf_4``) with 0.05 to 0.5 ns at its input, and output loads of 5 to
+50 fF. At each corner the view check times the routed top and the model,
+the model as an instance in a small chip netlist, with four clock slews
+(0.05, 0.15, 0.3 and 0.5 ns) against the same four input slews at the pins,
+four at the driver's input and four loads (5, 10, 25 and 50 fF), and
+compares every arc. A model may be pessimistic, by up to 0.2 ns on setup and
+hold and 0.025 ns on clock-to-output, but never optimistic by more than
+0.005 ns, which covers the interpolation between its table points.
+
+The models as the layout tool writes them are optimistic on the long inputs,
+for two reasons. The writer takes the delay of the wire from an input pin to
+its first cell at a step, while the timer lets that delay grow toward the
+wire's Elmore delay as the slew grows, so setup comes out short at large
+slews. A chip's timer also loads its driver with the pin's whole
+capacitance, up to 0.38 pF here (``wgt_data[0]``), where the routed top
+shields part of it behind the wire's resistance. The data then arrives later
+in the chip's view, so hold comes out short behind the driver and setup
+pessimistic. The hand-off therefore moves every setup, hold and
+clock-to-output table by its own largest shortfall over the range, measured
+against the routed top when the views are written, and a comment in the
+file gives each table's margin. The margins reach 0.064 ns on setup and
+0.130 ns on hold at the slow corner, and 0.003 ns on clock-to-output.
+
+The errors over the range, model less routed top, are below for the views of
+release 1.0. A negative error is optimistic.
+
+===============  ======  ===================  ===================
+Arcs             Corner  As written (ns)      Handed off (ns)
+===============  ======  ===================  ===================
+setup            slow    -0.064 to +0.098     0.000 to +0.162
+setup            fast    -0.058 to +0.048     0.000 to +0.105
+hold             slow    -0.130 to +0.006     0.000 to +0.131
+hold             fast    -0.056 to +0.002     0.000 to +0.058
+clock-to-output  slow    -0.002 to +0.005     0.000 to +0.005
+clock-to-output  fast    -0.002 to +0.002     0.000 to +0.003
+===============  ======  ===================  ===================
+
+Between the check's points, and down to slews of 0.02 ns and no load, the
+handed-off models were at most 0.0005 ns optimistic. Outside the range they
+are not safe. Behind a weaker driver the hold margins fall short on the long
+inputs, by up to 0.031 ns behind ``sg13g2_buf_2`` and 0.055 ns behind
+``sg13g2_buf_1``, while stronger drivers (``sg13g2_buf_8`` and
+``sg13g2_buf_16``) were covered. At a pin slew of 1.0 ns setup was up to
+0.026 ns optimistic, and at a load of 200 fF an early clock-to-output
+0.009 ns.
 
 Hand-off views
 --------------
@@ -316,9 +364,9 @@ File                    Contents                                   Target       
 ``ssc_top_lvs.v``       netlist with supply pins, for the chip's   ``ssc_top_lvs.v``      \-          \-
                         LVS
 ``ssc_top_synth.v``     synthesized netlist                        ``ssc_top_synth.v``    \-          \-
-``ssc_top_slow.lib``    timing model                               ``ssc_top.lef``        slow        func, test
+``ssc_top_slow.lib``    timing model                               ``ssc_top_slow.lib``   slow        func, test
                                                                                                       pins free
-``ssc_top_fast.lib``    timing model                               ``ssc_top.lef``        fast        func, test
+``ssc_top_fast.lib``    timing model                               ``ssc_top_fast.lib``   fast        func, test
                                                                                                       pins free
 ``ssc_top_slow.spef``   parasitics                                 ``ssc_top.gds``        slow        \-
 ``ssc_top_fast.spef``   parasitics                                 ``ssc_top.gds``        fast        \-
