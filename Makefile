@@ -31,13 +31,15 @@ GRADE ?= 115
 ifeq ($(GRADE),115)
 BUILD := build
 VARIANT :=
+COMPUTE_PERIOD := 8.695
 SRAM_CLOCK_LEAD := 0.1
 SIGNOFF_GRADE :=
 SIGNOFF_TOP_GRADE :=
 else ifeq ($(GRADE),135)
 BUILD := build/grade135
 VARIANT := -135
-SRAM_CLOCK_LEAD := 0.4
+COMPUTE_PERIOD := 7.407
+SRAM_CLOCK_LEAD := 0.2
 SIGNOFF_GRADE := -D grade=135 -D variant=$(VARIANT) -D build=$(BUILD)
 SIGNOFF_TOP_GRADE := $(SIGNOFF_GRADE) -D top_design=designs/ssc_top$(VARIANT).json
 else
@@ -215,6 +217,7 @@ TILE_PLACED := $(TILE_RESULTS)/3_place.odb
 -include checks/simulation.mk
 -include checks/layout.mk
 -include checks/views.mk
+-include checks/grades.mk
 
 # ---------------------------------------------------------------------------
 # Sign-off

@@ -174,9 +174,9 @@ proc arrival {pin} {
 }
 
 # The tile clocks its SRAM ahead of the registers by design (CHECK_SRAM_LEAD,
-# the grade's lead), so an SRAM's clock pin is measured against that target
-# and its arrival counts as that much later. The lead that was built is
-# reported apart.
+# the grade's lead at the slow corner). The SRAM's clock pin counts in the
+# skew at its real arrival, like every other sink, and the lead that was
+# built, against the mean of its tile's registers, is reported apart.
 set sram_lead [expr {[info exists ::env(CHECK_SRAM_LEAD)] ? $::env(CHECK_SRAM_LEAD) : 0.0}]
 set clock [get_clocks $clock_name]
 set groups {}
@@ -194,7 +194,6 @@ foreach pin [all_registers -clock_pins -clock $clock] {
   set group [expr {$owner in $tiles ? $owner : "top"}]
   if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
     dict lappend sram_arrivals $group [lindex $times 2]
-    set times [lmap time $times {expr {$time + $sram_lead}}]
   } else {
     dict lappend register_arrivals $group [lindex $times 2]
   }

@@ -90,7 +90,8 @@ own-checks: scan-shift-tile scan-shift-top four-state bound-checks
 # inside the design, so these runs are the project's own.
 BOUND_RTL ?= $(CHECK_RTL)
 BOUND_CASES ?= $(basename $(notdir $(wildcard tests/cases/*.txt)))
-BOUND_PLUSARGS ?=
+# The testbench runs at the grade's compute period.
+BOUND_PLUSARGS ?= +period_ns=$(COMPUTE_PERIOD)
 BOUND_CHECKERS := tb/bound/ssc_state_checker.sv tb/bound/ssc_gate_checker.sv
 BOUND_MODELS := -v $(KIT_SRAM)/verilog/$(SRAM).v -v $(KIT_SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   tb/cells/sg13g2_slgcp_1.v

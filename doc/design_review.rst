@@ -7,8 +7,9 @@ cases through it and reported only faults that they could show with a failing
 case. The first round looked at ordinary operation (O), limits, errors and
 mode changes (L) and the budgets (B). A second round on the corrected plan
 found R1 to R5. The narrower tile of the second floorplan (plan, section
-Sizes) was reviewed the same way and gave F1 to F5. Every finding is listed
-below with its fix. Later work that changes the architecture gets the same
+Sizes) was reviewed the same way and gave F1 to F5, and the 135 MHz grade
+(plan, section Speed grades) gave S1 to S10. Every finding is listed below
+with its fix. Later work that changes the architecture gets the same
 review.
 
 Tests are the testbench's case scripts of that name. Flow runs are named by
@@ -234,6 +235,87 @@ the step and the script that reports the figure.
      - minor
      - Text corrected.
      - none needed
+   * - S1
+     - The plan left the SRAM clock lead of 0.4 ns out of the skew, measured
+       against its target. The shares then allowed 0.4 + 0.25 + 0.1 ns
+       between an SRAM and a late tile register, 0.75 ns against the
+       specification's 0.6 ns, and the check no longer measured the figure
+       that the specification limits.
+     - serious
+     - The SRAM counts at its real arrival in the tile's share and in the
+       total, as in 1.0, and the lead is cut to 0.2 ns, which the tile's
+       share holds with its registers' spread of about 0.05 ns. The flat
+       check reports the built lead apart.
+     - flat timing check, run 017
+   * - S2
+     - Fixing the tile at 147 rows left about 300 um2 of cell area before
+       the tile passed 58%, while synthesis at 7.407 ns would upsize cells.
+     - serious
+     - Measured, not assumed: the 135 MHz tile's synthesis asked for 148
+       rows, and at 147 it placed at 58.1% after the tree, within the floor
+       plan check's 2 points. 148 rows would move every tile pin and shrink
+       the spine, so the outline stays.
+     - tile floorplan check, runs 016 and 017
+   * - S3
+     - A lead built from clock buffers scales with the corner, about 0.45 at
+       the fast corner, so a fixed target missed there by 0.2 ns.
+     - minor
+     - The lead is defined at the slow corner, and with S1's fix no target
+       is checked at either corner: the raw spread is.
+     - flat timing check at both corners, run 017
+   * - S4
+     - The tile's path classes were read with ideal clocks, where the
+       reduction tree (+0.31 ns) and the tile inputs (+0.21 ns) could lose
+       their margin to skew and clock OCV.
+     - minor
+     - Read again on the routed tile at sign-off and flat, with the tree
+       built.
+     - tile sign-off and flat timing, run 017
+   * - S5
+     - The read budget took 6.78 ns of clock to ``A_DOUT``, which holds only
+       for a clock slew of about 0.1 ns and a light load; at 0.19 ns and
+       8 fF it is 6.81 ns, and clock OCV costs more.
+     - minor
+     - The margin is taken from the sign-off run of the routed tile, which
+       uses the real slews and derates. The plan says so.
+     - tile sign-off, run 017
+   * - S6
+     - The test cases pace samples in compute cycles (1,150), so at
+       7.407 ns they run at 117 kHz, not 100 kHz, and the power activity
+       and refill capacity differ from the 115 MHz grade.
+     - minor
+     - The testbench and cases are locked and stay. Every case runs at
+       7.407 ns in the 135 MHz grade's sign-off and bound checks, and its
+       power is stated as an upper bound for 100 kHz.
+     - top sign-off of the 135 MHz grade (bench, power), run 017
+   * - S7
+     - The order of the chain was unclear. Read as starting at the far
+       column, the driver would see 2.2 mm of unbuffered wire and miss the
+       3.0 ns budget; the nets' other loads were not mentioned.
+     - minor
+     - The text says the chain runs west to east from the driver, and that
+       the other loads stay with the driver and the repair.
+     - top sign-off of the 135 MHz grade, run 017
+   * - S8
+     - "Reset release bounded to 7.407 ns" could be read as a bound in
+       place of the recovery check on the synchronized release.
+     - minor
+     - Only the raw reset inputs are bounded. The synchronized releases keep
+       their recovery and removal checks. Text corrected.
+     - none needed
+   * - S9
+     - The plan left out the grade's own views, integration notes and CI.
+     - minor
+     - ``make GRADE=135 handoff`` builds them under ``build/grade135``, the
+       integration notes have a section on speed grades, and CI takes the
+       grade through placement with its early sign-off.
+     - CI, run 019
+   * - S10
+     - The text said that the blend kept 0.4 ns or more at global routing,
+       against +0.37 ns in its own table.
+     - minor
+     - Text corrected, and read again at sign-off.
+     - top sign-off of the 135 MHz grade, run 017
 
 Three runs cover rules that no finding named. ``errors`` raises and clears
 every flag of ``stat_error``. ``both_resets`` asserts the two resets together

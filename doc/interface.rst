@@ -69,7 +69,7 @@ Valid, once high, may not fall, and data may not change, until the transfer.
 ======================  =====  ==========  ======  ============================================
 Port                    Dir    Clock       Edge    Function
 ======================  =====  ==========  ======  ============================================
-``clk``                 in     \-          SW      compute clock, 115 MHz
+``clk``                 in     \-          SW      compute clock, 115 MHz or 135 MHz by grade
 ``rst_n``               in     async       west    compute reset, active low
 ``fabric_clk``          in     \-          north   fabric clock, 62.5 MHz, asynchronous to clk
 ``fabric_rst_n``        in     async       north   fabric reset, active low

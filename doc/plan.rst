@@ -633,7 +633,7 @@ proves the period. Three settings differ between the grades:
 =================================  ===============  ======================================
 Setting                            115 MHz          135 MHz
 =================================  ===============  ======================================
-SRAM clock lead in the tile        0.1 ns           0.4 ns
+SRAM clock lead in the tile        0.1 ns           0.2 ns
 tile core rows                     from the area    147, as in 1.0
 control nets to the tiles          repair alone     a buffer chain per net (below)
 =================================  ===============  ======================================
@@ -655,7 +655,8 @@ actuator outputs                    ``7.407 - 3.9 - 0.261 = 3.25`` ns from last 
 refill input                        7.5 ns as before, on ``fabric_clk``
 tile inputs                         input delay 3.0 ns, which leaves 4.15 ns inside the tile
 tile outputs                        output delay 3.5 ns, which leaves 3.65 ns inside the tile
-crossings and reset release         bounded to 7.407 ns
+crossings, raw reset inputs         bounded to 7.407 ns; the synchronized releases keep
+                                    their recovery and removal checks
 ==================================  ============================================================
 
 Paths at 7.407 ns on the 1.0 floorplan
@@ -691,30 +692,45 @@ and the accumulate loop keeps about 0.5 ns.
 Plan of fixes
 ~~~~~~~~~~~~~
 
-* SRAM read. The tile's tree clocks the SRAM 0.4 ns ahead of the registers
-  that take its read data. That gives the read path about 0.4 ns of margin.
-  The SRAM's address, data and enable inputs lose the same 0.4 ns, and they
-  had more than 3 ns. Hold into the SRAM gains it, and hold from ``A_DOUT``
-  loses it against a clock-to-output of more than 2 ns at the fast corner.
-  The lead is a designed offset, not skew. The flat timing check therefore
-  measures each SRAM's clock pin against its target (the registers' mean less
-  the lead) within the tile's skew share, and reports the lead as built.
+* SRAM read. The tile's tree clocks the SRAM 0.2 ns ahead of the registers
+  that take its read data, at the slow corner. The lead is built from clock
+  buffers, so it shrinks to about half at the fast corner. The SRAM's
+  address, data and enable inputs lose the lead, and they had more than
+  3 ns. Hold into the SRAM gains it, and hold from ``A_DOUT`` loses it
+  against a clock-to-output of more than 2 ns at the fast corner. The lead
+  is skew like any other: the SRAM's clock pin counts at its real arrival
+  in the tile's share of 0.25 ns and in the total of 0.6 ns, and that bounds
+  the lead. The tile's registers spread by about 0.05 ns in 1.0, so a lead
+  of 0.2 ns keeps the tile within its share. The flat timing check also
+  reports the lead as built. The clock-to-output of 6.78 ns holds for the
+  SRAM's clock slew of about 0.1 ns and a light load, and the sign-off run
+  of the routed tile gives the real margin.
 * Control fan-out. ``cmd_start``, the twelve slot-map bits, the tiles'
   synchronized reset and the test pins each reach a pin of all six tiles.
   At 1.0 repair drove them with ``sg13g2_buf_1`` buffers at up to 1 ns of
   slew. In the 135 MHz grade, ``flow/ssc_top/control_nets.tcl`` finds these
-  nets by their tile pins before repair, takes off the buffers that
-  placement put on them and builds one chain a net: an ``sg13g2_buf_8`` at
-  each tile column, midway between the lower and the upper tile's pin, the
-  farthest column first. Each buffer drives its column's two pins and the
-  next column's buffer, about 900 um of spine wire. The tiles' input budget
-  of 3.0 ns then holds, with 4.15 ns inside the tile for the feeder's
-  address select.
+  nets by their tile pins before repair. It moves each tile pin back to its
+  net's driver (or to a port's buffer), deletes the repeaters of placement
+  that then drive nothing, and builds one chain a net from the driver west
+  to east: an ``sg13g2_buf_8`` at each tile column, midway between the lower
+  and the upper tile's pin. Each buffer drives its column's two pins and the
+  next column's buffer, about 900 um of spine wire. The net's other loads
+  (the top's reset and scan pins, the clock gates' test pins) stay on the
+  driver and are buffered by the repair that follows, which may also resize
+  the chain but finds no limit broken on it. The tiles' input budget of
+  3.0 ns then holds, with 4.15 ns inside the tile for the feeder's address
+  select.
 * Blend, outputs and inputs. These are repaired by the flow and keep
-  0.4 ns or more at global routing. No change.
+  0.37 ns or more at global routing. No change.
 * Accumulate loop. It cannot be pipelined, and it keeps about 0.5 ns.
 * The RTL is not changed, so the model, the latency of 112 cycles and the
-  testbench stay exactly as released.
+  testbench stay exactly as released. The sign-off runs of the 135 MHz
+  grade run every test case at 7.407 ns and take the power from its
+  workload. The cases pace samples in compute cycles (1,150 a sample), so
+  at 7.407 ns a sample comes every 8.5 us (117 kHz), and the power of the
+  135 MHz grade is an upper bound for 100 kHz.
+* The grade has its own views (``build/grade135/handoff``), and the
+  integration notes list what differs (section Speed grades).
 
 The 115 MHz grade keeps its lead of 0.1 ns and its repair of the control
 nets, so that ``make`` rebuilds release 1.0's layouts.

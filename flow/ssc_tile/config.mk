@@ -95,9 +95,10 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/placed_checks.tcl
 # Liberty's fanout limit of 8 binds the tree too, at the leaves and along the
 # trunk. The tree is balanced, with no skew on purpose, except that the SRAM
 # is clocked ahead of the registers that take its read data. The project's
-# Makefile gives the lead of each speed grade: 0.1 ns at 115 MHz, and 0.4 ns
-# at 135 MHz, whose read path has no other margin. The SRAM's address and
-# data inputs pay for the lead.
+# Makefile gives the lead of each speed grade: 0.1 ns at 115 MHz, and 0.2 ns
+# at 135 MHz, whose read path has no other margin. The lead counts against
+# the tile's share of the skew, which bounds it. The SRAM's address and data
+# inputs pay for it.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 200
 export PRE_CTS_TCL = $(TILE_SCRIPTS)/pre_cts.tcl

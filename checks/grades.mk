@@ -1,0 +1,30 @@
+# Outline and pins of the 135 MHz grade held to release 1.0's
+
+# The 135 MHz grade is a drop-in for the chip, so its abstracts of both
+# levels must equal those of the 115 MHz grade in size and in every pin's
+# name, direction, layer and shape. The check runs in the faster grade's
+# make signoff, and the 115 MHz grade's views must have been built before it.
+GRADE_REFERENCE ?= build/handoff
+GRADE_CHECKS ?= $(BUILD)/checks/grades
+
+.PHONY: check-grade-views test-grade-views
+ifeq ($(GRADE),135)
+own-checks: check-grade-views
+endif
+
+check-grade-views:
+	$(MAKE) --no-print-directory handoff
+	failed=0; \
+	for level in ssc_tile ssc_top; do \
+	  tclsh checks/grade_lefs.tcl $(GRADE_REFERENCE)/$$level.lef $(HANDOFF)/$$level.lef || failed=1; \
+	done; \
+	exit $$failed
+
+# A pin moved by 20 um must be refused
+test-grade-views:
+	mkdir -p $(GRADE_CHECKS)
+	tclsh checks/bad_views.tcl move_pin $(GRADE_REFERENCE)/ssc_tile.lef $(GRADE_CHECKS)/moved_pin.lef cfg_slot_map[0] 20
+	if tclsh checks/grade_lefs.tcl $(GRADE_REFERENCE)/ssc_tile.lef $(GRADE_CHECKS)/moved_pin.lef \
+	    > $(GRADE_CHECKS)/moved_pin.log; then \
+	  echo "the abstract check passed a moved pin"; exit 1; fi
+	grep "^FAIL" $(GRADE_CHECKS)/moved_pin.log
