@@ -353,40 +353,41 @@ The SDC files were written out on the final layout with both corners loaded.
 Their port budgets refer to a register clock pin near the mean clock arrival
 (``-reference_pin``), and they need no other file.
 
-======================  =========================================  =====================  ==========  ==========
-File                    Contents                                   Target                 Corner      Mode
-======================  =========================================  =====================  ==========  ==========
-``ssc_top.gds``         layout of the top, with the six tiles and  ``ssc_top.gds``        \-          \-
-                        their SRAMs merged in
-``ssc_top.lef``         abstract, with antenna data on the pins    ``ssc_top.lef``        \-          \-
-``ssc_top.v``           sign-off's netlist of the final layout,    ``ssc_top.gds``        \-          \-
-                        which matches its SPEF
-``ssc_top_lvs.v``       netlist with supply pins, for the chip's   ``ssc_top_lvs.v``      \-          \-
-                        LVS
-``ssc_top_synth.v``     synthesized netlist                        ``ssc_top_synth.v``    \-          \-
-``ssc_top_slow.lib``    timing model                               ``ssc_top_slow.lib``   slow        func, test
-                                                                                                      pins free
-``ssc_top_fast.lib``    timing model                               ``ssc_top_fast.lib``   fast        func, test
-                                                                                                      pins free
-``ssc_top_slow.spef``   parasitics                                 ``ssc_top.gds``        slow        \-
-``ssc_top_fast.spef``   parasitics                                 ``ssc_top.gds``        fast        \-
-``ssc_top_func.sdc``    constraints                                ``ssc_top_func.sdc``   slow, fast  func
-``ssc_top_shift.sdc``   constraints                                ``ssc_top_shift.sdc``  slow, fast  shift
-``ssc_tile.gds``        layout of the tile, with its SRAM          ``ssc_tile.lef``       \-          \-
-``ssc_tile.lef``        abstract                                   ``ssc_tile.lef``       \-          \-
-``ssc_tile.v``          sign-off's netlist of the final layout,    ``ssc_tile.lef``       \-          \-
-                        which matches its SPEF
-``ssc_tile_lvs.v``      netlist with supply pins                   ``ssc_tile_lvs.v``     \-          \-
-``ssc_tile_synth.v``    synthesized netlist                        ``ssc_tile_synth.v``   \-          \-
-``ssc_tile_slow.lib``   timing model                               ``ssc_tile.lef``       slow        func, test
-                                                                                                      pins free
-``ssc_tile_typ.lib``    timing model                               ``ssc_tile.lef``       typical     func, test
-                                                                                                      pins free
-``ssc_tile_fast.lib``   timing model                               ``ssc_tile.lef``       fast        func, test
-                                                                                                      pins free
-``ssc_tile_slow.spef``  parasitics                                 ``ssc_tile.lef``       slow        \-
-``ssc_tile_fast.spef``  parasitics                                 ``ssc_tile.lef``       fast        \-
-======================  =========================================  =====================  ==========  ==========
+========================  =========================================  =====================  ==========  ==========
+File                      Contents                                   Target                 Corner      Mode
+========================  =========================================  =====================  ==========  ==========
+``ssc_top.gds``           layout of the top, with the six tiles and  ``ssc_top.gds``        \-          \-
+                          their SRAMs merged in
+``ssc_top.lef``           abstract, with antenna data on the pins    ``ssc_top.lef``        \-          \-
+``ssc_top.v``             sign-off's netlist of the final layout,    ``ssc_top.gds``        \-          \-
+                          which matches its SPEF
+``ssc_top_lvs.v``         netlist with supply pins, for the chip's   ``ssc_top_lvs.v``      \-          \-
+                          LVS
+``ssc_top_synth.v``       synthesized netlist                        ``ssc_top_synth.v``    \-          \-
+``ssc_top_slow.lib``      timing model                               ``ssc_top_slow.lib``   slow        func, test
+                                                                                                        pins free
+``ssc_top_fast.lib``      timing model                               ``ssc_top_fast.lib``   fast        func, test
+                                                                                                        pins free
+``ssc_top_slow.spef``     parasitics                                 ``ssc_top.gds``        slow        \-
+``ssc_top_fast.spef``     parasitics                                 ``ssc_top.gds``        fast        \-
+``ssc_top_func.sdc``      constraints                                ``ssc_top_func.sdc``   slow, fast  func
+``ssc_top_shift.sdc``     constraints                                ``ssc_top_shift.sdc``  slow, fast  shift
+``ssc_top_capture.sdc``   constraints                                ``ssc_top.gds``        slow, fast  capture
+``ssc_tile.gds``          layout of the tile, with its SRAM          ``ssc_tile.lef``       \-          \-
+``ssc_tile.lef``          abstract                                   ``ssc_tile.lef``       \-          \-
+``ssc_tile.v``            sign-off's netlist of the final layout,    ``ssc_tile.lef``       \-          \-
+                          which matches its SPEF
+``ssc_tile_lvs.v``        netlist with supply pins                   ``ssc_tile_lvs.v``     \-          \-
+``ssc_tile_synth.v``      synthesized netlist                        ``ssc_tile_synth.v``   \-          \-
+``ssc_tile_slow.lib``     timing model                               ``ssc_tile.lef``       slow        func, test
+                                                                                                        pins free
+``ssc_tile_typ.lib``      timing model                               ``ssc_tile.lef``       typical     func, test
+                                                                                                        pins free
+``ssc_tile_fast.lib``     timing model                               ``ssc_tile.lef``       fast        func, test
+                                                                                                        pins free
+``ssc_tile_slow.spef``    parasitics                                 ``ssc_tile.lef``       slow        \-
+``ssc_tile_fast.spef``    parasitics                                 ``ssc_tile.lef``       fast        \-
+========================  =========================================  =====================  ==========  ==========
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 (1.32 V, -40 C for the cells and -55 C for the SRAM). The tile's views are

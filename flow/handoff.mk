@@ -12,7 +12,7 @@ $(HANDOFF)/%: private NUM_CORES := $(TOP_CORES)
 ifeq ($(TILE_VIEWS),final)
 handoff: $(HANDOFF)/ssc_tile.lef $(HANDOFF)/ssc_top.gds $(HANDOFF)/ssc_top.lef \
   $(HANDOFF)/ssc_top_slow.lib $(HANDOFF)/ssc_top_fast.lib \
-  $(HANDOFF)/ssc_top_func.sdc $(HANDOFF)/ssc_top_shift.sdc \
+  $(HANDOFF)/ssc_top_func.sdc $(HANDOFF)/ssc_top_shift.sdc $(HANDOFF)/ssc_top_capture.sdc \
   $(HANDOFF)/ssc_tile_lvs.v $(HANDOFF)/ssc_top_lvs.v $(HANDOFF)/ssc_tile_synth.v $(HANDOFF)/ssc_top_synth.v
 	ls -l $(HANDOFF)
 else
