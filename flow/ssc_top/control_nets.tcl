@@ -4,7 +4,9 @@
 # tile column, placed midway between the lower and the upper tile's pin. The
 # column farthest from the driver comes first, so that each buffer drives
 # its own column's two pins and the next column's buffer. The rest of the
-# net stays with its driver and the repair that follows.
+# net stays with its driver and the repair that follows. The chain's buffers
+# and nets are kept out of that repair, whose timing repair after the tree
+# otherwise takes every buffer off and buffers the nets again.
 
 set block [ord::get_db_block]
 set buffer_cell $::env(TOP_CONTROL_BUFFER)
@@ -127,6 +129,7 @@ if {![dict size $tile_pins]} {
 }
 
 set count 0
+set chain {}
 foreach net_name [lsort -dictionary [dict keys $tile_pins]] {
   set net [$block findNet $net_name]
   set driver [net_driver $net]
@@ -169,7 +172,15 @@ foreach net_name [lsort -dictionary [dict keys $tile_pins]] {
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name control_${label}_$index -net_name control_${label}_$index]
     set next_input [get_pins -of_objects $buffer -filter "direction == input"]
+    lappend chain $buffer
     incr count
   }
+}
+
+# The chains are finished before any part of them is kept from the repair,
+# since a buffer cannot be put in ahead of a kept one.
+foreach buffer $chain {
+  set_dont_touch $buffer
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
 }
 utl::info FLW 982 "[dict size $tile_pins] control nets to the tiles, $count buffers of $buffer_cell"

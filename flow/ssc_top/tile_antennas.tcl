@@ -9,11 +9,16 @@ foreach mterm [$diode getMTerms] {
   }
 }
 
+# A net kept from repair (a control chain) is released for the connection
+# and kept again.
 proc antenna_diode {block master pin name net x y} {
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$inst findITerm $pin] connect $net
+  $net setDoNotTouch $kept
 }
 
 # Diodes
