@@ -98,7 +98,7 @@ $(TOP)/synth/ssc_top.v: $(TOP)/stamps/synth
 # Floorplan, scan swap and power grid
 $(TOP)/stamps/floorplan: $(TOP)/synth/ssc_top.v FORCE
 	$(call stamp,$< $(TOP_SDC) $(TILE_ABSTRACT)/ssc_tile.lef $(TOP_CONFIG) flow/ssc_top/floorplan.tcl \
-	  flow/ssc_top/keepouts.tcl flow/ssc_top/pins.tcl flow/ssc_top/pdn.tcl flow/ssc_top/tracks.tcl flow/scan_swap.tcl)
+	  flow/ssc_top/keepouts.tcl flow/ssc_top/pins.tcl flow/ssc_top/pins_released.tcl flow/ssc_top/pdn.tcl flow/ssc_top/tracks.tcl flow/scan_swap.tcl)
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP)/stamps/floorplan
 	$(TOP_FLOW) do-yosys do-1_synth
@@ -179,6 +179,14 @@ $(TOP)/final/ssc_top.def: $(TOP_ECO_RESULTS)/5_route.odb $(TILE_LAYOUT)
 	cp $(TOP_ECO_RESULTS)/6_final.v $(@D)/ssc_top.v
 	cp $(TOP_ECO_RESULTS)/6_final.spef $(@D)/ssc_top.spef
 	cp $(TOP_ECO_RESULTS)/6_final.gds $(@D)/ssc_top.gds
+
+# Pins of release 1.0 for the 135 MHz grade
+# make released-pins writes flow/ssc_top/pins_released.tcl from the 115 MHz
+# grade's final top, and the faster grade places its pins from that file.
+.PHONY: released-pins
+released-pins:
+	test "$(GRADE)" = 115
+	tclsh flow/released_pins.tcl $(TOP)/final/ssc_top.def flow/ssc_top/pins_released.tcl
 
 # Bump positions
 # Sign-off feeds its IR analysis at the bumps listed in the top's
