@@ -211,6 +211,44 @@ dict for {tap sinks} $taps {
   set_dont_touch $tap_cell
 }
 
+# Tile taps, finer
+# A pad and a tap of the sizes above still leave a tile's branch up to 70 ps
+# off, and the six tile pins share only 0.1 ns of skew. Where
+# TOP_TILE_TAP_TRIM is set, each tile tap with a pad takes the pair of pad
+# and tap sizes that lands its branch nearest the latest tile branch.
+if {[info exists ::env(TOP_TILE_TAP_TRIM)] && $::env(TOP_TILE_TAP_TRIM)} {
+  set tile_taps [lsearch -all -inline -glob [dict keys $taps] clk_tile_tap_*]
+  set tile_means [balance::measure [dict filter $taps key clk_tile_tap_*] $insertion]
+  set tile_target [tcl::mathfunc::max {*}[dict values $tile_means]]
+  foreach tap $tile_taps {
+    if {[dict get $added $tap] == 0} {
+      continue
+    }
+    set branch [dict create $tap [dict get $taps $tap]]
+    set tap_inst [[[$block findNet $tap] getFirstOutput] getInst]
+    set tap_cell [get_cells [$tap_inst getName]]
+    set pad_cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins [$tap_inst getName]/A]] \
+      -filter "direction == output"]]
+    unset_dont_touch $tap_cell
+    unset_dont_touch $pad_cell
+    set best ""
+    foreach pad_size $pad_cells {
+      replace_cell $pad_cell [get_lib_cells */$pad_size]
+      foreach tap_size $pad_cells {
+        replace_cell $tap_cell [get_lib_cells */$tap_size]
+        set after [dict get [balance::measure $branch $insertion] $tap]
+        if {$best eq "" || abs($tile_target - $after) < abs($tile_target - [lindex $best 2])} {
+          set best [list $pad_size $tap_size $after]
+        }
+      }
+    }
+    replace_cell $pad_cell [get_lib_cells */[lindex $best 0]]
+    replace_cell $tap_cell [get_lib_cells */[lindex $best 1]]
+    set_dont_touch $pad_cell
+    set_dont_touch $tap_cell
+  }
+}
+
 # Report
 set means [balance::measure $taps $insertion]
 set report [open $::env(REPORTS_DIR)/4_clock_balance.rpt w]

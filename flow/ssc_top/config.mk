@@ -136,6 +136,12 @@ export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)
 export TILE_SLOW_LIB = $(TILE_ABSTRACT)/ssc_tile_slow.lib
 export TOP_PAD_BUFFERS = sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16
+
+# The 135 MHz grade's tile pins came out 0.107 ns apart against their share
+# of 0.1 ns, so its tile taps are trimmed by the pair of pad and tap sizes.
+ifeq ($(SSC_GRADE),135)
+export TOP_TILE_TAP_TRIM = 1
+endif
 export TOP_PORT_BUFFER = sg13g2_buf_4
 export HOLD_SLACK_MARGIN = 0.05
 
