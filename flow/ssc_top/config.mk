@@ -163,3 +163,4 @@ export ADDITIONAL_GDS = $(TILE_GDS)
 
 # ECO on the routed database
 export ECO_HOLD_MARGIN = 0.02
+export ECO_CAP_MARGIN = 12

@@ -26,16 +26,35 @@ proc eco_extract {spef} {
   read_spef $spef
 }
 
+# Drivers near their load limit
+# Sign-off's extraction at the slow corner reads up to about 11% more
+# capacitance than this one, so a driver loaded beyond ECO_CAP_MARGIN percent
+# short of its limit here is repaired with that margin.
+proc eco_loaded_pins {margin} {
+  with_output_to_variable text {report_check_types -max_capacitance -max_count 100}
+  set loaded {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \((MET|VIOLATED)\)} $line -> pin limit load]} {
+      if {$load > (1.0 - $margin / 100.0) * $limit} {
+        lappend loaded $pin
+      }
+    }
+  }
+  return $loaded
+}
+
 define_process_corner -ext_model_index 0 X
 eco_extract $::env(RESULTS_DIR)/5_eco_routed.spef
 lassign [eco_figures $report "routed"] setup hold
 set antennas [check_antennas]
+set loaded [eco_loaded_pins $::env(ECO_CAP_MARGIN)]
+puts $report "drivers within $::env(ECO_CAP_MARGIN)% of their load limit: [llength $loaded] [lrange $loaded 0 9]"
 
 # Repair
 # Where nothing fails, the database passes through unchanged. Otherwise the
 # fillers come out so that repair has room, and only the nets whose pins
 # changed are routed again.
-if {$setup < 0 || $hold < $::env(ECO_HOLD_MARGIN) || $antennas} {
+if {$setup < 0 || $hold < $::env(ECO_HOLD_MARGIN) || $antennas || [llength $loaded]} {
   report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields {slew cap} \
     -digits 3 > $::env(REPORTS_DIR)/5_eco_hold.rpt
   report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap} \
@@ -45,6 +64,9 @@ if {$setup < 0 || $hold < $::env(ECO_HOLD_MARGIN) || $antennas} {
   remove_fillers
   global_route -start_incremental
   read_spef $::env(RESULTS_DIR)/5_eco_routed.spef
+  if {[llength $loaded]} {
+    repair_design -cap_margin $::env(ECO_CAP_MARGIN)
+  }
   if {$setup < 0} {
     repair_timing -setup -setup_margin 0 -verbose
   }
