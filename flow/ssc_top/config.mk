@@ -99,11 +99,13 @@ export CAP_MARGIN = 10
 # Control nets to the tiles in the 135 MHz grade
 # cmd_start, the slot map, the tiles' reset and the test pins get a chain of
 # buffers along the spine, one for each tile column, ahead of the repair
-# (control_nets.tcl). The 115 MHz grade keeps release 1.0's repair alone.
+# (control_nets.tcl), and every port buffer is moved to its pin
+# (port_buffers.tcl). The 115 MHz grade keeps release 1.0's repair alone.
 ifeq ($(SSC_GRADE),135)
 export PRE_RESIZE_TCL = $(TOP_FLOW)/pre_resize.tcl
 export TOP_CONTROL_PINS = cmd_start cfg_slot_map* rst_n scan_en test_mode
 export TOP_CONTROL_BUFFER = sg13g2_buf_8
+export TOP_PORT_BUFFER_INSET = 2
 endif
 
 # Routing layers

@@ -110,7 +110,8 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP)/stamps/floorplan
 # test pins held as sign-off holds them.
 $(TOP)/stamps/place: $(TOP_RESULTS)/2_floorplan.odb FORCE
 	$(call stamp,$< $(TOP_CONFIG) flow/scan_stitch.tcl flow/ssc_top/check_constraints.tcl flow/placed_checks.tcl \
-	  flow/ssc_top/report_place.tcl flow/ssc_top/pre_resize.tcl flow/ssc_top/control_nets.tcl,$(SSC_GRADE))
+	  flow/ssc_top/report_place.tcl flow/ssc_top/pre_resize.tcl flow/ssc_top/control_nets.tcl \
+	  flow/ssc_top/port_buffers.tcl,$(SSC_GRADE))
 
 $(TOP_RESULTS)/3_place.odb: $(TOP)/stamps/place
 	$(TOP_FLOW) do-place
