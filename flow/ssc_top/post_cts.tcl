@@ -1,5 +1,41 @@
 # Balance the taps, then time the ports against the built tree and repair
 
+# Taps left without a tree
+# The tree builder leaves a tap of ten registers or fewer as it is, which
+# breaks the library's fanout limit of 8 on the tap's buffer. Such a tap's
+# registers are split, by x, into groups of at most CTS_CLUSTER_SIZE, each
+# behind a buffer of its own, before the taps are balanced.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set limit $::env(CTS_CLUSTER_SIZE)
+foreach net [$block getNets] {
+  if {![string match clk_*tap_*_out [$net getName]]} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] <= $limit} {
+    continue
+  }
+  set loads [lsort -integer -index 1 [lmap iterm $loads {list $iterm [[[$iterm getInst] getBBox] xMin]}]]
+  set groups [expr {int(ceil([llength $loads] / double($limit)))}]
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  unset_dont_touch [get_nets [$net getName]]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set pins [lmap entry $group {
+      set iterm [lindex $entry 0]
+      get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }]
+    set xs [lmap entry $group {[[[lindex $entry 0] getInst] getBBox] xMin}]
+    set ys [lmap entry $group {[[[lindex $entry 0] getInst] getBBox] yMin}]
+    set x [expr {([tcl::mathop::+ {*}$xs] / [llength $xs]) / double($dbu)}]
+    set y [expr {([tcl::mathop::+ {*}$ys] / [llength $ys]) / double($dbu)}]
+    insert_buffer -load_pins $pins -buffer_cell $::env(TOP_TAP_BUFFER) -location [list $x $y] \
+      -buffer_name [$net getName]_split -net_name [$net getName]_split
+  }
+  utl::info FLW 985 "[$net getName]: [llength $loads] registers split over $groups buffers"
+}
+
 source $::env(TOP_FLOW_DIR)/balance_tree.tcl
 detailed_placement
 
