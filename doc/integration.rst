@@ -84,7 +84,11 @@ The specification's limits, counted from the pin, are 5.9 ns of insertion and
 0.6 ns of skew.
 
 ``fabric_clk`` enters on the north edge above the refill channel and has a
-separate tree to the FIFO's write side. The two clocks are asynchronous, and
+separate tree to the FIFO's write side. Its insertion delay is 0.955 ns at
+the slow corner and 0.432 ns at the fast one, with 0.022 ns of skew, in the
+115 MHz grade (run 018). The chip balances its crossbar's clock against it,
+because the refill budget of 8.0 ns counts from the block's registers.
+Section Speed grades gives the figures of both grades. The two clocks are asynchronous, and
 every path between them inside the block goes through a synchronizer or the
 refill FIFO. The chip's constraints should declare them asynchronous to each
 other, so that no path between them is timed at the chip level.
@@ -392,6 +396,48 @@ File                      Contents                                   Target     
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 (1.32 V, -40 C for the cells and -55 C for the SRAM). The tile's views are
 needed only where the chip opens the top's hierarchy.
+
+Speed grades
+------------
+
+The block comes in two speed grades from the same RTL: 115 MHz (8.695 ns,
+release 1.0) and 135 MHz (7.407 ns). The 135 MHz grade is a drop-in. Both
+levels have the same outline, the same pins on the same layers at the same
+places and the same bump array, and the port budgets, the cycle counts
+(112 cycles of latency, at most 1,150 cycles of occupancy) and the resets'
+minimum lengths are the same. ``make GRADE=135 handoff`` writes the faster
+grade's views into ``build/grade135/handoff``. What differs is below, from
+the sign-off runs and the flat timing check of each grade (runs 014 to 018).
+
+=============================  ======================  ======================
+Figure                         115 MHz                 135 MHz
+=============================  ======================  ======================
+``clk`` period in func         8.695 ns                7.407 ns
+crossing and reset bounds      8.695 ns                7.407 ns
+``clk`` insertion, slow        2.359 ns                @CLK_SLOW@
+``clk`` insertion, fast        1.036 ns                @CLK_FAST@
+``clk`` skew, every sink       0.203 ns slow           @SKEW_SLOW@ slow
+``fabric_clk`` insertion,      0.955 ns                @FAB_SLOW@
+slow
+``fabric_clk`` insertion,      0.432 ns                @FAB_FAST@
+fast
+``fabric_clk`` skew            0.022 ns slow           @FAB_SKEW@ slow
+power, sustained workload      39.6 mW                 43.4 mW
+IR drop, tile / top            0.024% / 0.109%         0.027% / 0.109%
+=============================  ======================  ======================
+
+The chip must balance its ``fabric_clk`` tree against the insertion above,
+as it does for ``clk``, so that the crossbar's registers and the FIFO's
+write side stay within the 8.0 ns refill budget. Both clocks' insertion is
+the latest arrival at a register of that clock, with the 5% late derate.
+
+The Liberty views and the SDC differ as well. The 135 MHz grade's SDC
+declares ``clk`` at 7.407 ns, with the same 0.261 ns of setup uncertainty,
+and bounds the crossings and the raw resets to 7.407 ns. Its models carry
+the faster grade's clock tree and margins, so they must not be mixed with
+the 115 MHz views. The test cases of the testbench pace their samples in
+compute cycles, so the 135 MHz power was taken at 117 kHz and is an upper
+bound for 100 kHz.
 
 Not checked
 -----------

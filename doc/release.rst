@@ -1,5 +1,103 @@
-Bellingham-SSC release 1.0
-==========================
+Bellingham-SSC releases
+=======================
+
+Release 1.1
+-----------
+
+Release 1.1 adds a 135 MHz speed grade of Bellingham-SSC (7.407 ns) beside
+the 115 MHz grade of release 1.0, from the same RTL, in the same outline,
+with the same pins and bump array at both levels. At 135 MHz the latency of
+112 cycles takes 830 ns instead of 974 ns. ``make`` builds the 115 MHz
+grade, whose layouts are release 1.0's, and ``make GRADE=135`` the faster
+grade under ``build/grade135``. Both grades pass their whole sign-off at both
+levels with the release bars, and the project's own checks pass. The
+release run, run 019, rebuilt both from a clean checkout of commit
+@RELCOMMIT@.
+
+What is new
+~~~~~~~~~~~
+
+* The 135 MHz grade (plan, section Speed grades): the tile's SRAM is clocked
+  0.2 ns ahead of its read registers, the top drives the control nets to the
+  tiles through a chain of buffers along the spine, the tile keeps 1.0's
+  147 rows, the top places its pins from 1.0's pin list, and the tile taps
+  of the top's clock tree are trimmed more finely. The ECO also repairs a
+  driver within 12% of its load limit.
+* Scan capture is timed as a third mode at both levels and flat, and the
+  integration notes say how a tester must pulse the clocks in capture.
+* The top's Liberty models are compared with the routed top over the chip's
+  driving range and margined so that none is optimistic there.
+* The flat check measures ``fabric_clk``'s tree and the built SRAM lead,
+  and a new check holds the 135 MHz grade's abstracts to the 115 MHz
+  grade's.
+* The records and release notes of 1.0 now quote the worst paths from the
+  sign-off reports, and the plan states the measured sizes against the
+  specification's estimates.
+
+Figures
+~~~~~~~
+
+Every figure is from run 019. Slack is in ns, setup at the slow corner and
+hold at the fast corner.
+
+==================================  ======================  =========================  =========================
+Target                              Limit                   115 MHz                    135 MHz
+==================================  ======================  =========================  =========================
+compute clock, slow corner, 5% OCV  the grade's period      8.695 ns                   7.407 ns
+setup, tile / top / flat            0                       +1.341 / +0.636 / +0.672   +0.161 / @TOP135S@ /
+                                                                                       @FLAT135S@
+hold, tile / top / flat             0                       +0.024 / +0.100 / +0.023   +0.059 / @TOP135H@ /
+                                                                                       @FLAT135H@
+capture, flat, slow / fast          0                       +3.988 / +0.023            @CAP135@
+clock insertion, slow / fast        5.9 ns                  2.359 / 1.036 ns           @CLK_SLOW@ / @CLK_FAST@
+clock skew, slow                    0.6 ns                  0.203 ns                   @SKEW_SLOW@
+fabric_clk insertion, slow / fast   5.9 ns                  0.955 / 0.432 ns           @FAB_SLOW@ / @FAB_FAST@
+latency, occupancy                  120, 1,150 cycles       112, 354 cycles            112, 354 cycles
+static IR drop, tile / top          1.0% / 2.0%             0.024% / 0.109%            0.027% / @IR135@
+die area, tile / top (goals)        515,000 / 4,000,000     512,305 / 3,972,817 um2    the same
+tile utilization                    58%                     58.0%                      57.9%
+DRC, LVS, antennas                  clean                   clean                      clean
+power, sustained workload           none                    39.6 mW                    @POWER135@
+==================================  ======================  =========================  =========================
+
+Rebuilding
+~~~~~~~~~~
+
+From a clean checkout, the 115 MHz grade first, since the 135 MHz grade's
+abstract check reads its views::
+
+    make signoff SIGNOFF_ARGS=--release
+    make signoff GRADE=135 SIGNOFF_ARGS=--release
+
+The two took @RELMIN@ minutes in run 019. ``make handoff`` and ``make
+handoff GRADE=135`` then list the views of each grade.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The weaknesses of release 1.0 below still hold, except those that this
+  release closed: the models' optimism, the untimed capture mode and the
+  unmeasured ``fabric_clk`` tree.
+* The test cases pace samples in compute cycles, so at 135 MHz the workload
+  runs at 117 kHz. Its power is an upper bound for 100 kHz, and no case runs
+  the 135 MHz grade at exactly 100 kHz.
+* The models hold for the specification's driver or a stronger one. Behind
+  ``sg13g2_buf_2`` and ``sg13g2_buf_1`` hold is up to 0.031 and 0.055 ns
+  optimistic on the long inputs, and outside the range (1.0 ns slews,
+  200 fF) up to 0.026 ns. The margins and the check share one timing script.
+* Setup of the long inputs is up to 0.162 ns pessimistic in the models.
+  Input buffers at the pins would shorten those nets.
+* Reset removal is not timed in the test modes; capture relies on the
+  tester holding the resets high around a capture pulse.
+* The 135 MHz grade's settings differ from the 115 MHz grade's in five
+  places (SRAM lead, tile rows, control chains, released pins, tile tap
+  trim). The 115 MHz grade keeps release 1.0's layouts and does not have
+  the control chains.
+* The 135 MHz grade's setup margin is thin in the tile: the SRAM read has
+  +0.161 ns, which rests on a built lead of about 0.18 ns.
+
+Release 1.0
+-----------
 
 Release 1.0 is the first hand-off of Bellingham-SSC, the gain-scheduled
 state-space controller engine, hardened on IHP SG13G2 at 115 MHz. It holds
@@ -10,7 +108,7 @@ bars, and the project's own checks pass. The release run, run 014, rebuilt
 everything from a clean checkout of commit ``c1bb825``.
 
 Contents
---------
+~~~~~~~~
 
 * The RTL (``rtl/``), frozen since the first full pass, the reference model
   (``model/``), the testbench with its case scripts and bound checkers
@@ -27,7 +125,7 @@ Contents
   the pin table (``doc/``), and the run records (``runs/``).
 
 Figures
--------
+~~~~~~~
 
 Every figure is from run 014 unless the table names another run.
 
@@ -87,7 +185,7 @@ misreading. From the top's sign-off report
                                             1.2118   slack (MET)
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 From a clean checkout, with the tools that ``tools/README.rst`` lists::
 
@@ -101,7 +199,7 @@ including the view check, which builds the hand-off views. It took
 then up to date in ``build/handoff``.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 * Some mutants survive the testbench, which sees the design only at its
   ports. In the top's draw, a tile's clock gate held open and the feeder's

@@ -1,5 +1,5 @@
 016: first closure of the 135 MHz grade
-======================================
+=======================================
 
 The first attempt at 7.407 ns applied the plan's fixes as first written:
 a 0.4 ns SRAM clock lead in the tile and a chain of ``sg13g2_buf_8`` along

@@ -24,6 +24,19 @@ Run   Level     Stage reached        WNS     TNS     Hold    Overflow  DRC  Area
 013   both      own checks, views    +0.672  0.000   +0.023  n/a       n/a  as 011, 012
 014   both      release 1.0, clean   +0.636  0.000   +0.024  0         0    as 011, 012
                 make signoff
+015   both      placed at 7.407 ns,  +0.023  0.000   n/a     0         n/a  as 014
+      135 MHz   top globally routed
+016   ssc_tile  signed off to LVS,   +0.367  0.000   n/a     0         n/a  515,743 die
+      135 MHz   outline grew, lead
+                0.4 ns
+017   ssc_tile  signed off           +0.161  0.000   +0.059  0         0    139,375 logic
+      135 MHz
+017   ssc_top   signed off, chains   +0.649  0.000   +0.076  0         0    3,972,817 die
+      135 MHz   kept
+018   both      own checks, port     @R18S@  0.000   @R18H@  0         0    @R18A@
+      135 MHz   buffers at the pins
+019   all four  release 1.1, clean   @R19S@  0.000   @R19H@  0         0    as 014, 018
+                make signoff
 ====  ========  ===================  ======  ======  ======  ========  ===  =============
 
 Corrections

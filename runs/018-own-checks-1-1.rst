@@ -1,0 +1,95 @@
+018: capture, the models' range and the own checks of both grades
+==================================================================
+
+This run closed four findings of the review of release 1.0 and ran the
+project's own checks on both grades. The layouts of the 115 MHz grade are
+release 1.0's: they were rebuilt from the changed scripts and came out with
+the same DEFs (the tile's sign-off figures equal run 014's, and the top's
+final DEF has the same hash).
+
+Commands::
+
+    make signoff SIGNOFF_ARGS=--record
+    make own-checks formal GRADE=135 TILE_VIEWS=final
+    make test-own-checks-views test-own-checks-layout test-grade-views GRADE=135
+
+Scan capture
+------------
+
+Capture (``scan_en`` low, ``test_mode`` high, one tester clock a pattern at
+40 ns) is now a third mode at both levels, in sign-off and in the flat
+check. Its figures on release 1.0's layouts, in ns:
+
+=====================  ===============  ===============
+Level                  Setup, slow      Hold, fast
+=====================  ===============  ===============
+ssc_tile               +27.855          +0.024
+ssc_top                +4.085           +0.100
+flat                   +3.988           +0.023
+=====================  ===============  ===============
+
+The top's and the flat setup are the raw resets' bound of one compute
+period, which the capture mode keeps. A trial with both clocks pulsed on
+one edge (the crossings' exceptions taken out) failed hold from
+``u_refill_fifo.write_gray[1]`` to the first stage of its synchronizer by
+-0.437 ns at the fast corner, since the ``fabric_clk`` tree reaches the
+pointer at 0.385 ns and the ``clk`` tree the synchronizer at 1.002 ns. The
+integration notes therefore require one capture clock a pattern. Reset
+removal is not timed in any test mode, and capture at the functional clock
+is not timed.
+
+Models over the driving range
+-----------------------------
+
+The view check now compares every arc of the top's models with the routed
+top over four clock slews, four pin slews, four driver input slews and four
+loads at both corners. On release 1.0's views it failed::
+
+    FAIL timing: slow sensor_weight_in hold: the model is optimistic by 0.130 ns at wgt_data[0] rise from clk
+    (clock slew 0.5 ns, driver input slew 0.3 ns), limit 0.005 ns
+
+The hand-off now margins each table by its own shortfall, and the check
+passes with the largest pessimism of +0.162 ns (setup of ``wgt_data[0]``).
+A setup table of ``act_ready`` lowered by 0.1 ns from the 0.64 ns slew column
+up is refused::
+
+    shrunk_setup: refused, FAIL timing: slow act_ready_in setup: the model is optimistic by 0.055 ns
+
+Clock trees
+-----------
+
+The flat check now reports ``fabric_clk``'s insertion and skew and the built
+SRAM lead, and fails on a ``fabric_clk`` root made slow::
+
+    FAIL clock_tree: fabric_clk insertion delay 14.151 ns, limit 5.9 ns
+
+=============================  ==================  ==================
+Figure, flat                   115 MHz             135 MHz
+=============================  ==================  ==================
+``clk`` insertion, slow        2.359 ns            @CLK_SLOW@
+``clk`` insertion, fast        1.036 ns            @CLK_FAST@
+skew, every sink, slow         0.203 ns            @SKEW_SLOW@
+skew shares, slow              0.122 / 0.094 /     @SHARES@
+(tile / top / tile pins)       0.081
+SRAM lead built, slow          0.104 to 0.107 ns   @LEAD@
+``fabric_clk`` insertion,      0.955 ns            @FAB_SLOW@
+slow
+``fabric_clk`` insertion,      0.432 ns            @FAB_FAST@
+fast
+setup, flat, slow              +0.672 ns           @FLAT_SETUP@
+hold, flat, fast               +0.023 ns           @FLAT_HOLD@
+=============================  ==================  ==================
+
+Abstracts of the two grades
+---------------------------
+
+``make check-grade-views GRADE=135`` holds both levels' abstracts of the
+135 MHz grade to the 115 MHz grade's in size and in every pin's name,
+direction, use, layer and shape, and refuses a pin moved by 20 um::
+
+    FAIL ssc_tile: pin cfg_slot_map[0] has other shapes, such as Metal2 454.3 562.5 454.5 563.22 (1 against 1)
+
+@GRADES@
+
+Not run: a chip-level timing run with the views, and the tile's Liberty
+against its own layout over a range.
