@@ -246,7 +246,7 @@ the step and the script that reports the figure.
        total, as in 1.0, and the lead is cut to 0.2 ns, which the tile's
        share holds with its registers' spread of about 0.05 ns. The flat
        check reports the built lead apart.
-     - flat timing check, run 017
+     - flat timing check, run 018
    * - S2
      - Fixing the tile at 147 rows left about 300 um2 of cell area before
        the tile passed 58%, while synthesis at 7.407 ns would upsize cells.
@@ -262,7 +262,7 @@ the step and the script that reports the figure.
      - minor
      - The lead is defined at the slow corner, and with S1's fix no target
        is checked at either corner: the raw spread is.
-     - flat timing check at both corners, run 017
+     - flat timing check at both corners, run 018
    * - S4
      - The tile's path classes were read with ideal clocks, where the
        reduction tree (+0.31 ns) and the tile inputs (+0.21 ns) could lose
@@ -270,7 +270,7 @@ the step and the script that reports the figure.
      - minor
      - Read again on the routed tile at sign-off and flat, with the tree
        built.
-     - tile sign-off and flat timing, run 017
+     - tile sign-off and flat timing, runs 017 and 018
    * - S5
      - The read budget took 6.78 ns of clock to ``A_DOUT``, which holds only
        for a clock slew of about 0.1 ns and a light load; at 0.19 ns and

@@ -414,16 +414,16 @@ Figure                         115 MHz                 135 MHz
 =============================  ======================  ======================
 ``clk`` period in func         8.695 ns                7.407 ns
 crossing and reset bounds      8.695 ns                7.407 ns
-``clk`` insertion, slow        2.359 ns                @CLK_SLOW@
-``clk`` insertion, fast        1.036 ns                @CLK_FAST@
-``clk`` skew, every sink       0.203 ns slow           @SKEW_SLOW@ slow
-``fabric_clk`` insertion,      0.955 ns                @FAB_SLOW@
+``clk`` insertion, slow        2.359 ns                2.413 ns
+``clk`` insertion, fast        1.036 ns                1.072 ns
+``clk`` skew, every sink       0.203 ns slow           0.269 ns slow
+``fabric_clk`` insertion,      0.955 ns                0.949 ns
 slow
-``fabric_clk`` insertion,      0.432 ns                @FAB_FAST@
+``fabric_clk`` insertion,      0.432 ns                0.432 ns
 fast
-``fabric_clk`` skew            0.022 ns slow           @FAB_SKEW@ slow
-power, sustained workload      39.6 mW                 43.4 mW
-IR drop, tile / top            0.024% / 0.109%         0.027% / 0.109%
+``fabric_clk`` skew            0.022 ns slow           0.032 ns slow
+power, sustained workload      39.6 mW                 43.6 mW
+IR drop, tile / top            0.024% / 0.109%         0.027% / 0.122%
 =============================  ======================  ======================
 
 The chip must balance its ``fabric_clk`` tree against the insertion above,

@@ -628,15 +628,24 @@ crossing and reset bounds of the constraints follow the compute period.
 ``make GRADE=135`` selects the faster grade. Its layouts are built under
 ``build/grade135``, and its sign-off runs are variants of the same
 configurations (``ssc_tile-135`` and ``ssc_top-135``), with a goal that
-proves the period. Three settings differ between the grades:
+proves the period. These settings differ between the grades:
 
 =================================  ===============  ======================================
 Setting                            115 MHz          135 MHz
 =================================  ===============  ======================================
 SRAM clock lead in the tile        0.1 ns           0.2 ns
 tile core rows                     from the area    147, as in 1.0
+top pins                           pin placer       1.0's positions, from its pin list
 control nets to the tiles          repair alone     a buffer chain per net (below)
+port buffers                       where placed     at their pins
+tile clock taps                    pad, tap size    pad and tap size trimmed together
 =================================  ===============  ======================================
+
+The last four came out of the closure (runs 016 to 018): the pin placer
+follows the cells, the repair after the tree undid the chains until they
+were kept from it, a port buffer placed deep in the spine made the hand-off
+models 0.21 ns pessimistic, and a pad alone left the tile clock pins 0.107 ns
+apart against their share of 0.1 ns.
 
 Budgets at 7.407 ns
 ~~~~~~~~~~~~~~~~~~~

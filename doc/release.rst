@@ -20,9 +20,11 @@ What is new
 * The 135 MHz grade (plan, section Speed grades): the tile's SRAM is clocked
   0.2 ns ahead of its read registers, the top drives the control nets to the
   tiles through a chain of buffers along the spine, the tile keeps 1.0's
-  147 rows, the top places its pins from 1.0's pin list, and the tile taps
-  of the top's clock tree are trimmed more finely. The ECO also repairs a
-  driver within 12% of its load limit.
+  147 rows, the top places its pins from 1.0's pin list and its port
+  buffers at the pins, and the tile taps of the top's clock tree are trimmed
+  more finely. In both grades a clock tap that the tree builder leaves above
+  the fanout limit is split, and the ECO repairs a driver within 12% of its
+  load limit; neither changes the 115 MHz layouts.
 * Scan capture is timed as a third mode at both levels and flat, and the
   integration notes say how a tester must pulse the clocks in capture.
 * The top's Liberty models are compared with the routed top over the chip's
@@ -44,20 +46,20 @@ hold at the fast corner.
 Target                              Limit                   115 MHz                    135 MHz
 ==================================  ======================  =========================  =========================
 compute clock, slow corner, 5% OCV  the grade's period      8.695 ns                   7.407 ns
-setup, tile / top / flat            0                       +1.341 / +0.636 / +0.672   +0.161 / @TOP135S@ /
-                                                                                       @FLAT135S@
-hold, tile / top / flat             0                       +0.024 / +0.100 / +0.023   +0.059 / @TOP135H@ /
-                                                                                       @FLAT135H@
-capture, flat, slow / fast          0                       +3.988 / +0.023            @CAP135@
-clock insertion, slow / fast        5.9 ns                  2.359 / 1.036 ns           @CLK_SLOW@ / @CLK_FAST@
-clock skew, slow                    0.6 ns                  0.203 ns                   @SKEW_SLOW@
-fabric_clk insertion, slow / fast   5.9 ns                  0.955 / 0.432 ns           @FAB_SLOW@ / @FAB_FAST@
+setup, tile / top / flat            0                       +1.341 / +0.636 / +0.672   +0.161 / +0.174 /
+                                                                                       +0.159
+hold, tile / top / flat             0                       +0.024 / +0.100 / +0.023   +0.059 / +0.047 /
+                                                                                       +0.043
+capture, flat, slow / fast          0                       +3.988 / +0.023            +2.338 / +0.043
+clock insertion, slow / fast        5.9 ns                  2.359 / 1.036 ns           2.413 ns / 1.072 ns
+clock skew, slow                    0.6 ns                  0.203 ns                   0.269 ns
+fabric_clk insertion, slow / fast   5.9 ns                  0.955 / 0.432 ns           0.949 ns / 0.432 ns
 latency, occupancy                  120, 1,150 cycles       112, 354 cycles            112, 354 cycles
-static IR drop, tile / top          1.0% / 2.0%             0.024% / 0.109%            0.027% / @IR135@
+static IR drop, tile / top          1.0% / 2.0%             0.024% / 0.109%            0.027% / 0.122%
 die area, tile / top (goals)        515,000 / 4,000,000     512,305 / 3,972,817 um2    the same
 tile utilization                    58%                     58.0%                      57.9%
 DRC, LVS, antennas                  clean                   clean                      clean
-power, sustained workload           none                    39.6 mW                    @POWER135@
+power, sustained workload           none                    39.6 mW                    43.6 mW
 ==================================  ======================  =========================  =========================
 
 Rebuilding
@@ -85,16 +87,20 @@ Known weaknesses
   ``sg13g2_buf_2`` and ``sg13g2_buf_1`` hold is up to 0.031 and 0.055 ns
   optimistic on the long inputs, and outside the range (1.0 ns slews,
   200 fF) up to 0.026 ns. The margins and the check share one timing script.
-* Setup of the long inputs is up to 0.162 ns pessimistic in the models.
-  Input buffers at the pins would shorten those nets.
+* In the 115 MHz grade the port buffers stand where placement put them, up
+  to 1.8 mm from their pins, so its models are up to 0.162 ns pessimistic on
+  the long inputs' setup. The 135 MHz grade has its port buffers at the
+  pins, and its models match the routed top within 0.002 ns.
 * Reset removal is not timed in the test modes; capture relies on the
   tester holding the resets high around a capture pulse.
-* The 135 MHz grade's settings differ from the 115 MHz grade's in five
-  places (SRAM lead, tile rows, control chains, released pins, tile tap
-  trim). The 115 MHz grade keeps release 1.0's layouts and does not have
-  the control chains.
-* The 135 MHz grade's setup margin is thin in the tile: the SRAM read has
-  +0.161 ns, which rests on a built lead of about 0.18 ns.
+* The 135 MHz grade's settings differ from the 115 MHz grade's in six
+  places (SRAM lead, tile rows, released pins, control chains, port
+  buffers, tile tap trim). The 115 MHz grade keeps release 1.0's layouts,
+  without the control chains.
+* The 135 MHz grade's setup margins are thin: +0.161 ns on the tile's SRAM
+  read, which rests on a built lead of about 0.19 ns, +0.174 ns on a weight
+  input of the top, and +0.159 ns flat. Its hold margin at the top is
+  +0.047 ns.
 
 Release 1.0
 -----------

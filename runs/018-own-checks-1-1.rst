@@ -66,18 +66,18 @@ SRAM lead, and fails on a ``fabric_clk`` root made slow::
 =============================  ==================  ==================
 Figure, flat                   115 MHz             135 MHz
 =============================  ==================  ==================
-``clk`` insertion, slow        2.359 ns            @CLK_SLOW@
-``clk`` insertion, fast        1.036 ns            @CLK_FAST@
-skew, every sink, slow         0.203 ns            @SKEW_SLOW@
-skew shares, slow              0.122 / 0.094 /     @SHARES@
+``clk`` insertion, slow        2.359 ns            2.413 ns
+``clk`` insertion, fast        1.036 ns            1.072 ns
+skew, every sink, slow         0.203 ns            0.269 ns
+skew shares, slow              0.122 / 0.094 /     0.203 / 0.109 / 0.061
 (tile / top / tile pins)       0.081
-SRAM lead built, slow          0.104 to 0.107 ns   @LEAD@
-``fabric_clk`` insertion,      0.955 ns            @FAB_SLOW@
+SRAM lead built, slow          0.104 to 0.107 ns   0.188 to 0.193 ns
+``fabric_clk`` insertion,      0.955 ns            0.949 ns
 slow
-``fabric_clk`` insertion,      0.432 ns            @FAB_FAST@
+``fabric_clk`` insertion,      0.432 ns            0.432 ns
 fast
-setup, flat, slow              +0.672 ns           @FLAT_SETUP@
-hold, flat, fast               +0.023 ns           @FLAT_HOLD@
+setup, flat, slow              +0.672 ns           +0.159 ns
+hold, flat, fast               +0.023 ns           +0.043 ns
 =============================  ==================  ==================
 
 Abstracts of the two grades
@@ -89,7 +89,57 @@ direction, use, layer and shape, and refuses a pin moved by 20 um::
 
     FAIL ssc_tile: pin cfg_slot_map[0] has other shapes, such as Metal2 454.3 562.5 454.5 563.22 (1 against 1)
 
-@GRADES@
+Port buffers of the 135 MHz top
+-------------------------------
+
+The view check failed on the 135 MHz top's models, on the side of
+pessimism::
+
+    FAIL timing: slow sensor_weight_in setup: the model is pessimistic by 0.214 ns at wgt_data[9] rise from clk
+    (clock slew 0.3 ns, driver input slew 0.05 ns), limit 0.200 ns
+
+The port's buffer stood 1.77 mm into the spine (1.24 mm in release 1.0), so
+the chip's timer would see that whole wire as the load of its driver, and
+the margins that make the model safe at slow slews made it pessimistic at
+fast ones. ``flow/ssc_top/port_buffers.tcl`` now moves each of the 157 port
+buffers of the 135 MHz top to just inside its pin before repair. The models
+then match the routed top within 0.002 ns over the whole range::
+
+    sensor_weight_in_setup_slow         80 arcs, +0.001 ns (sens_valid rise from clk, ...) to +0.001 ns (wgt_data[3] fall ...)
+    refill_in_setup_slow               132 arcs, +0.001 ns (refill_valid rise ...) to +0.002 ns (refill_valid rise ...)
+
+With the placement changed, the tree builder left one tap (``clk_tap_4``)
+driving ten registers directly, which sign-off failed as fanout 10 against
+8. ``flow/ssc_top/post_cts.tcl`` now splits such a tap behind buffers of at
+most eight registers before the balance::
+
+    [INFO FLW-0985] clk_tap_4_out: 10 registers split over 2 buffers
+
+The 115 MHz top has no such tap and rebuilds to the same DEF. The top's
+setup margin moved from +0.649 to +0.174 ns, now on ``wgt_data[10]`` into
+the weight buffer through the long wire beyond its pin buffer, and hold to
++0.047 ns (``scan_in[6]`` in the shift paths that the functional mode also
+times).
+
+Own checks of the 135 MHz grade
+-------------------------------
+
+Every own check passed on the 135 MHz layouts: scan shift through all 12
+chains (1,372 shifts), the four-state check of the RTL and the netlists,
+the bound checkers at 7.407 ns (11 of 11 runs), flat timing in the three
+modes at both corners, the floorplan rules of both levels, the pin table,
+the view check, the abstract check against the 115 MHz grade and the
+accumulator proof.
+
+=============================  ==================  ==================
+Figure                         115 MHz             135 MHz
+=============================  ==================  ==================
+top setup / hold (sign-off)    +0.636 / +0.100     +0.174 / +0.047
+tile setup / hold (sign-off)   +1.341 / +0.024     +0.161 / +0.059
+power                          39.6 mW             43.6 mW
+IR drop, top                   0.109%              0.122%
+placed instances               92,275              91,620
+=============================  ==================  ==================
 
 Not run: a chip-level timing run with the views, and the tile's Liberty
 against its own layout over a range.

@@ -44,16 +44,16 @@ ssc_top,timed_endpoints,27096
 ssc_top,wire_length_um,1.9564e+06
 ssc_top-135,bench_latency_cycles,112
 ssc_top-135,bench_sample_cycles,354
-ssc_top-135,cell_area_um2,438589
+ssc_top-135,cell_area_um2,439379
 ssc_top-135,core_area_um2,3.94204e+06
 ssc_top-135,die_area_um2,3.97282e+06
 ssc_top-135,excepted_endpoints,1796
 ssc_top-135,exceptions,10
-ssc_top-135,hold_slack_ns,0.075533
+ssc_top-135,hold_slack_ns,0.047474
 ssc_top-135,max_delays_ns,7.407
 ssc_top-135,period_ns,7.407
-ssc_top-135,power_mw,43.3223
-ssc_top-135,setup_slack_ns,0.649103
+ssc_top-135,power_mw,43.5832
+ssc_top-135,setup_slack_ns,0.173585
 ssc_top-135,synth_cells,20658
 ssc_top-135,timed_endpoints,27096
-ssc_top-135,wire_length_um,1.93534e+06
+ssc_top-135,wire_length_um,1.92994e+06
