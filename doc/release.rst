@@ -12,7 +12,7 @@ grade, whose layouts are release 1.0's, and ``make GRADE=135`` the faster
 grade under ``build/grade135``. Both grades pass their whole sign-off at both
 levels with the release bars, and the project's own checks pass. The
 release run, run 019, rebuilt both from a clean checkout of commit
-@RELCOMMIT@.
+``d4791bd``.
 
 What is new
 ~~~~~~~~~~~
@@ -71,7 +71,7 @@ abstract check reads its views::
     make signoff SIGNOFF_ARGS=--release
     make signoff GRADE=135 SIGNOFF_ARGS=--release
 
-The two took @RELMIN@ minutes in run 019. ``make handoff`` and ``make
+The two took 13.5 and 13.7 minutes in run 019. ``make handoff`` and ``make
 handoff GRADE=135`` then list the views of each grade.
 
 Known weaknesses

@@ -35,7 +35,7 @@ Run   Level     Stage reached        WNS     TNS     Hold    Overflow  DRC  Area
       135 MHz   kept
 018   ssc_top   own checks, port     +0.174  0.000   +0.047  0         0    3,972,817 die
       135 MHz   buffers at the pins
-019   all four  release 1.1, clean   @R19S@  0.000   @R19H@  0         0    as 014, 018
+019   all four  release 1.1, clean   +0.159  0.000   +0.023  0         0    as 014, 018
                 make signoff
 ====  ========  ===================  ======  ======  ======  ========  ===  =============
 
