@@ -141,5 +141,13 @@ IR drop, top                   0.109%              0.122%
 placed instances               92,275              91,620
 =============================  ==================  ==================
 
+The bad inputs of the own checks were refused on the 135 MHz grade's
+layouts as well::
+
+    good inputs: 0 failures
+    fabric_root_slow: refused, FAIL clock_tree: fabric_clk insertion delay 7.355 ns, limit 5.9 ns
+    15 passed, 0 failed                 (make test-own-checks-layout GRADE=135)
+    4 passed, 0 failed                  (make test-own-checks-views GRADE=135)
+
 Not run: a chip-level timing run with the views, and the tile's Liberty
 against its own layout over a range.

@@ -53,5 +53,6 @@ time of the command          13.5 min                      13.7 min
 
 Not run in this checkout: the own checks' bad inputs (``make
 test-own-checks-layout``, ``test-own-checks-views``, ``test-grade-views``),
-which ran in runs 013 and 018, and ``.ci/run``, which ran on a clean checkout
-of the final commit (22 passed, 0 failed).
+which ran on the same layouts of the 135 MHz grade in the working tree
+(run 018), and ``.ci/run``, which ran on a clean checkout of the final
+commit.
