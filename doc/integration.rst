@@ -55,9 +55,11 @@ The sensor, weight and actuator budgets assume that the neighbours are placed
 against the block's edges, and a neighbour further away must buffer its side
 of the wire to stay within them.
 
-The resets have no clock budget. Each is bounded to 8.695 ns from its pin to
-every register, and hold is not checked on them. ``scan_en`` and
-``test_mode`` are static, low in functional use and high in shift.
+The resets have no clock budget. Each is bounded to one compute period from
+its pin to every register (8.695 ns, or 7.407 ns in the 135 MHz grade), and
+hold is not checked on them. ``scan_en`` and ``test_mode`` are static, low in
+functional use and high in shift; in capture ``scan_en`` is low and
+``test_mode`` high.
 
 Clocks
 ------
@@ -444,8 +446,6 @@ Not checked
 
 * Metal density and fill, at both levels.
 * Crosstalk delay and noise, and current density in the grid and the bumps.
-* Capture with ``test_mode`` high at the functional clock, which neither
-  mode times.
-* The insertion delay of ``fabric_clk`` and the skew at the fast corner,
-  which the records do not give.
+* Capture at the functional clock (at-speed test), which no mode times,
+  and reset removal in the test modes.
 * A chip-level run that reads the top's LEF and timing models.
