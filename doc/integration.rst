@@ -58,7 +58,7 @@ of the wire to stay within them.
 The resets have no clock budget. Each is bounded to one compute period from
 its pin to every register (8.695 ns, or 7.407 ns in the 135 MHz grade), and
 hold is not checked on them. ``scan_en`` and ``test_mode`` are static, low in
-functional use and high in shift; in capture ``scan_en`` is low and
+functional use and high in shift. In capture ``scan_en`` is low and
 ``test_mode`` high.
 
 Clocks
