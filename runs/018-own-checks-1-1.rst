@@ -80,6 +80,15 @@ setup, flat, slow              +0.672 ns           +0.159 ns
 hold, flat, fast               +0.023 ns           +0.043 ns
 =============================  ==================  ==================
 
+The worst 50 paths of the final 135 MHz layouts, by class (``make paths
+GRADE=135``), show the SRAM read as the limit of the grade::
+
+    build/grade135/paths/top_global_route.tsv: 50 paths
+      blend                       45  worst   0.154 ns  u_blend.select_weight[11]$_DFFE_PP_/Q -> u_blend.product_high[55]$_DFFE_PP_/D
+      outputs                      5  worst   0.639 ns  u_blend.read_pointer[2]$_DFFE_PP0P_/Q -> act_data[3]
+    build/grade135/checks/flat/func_slow/worst_paths.tsv: 50 paths
+      SRAM read                   50  worst   0.159 ns  u_tile0/u_sram.u_macro/A_DOUT[17] -> u_tile0/g_lane[1].coefficient[1]$_DFF_P_/D
+
 Abstracts of the two grades
 ---------------------------
 
