@@ -79,7 +79,9 @@ Known weaknesses
 
 * The weaknesses of release 1.0 below still hold, except those that this
   release closed: the models' optimism, the untimed capture mode and the
-  unmeasured ``fabric_clk`` tree.
+  unmeasured ``fabric_clk`` tree. The same mutants survive in both grades,
+  and 98 (115 MHz) and 99 (135 MHz) of the top's 12,580 compare points rest
+  on 20,000 random cycles rather than a proof.
 * The test cases pace samples in compute cycles, so at 135 MHz the workload
   runs at 117 kHz. Its power is an upper bound for 100 kHz, and no case runs
   the 135 MHz grade at exactly 100 kHz.
