@@ -45,7 +45,7 @@ The top passed every check but ``levels`` and ``record``, with setup at
               0.1285   slack (MET)
 
 The timing repair after the tree takes off every buffer that it may touch
-(``RSZ-0059 Removed 1050 buffers``) and buffers the nets again. The chains'
+(1,050 in that step) and buffers the nets again. The chains'
 buffers and nets are now kept from the repair (``set_dont_touch``), once all
 chains are built, and the tile-edge antenna diodes release a kept net for
 their connection. ``levels`` had read the tile's report while it was being
