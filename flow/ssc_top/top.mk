@@ -196,15 +196,15 @@ released-pins:
 .PHONY: bumps check-bumps test-bumps
 BUMPS_DEF ?= $(TOP)/placed.def
 bumps: $(TOP)/placed.def
-	tclsh flow/ssc_top/bumps.tcl $< signoff/ssc_top.toml
+	tclsh flow/ssc_top/bumps.tcl $< signoff/ssc_top_setup.toml
 
 check-bumps: $(BUMPS_DEF)
-	tclsh flow/ssc_top/bumps.tcl $< signoff/ssc_top.toml --check
+	tclsh flow/ssc_top/bumps.tcl $< signoff/ssc_top_setup.toml --check
 
 test-bumps: $(TOP)/placed.def
 	mkdir -p $(TOP)/bumps_test
 	awk '/^DIEAREA/ {$$7 = $$7 + 180000} {print}' $< > $(TOP)/bumps_test/wider.def
-	if tclsh flow/ssc_top/bumps.tcl $(TOP)/bumps_test/wider.def signoff/ssc_top.toml --check; then \
+	if tclsh flow/ssc_top/bumps.tcl $(TOP)/bumps_test/wider.def signoff/ssc_top_setup.toml --check; then \
 	  echo "check-bumps passed on a die 180 um wider"; exit 1; fi
 	echo "check-bumps failed on a die 180 um wider, as it must"
 
