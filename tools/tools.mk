@@ -49,3 +49,9 @@ equivalence = NUM_CORES=$(NUM_CORES) EQUIV_TOP=$(1) EQUIV_CLOCKS="$(2)" EQUIV_RT
 # assertion.
 SIM_EXE := poppy
 simulate = $(SIM_EXE) sim -f $(2) --top $(1) -nospecify --threads 2 --build-threads 2 > $(3)/sim.log 2>&1
+
+# Registers changed between two netlists (eqcheck)
+# $(call changed_registers,folder,out,golden,candidate,top,clocks,libraries)
+# writes the registers whose next state differs, one a line, and fails when
+# none differs or eqcheck gives no answer.
+changed_registers = NUM_CORES=$(NUM_CORES) tclsh tools/changed_registers.tcl $(1) $(2) $(3) $(4) $(5) "$(6)" $(7)
