@@ -169,6 +169,7 @@ Bits    Field             Meaning
 10:8    slot2             map write: slot of grid point 2
 6:4     slot1             map write: slot of grid point 1
 2:0     slot0             map write: slot of grid point 0
+3:0     mask              error clear: flags to clear (release 1.2)
 ======  ================  ===========================================================
 
 Other header bits are reserved. They should be sent as zero and are ignored.
@@ -180,8 +181,17 @@ Packet                    Words   Action when accepted
 Slot refill               85      header and 84 payload words into one slot of one tile
 Map write                 1       writes the four slots of one bank's map
 State clear               1       the next update starts from zero states
-Error clear               1       clears ``stat_error``
+Error clear               1       clears the flags of ``stat_error`` that its mask
+                                  selects, or every flag when the mask is zero
 ========================  ======  ==============================================
+
+The error clear's mask is new in release 1.2. Bit ``k`` of the header clears
+flag ``k`` of ``stat_error``, and a mask of zero clears all four flags.
+Releases 1.0 and 1.1 ignore the mask and always clear all four, so a fabric
+that sends the reserved bits as zero sees the same behaviour from every
+release. The mask lets the fabric clear exactly the flags that it has read,
+because a flag that is set between its read of ``stat_error`` and the clear
+is then kept.
 
 Payload word ``p`` (0 to 83) of a slot refill is written to word address
 ``84*slot + p`` of the tile's coefficient SRAM. With ``p = 12j + k``, it holds
@@ -239,8 +249,8 @@ Errors
 
 A packet that breaks a rule is dropped: it and every following word up to and
 including the next word with ``refill_last`` have no effect. Each drop sets one
-sticky bit of ``stat_error``. The bits stay set until an error clear or a
-compute reset.
+sticky bit of ``stat_error``. The bits stay set until an error clear that
+selects them or a compute reset.
 
 ======  ===========  ===============================================================
 Bit     Name         Set by
@@ -264,8 +274,18 @@ it is long. Both leave the slot invalid (its header has cleared the valid
 bit), and the words that they wrote stay in the SRAM but are never used. The
 words of a long refill after the 84th are dropped.
 
+Flags and error clears act in stream order. An error clear acts on every
+flag set by a packet ahead of it in the stream, however few cycles apart they
+are, and never on a flag set by a packet behind it. For example, a map write
+that is dropped with flag 3 and is followed directly by an error clear with
+mask 0x8 leaves flag 3 clear, and the same clear followed by a dropped map
+write leaves it set. In release 1.2 the flags that the mask does not select
+keep their value through the clear, while releases 1.0 and 1.1 clear them
+all.
+
 A flag is set at most 4 cycles of ``clk`` after the word that decides it
-leaves the refill FIFO. Payload words can wait in the FIFO while an update
+leaves the refill FIFO, and an error clear acts at most 4 cycles after its
+header leaves it. Payload words can wait in the FIFO while an update
 runs, so a testbench should read ``stat_error`` only after the stream and the
 engine have both been idle for 40 cycles of ``clk``.
 
@@ -291,6 +311,11 @@ refill and the slot that it frees                the refill is accepted once the
 state clear and state write-back                 the clear acts at the next start, so the states written back by
                                                  the running update are replaced by zeros at that start
 two state clears before a start                  the same as one
+error clear and a flag set by another packet     decided in stream order, as above. Release 1.2 keeps the flags
+                                                 that the mask does not select, 1.0 and 1.1 clear every flag
+error clear and a compute reset                  the reset clears every flag and empties the FIFO, so a clear
+                                                 that waits in the FIFO is lost. A clear sent after the reset
+                                                 acts on the flags set after it
 reset and a transfer in flight                   the transfer does not happen: ready is low from the cycle in
                                                  which the reset is asserted
 ===============================================  ==============================================================
