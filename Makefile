@@ -208,6 +208,9 @@ TILE_PLACED := $(TILE_RESULTS)/3_place.odb
 -include flow/handoff.mk
 -include flow/pin_table.mk
 
+# The error-mask ECO of the top, on the routed top of the grade
+-include eco/eco.mk
+
 # ---------------------------------------------------------------------------
 # The project's own checks: what the sign-off command does not measure
 # (scan shift, four-state reset, flat timing, clock tree, floorplan rules).

@@ -744,6 +744,125 @@ Plan of fixes
 The 115 MHz grade keeps its lead of 0.1 ns and its repair of the control
 nets, so that ``make`` rebuilds release 1.0's layouts.
 
+Error-mask ECO
+--------------
+
+Release 1.2 adds a mask to the error clear (interface specification, section
+Errors). Chip integration has built its floorplan on the outline, pins and
+bumps of releases 1.0 and 1.1, and the change sits in the top's packet
+decoder alone, so it is made as a functional ECO on the routed, signed-off
+top of each grade. The tile is not touched, and the ECO's top is built on
+the released tile views.
+
+The change
+~~~~~~~~~~
+
+An error clear with header bits 3:0 nonzero clears only the flags that they
+select, and a mask of zero clears all four as before. The decoder's header
+register already holds header bits 2:0 in ``header_map[2:0]``, but bit 3 is
+held by no register. A new flip-flop would be a new sink on the clock tree
+and a new cell in a scan chain, so the ECO keeps bit 3 in ``header_bank``
+instead. Only a map write reads the bank, so an error-clear header loads bit
+3 there and every other header still loads bit 48. The registers whose next
+state changes are therefore:
+
+======================  =========================================================
+Register                New next state
+======================  =========================================================
+``stat_error[3:0]``     ``stat_error & ~mask`` on an accepted error clear, where
+                        ``mask`` is ``{header_bank, header_map[2:0]}``, or 0xF when
+                        that is zero. Otherwise as released
+``header_bank``         header bit 3 for an error-clear header, bit 48 for others
+======================  =========================================================
+
+No register is added or removed. A flag that another packet sets is set in
+that packet's own header check or on its last payload word, and the decoder
+checks one header at a time, so no flag can be set in the cycle in which a
+clear acts. That gives the stream order of the specification without any
+further logic.
+
+The patches (RTL, model and testbench with its new case) are in
+``eco/error_mask/``. ``make eco-sources`` applies them to a copy of the
+released files under ``build/error_mask``, and the ECO's model, testbench,
+synthesis and sign-off read that copy.
+
+Size of the change
+~~~~~~~~~~~~~~~~~~
+
+The ECO copies the full fan-in cone of each changed register from the
+patched synthesis, back to the registers that feed it. The cone holds the
+header checks, the banks-in-use logic and the FIFO's read multiplexer for
+the header bits, which the released netlist shares with other registers and
+so keeps. The trial synthesis of each grade with the released settings gave
+these cones:
+
+=======================================  ============  ============
+Item                                     115 MHz       135 MHz
+=======================================  ============  ============
+changed registers                        5             5
+cells in the cones                       340           362
+registers at the cone inputs             227           227
+cells that drive only the old cones      16            15
+new loads over the fanout limit of 8     17            11
+=======================================  ============  ============
+
+The ECO's own targets follow from that: at most 400 cells added (the cone
+and one buffer for each leaf net over its fanout limit, with a 10% margin),
+at most 20 removed, and at most 900 nets rerouted (the cone's own nets, the
+227 leaf nets and the neighbours that the router moves).
+
+Steps
+~~~~~
+
+The ECO is one script for both grades (``eco/functional.tcl``), run by
+``make final-eco`` on the grade's released top.
+
+#. Synthesize the patched RTL with the released script, settings and tile
+   views.
+#. Prove the released and the patched synthesis equal register by register.
+   The registers that differ are the changed ones.
+#. Write the fan-in cones of the changed registers from the patched
+   netlist (``eco/cones.py``). Every cone input must be a register, which
+   is matched in the database by name.
+#. In the routed database, take out the filler cells, create the cone's
+   cells and nets, connect the cone inputs to the registers' output nets,
+   and move each changed register's data pin to its new cone.
+#. Remove the cells that then drive nothing, following their inputs back.
+#. Place the new cells at the mean of the pins that they connect to and
+   legalize them with every released cell locked.
+#. Destroy the wiring of every net whose pins changed and route those nets
+   again (incremental global route, then detailed route).
+#. Extract, report the paths through the new cells and the electrical
+   limits, and repair only what the change broke: leaf nets over the fanout
+   limit, and setup or hold only if they fail.
+#. Put the fillers back, then run the released final steps and the GDS
+   merge.
+
+The block has no spare cells, so the ECO is not a metal-only change. The new
+cells sit in the spine beside the decoder, and the top's GDS changes on
+every layer, while its abstract stays the same.
+
+What stays frozen
+~~~~~~~~~~~~~~~~~
+
+The ECO's sign-off configuration holds the layout to its start, the released
+routed top of the same grade:
+
+=============  ======================================================
+Kept           Except
+=============  ======================================================
+ports          none
+pins           none
+pin_order      none
+outline        none
+clock_tree     none, since no register is added
+placement      the cells that the ECO removed, listed by
+               ``make frozen-except`` from the ECO's report
+=============  ======================================================
+
+Its timing limits are those of the released top, with the 135 MHz grade's
+period.
+
 Power
 -----
 
