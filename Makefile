@@ -35,6 +35,7 @@ COMPUTE_PERIOD := 8.695
 SRAM_CLOCK_LEAD := 0.1
 SIGNOFF_GRADE :=
 SIGNOFF_TOP_GRADE :=
+SIGNOFF_ECO_GRADE :=
 else ifeq ($(GRADE),135)
 BUILD := build/grade135
 VARIANT := -135
@@ -42,6 +43,7 @@ COMPUTE_PERIOD := 7.407
 SRAM_CLOCK_LEAD := 0.2
 SIGNOFF_GRADE := -D grade=135 -D variant=$(VARIANT) -D build=$(BUILD)
 SIGNOFF_TOP_GRADE := $(SIGNOFF_GRADE) -D top_design=designs/ssc_top$(VARIANT).json
+SIGNOFF_ECO_GRADE := $(SIGNOFF_GRADE) -D eco_design=eco/error_mask/design$(VARIANT).json
 else
 $(error GRADE is 115 or 135, not $(GRADE))
 endif
@@ -204,12 +206,13 @@ ci-tile: check-floorplan-tile test-floorplan-tile equiv-tile early-tile
 TILE_PLACED := $(TILE_RESULTS)/3_place.odb
 -include flow/ssc_top/top.mk
 
+# The error-mask ECO of the top, on the routed top of the grade. It also
+# selects the top that the views and checks below take.
+-include eco/eco.mk
+
 # Hand-off views of both levels (make handoff)
 -include flow/handoff.mk
 -include flow/pin_table.mk
-
-# The error-mask ECO of the top, on the routed top of the grade
--include eco/eco.mk
 
 # ---------------------------------------------------------------------------
 # The project's own checks: what the sign-off command does not measure
@@ -227,6 +230,8 @@ TILE_PLACED := $(TILE_RESULTS)/3_place.odb
 
 # The steps run one after the other, each in its own make, and every step
 # runs even when an earlier one failed, so that one run shows every failure.
+# The shipped top is the error-mask ECO's, made on the released routed top,
+# which is rebuilt first (eco/eco.mk).
 # The top and the checks run on the routed tile's views: with the default
 # placed views, the checks' layout rules would rebuild the top. SIGNOFF_ARGS
 # =--release applies the release bars to both levels.
@@ -235,7 +240,7 @@ SIGNOFF_ARGS ?=
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-tile || status=1; \
-	$(MAKE) --no-print-directory signoff-top TILE_VIEWS=final || status=1; \
+	$(MAKE) --no-print-directory $(SIGNOFF_SHIPPED) TILE_VIEWS=final || status=1; \
 	$(MAKE) --no-print-directory own-checks formal TILE_VIEWS=final || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a step failed"; fi; \
 	exit $$status

@@ -5,12 +5,12 @@
 # given on the command line, for example
 #   make scan-shift-tile CHECK_TILE_NETLIST=build/ssc_tile/placed.v
 CHECK_TILE_NETLIST ?= $(TILE)/final/ssc_tile.v
-CHECK_TOP_NETLIST ?= $(TOP)/final/ssc_top.v
+CHECK_TOP_NETLIST ?= $(SHIP_TOP)/final/ssc_top.v
 CHECK_RTL ?= $(sort $(TILE_RTL) $(TOP_RTL))
 SIM_OUT ?= $(BUILD)/checks
 
 $(TILE)/final/ssc_tile.v: $(TILE)/final/ssc_tile.def
-$(TOP)/final/ssc_top.v: $(TOP)/final/ssc_top.def
+$(SHIP_TOP)/final/ssc_top.v: $(SHIP_TOP)/final/ssc_top.def
 
 # Cell models
 # Scan shift runs on models built from the Liberty views, whose flops update
@@ -89,7 +89,9 @@ own-checks: scan-shift-tile scan-shift-top four-state bound-checks
 # the edges of every tile's datapath clock. The sign-off bench may not reach
 # inside the design, so these runs are the project's own.
 BOUND_RTL ?= $(CHECK_RTL)
-BOUND_CASES ?= $(basename $(notdir $(wildcard tests/cases/*.txt)))
+BOUND_TB ?= tb/ssc_top_tb.sv
+BOUND_CASES_DIR ?= tests/cases
+BOUND_CASES ?=
 # The testbench runs at the grade's compute period.
 BOUND_PLUSARGS ?= +period_ns=$(COMPUTE_PERIOD)
 BOUND_CHECKERS := tb/bound/ssc_state_checker.sv tb/bound/ssc_gate_checker.sv
@@ -98,21 +100,25 @@ BOUND_MODELS := -v $(KIT_SRAM)/verilog/$(SRAM).v -v $(KIT_SRAM)/verilog/RM_IHPSG
 
 .PHONY: bound-checks test-bound-checks
 
-bound-checks: $(BOUND_RTL) $(BOUND_CHECKERS) tb/bound/ssc_binds.sv tb/ssc_top_tb.sv
+# With no BOUND_CASES, every case script in BOUND_CASES_DIR runs. The state
+# checker finds a case's states beside its script.
+bound-checks: $(BOUND_RTL) $(BOUND_CHECKERS) tb/bound/ssc_binds.sv $(BOUND_TB)
 	$(simulator_ready)
-	test -n "$(BOUND_CASES)"
+	cases="$(BOUND_CASES)"; \
+	if [ -z "$$cases" ]; then cases=$$(cd $(BOUND_CASES_DIR) && ls *.txt | sed 's/\.txt$$//'); fi; \
+	test -n "$$cases"; \
 	failed=0; \
-	for name in $(BOUND_CASES); do \
+	for name in $$cases; do \
 	  folder=$(SIM_OUT)/bound/$$name; \
 	  rm -rf $$folder; \
 	  mkdir -p $$folder; \
-	  printf '%s\n' +case=$$name $(BOUND_PLUSARGS) $(BOUND_CHECKERS) $(BOUND_MODELS) $(BOUND_RTL) \
-	    tb/ssc_top_tb.sv tb/bound/ssc_binds.sv > $$folder/files.f; \
+	  printf '%s\n' +case=$$name $(BOUND_PLUSARGS) $(if $(filter tests/cases,$(BOUND_CASES_DIR)),,+states=$(BOUND_CASES_DIR)/$$name.states) \
+	    $(BOUND_CHECKERS) $(BOUND_MODELS) $(BOUND_RTL) $(BOUND_TB) tb/bound/ssc_binds.sv > $$folder/files.f; \
 	  status=0; \
 	  timeout 300 $(call simulate,ssc_top_tb,$$folder/files.f,$$folder) || status=$$?; \
 	  checks/bound_verdict.sh $$folder/sim.log $$status || failed=$$((failed + 1)); \
 	done; \
-	echo "bound checks: $$failed of $(words $(BOUND_CASES)) runs failed"; \
+	echo "bound checks: $$failed of $$(echo $$cases | wc -w) runs failed"; \
 	test $$failed -eq 0
 
 # Each checker must refuse one bad input: a flipped bit in the expected

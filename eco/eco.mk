@@ -95,3 +95,121 @@ $(ECO_TOP)/final/ssc_top.def: $(ECO_RESULTS)/5_route.odb $(TILE)/final/ssc_tile.
 .PHONY: frozen-except
 frozen-except: $(ECO_RESULTS)/5_route.odb
 	python3 eco/frozen_except.py $(ECO_REPORTS)/5_eco.rpt signoff/error_mask$(GRADE).toml
+
+# ---------------------------------------------------------------------------
+# The shipped top
+# Release 1.2 ships the ECO's top, so the hand-off views, the own checks and
+# make signoff take it by default. TOP_SHIPPED=released selects the released
+# top of the grade instead.
+
+TOP_SHIPPED ?= error_mask
+ifeq ($(TOP_SHIPPED),error_mask)
+SHIP_TOP = $(ECO_TOP)
+SHIP_RESULTS = $(ECO_RESULTS)
+SHIP_FLOW = $(ECO_FLOW)
+SHIP_NAME := ssc_top_error_mask
+SIGNOFF_SHIPPED := signoff-eco
+CHECK_RTL := $(sort $(TILE_RTL) $(ECO_TOP_RTL))
+BOUND_TB := $(ECO_SOURCES)/tb/ssc_top_tb.sv
+BOUND_CASES_DIR := $(ECO_SOURCES)/tests/cases
+else ifeq ($(TOP_SHIPPED),released)
+SHIP_TOP = $(TOP)
+SHIP_RESULTS = $(TOP_ECO_RESULTS)
+SHIP_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco
+SHIP_NAME := ssc_top
+SIGNOFF_SHIPPED := signoff-top
+else
+$(error TOP_SHIPPED is error_mask or released, not $(TOP_SHIPPED))
+endif
+
+# Files of the patched copy
+$(ECO_TOP_RTL) $(ECO_SOURCES)/tb/ssc_top_tb.sv: $(ECO_SOURCES)/applied ;
+
+# Sign-off of the ECO's top, after the tile's
+.PHONY: signoff-eco
+signoff-eco: final-tile
+	$(MAKE) --no-print-directory final-eco TILE_VIEWS=final
+	$(MAKE) --no-print-directory check-bumps TILE_VIEWS=final BUMPS_DEF=$(ECO_TOP)/final/ssc_top.def
+	python3 eco/frozen_except.py $(ECO_REPORTS)/5_eco.rpt signoff/error_mask$(GRADE).toml --check
+	signoff run signoff/ssc_top_error_mask.toml $(SIGNOFF_ECO_GRADE) $(SIGNOFF_ARGS)
+
+# ---------------------------------------------------------------------------
+# Checks of the shipped ECO top beyond the common ones
+# The ECO's abstract must equal the released top's in size and in every pin,
+# so the chip's floorplan stays valid. checks/grade_lefs.tcl compares them,
+# and test-grade-views shows it refusing a moved pin.
+
+.PHONY: check-eco-abstract
+ifeq ($(TOP_SHIPPED),error_mask)
+own-checks: check-eco-abstract
+endif
+
+$(ECO_TOP)/released/ssc_top.lef: $(TOP)/final/ssc_top.def eco/released_abstract.tcl
+	mkdir -p $(@D)
+	ECO_RELEASED_DB=$(TOP_ECO_RESULTS)/6_final.odb ECO_RELEASED_LEF=$@ \
+	  $(pnr) eco/released_abstract.tcl > $(@D)/abstract.log 2>&1 || { tail -n 3 $(@D)/abstract.log; exit 1; }
+
+check-eco-abstract: $(ECO_TOP)/released/ssc_top.lef
+	$(MAKE) --no-print-directory handoff
+	tclsh checks/grade_lefs.tcl $< $(HANDOFF)/ssc_top.lef
+
+# Layout picture of the ECO's top, with the new cells and their nets marked
+.PHONY: pictures-eco
+pictures-eco: $(ECO_TOP)/final/ssc_top.def
+	mkdir -p runs/pictures
+	$(call picture,$(PICTURE_LEFS) $(ECO_TILE_VIEWS)/ssc_tile.lef,$<,runs/pictures/ssc_top_error_mask$(VARIANT).png,800,clk fabric_clk,eco_error_mask_*)
+	rm -f runs/pictures/*.log
+
+# Bad inputs of the ECO's own steps
+# Two equal netlists must stop the search for changed registers, and an
+# except list that lacks a removed cell must fail its check.
+ECO_TESTS := $(ECO_TOP)/tests
+
+.PHONY: test-eco-checks
+test-eco-checks: $(ECO_TOP)/synth/ssc_top.v $(ECO_RESULTS)/5_route.odb
+	mkdir -p $(ECO_TESTS)
+	if $(call changed_registers,$(ECO_TESTS)/equal,$(ECO_TESTS)/equal.txt,$<,$<,ssc_top,clk fabric_clk,$(ECO_LIBS)) \
+	  > $(ECO_TESTS)/equal.log 2>&1; then echo "changed registers were found between equal netlists"; exit 1; fi
+	grep "nothing changed" $(ECO_TESTS)/equal.log
+	python3 eco/frozen_except.py $(ECO_REPORTS)/5_eco.rpt signoff/error_mask$(GRADE).toml --check
+	awk '/^  "_/ && !dropped {dropped = 1; next} {print}' signoff/error_mask$(GRADE).toml > $(ECO_TESTS)/short_except.toml
+	if python3 eco/frozen_except.py $(ECO_REPORTS)/5_eco.rpt $(ECO_TESTS)/short_except.toml --check \
+	  > $(ECO_TESTS)/short_except.log 2>&1; then echo "an except list without a removed cell passed"; exit 1; fi
+	cat $(ECO_TESTS)/short_except.log
+
+# ---------------------------------------------------------------------------
+# Proof that header_bank is read only by map writes and by the error clear
+# The patched decoder runs beside a copy that loads a free bit into
+# header_bank for every header but a map write and an error clear
+# (other_headers), or for every header but a map write (error_clears, where
+# only the flags may differ). abc pdr proves their outputs equal from reset.
+# The copy is made from the patched RTL by formal/error_mask_junk.sh.
+ECO_FORMAL := build/formal/error_mask_bank
+ECO_FORMAL_SBY ?= formal/error_mask_bank.sby
+ECO_FORMAL_DECODER ?= $(ECO_SOURCES)/rtl/ssc_packet_decoder.sv
+
+.PHONY: eco-formal test-eco-formal
+ifeq ($(TOP_SHIPPED),error_mask)
+own-checks: eco-formal
+endif
+eco-formal: $(ECO_SOURCES)/applied
+	for task in other_headers error_clears; do \
+	  mkdir -p $(ECO_FORMAL)/$$task; \
+	  formal/error_mask_junk.sh $$task $(ECO_FORMAL_DECODER) $(ECO_FORMAL)/$$task/ssc_packet_decoder_junk.sv || exit 1; \
+	done
+	sby -f --prefix $(ECO_FORMAL)/run $(ECO_FORMAL_SBY)
+
+# A decoder whose in-use check reads the bank after any header must give a
+# counterexample from reset
+test-eco-formal: $(ECO_SOURCES)/applied
+	mkdir -p build/formal/error_mask_bad
+	sed 's/(is_map_write \& bank_in_use\[header_bank\])/bank_in_use[header_bank]/' \
+	  $(ECO_SOURCES)/rtl/ssc_packet_decoder.sv > build/formal/error_mask_bad/ssc_packet_decoder.sv
+	! cmp -s $(ECO_SOURCES)/rtl/ssc_packet_decoder.sv build/formal/error_mask_bad/ssc_packet_decoder.sv
+	sed -e 's|build/error_mask/rtl/ssc_packet_decoder.sv|build/formal/error_mask_bad/ssc_packet_decoder.sv|' \
+	  -e 's|build/formal/error_mask_bank/|build/formal/error_mask_bad/|; s/^mode prove/mode bmc/; s/^depth .*/depth 8/' \
+	  formal/error_mask_bank.sby > build/formal/error_mask_bad/bad.sby
+	if $(MAKE) --no-print-directory eco-formal ECO_FORMAL=build/formal/error_mask_bad ECO_FORMAL_SBY=build/formal/error_mask_bad/bad.sby \
+	  ECO_FORMAL_DECODER=build/formal/error_mask_bad/ssc_packet_decoder.sv > build/formal/error_mask_bad/run.log 2>&1; then \
+	  echo "the proof passed a decoder that reads the bank after any header"; exit 1; fi
+	grep -E "DONE \(FAIL" build/formal/error_mask_bad/run.log

@@ -195,9 +195,23 @@ flush $report
 # over a few rounds so that cells deep in the cone follow their neighbours,
 # and the legalizer then moves only the new cells, with every other cell
 # locked.
-foreach inst $new_insts {
-  $inst setPlacementStatus PLACED
+# Legalization that moves only cells that the ECO added
+proc eco_legalize {block released_status} {
+  foreach inst [$block getInsts] {
+    if {[dict exists $released_status [$inst getName]] && ![$inst isFixed]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $released_status $name]} {
+      $inst setPlacementStatus [dict get $released_status $name]
+    }
+  }
+  check_placement -verbose
 }
+
 proc eco_pin_centre {inst} {
   set xs 0
   set ys 0
@@ -242,19 +256,7 @@ foreach inst $new_insts {
   }
 }
 
-foreach inst [$block getInsts] {
-  if {[dict exists $released_status [$inst getName]] && ![$inst isFixed]} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $released_status $name]} {
-    $inst setPlacementStatus [dict get $released_status $name]
-  }
-}
-check_placement -verbose
+eco_legalize $block $released_status
 
 # Wiring of the touched nets
 # The released wires of every net whose pins changed are destroyed, and the
@@ -318,7 +320,7 @@ if {$setup < 0 || $hold < $::env(ECO_HOLD_MARGIN) || $antennas || $electrical} {
   if {$hold < $::env(ECO_HOLD_MARGIN)} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   }
-  detailed_placement
+  eco_legalize $block $released_status
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
   for {set round 0} {$round < 3 && [check_antennas]} {incr round} {

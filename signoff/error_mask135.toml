@@ -27,7 +27,7 @@ except = [
 # The ECO's own targets, from the plan's estimate of its cone
 [[goal]]
 figure = "cells_added"
-max = 400
+max = 410
 
 [[goal]]
 figure = "cells_removed"

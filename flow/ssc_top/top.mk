@@ -216,11 +216,14 @@ signoff-top: final-tile
 	signoff run signoff/ssc_top.toml $(SIGNOFF_TOP_GRADE) $(SIGNOFF_ARGS)
 
 # Final layout picture
+# The clock trunks are marked, and in the 135 MHz grade also the buffer
+# chains of the control nets.
+PICTURE_TOP_MARK := clk_* fabric_clk_* $(if $(filter 135,$(GRADE)),control_*)
 .PHONY: pictures-top
 pictures-top:
 	$(MAKE) --no-print-directory final-top TILE_VIEWS=final
 	mkdir -p runs/pictures
-	$(call picture,$(PICTURE_LEFS) $(TILE)/abstract/ssc_tile.lef,$(TOP)/final/ssc_top.def,runs/pictures/ssc_top_final.png,800,clk fabric_clk,clk_* fabric_clk_*)
+	$(call picture,$(PICTURE_LEFS) $(TILE)/abstract/ssc_tile.lef,$(TOP)/final/ssc_top.def,runs/pictures/ssc_top_final$(VARIANT).png,800,clk fabric_clk,$(PICTURE_TOP_MARK))
 	rm -f runs/pictures/*.log
 
 # Worst paths by class
