@@ -8,9 +8,11 @@ case. The first round looked at ordinary operation (O), limits, errors and
 mode changes (L) and the budgets (B). A second round on the corrected plan
 found R1 to R5. The narrower tile of the second floorplan (plan, section
 Sizes) was reviewed the same way and gave F1 to F5, and the 135 MHz grade
-(plan, section Speed grades) gave S1 to S10. Every finding is listed below
-with its fix. Later work that changes the architecture gets the same
-review.
+(plan, section Speed grades) gave S1 to S10. The error-mask ECO of release
+1.2 (plan, section Error-mask ECO) was reviewed by one reviewer who was
+given the requirements, the plan and the interface specification, and gave
+E1 to E9 before the ECO's sign-off. Every finding is listed below with its
+fix. Later work that changes the architecture gets the same review.
 
 Tests are the testbench's case scripts of that name. Flow runs are named by
 the step and the script that reports the figure.
@@ -316,6 +318,94 @@ the step and the script that reports the figure.
      - minor
      - Text corrected, and read again at sign-off.
      - top sign-off of the 135 MHz grade, run 017
+
+   * - E1
+     - The plan argued stream order for headers only. A short refill
+       followed by an error clear, or a clear followed by a map write that
+       reloads the header register, could in principle put a flag and the
+       clear in one cycle or read the wrong mask.
+     - serious
+     - The plan now gives the decoder's cycles. A wrong length sets flag 0
+       in the cycle in which its last word leaves the FIFO, the next header
+       is checked two cycles later at the earliest, and the header register
+       loads only while waiting for a header, so a clear is checked with
+       its own mask.
+     - ``error_mask``: clears right behind a dropped packet and dropped
+       packets right behind a clear, with the FIFO full
+   * - E2
+     - Nothing checked that only a map write reads ``header_bank``. The
+       register-by-register proof cannot see a reader that uses the bank
+       after another header, which now carries mask bit 3 there.
+     - serious
+     - A proof that the patched decoder and a copy that loads a free bit
+       into the bank for every other header have equal outputs from reset,
+       and only different flags when error clears load the free bit too. A
+       decoder whose in-use check reads the bank after any header gives a
+       counterexample.
+     - ``make eco-formal`` and ``make test-eco-formal``, in CI
+   * - E3
+     - Taking out every filler could make the frozen placement check count
+       thousands of removed cells, and the repair's legalization could move
+       released cells.
+     - minor
+     - The frozen check counts only logic cells (16 and 15 removed cells,
+       all listed). The released cells are now locked through the repair's
+       legalization as well, which left both final layouts the same.
+     - ECO sign-off of both grades: frozen passes with no cell moved or
+       resized
+   * - E4
+     - The 135 MHz cone with its fanout repair and a 10% margin is 410
+       cells, over a common target of 400. The full cone also duplicates
+       the FIFO's read multiplexer and loads its registers.
+     - minor
+     - The target is set per grade, 400 and 410 cells added. The cone is
+       copied in full, as the ECO procedure asks, so that equivalence can
+       prove the result against the patched synthesis. The extra loads cost
+       0.05 ns on the ``map_ready`` path at 115 MHz in the flow's
+       extraction and nothing at the worst path of the 135 MHz grade.
+     - ECO sign-off goals, run 020
+   * - E5
+     - The router moves neighbouring wires, the clock trunk among them, and
+       the 135 MHz tile clock pins were trimmed to within 0.1 ns.
+     - minor
+     - The router cannot be kept off them. The frozen clock tree (cells,
+       places and sinks) passes, and the flat timing check of the ECO tops
+       gives the insertion, skew and tile-pin spread for comparison with
+       the released tops.
+     - flat timing check of both ECO tops, run 020
+   * - E6
+     - The plan repaired only fanout, while the new leaf wires could also
+       break slew, capacitance or antenna limits.
+     - minor
+     - The ECO repairs any slew, capacitance or fanout miss and any antenna
+       on the rerouted nets. Only fanout missed (17 and 11 nets).
+     - ECO report and sign-off (electrical, antenna), run 020
+   * - E7
+     - The rule for reading ``stat_error`` after 40 idle cycles fails when a
+       sample lacks only its last sensor word, because the write bus is
+       then kept free and payload words and a clear stay in the FIFO.
+     - minor
+     - The interface specification now excludes that state from the idle
+       condition. The rule is unchanged from release 1.0 otherwise.
+     - none; the cases read ``stat_error`` after the stream and the engine
+       have drained
+   * - E8
+     - The specification had no outcome for an error clear meeting a
+       fabric reset.
+     - minor
+     - Row added to Requests that meet. A clear in the FIFO or under its
+       header check is lost, and one that has acted is kept.
+     - none; the outcome follows from the flush, which ``fabric_reset``
+       tests without a clear
+   * - E9
+     - The ECO is not metal-only, so the chip needs new masks on every layer
+       and a new chip DRC and LVS, and its netlists, parasitics and models
+       change.
+     - minor
+     - ``make handoff`` builds every view from the ECO's top. The
+       integration notes say what changes for the chip. The abstract is
+       held equal to the released one.
+     - ``check-eco-abstract`` and the view check, run 020
 
 Three runs cover rules that no finding named. ``errors`` raises and clears
 every flag of ``stat_error``. ``both_resets`` asserts the two resets together

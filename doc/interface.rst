@@ -286,8 +286,11 @@ all.
 A flag is set at most 4 cycles of ``clk`` after the word that decides it
 leaves the refill FIFO, and an error clear acts at most 4 cycles after its
 header leaves it. Payload words can wait in the FIFO while an update
-runs, so a testbench should read ``stat_error`` only after the stream and the
-engine have both been idle for 40 cycles of ``clk``.
+runs, and while a sample that lacks only its last sensor word waits to
+start, because the write bus is then kept free for the start. A testbench
+should therefore read ``stat_error`` only after the refill stream has been
+idle for 40 cycles of ``clk`` with no update running and no sample waiting
+for its last sensor word.
 
 Requests that meet
 ------------------
@@ -316,6 +319,10 @@ error clear and a flag set by another packet     decided in stream order, as abo
 error clear and a compute reset                  the reset clears every flag and empties the FIFO, so a clear
                                                  that waits in the FIFO is lost. A clear sent after the reset
                                                  acts on the flags set after it
+error clear and a fabric reset                   a clear that waits in the FIFO is lost, and a clear whose
+                                                 header is being checked when the flush arrives has no effect.
+                                                 A clear that has acted before the reset is asserted is kept,
+                                                 since the flags belong to the compute domain
 reset and a transfer in flight                   the transfer does not happen: ready is low from the cycle in
                                                  which the reset is asserted
 ===============================================  ==============================================================

@@ -775,11 +775,33 @@ Register                New next state
 ``header_bank``         header bit 3 for an error-clear header, bit 48 for others
 ======================  =========================================================
 
-No register is added or removed. A flag that another packet sets is set in
-that packet's own header check or on its last payload word, and the decoder
-checks one header at a time, so no flag can be set in the cycle in which a
-clear acts. That gives the stream order of the specification without any
-further logic.
+No register is added or removed. The decoder takes a packet's words in
+this order, at most one word a cycle:
+
+=====================  ========================  =========================================
+Cycle                  Decoder state             What happens at the end of the cycle
+=====================  ========================  =========================================
+c                      ``WAIT_HEADER``           the header word leaves the FIFO and loads
+                                                 the header register
+c + 1                  ``CHECK_HEADER``          the header's checks set its flag, or it
+                                                 takes effect: an error clear clears the
+                                                 masked flags here
+c + 2 on               ``PAYLOAD`` or ``DROP``   a refill's payload words, or the rest of
+                                                 a dropped packet, one a granted cycle. A
+                                                 wrong length sets flag 0 in the cycle in
+                                                 which the deciding word leaves the FIFO
+after the last word    ``WAIT_HEADER``           the next header can be taken
+=====================  ========================  =========================================
+
+A packet's flag is therefore set at the latest in the cycle in which its
+last word leaves the FIFO, and the next header is checked two cycles later
+at the earliest. The header register is loaded only in ``WAIT_HEADER``, so
+an error clear is checked with its own mask, and no flag of another packet
+can be set in the cycle in which the clear acts. That gives the stream
+order of the specification without further logic. For example, a short
+refill whose last word leaves the FIFO in cycle 10 sets flag 0 at the end
+of cycle 10, and an error clear right behind it is taken in cycle 11 and
+clears the flag at the end of cycle 12.
 
 The patches (RTL, model and testbench with its new case) are in
 ``eco/error_mask/``. ``make eco-sources`` applies them to a copy of the
@@ -806,10 +828,14 @@ cells that drive only the old cones      16            15
 new loads over the fanout limit of 8     17            11
 =======================================  ============  ============
 
-The ECO's own targets follow from that: at most 400 cells added (the cone
-and one buffer for each leaf net over its fanout limit, with a 10% margin),
-at most 20 removed, and at most 900 nets rerouted (the cone's own nets, the
-227 leaf nets and the neighbours that the router moves).
+The ECO's own targets follow from that for each grade: at most 400 cells
+added at 115 MHz and 410 at 135 MHz (the cone and one buffer for each leaf
+net over its fanout limit, with a 10% margin), at most 20 removed, and at
+most 900 nets rerouted (the cone's own nets, the 227 leaf nets and the
+neighbours that the router moves). Sign-off counts them on the routed
+databases. Because the whole cone is copied, the FIFO's read multiplexer
+for the header bits is duplicated, and its storage registers and read
+pointer take the extra loads.
 
 Steps
 ~~~~~
@@ -833,8 +859,11 @@ The ECO is one script for both grades (``eco/functional.tcl``), run by
 #. Destroy the wiring of every net whose pins changed and route those nets
    again (incremental global route, then detailed route).
 #. Extract, report the paths through the new cells and the electrical
-   limits, and repair only what the change broke: leaf nets over the fanout
-   limit, and setup or hold only if they fail.
+   limits, and repair only what the change broke: slew, capacitance and
+   fanout where a limit is now missed (the new loads put some leaf nets
+   over the fanout limit of 8), setup or hold where they fail, and antennas
+   on the rerouted nets. The released cells stay locked through the repair
+   as well.
 #. Put the fillers back, then run the released final steps and the GDS
    merge.
 
