@@ -57,3 +57,33 @@ ssc_top-135,setup_slack_ns,0.173585
 ssc_top-135,synth_cells,20658
 ssc_top-135,timed_endpoints,27096
 ssc_top-135,wire_length_um,1.92994e+06
+ssc_top_error_mask,bench_latency_cycles,112
+ssc_top_error_mask,bench_sample_cycles,354
+ssc_top_error_mask,cell_area_um2,438060
+ssc_top_error_mask,core_area_um2,3.94204e+06
+ssc_top_error_mask,die_area_um2,3.97282e+06
+ssc_top_error_mask,excepted_endpoints,1796
+ssc_top_error_mask,exceptions,10
+ssc_top_error_mask,hold_slack_ns,0.099255
+ssc_top_error_mask,max_delays_ns,8.695
+ssc_top_error_mask,period_ns,8.695
+ssc_top_error_mask,power_mw,39.6619
+ssc_top_error_mask,setup_slack_ns,0.585313
+ssc_top_error_mask,synth_cells,20536
+ssc_top_error_mask,timed_endpoints,27096
+ssc_top_error_mask,wire_length_um,1.98583e+06
+ssc_top_error_mask-135,bench_latency_cycles,112
+ssc_top_error_mask-135,bench_sample_cycles,354
+ssc_top_error_mask-135,cell_area_um2,442839
+ssc_top_error_mask-135,core_area_um2,3.94204e+06
+ssc_top_error_mask-135,die_area_um2,3.97282e+06
+ssc_top_error_mask-135,excepted_endpoints,1796
+ssc_top_error_mask-135,exceptions,10
+ssc_top_error_mask-135,hold_slack_ns,0.046006
+ssc_top_error_mask-135,max_delays_ns,7.407
+ssc_top_error_mask-135,period_ns,7.407
+ssc_top_error_mask-135,power_mw,43.6158
+ssc_top_error_mask-135,setup_slack_ns,0.167698
+ssc_top_error_mask-135,synth_cells,20661
+ssc_top_error_mask-135,timed_endpoints,27096
+ssc_top_error_mask-135,wire_length_um,1.95551e+06
