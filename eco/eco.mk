@@ -153,11 +153,12 @@ check-eco-abstract: $(ECO_TOP)/released/ssc_top.lef
 	$(MAKE) --no-print-directory handoff
 	tclsh checks/grade_lefs.tcl $< $(HANDOFF)/ssc_top.lef
 
-# Layout picture of the ECO's top, with the new cells and their nets marked
+# Layout picture of the ECO's top, with the new cells and their nets marked,
+# and in the 135 MHz grade the control chains as well
 .PHONY: pictures-eco
 pictures-eco: $(ECO_TOP)/final/ssc_top.def
 	mkdir -p runs/pictures
-	$(call picture,$(PICTURE_LEFS) $(ECO_TILE_VIEWS)/ssc_tile.lef,$<,runs/pictures/ssc_top_error_mask$(VARIANT).png,800,clk fabric_clk,eco_error_mask_*)
+	$(call picture,$(PICTURE_LEFS) $(ECO_TILE_VIEWS)/ssc_tile.lef,$<,runs/pictures/ssc_top_error_mask$(VARIANT).png,800,clk fabric_clk,eco_error_mask_* $(if $(filter 135,$(GRADE)),control_*))
 	rm -f runs/pictures/*.log
 
 # Bad inputs of the ECO's own steps
