@@ -39,16 +39,16 @@ and hold at the fast corner.
 ===========================  ==========================  ==========================
 Figure                       115 MHz                     135 MHz
 ===========================  ==========================  ==========================
-setup, tile / top / flat     +1.341 / +0.636 / +0.672                      +0.161 / +0.174 / +0.159
-hold, tile / top / flat      +0.024 / +0.100 / +0.023                      +0.059 / +0.047 / +0.043
-capture, flat, slow / fast   +3.988 / +0.023                      +2.338 / +0.043
-clk insertion, slow / fast   2.359 / 1.036 ns                      2.413 / 1.072 ns
-skew, slow                   0.203 ns                      0.269 ns
-fabric_clk insertion         0.955 / 0.432 ns                      0.949 / 0.432 ns
-power                        39.6 mW                      43.6 mW
-IR drop, tile / top          0.024% / 0.109%                      0.027% / 0.122%
+setup, tile / top / flat     +1.341 / +0.636 / +0.672    +0.161 / +0.174 / +0.159
+hold, tile / top / flat      +0.024 / +0.100 / +0.023    +0.059 / +0.047 / +0.043
+capture, flat, slow / fast   +3.988 / +0.023             +2.338 / +0.043
+clk insertion, slow / fast   2.359 / 1.036 ns            2.413 / 1.072 ns
+skew, slow                   0.203 ns                    0.269 ns
+fabric_clk insertion         0.955 / 0.432 ns            0.949 / 0.432 ns
+power                        39.6 mW                     43.6 mW
+IR drop, tile / top          0.024% / 0.109%             0.027% / 0.122%
 DRC, LVS, antennas           clean                       clean
-time of the command          13.5 min                      13.7 min
+time of the command          13.5 min                    13.7 min
 ===========================  ==========================  ==========================
 
 Not run in this checkout: the own checks' bad inputs (``make

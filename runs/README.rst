@@ -37,6 +37,13 @@ Run   Level     Stage reached        WNS     TNS     Hold    Overflow  DRC  Area
       135 MHz   buffers at the pins
 019   all four  release 1.1, clean   +0.159  0.000   +0.023  0         0    as 014, 018
                 make signoff
+020   ssc_top   error-mask ECO,      +0.585  0.000   +0.099  0         0    3,972,817 die
+      115 MHz   signed off
+020   ssc_top   error-mask ECO,      +0.168  0.000   +0.046  0         0    3,972,817 die
+      135 MHz   signed off
+021   all four  release 1.2, clean   +0.159  0.000   +0.023  0         0    as 020
+                make signoff, ECO
+                tops
 ====  ========  ===================  ======  ======  ======  ========  ===  =============
 
 Corrections
