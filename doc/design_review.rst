@@ -330,8 +330,10 @@ the step and the script that reports the figure.
        is checked two cycles later at the earliest, and the header register
        loads only while waiting for a header, so a clear is checked with
        its own mask.
-     - ``error_mask``: clears right behind a dropped packet and dropped
-       packets right behind a clear, with the FIFO full
+     - ``error_mask``: a clear one cycle after a short refill's last
+       word, and clears and dropped packets back to back (two cycles
+       apart, the closest that the decoder takes headers) with the FIFO
+       full behind them
    * - E2
      - Nothing checked that only a map write reads ``header_bank``. The
        register-by-register proof cannot see a reader that uses the bank

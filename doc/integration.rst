@@ -351,7 +351,9 @@ the routed tile's views and takes each level's parasitics and netlist from
 its sign-off run, so it must follow ``make signoff``, and it stops if that run
 read another layout than the one in ``build``. The Target column names the
 file whose rule writes the view. The views of release 1.0 were built by its
-release run, run 014, from the commit that the release notes name.
+release run, run 014, from the commit that the release notes name. From
+release 1.2 the top's views are those of the error-mask ECO's top (section
+Release 1.2 below).
 
 The parasitics come from one extraction of each final layout, with the
 capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast one.
@@ -424,7 +426,7 @@ slow
 ``fabric_clk`` insertion,      0.432 ns                0.432 ns
 fast
 ``fabric_clk`` skew            0.022 ns slow           0.032 ns slow
-power, sustained workload      39.6 mW                 43.6 mW
+power, sustained workload      39.6 mW at 100 kHz      43.6 mW at 117 kHz
 IR drop, tile / top            0.024% / 0.109%         0.027% / 0.122%
 =============================  ======================  ======================
 
@@ -440,6 +442,59 @@ the faster grade's clock tree and margins, so they must not be mixed with
 the 115 MHz views. The test cases of the testbench pace their samples in
 compute cycles, so the 135 MHz power was taken at 117 kHz and is an upper
 bound for 100 kHz.
+
+Release 1.2: the error-mask ECO
+-------------------------------
+
+Release 1.2 changes the error clear: header bits 3:0 of an error-clear
+packet now select the flags of ``stat_error`` that it clears, and a mask of
+zero clears all four as before (interface specification, section Errors).
+The fabric software should read ``stat_error`` and send a clear with the
+flags that it read, so that a flag that is set in between is kept. A fabric
+that sends the mask as zero sees the behaviour of releases 1.0 and 1.1.
+
+The change was made as a functional ECO on the routed, signed-off top of
+each grade (plan, section Error-mask ECO). The block has no spare cells, so
+the ECO added about 360 new cells in the spine beside the decoder and
+removed 15 or 16, and it is not a metal-only change:
+
+* The top's GDS changes on every layer, the base layers included. The chip
+  must take the new ``ssc_top.gds`` on all masks and run its DRC and LVS
+  again.
+* The top's abstract is unchanged. ``make check-eco-abstract`` holds the
+  ECO top's LEF equal to one written from the released top in size and in
+  every pin's name, direction, layer and shape, and the pin table and the
+  bump array are those of release 1.0. A chip floorplan built on release
+  1.0 or 1.1 stays valid.
+* The top's netlists, SPEF, Liberty models and SDC files are new, written
+  from the ECO's layout in the same way as before. The ports, budgets,
+  modes and clocks are the same, and the models differ from 1.1's by a
+  few picoseconds (figures below).
+* The tile is not touched. Its GDS, LEF, Liberty, netlists and SPEF are
+  those of releases 1.0 (115 MHz) and 1.1 (135 MHz).
+* The scan chains, their lengths and the clock tree's cells and sinks are
+  unchanged, so scan patterns need only be generated again for the new
+  netlist's logic.
+
+``make handoff`` and ``make GRADE=135 handoff`` write the views of the ECO's
+top. ``TOP_SHIPPED=released`` on any target selects the released top of the
+grade instead.
+
+The figures below are from the sign-off runs and the flat timing check of
+the ECO's tops (run 020). Setup is at the slow corner and hold at the fast
+corner.
+
+==============================  =====================  =====================
+Figure, ECO top                 115 MHz                135 MHz
+==============================  =====================  =====================
+setup, top / flat               +0.585 / +0.586 ns     +0.168 / +0.159 ns
+hold, top / flat                +0.099 / +0.023 ns     +0.046 / +0.041 ns
+``clk`` insertion, slow         2.366 ns (1.0: 2.359)  2.421 ns (1.1: 2.413)
+``clk`` skew, every sink        0.205 ns slow          0.269 ns slow
+``fabric_clk`` insertion, slow  0.965 ns (1.0: 0.955)  0.953 ns (1.1: 0.949)
+power, sustained workload       39.7 mW at 100 kHz     43.6 mW at 117 kHz
+IR drop, top                    0.109%                 0.123%
+==============================  =====================  =====================
 
 Not checked
 -----------

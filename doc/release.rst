@@ -1,6 +1,130 @@
 Bellingham-SSC releases
 =======================
 
+Release 1.2
+-----------
+
+Release 1.2 changes one behaviour of Bellingham-SSC: an error-clear packet
+now clears only the flags of ``stat_error`` that its header bits 3:0 select,
+and a mask of zero clears all four as before (interface specification,
+section Errors). The fabric can then clear the flags that it has read
+without losing one that is set in between. The change was made as a
+functional ECO on the routed, signed-off tops of both speed grades (plan,
+section Error-mask ECO), so the outline, the pins, the bump array and the
+tile stay those of releases 1.0 and 1.1, and ``make`` and ``make GRADE=135``
+still rebuild the released layouts. Both grades' ECO tops and tiles pass
+their whole sign-off with the release bars, and the project's own checks
+pass on the ECO tops. The release run, run 021, rebuilt everything from a
+clean checkout of commit ``dcff23b``.
+
+.. image:: ../runs/pictures/ssc_top_error_mask-135.png
+   :width: 600
+
+The 135 MHz ECO top. The cells that the ECO added and the nets that they
+drive are drawn in yellow, and so are the buffer chains of the control
+nets, which stand at each tile column. Most new cells sit in the spine
+beside the decoder, and their nets run along the spine to the registers
+that feed the cones and to the error flags.
+
+What is new
+~~~~~~~~~~~
+
+* The RTL, model and testbench changes are patches in ``eco/error_mask/``,
+  applied to a copy under ``build/error_mask``. The released ``rtl/``,
+  ``model/``, ``tb/`` and ``tests/cases/`` are unchanged.
+* The decoder keeps header bit 3 of an error clear in ``header_bank``,
+  which only a map write reads otherwise, so no register is added, and the
+  changed registers are ``stat_error[3:0]`` and ``header_bank``. A proof
+  (``make eco-formal``) shows that the bank is read only by map writes and
+  by the error clear.
+* ``make final-eco`` finds the changed registers by proving the released
+  and the patched synthesis equal register by register, copies their fan-in
+  cones into the signed-off top (357 cells at 115 MHz, 373 at 135 MHz with
+  the repair's buffers), removes the 16 or 15 gates that then drive nothing,
+  places the new cells with every other cell locked, routes only the
+  touched nets again and repairs the leaf nets that the new loads put over
+  the fanout limit.
+* The ECO has its own sign-off configuration,
+  ``signoff/ssc_top_error_mask.toml``, with the top's locked limits, a
+  frozen table (ports, pins, pin order, outline, clock tree and placement,
+  except the removed cells) and goals on the cells added and removed and
+  the nets rerouted.
+* A new case, ``error_mask``, clears each flag alone, with masks 0 and 0xF,
+  back to back with dropped packets behind a full FIFO, between the packets
+  of a slot refill, right after a compute reset and with a clear lost in a
+  compute reset.
+
+Figures
+~~~~~~~
+
+Every figure is from run 021, the same as run 020. Slack is in ns, setup
+at the slow corner and hold at the fast corner. The tiles are those of
+releases 1.0 and 1.1.
+
+==================================  ======================  =========================  =========================
+Target                              Limit                   115 MHz                    135 MHz
+==================================  ======================  =========================  =========================
+compute clock, slow corner, 5% OCV  the grade's period      8.695 ns                   7.407 ns
+setup, tile / top / flat            0                       +1.341 / +0.585 / +0.586   +0.161 / +0.168 / +0.159
+hold, tile / top / flat             0                       +0.024 / +0.099 / +0.023   +0.059 / +0.046 / +0.041
+capture, flat, slow / fast          0                       +3.947 / +0.023            +2.225 / +0.041
+clock insertion, slow / fast        5.9 ns                  2.366 / 1.038 ns           2.421 / 1.075 ns
+clock skew, slow                    0.6 ns                  0.205 ns                   0.269 ns
+fabric_clk insertion, slow / fast   5.9 ns                  0.965 / 0.433 ns           0.953 / 0.434 ns
+latency, occupancy                  120, 1,150 cycles       112, 354 cycles            112, 354 cycles
+static IR drop, tile / top          1.0% / 2.0%             0.024% / 0.109%            0.027% / 0.123%
+cells added / removed               400 or 410 / 20         357 / 16                   373 / 15
+nets rerouted                       900                     755                        783
+DRC, LVS, antennas                  clean                   clean                      clean
+power, sustained workload           none                    39.7 mW at 100 kHz         43.6 mW at 117 kHz
+==================================  ======================  =========================  =========================
+
+Rebuilding
+~~~~~~~~~~
+
+From a clean checkout, the 115 MHz grade first, since the 135 MHz grade's
+abstract check reads its views::
+
+    make signoff SIGNOFF_ARGS=--release
+    make signoff GRADE=135 SIGNOFF_ARGS=--release
+
+Each rebuilds the grade's tile and released top, which must come out equal
+to the release runs of 1.0 and 1.1, then makes the ECO and signs off the
+tile and the ECO's top. ``make handoff`` and ``make handoff GRADE=135`` then
+list the views of each grade.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The ECO is not metal-only, since the block has no spare cells. The chip
+  needs the new top GDS on every layer and a new chip DRC and LVS.
+* The ECO copies whole cones, so the FIFO's read multiplexer for the header
+  bits and the banks-in-use logic are duplicated. Their registers take the
+  extra loads. The 115 MHz top's worst setup fell from +0.636 to +0.585 ns
+  (the map-ready path), and the 135 MHz top's worst path is now a new cone
+  into a flag, at +0.168 ns against +0.174 ns.
+* The router moved clock wires beside the rerouted nets. The clock tree's
+  cells, places and sinks are unchanged, and the insertion grew by 7 to
+  8 ps.
+* The decoder takes a one-word packet every second cycle, so two headers
+  are never one cycle apart. The case puts a clear one cycle after the last
+  payload word of a short refill, which is the closest that the stream
+  allows.
+* A clear in flight at a fabric reset is not tested, and the bound of 4
+  cycles within which a flag or clear acts is not checked by the testbench.
+* The testbench's own check of falling flags counts one clear for each
+  flag that it selects. A clear of a flag that was already clear leaves a
+  count behind that could excuse a later fall. The per-step checks against
+  the model remain exact.
+* Two steps of the ECO repeat code of the released flow: its synthesis
+  rule follows the top's, and its repair follows the released ECO stage's
+  (``eco/eco.mk``, ``eco/functional.tcl``). They were left apart so that
+  the released scripts and their stamps stay as they were.
+* The weaknesses of releases 1.0 and 1.1 below still hold. The same mutants
+  survive outside the decoder (SRAM read enable, tile clock gate, feeder's
+  busy), and 98 (115 MHz) and 101 (135 MHz) of the top's 12,580 compare
+  points, all in the blend's products, rest on 20,000 random cycles.
+
 Release 1.1
 -----------
 
@@ -59,8 +183,15 @@ static IR drop, tile / top          1.0% / 2.0%             0.024% / 0.109%     
 die area, tile / top (goals)        515,000 / 4,000,000     512,305 / 3,972,817 um2    the same
 tile utilization                    58%                     58.0%                      57.9%
 DRC, LVS, antennas                  clean                   clean                      clean
-power, sustained workload           none                    39.6 mW                    43.6 mW
+power, sustained workload           none                    39.6 mW at 100 kHz         43.6 mW at 117 kHz
 ==================================  ======================  =========================  =========================
+
+.. image:: ../runs/pictures/ssc_top_final-135.png
+   :width: 600
+
+The routed 135 MHz top of release 1.1. The buffer chains of the control
+nets to the tiles stand at each tile column in yellow, beside the clock
+trunk and taps.
 
 Rebuilding
 ~~~~~~~~~~
