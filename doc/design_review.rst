@@ -362,9 +362,10 @@ the step and the script that reports the figure.
      - minor
      - The target is set per grade, 400 and 410 cells added. The cone is
        copied in full, as the ECO procedure asks, so that equivalence can
-       prove the result against the patched synthesis. The extra loads cost
-       0.05 ns on the ``map_ready`` path at 115 MHz in the flow's
-       extraction and nothing at the worst path of the 135 MHz grade.
+       prove the result against the patched synthesis. At sign-off the
+       115 MHz top's worst setup fell from +0.636 to +0.585 ns, on the
+       ``map_ready`` path that the copied logic loads, and the 135 MHz
+       top's from +0.174 to +0.168 ns, on a new cone into a flag.
      - ECO sign-off goals, run 020
    * - E5
      - The router moves neighbouring wires, the clock trunk among them, and
