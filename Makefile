@@ -35,7 +35,6 @@ COMPUTE_PERIOD := 8.695
 SRAM_CLOCK_LEAD := 0.1
 SIGNOFF_GRADE :=
 SIGNOFF_TOP_GRADE :=
-SIGNOFF_ECO_GRADE :=
 else ifeq ($(GRADE),135)
 BUILD := build/grade135
 VARIANT := -135
@@ -43,7 +42,6 @@ COMPUTE_PERIOD := 7.407
 SRAM_CLOCK_LEAD := 0.2
 SIGNOFF_GRADE := -D grade=135 -D variant=$(VARIANT) -D build=$(BUILD)
 SIGNOFF_TOP_GRADE := $(SIGNOFF_GRADE) -D top_design=designs/ssc_top$(VARIANT).json
-SIGNOFF_ECO_GRADE := $(SIGNOFF_GRADE) -D eco_design=eco/error_mask/design$(VARIANT).json
 else
 $(error GRADE is 115 or 135, not $(GRADE))
 endif
@@ -206,10 +204,6 @@ ci-tile: check-floorplan-tile test-floorplan-tile equiv-tile early-tile
 TILE_PLACED := $(TILE_RESULTS)/3_place.odb
 -include flow/ssc_top/top.mk
 
-# The error-mask ECO of the top, on the routed top of the grade. It also
-# selects the top that the views and checks below take.
--include eco/eco.mk
-
 # Hand-off views of both levels (make handoff)
 -include flow/handoff.mk
 -include flow/pin_table.mk
@@ -230,8 +224,6 @@ TILE_PLACED := $(TILE_RESULTS)/3_place.odb
 
 # The steps run one after the other, each in its own make, and every step
 # runs even when an earlier one failed, so that one run shows every failure.
-# The shipped top is the error-mask ECO's, made on the released routed top,
-# which is rebuilt first (eco/eco.mk).
 # The top and the checks run on the routed tile's views: with the default
 # placed views, the checks' layout rules would rebuild the top. SIGNOFF_ARGS
 # =--release applies the release bars to both levels.
@@ -240,7 +232,7 @@ SIGNOFF_ARGS ?=
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-tile || status=1; \
-	$(MAKE) --no-print-directory $(SIGNOFF_SHIPPED) TILE_VIEWS=final || status=1; \
+	$(MAKE) --no-print-directory signoff-top TILE_VIEWS=final || status=1; \
 	$(MAKE) --no-print-directory own-checks formal TILE_VIEWS=final || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a step failed"; fi; \
 	exit $$status
@@ -282,10 +274,45 @@ pictures-tile: $(TILE)/final/ssc_tile.def
 	rm -f runs/pictures/ssc_tile_final.png.log
 
 # ---------------------------------------------------------------------------
-# Formal proof of the accumulator bound (the reason for the coverage
-# exclusion of its saturation)
+# Formal proofs
+# The accumulator bound is the reason for the coverage exclusion of its
+# saturation.
 
 .PHONY: formal
 formal:
 	mkdir -p build/formal
 	sby -f -d build/formal/accumulator_bound formal/accumulator_bound.sby
+
+# header_bank is read only by map writes and by the error clear
+# The decoder runs beside a copy that loads a free bit into header_bank for
+# every header but a map write and an error clear (other_headers), or for
+# every header but a map write (error_clears, where only the flags may
+# differ). k-induction proves their outputs equal from reset. The copy is
+# made from the RTL by formal/error_mask_junk.sh.
+BANK_FORMAL ?= build/formal/error_mask_bank
+BANK_FORMAL_SBY ?= formal/error_mask_bank.sby
+BANK_FORMAL_DECODER ?= rtl/ssc_packet_decoder.sv
+
+.PHONY: bank-formal test-bank-formal
+own-checks: bank-formal
+bank-formal:
+	for task in other_headers error_clears; do \
+	  mkdir -p $(BANK_FORMAL)/$$task; \
+	  formal/error_mask_junk.sh $$task $(BANK_FORMAL_DECODER) $(BANK_FORMAL)/$$task/ssc_packet_decoder_junk.sv || exit 1; \
+	done
+	sby -f --prefix $(BANK_FORMAL)/run $(BANK_FORMAL_SBY)
+
+# A decoder whose in-use check reads the bank after any header must give a
+# counterexample from reset
+test-bank-formal:
+	mkdir -p build/formal/error_mask_bad
+	sed 's/(is_map_write \& bank_in_use\[header_bank\])/bank_in_use[header_bank]/' \
+	  rtl/ssc_packet_decoder.sv > build/formal/error_mask_bad/ssc_packet_decoder.sv
+	! cmp -s rtl/ssc_packet_decoder.sv build/formal/error_mask_bad/ssc_packet_decoder.sv
+	sed -e 's|rtl/ssc_packet_decoder.sv|build/formal/error_mask_bad/ssc_packet_decoder.sv|' \
+	  -e 's|build/formal/error_mask_bank/|build/formal/error_mask_bad/|; s/^mode prove/mode bmc/; s/^depth .*/depth 8/' \
+	  formal/error_mask_bank.sby > build/formal/error_mask_bad/bad.sby
+	if $(MAKE) --no-print-directory bank-formal BANK_FORMAL=build/formal/error_mask_bad BANK_FORMAL_SBY=build/formal/error_mask_bad/bad.sby \
+	  BANK_FORMAL_DECODER=build/formal/error_mask_bad/ssc_packet_decoder.sv > build/formal/error_mask_bad/run.log 2>&1; then \
+	  echo "the proof passed a decoder that reads the bank after any header"; exit 1; fi
+	grep -E "DONE \(FAIL" build/formal/error_mask_bad/run.log

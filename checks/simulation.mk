@@ -5,12 +5,12 @@
 # given on the command line, for example
 #   make scan-shift-tile CHECK_TILE_NETLIST=build/ssc_tile/placed.v
 CHECK_TILE_NETLIST ?= $(TILE)/final/ssc_tile.v
-CHECK_TOP_NETLIST ?= $(SHIP_TOP)/final/ssc_top.v
+CHECK_TOP_NETLIST ?= $(TOP)/final/ssc_top.v
 CHECK_RTL ?= $(sort $(TILE_RTL) $(TOP_RTL))
 SIM_OUT ?= $(BUILD)/checks
 
 $(TILE)/final/ssc_tile.v: $(TILE)/final/ssc_tile.def
-$(SHIP_TOP)/final/ssc_top.v: $(SHIP_TOP)/final/ssc_top.def
+$(TOP)/final/ssc_top.v: $(TOP)/final/ssc_top.def
 
 # Cell models
 # Scan shift runs on models built from the Liberty views, whose flops update

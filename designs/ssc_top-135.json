@@ -43,7 +43,8 @@
       "+case=bad_codes",
       "+case=errors",
       "+case=both_resets",
-      "+case=stalls"
+      "+case=stalls",
+      "+case=error_mask"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Copy of the patched packet decoder that loads a free bit into header_bank
+# Copy of the packet decoder that loads a free bit into header_bank
 #   error_mask_junk.sh other_headers|error_clears DECODER.sv OUT.sv
 set -euo pipefail
 task=$1

@@ -26,6 +26,7 @@ FLAG_FORMAT = 1
 FLAG_RANGE = 2
 FLAG_IN_USE = 4
 FLAG_MAP = 8
+ALL_FLAGS = 15
 
 HEADER = "header"
 REFILL = "refill"
@@ -126,8 +127,8 @@ def state_clear_header():
     return TYPE_STATE_CLEAR << 60
 
 
-def error_clear_header():
-    return TYPE_ERROR_CLEAR << 60
+def error_clear_header(mask=0):
+    return (TYPE_ERROR_CLEAR << 60) | (mask & ALL_FLAGS)
 
 
 # Engine
@@ -337,7 +338,7 @@ class Engine:
             elif kind == TYPE_STATE_CLEAR:
                 self.clear_pending = True
             else:
-                self.errors = 0
+                self._error_clear(data)
         else:
             self._flag(FLAG_FORMAT, last)
 
@@ -366,6 +367,14 @@ class Engine:
         self.refill_tile = tile
         self.refill_slot = slot
         self.refill_count = 0
+
+    def _error_clear(self, data):
+        mask = data & ALL_FLAGS
+
+        # A zero mask clears every flag, as every error clear of releases 1.0 and 1.1 does.
+        if mask == 0:
+            mask = ALL_FLAGS
+        self.errors &= ~mask
 
     def _map_write(self, data):
         bank = (data >> 48) & 1

@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from ssc_model import (Engine, ModelError, Sample, blend, compute_rows, error_clear_header, map_header, refill_header,
                        refill_packet, round_shift, row_sum, saturate, slot_payload, state_clear_header,
-                       FLAG_FORMAT, FLAG_IN_USE, FLAG_MAP, FLAG_RANGE, ROWS, COLUMNS, SLOT_WORDS)
+                       FLAG_FORMAT, FLAG_IN_USE, FLAG_MAP, FLAG_RANGE, ALL_FLAGS, ROWS, COLUMNS, SLOT_WORDS)
 from case_script import CaseScript, ScriptError
 
 TESTS = []
@@ -414,6 +414,112 @@ def fabric_reset_keeps_compute_state():
     equal(engine.errors, FLAG_MAP, "map naming the abandoned slot")
     commands = engine.sample(0, 0, QUARTER, SENSORS)[0][1]
     equal(commands, tuple(direct([varied(i) for i in range(4)], QUARTER, SENSORS)[:12]), "still bit-exact")
+
+
+# Error clear mask
+
+def every_flag(engine):
+    engine.packet([5 << 60])
+    engine.packet([map_header(1, (6, 1, 2, 3))])
+    engine.packet([map_header(0, (0, 1, 2, 4))])
+    engine.packet([map_header(1, (1, 1, 2, 3))])
+    equal(engine.errors, ALL_FLAGS, "every flag set")
+
+
+def running_engine():
+    engine = prepared([varied(i) for i in range(4)])
+    engine.sample(0, 0, QUARTER, SENSORS)
+    return engine
+
+
+@test
+def error_clear_mask():
+    engine = running_engine()
+    for flag in (FLAG_FORMAT, FLAG_RANGE, FLAG_IN_USE, FLAG_MAP):
+        every_flag(engine)
+        engine.packet([error_clear_header(flag)])
+        equal(engine.errors, ALL_FLAGS & ~flag, "mask %x" % flag)
+    for mask in (0, ALL_FLAGS):
+        every_flag(engine)
+        engine.packet([error_clear_header(mask)])
+        equal(engine.errors, 0, "mask %x" % mask)
+    every_flag(engine)
+    engine.packet([error_clear_header(FLAG_RANGE | FLAG_MAP)])
+    equal(engine.errors, FLAG_FORMAT | FLAG_IN_USE, "mask a")
+    engine.packet([error_clear_header(FLAG_RANGE | FLAG_MAP)])
+    equal(engine.errors, FLAG_FORMAT | FLAG_IN_USE, "a clear of flags that are not set")
+
+
+@test
+def error_clear_reserved_bits():
+    engine = running_engine()
+    reserved = ((1 << 60) - 1) & ~ALL_FLAGS
+    every_flag(engine)
+    engine.packet([error_clear_header(FLAG_RANGE) | reserved])
+    equal(engine.errors, ALL_FLAGS & ~FLAG_RANGE, "bits 59:4 ignored beside a mask")
+    every_flag(engine)
+    engine.packet([error_clear_header() | reserved])
+    equal(engine.errors, 0, "bits 59:4 ignored beside a zero mask")
+    equal(error_clear_header(0x1F), error_clear_header(ALL_FLAGS), "the mask has four bits")
+
+
+@test
+def error_clear_in_stream_order():
+    engine = running_engine()
+    decode_only(engine, [map_header(1, (1, 1, 2, 3))])
+    decode_only(engine, [error_clear_header(FLAG_MAP)])
+    equal(engine.errors, 0, "a clear acts on the flag of the packet ahead of it")
+    decode_only(engine, [error_clear_header(FLAG_MAP)])
+    decode_only(engine, [map_header(1, (1, 1, 2, 3))])
+    equal(engine.errors, FLAG_MAP, "a clear never acts on the flag of the packet behind it")
+
+    # Words queued together and decoded back to back
+    words = [(map_header(1, (1, 1, 2, 3)), True), (error_clear_header(FLAG_MAP | FLAG_RANGE), True),
+             (map_header(1, (7, 1, 2, 3)), True), (5 << 60, True), (error_clear_header(FLAG_FORMAT), True),
+             (map_header(0, (0, 1, 2, 4)), True)]
+    for data, last in words:
+        engine.accept(data, last)
+    engine.drain()
+    equal(engine.errors, FLAG_RANGE | FLAG_IN_USE, "back to back")
+
+
+@test
+def error_clear_needs_refill_last():
+    engine = running_engine()
+    every_flag(engine)
+    engine.packet([error_clear_header(FLAG_FORMAT), 0])
+    equal(engine.errors, ALL_FLAGS, "a two-word error clear clears nothing")
+    engine.packet([error_clear_header(FLAG_MAP)])
+    engine.packet([error_clear_header(FLAG_RANGE), error_clear_header(FLAG_FORMAT)])
+    equal(engine.errors, FLAG_FORMAT | FLAG_RANGE | FLAG_IN_USE, "nor does the word after it")
+
+
+@test
+def error_clear_pattern_in_a_payload():
+    engine = running_engine()
+    engine.finish()
+    every_flag(engine)
+    payload = [error_clear_header(mask) for mask in range(16)] * 6
+    engine.packet([refill_header(3, 4)] + payload[:SLOT_WORDS])
+    equal(engine.errors, ALL_FLAGS, "payload words are never decoded")
+    expect(engine.slot_valid(3, 4), "the refill is complete")
+    equal(engine.sram[3][4 * SLOT_WORDS + 17], error_clear_header(1), "payload word 17")
+
+
+@test
+def error_clear_lost_in_a_compute_reset():
+    engine = running_engine()
+    every_flag(engine)
+    engine.accept(error_clear_header(FLAG_FORMAT), True)
+    engine.accept(map_header(1, (1, 1, 2, 3)), True)
+    equal(len(engine.fifo), 2, "both words wait in the FIFO")
+    engine.reset_compute()
+    equal(engine.fifo, [], "the reset empties the FIFO")
+    equal(engine.errors, 0, "the reset clears every flag")
+    engine.packet([error_clear_header(FLAG_FORMAT)])
+    engine.packet([5 << 60])
+    engine.packet([map_header(0, (1, 1, 2, 3))])
+    equal(engine.errors, FLAG_FORMAT | FLAG_MAP, "a clear after the reset acts on nothing set after it")
 
 
 # Design review findings R1 to R5

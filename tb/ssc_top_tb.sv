@@ -1,4 +1,4 @@
-// Self-checking testbench of ssc_top, run on the case scripts in tests/cases/.
+// Self-checking testbench of ssc_top, run on the error-mask ECO's case scripts in build/error_mask/tests/cases/.
 
 `timescale 1ns/1ps
 
@@ -13,6 +13,7 @@ module ssc_top_tb;
   localparam longint READY_CYCLES        = 4;
   localparam longint START_SLACK         = 2;
   localparam int     IDLE_CYCLES         = 40;
+  localparam int     FULL_CYCLES         = 8;
   localparam int     DRAIN_CYCLES        = 1200;
   localparam longint WATCHDOG_CYCLES     = 20000;
   localparam longint CYCLE_LIMIT         = 4000000;
@@ -153,7 +154,7 @@ module ssc_top_tb;
   int refill_word = 0;
   int refill_accepted_index = -1;
   int refill_words_total = 0;
-  int error_clears_sent = 0;
+  int error_clears_sent[4] = '{default: 0};
 
   // Driver outputs. A reset takes valid down at once.
   bit          sensor_offer = 1'b0;
@@ -415,7 +416,12 @@ module ssc_top_tb;
       // Accepted
       refill_accepted_index = index;
       refill_words_total++;
-      if (refill_word == 0 && packet_word[index][63:60] == 4'h4) error_clears_sent++;
+
+      // Error clears, counted for each flag that the mask selects. A zero mask selects all four.
+      if (refill_word == 0 && packet_length[refill_packet] == 1 && packet_word[index][63:60] == 4'h4) begin
+        for (int k = 0; k < 4; k++)
+          if (packet_word[index][3:0] == 0 || packet_word[index][k]) error_clears_sent[k]++;
+      end
       refill_word++;
       if (refill_word == packet_length[refill_packet]) begin
         refill_packet++;
@@ -439,7 +445,7 @@ module ssc_top_tb;
   int         fill_sample = 0;
   longint     act_ready_low_cycle = -1;
   logic [3:0] stat_error_previous = '0;
-  int         error_clears_used = 0;
+  int         error_clears_used[4] = '{default: 0};
   bit         clk_reset_acted = 1'b0;
   bit         fabric_reset_acted = 1'b0;
 
@@ -456,6 +462,7 @@ module ssc_top_tb;
       if (act_valid) report_error("act_valid high while rst_n is low");
       if (stat_error != 0) report_error($sformatf("stat_error = %h while rst_n is low", stat_error));
       stat_error_previous = '0;
+      error_clears_used = error_clears_sent;
     end else begin
       clk_checks();
     end
@@ -519,12 +526,15 @@ module ssc_top_tb;
       report_error($sformatf("wgt_ready high after the 4th weight of sample %0d, before it started", k));
     end
 
-    // Sticky flags fall only after an error clear
-    if ((stat_error_previous & ~stat_error) != 0) begin
-      if (error_clears_used == error_clears_sent)
-        report_error($sformatf("stat_error fell from %h to %h without an error clear", stat_error_previous,
-                               stat_error));
-      error_clears_used = error_clears_sent;
+    // Sticky flags fall only after an error clear that selects them, each clear once
+    for (int k = 0; k < 4; k++) begin
+      if (stat_error_previous[k] && !stat_error[k]) begin
+        if (error_clears_used[k] == error_clears_sent[k])
+          report_error($sformatf("stat_error fell from %h to %h without an error clear of flag %0d",
+                                 stat_error_previous, stat_error, k));
+        else
+          error_clears_used[k]++;
+      end
     end
     stat_error_previous = stat_error;
 
@@ -887,6 +897,26 @@ module ssc_top_tb;
     repeat (IDLE_CYCLES) @(posedge clk);
   endtask
 
+  // Word K of the last packet must be refused from its first offer, which happens only while the FIFO holds the
+  // eight words before it. FULL_CYCLES covers the trip of the read pointer back to the fabric side.
+  task automatic wait_full(int word_number);
+    int target;
+    if (packet_count == 0 || word_number < 0 || word_number >= packet_length[packet_count - 1]) begin
+      report_error($sformatf("line %0d: full needs a word of the last packet", line_number));
+      return;
+    end
+    target = packet_first[packet_count - 1] + word_number;
+    wait (refill_accepted_index >= target - 1);
+    repeat (FULL_CYCLES) begin
+      @(posedge fabric_clk);
+      if (refill_ready || refill_accepted_index >= target) begin
+        report_error($sformatf("line %0d: word %0d of the last packet was not held, the refill FIFO is not full",
+                               line_number, word_number));
+        return;
+      end
+    end
+  endtask
+
   // Lost samples before K count for nothing, so a compute reset that empties the queue also ends the wait.
   task automatic wait_commands(int k);
     int target;
@@ -933,6 +963,8 @@ module ssc_top_tb;
       watchdog_paused = 1'b1;
       repeat (decimal_field(1)) @(posedge clk);
       watchdog_paused = 1'b0;
+    end else if (command == "full") begin
+      wait_full(decimal_field(1));
     end else if (command == "error") begin
       expected_error = 4'(hex_field(1));
       if (stat_error !== expected_error)
@@ -956,7 +988,7 @@ module ssc_top_tb;
       report_error("no +case=NAME given");
       finish_run();
     end
-    path = {"tests/cases/", case_name, ".txt"};
+    path = {"build/error_mask/tests/cases/", case_name, ".txt"};
     file = $fopen(path, "r");
     if (file == 0) begin
       report_error($sformatf("cannot open %s", path));
