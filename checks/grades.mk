@@ -3,7 +3,7 @@
 # The 135 MHz grade is a drop-in for the chip, so its abstracts of both
 # levels must equal those of the 115 MHz grade in size and in every pin's
 # name, direction, layer and shape. The check runs in the faster grade's
-# make signoff, and the 115 MHz grade's views must have been built before it.
+# make signoff.
 GRADE_REFERENCE ?= build/handoff
 GRADE_CHECKS ?= $(BUILD)/checks/grades
 
@@ -12,7 +12,10 @@ ifeq ($(GRADE),135)
 own-checks: check-grade-views
 endif
 
+# The 115 MHz grade's views are a prerequisite, built here when missing, so
+# the grades can run in sequence in either order.
 check-grade-views:
+	$(MAKE) --no-print-directory handoff GRADE=115
 	$(MAKE) --no-print-directory handoff
 	failed=0; \
 	for level in ssc_tile ssc_top; do \
@@ -28,3 +31,30 @@ test-grade-views:
 	    > $(GRADE_CHECKS)/moved_pin.log; then \
 	  echo "the abstract check passed a moved pin"; exit 1; fi
 	grep "^FAIL" $(GRADE_CHECKS)/moved_pin.log
+
+# Outline and pins of both levels held to release 1.2's
+# Release 1.3 drops into the chip in place of release 1.2, so in each grade
+# the abstracts of the tile and the top must equal release 1.2's, kept in
+# checks/released/ (checks/pin_abstract.tcl wrote them from release 1.2's
+# hand-off views).
+RELEASED_VIEWS := checks/released
+
+.PHONY: check-released-views test-released-views
+own-checks: check-released-views
+
+check-released-views:
+	$(MAKE) --no-print-directory handoff
+	failed=0; \
+	for level in ssc_tile ssc_top; do \
+	  tclsh checks/grade_lefs.tcl $(RELEASED_VIEWS)/$${level}_1_2.lef $(HANDOFF)/$$level.lef || failed=1; \
+	done; \
+	exit $$failed
+
+# A top pin moved by 20 um must be refused
+test-released-views:
+	mkdir -p $(GRADE_CHECKS)
+	tclsh checks/bad_views.tcl move_pin $(RELEASED_VIEWS)/ssc_top_1_2.lef $(GRADE_CHECKS)/released_moved_pin.lef act_data[0] 20
+	if tclsh checks/grade_lefs.tcl $(RELEASED_VIEWS)/ssc_top_1_2.lef $(GRADE_CHECKS)/released_moved_pin.lef \
+	    > $(GRADE_CHECKS)/released_moved_pin.log; then \
+	  echo "the released-abstract check passed a moved pin"; exit 1; fi
+	grep "^FAIL" $(GRADE_CHECKS)/released_moved_pin.log

@@ -102,7 +102,7 @@ BOUND_MODELS := -v $(KIT_SRAM)/verilog/$(SRAM).v -v $(KIT_SRAM)/verilog/RM_IHPSG
 
 # With no BOUND_CASES, every case script in BOUND_CASES_DIR runs. The state
 # checker finds a case's states beside its script.
-bound-checks: $(BOUND_RTL) $(BOUND_CHECKERS) tb/bound/ssc_binds.sv $(BOUND_TB)
+bound-checks: $(BOUND_RTL) $(BOUND_CHECKERS) tb/bound/ssc_binds.sv $(BOUND_TB) bench-cases
 	$(simulator_ready)
 	cases="$(BOUND_CASES)"; \
 	if [ -z "$$cases" ]; then cases=$$(cd $(BOUND_CASES_DIR) && ls *.txt | sed 's/\.txt$$//'); fi; \
@@ -123,7 +123,7 @@ bound-checks: $(BOUND_RTL) $(BOUND_CHECKERS) tb/bound/ssc_binds.sv $(BOUND_TB)
 
 # Each checker must refuse one bad input: a flipped bit in the expected
 # states, a tile clock gate held open and one closed too early.
-test-bound-checks:
+test-bound-checks: bench-cases
 	checks/bound_bad_inputs.sh $(SIM_OUT)/bound/bad "$(CHECK_RTL)"
 
 # Bad inputs that each check must refuse, made from the placed netlists and the RTL

@@ -38,7 +38,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "build/error_mask/tests/cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
