@@ -11,7 +11,9 @@ Sizes) was reviewed the same way and gave F1 to F5, and the 135 MHz grade
 (plan, section Speed grades) gave S1 to S10. The error-mask ECO of release
 1.2 (plan, section Error-mask ECO) was reviewed by one reviewer who was
 given the requirements, the plan and the interface specification, and gave
-E1 to E9 before the ECO's sign-off. Every finding is listed below with its
+E1 to E9 before the ECO's sign-off. The clock gates of release 1.3 (plan, section
+Power) were reviewed in the same way and gave P1 to P5 before the RTL
+changed. Every finding is listed below with its
 fix. Later work that changes the architecture gets the same review.
 
 Tests are the testbench's case scripts of that name. Flow runs are named by
@@ -409,6 +411,58 @@ the step and the script that reports the figure.
        integration notes say what changes for the chip. The abstract is
        held equal to the released one.
      - ``check-eco-abstract`` and the view check, run 020
+   * - P1
+     - The plan moved every feeder flop behind the datapath gate, whose last
+       edge ends ``s+341``. The last window's ``res_valid`` is high in
+       ``s+342`` and needs the next edge to fall, so a ``res_valid`` behind
+       the gate would stay high until the next start and the blend would
+       take phantom windows. A feeder flop without a reset would also stay
+       frozen after a compute reset in mid-update.
+     - serious
+     - The plan now says that ``res_valid`` stays in the accumulator on the
+       free-running clock, that the 342 gated edges end at ``s+341``, and
+       that every feeder register has an asynchronous reset.
+     - power gate checker (``res_valid`` high in exactly 28 single cycles an
+       update), ``resets`` and ``both_resets`` on the RTL and both grades'
+       netlists
+   * - P2
+     - In capture ``test_mode`` holds every gate open, so a stuck-at fault on
+       a new gate's enable passes every scan pattern, while in function
+       that group never loads.
+     - minor
+     - None in the design. The plan's section Clocks, modes and resets puts
+       ``test_mode`` on every gate's test enable, as releases 1.0 to 1.2
+       did. The plan's section Clock gating now says that scan capture does
+       not observe the enables.
+     - the testbench catches a closed gate by its results, and the power
+       gate checker catches one that opens too often
+   * - P3
+     - The enable budgets left out the setup uncertainty and the gate's early
+       clock (``wr_en`` at a tile's write gate has about 4.4 and 3.1 ns, not
+       5.7 and 4.4 ns, and ``refill_valid`` 7.1 ns, not 7.5), gave none for
+       ``res_valid``, and counted two enables from other units where there
+       are four.
+     - minor
+     - Restated in the plan's section Power as a table over both grades.
+     - sign-off's clock-gating checks at both grades, and the enable slacks
+       in the run record
+   * - P4
+     - The saving of the leaf buffers behind the tiles' gates can be at most
+       0.29 mW, not 0.4, and the new gates' and taps' own power was left out.
+     - minor
+     - Corrected to 0.25 mW, with 0.1 mW for the new cells.
+     - power of both grades by group, before and after
+   * - P5
+     - The plan did not say how release 1.3 is built. The error mask existed
+       only as the ECO's patch on a copy, and the ECO's frozen table keeps the
+       clock tree and the tile, so release 1.3 could neither be that ECO nor
+       a build of the released sources without losing the mask.
+     - minor
+     - The plan now says that release 1.3 is a new build of both levels in
+       both grades from RTL that holds the mask, with each grade's closure
+       settings.
+     - ``error_mask`` on the RTL and the netlists, ``make signoff`` at both
+       grades
 
 Three runs cover rules that no finding named. ``errors`` raises and clears
 every flag of ``stat_error``. ``both_resets`` asserts the two resets together

@@ -279,13 +279,19 @@ Clock gating
 All gates are ``ssc_clock_gate`` instances, and ``test_mode`` opens them
 through the cell's test enable.
 
-=====================  ======================================================================
-Gated registers        Open while
-=====================  ======================================================================
-operand buffers        the buffer is the fill buffer and takes a sensor word or a state
-weight buffers         the buffer is the fill buffer and takes a weight word
-tile datapath          ``cmd_start``, and the tile is busy until its last window end
-=====================  ======================================================================
+=========================  ====================================================================
+Gated registers            Open while
+=========================  ====================================================================
+operand buffers            the buffer is the fill buffer and takes a sensor word or a state
+weight buffers             the buffer is the fill buffer and takes a weight word
+tile feeder and datapath   ``cmd_start``, and the tile is busy until its last window end
+tile write register        ``wr_en``
+blend, FIFO and decoder    the group's own load enable (section Power, from release 1.3)
+=========================  ====================================================================
+
+In scan capture ``test_mode`` holds every gate open, so scan patterns do not
+observe the gates' enables. The testbench covers them by the results, and the
+project's gate checkers count the edges that each gate passes.
 
 A tile's datapath runs about 343 cycles of the 1,150 in a sample period and
 is idle for the other 70% or so. Its coefficient registers are behind the gate
@@ -892,8 +898,8 @@ placement      the cells that the ECO removed, listed by
 Its timing limits are those of the released top, with the 135 MHz grade's
 period.
 
-Power
------
+Power grid
+----------
 
 The static IR-drop limit of 3% per rail is shared between the levels, because
 a tile cell sees the top's drop to the tile's supply pins plus the tile's own.
@@ -935,3 +941,233 @@ TopMetal2 lines wider than 5 um must keep 5 um apart where they run side by
 side for more than 50 um (the kit's rule TM2.bR). This applies to straps and
 rings alike, and the grid's widths and pitches are chosen for it. It is
 measured on the final layout.
+
+Power
+-----
+
+Release 1.2 spends 39.7 mW on the sustained workload at 115 MHz and 43.6 mW
+at 135 MHz (typical corner, 100 kHz and 117 kHz samples, run 021). The engine
+computes in 354 of the 1,150 cycles of a sample, yet most registers of the
+top's blend, refill FIFO and decoder, and each tile's refill write register
+and feeder, are clocked in every cycle and hold their value in nearly all of
+them. Release 1.3 puts those groups behind clock gates that open only when the
+group loads. The function and the cycle timing stay as in release 1.2, and so
+do the outline, pins and bumps.
+
+Release 1.3 is a new build of both levels in both grades, not an ECO. The
+error mask of release 1.2 now stands in the RTL, and the whole flow runs from
+synthesis, with each grade's own settings (the SRAM clock lead, the control
+nets' repair and the trimmed tile taps of the 135 MHz grade). The pins come
+from the released pin script, so the abstracts stay those of release 1.2.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off power check of run 021 gives, at 115 MHz (run 022 has both
+grades and the measured activity):
+
+=====================================  ===========  =========  =======  =======
+Part                                   Clock tree   Registers  Logic    SRAM
+=====================================  ===========  =========  =======  =======
+one tile (4.45 mW, six of them)        0.89         1.66       1.18     0.72
+top's own logic (13.0 mW)              4.57         6.89       1.51     --
+=====================================  ===========  =========  =======  =======
+
+The register groups that matter are these. A register that is clocked but
+holds its value costs about 2 uW at 62.5 MHz and 4 uW at 115 MHz.
+
+====================================  =====  ========  ==========================================
+Group                                 Flops  mW        Takes a new value
+====================================  =====  ========  ==========================================
+``u_blend.ring``                      402    1.78      6 cycles of each 12-cycle window, 168 a sample
+``u_refill_fifo.word_data``, last     520    1.14      once for each refill word, 1 in 8 per word
+``u_blend.fifo_word``                 240    0.92      12 pushes a sample
+``u_broadcast.op_data``               80     0.44      every cycle of an update
+``u_packet_decoder.wr_data``, addr    73     0.36      once for each payload word
+``u_blend.product_low``, high         113    0.51      168 cycles a sample
+``u_blend.select_data``, weight       65     0.28      168 and 28 cycles a sample
+decoder slot, map and ready state     110    0.50      a header check or a refill's end
+``u_blend.state_index``, data         25     0.10      30 cycles a sample
+decoder header                        24     0.10      once for each header
+tile ``write_data``, addr (each)      73     0.33      once for each word written to that tile
+tile feeder (each)                    45     0.20      342 cycles a sample (the update)
+====================================  =====  ========  ==========================================
+
+Gates and enables
+~~~~~~~~~~~~~~~~~
+
+Every gate is an ``ssc_clock_gate`` with ``test_mode`` on its test enable.
+Each gated group keeps its load enable in the RTL as well, so the gate only
+removes edges in which the group would hold its value, and a gate that opened
+too often would cost power but not change a result. The enable of each gate
+is exactly the group's load condition, or a condition that includes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 8 20 38
+
+   * - Gate
+     - Clock
+     - Flops
+     - Enable
+     - Why it covers every load
+   * - ``u_blend.u_select_gate``
+     - ``clk``
+     - 65
+     - ``res_valid`` or a pick bit
+     - ``select_data`` loads on the same term, and ``select_weight`` on ``res_valid``, which is part of it
+   * - ``u_blend.u_product_gate``
+     - ``clk``
+     - 113
+     - ``select_valid``
+     - the products' own load enable
+   * - ``u_blend.u_ring_gate``
+     - ``clk``
+     - 402
+     - ``multiply_valid``
+     - the ring's own load enable
+   * - ``u_blend.u_state_gate``
+     - ``clk``
+     - 25
+     - a state result
+     - the state register's own load enable
+   * - ``u_blend.u_fifo_gate``
+     - ``clk``
+     - 240
+     - ``push``
+     - each word loads on ``push`` and its index, so one gate serves all twelve
+   * - ``u_packet_decoder.u_header_gate``
+     - ``clk``
+     - 24
+     - a header taken in ``WAIT_HEADER``
+     - the header register's own load enable
+   * - ``u_packet_decoder.u_bus_gate``
+     - ``clk``
+     - 73
+     - ``payload_take``
+     - ``wr_data`` and ``wr_addr`` load on it. ``wr_en`` stays on ``clk``, because it must fall in the cycle after each word
+   * - ``u_packet_decoder.u_slot_gate``
+     - ``clk``
+     - 110
+     - ``checking`` or ``refill_done``
+     - the next slot, map and ready state differs from the present one only under a header check (``header_accept``, ``stale_set``) or with ``refill_done``, and ``map_ready`` is a function of that state
+   * - ``u_refill_fifo.g_word[w].u_word_gate``
+     - ``fabric_clk``
+     - 65 each
+     - ``push`` to word ``w``
+     - each word's own write enable
+   * - tile ``u_write_gate``
+     - ``clk``
+     - 73
+     - ``wr_en``
+     - the write register's own load enable
+   * - tile ``u_clock_gate``
+     - ``clk``
+     - 45 more
+     - ``busy`` or ``cmd_start``
+     - as in release 1.0 for the datapath. With both low, the feeder's next state equals its present state, because ``read_en`` is low, the tag pipeline is empty and the step counters have wrapped to zero
+
+The feeder joins the datapath's gate rather than getting one of its own. Its
+address register then takes a clock that is later than the SRAM's by the
+gate's delay, which costs the address path about 0.2 ns of its slack (5 ns at
+115 MHz, over 3 ns at 135 MHz), and ``busy`` now holds its own gate open. The
+gate passes the edge at the end of the start cycle because ``cmd_start`` is in
+the enable, and the edge that clears ``busy`` because ``busy`` is still high
+in that cycle. The tile's gate checker still counts 342 edges an update, at
+the ends of cycles ``s`` to ``s+341``. The last window's ``res_valid`` is high
+in ``s+342`` and must fall at the end of it, after the last gated edge, so
+``res_valid`` stays where it was, in the accumulator on the free-running
+clock. Every feeder register has an asynchronous reset, so a compute reset
+clears the feeder with its gate closed, as it clears the datapath's tags.
+
+Not gated:
+
+* ``u_broadcast.op_data`` (0.44 mW). It loads in every cycle of an update, so
+  a gate would save only its clock power outside updates, about 0.25 mW. Its
+  80 source registers start the broadcast, which has the least slack at the
+  top, and a gated branch would add the gate's delay and its own skew there.
+* The counters and flags of the sequencer, the blend, the decoder and the
+  FIFO's pointers (about 150 flops, 0.5 mW in all). Most of them change in
+  most cycles of an update or a refill, and a gate for each would cost about
+  as much as it saved.
+* The tile's lanes, reduction and accumulator, which are already gated, and
+  the SRAM, whose Liberty gives no power for a clock edge with ``A_MEN`` low.
+
+Operand isolation is not needed. The blend's multipliers and adder, the
+tiles' lanes and the write-bus fan-out all take their operands from gated
+registers, so their inputs hold still outside the cycles that use them. The
+FIFO's read multiplexer and the 6:1 result select see changes only when a
+word is written or a window ends.
+
+Timing of the enables
+~~~~~~~~~~~~~~~~~~~~~
+
+A gate latches its enable while the clock is low and must have it before the
+rising edge at the gate, which comes earlier than at the registers behind it
+by the gate and its tree, about 0.4 ns at the top and 1 ns in a tile. Every
+enable but four comes from registers in the same unit through a few gates.
+The four, with what is left for them after the setup uncertainty and the
+gate's early clock:
+
+==================================  =========================================  ========  ========
+Enable                              From                                       115 MHz   135 MHz
+==================================  =========================================  ========  ========
+``res_valid`` at the select gate    tile 0's result flag, about 2.3 mm west    3.1 ns    3.1 ns
+                                    (the tile's output budget of 3.5 ns)
+``wr_en`` at a tile's write gate    the tile port, input delay 3.0 ns          4.4 ns    3.1 ns
+``busy`` or ``cmd_start`` at a      the feeder's flop behind the same gate,    7.4 ns    6.1 ns
+tile's datapath gate                and the tile port
+``refill_valid`` at a word gate     the pin, input delay 8.0 ns of 16 ns       7.1 ns    7.1 ns
+==================================  =========================================  ========  ========
+
+``res_valid`` still drives the select registers' own load enables as it did in
+release 1.2, and now the gate as well.
+
+The clock tree after gating
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's trunk is as in release 1.0: ``sg13g2_buf_16`` repeaters at most
+800 um apart up the west margin and along the spine on Metal4 and Metal5,
+and a binary tree from the column node nearest the middle of the die to
+eight register taps (``sg13g2_buf_8``), one per eighth of the spine. The
+operand buffers' two gates, with 960 registers each, keep their taps on the
+tree's root (``TOP_GATE_ROOT_SINKS`` = 500). Every other gate gets a tap of
+its own at the node of the slice that it stands in, so the blend's five gates
+hang from the east slices' nodes rather than from 1.4 mm wires to the root.
+The tree builder then makes a tree of ``sg13g2_buf`` cells with at most 8
+sinks a leaf below each gate and each register tap, and the balancing step
+pads every branch to the latest one, as before. Below a closed gate the whole
+branch stops, so the saving covers the branch's buffers as well as its
+registers.
+
+``fabric_clk`` keeps its line down the refill channel to one tap at the FIFO's
+write side. The eight word gates hang from that tap, each with a small tree of
+its own. Inside a tile, the tree builder makes one tree from the clock pin
+with the two gates as branches, as it did with one.
+
+Estimated saving
+~~~~~~~~~~~~~~~~
+
+Each estimate is the group's clock and register power in run 021 times the
+share of cycles in which its gate stays closed, with the branch's leaf
+buffers at about 3 uW each. At 115 MHz:
+
+=====================================  ============  ========
+Change                                 Saving (mW)   Where
+=====================================  ============  ========
+ring, products, select, state gates    2.2           top
+actuator FIFO gate                     0.9           top
+FIFO word gates                        1.0           top
+decoder header, bus and slot gates     0.8           top
+leaf buffers behind the top's gates    0.4           top
+tile write gate                        1.8           tiles
+feeder behind the datapath gate        0.8           tiles
+leaf buffers behind the tiles' gates   0.25          tiles
+new gates and taps                     -0.1          both
+=====================================  ============  ========
+
+That is about 8.1 mW, or 31.6 mW in all at 115 MHz against the goal of
+33.7 mW, and about 9.5 mW, or 34.1 mW against 37.0 mW, at 135 MHz. The
+registers' clock power scales with the clock, while the SRAM and most of the
+datapath's logic scale with the work, so the saving is a little larger at
+135 MHz.
