@@ -333,3 +333,6 @@ test-bank-formal:
 	  BANK_FORMAL_DECODER=build/formal/error_mask_bad/ssc_packet_decoder.sv > build/formal/error_mask_bad/run.log 2>&1; then \
 	  echo "the proof passed a decoder that reads the bank after any header"; exit 1; fi
 	grep -E "DONE \(FAIL" build/formal/error_mask_bad/run.log
+
+# Flag and error-clear bound of the decoder, and the flush's outcome
+include formal/formal.mk

@@ -35,7 +35,7 @@ module error_mask_bank (
   outputs_t junk_out;
 
   ssc_packet_decoder u_design (
-    .clk, .rst_n, .rd_valid, .rd_last, .rd_flush, .rd_data, .rd_ready(design_out.rd_ready),
+    .clk, .rst_n, .test_mode(1'b0), .rd_valid, .rd_last, .rd_flush, .rd_data, .rd_ready(design_out.rd_ready),
     .run_valid, .run_bank, .last_valid, .last_bank, .fill_valid, .fill_bank, .wr_grant,
     .wr_en(design_out.wr_en), .wr_addr(design_out.wr_addr), .wr_data(design_out.wr_data),
     .map_slots_a(design_out.map_slots_a), .map_slots_b(design_out.map_slots_b),
@@ -44,7 +44,7 @@ module error_mask_bank (
   );
 
   ssc_packet_decoder_junk u_junk (
-    .clk, .rst_n, .rd_valid, .rd_last, .rd_flush, .rd_data, .rd_ready(junk_out.rd_ready),
+    .clk, .rst_n, .test_mode(1'b0), .rd_valid, .rd_last, .rd_flush, .rd_data, .rd_ready(junk_out.rd_ready),
     .run_valid, .run_bank, .last_valid, .last_bank, .fill_valid, .fill_bank, .wr_grant, .bank_junk,
     .wr_en(junk_out.wr_en), .wr_addr(junk_out.wr_addr), .wr_data(junk_out.wr_data),
     .map_slots_a(junk_out.map_slots_a), .map_slots_b(junk_out.map_slots_b),

@@ -2,10 +2,12 @@
 // local row) together and hold it for 12 cycles, so we pick tile 0 to 5 in turn over a 6:1
 // select, multiply by the grid point's weight in two stages and add into a ring of six exact
 // 67-bit sums. After grid point 3 each sum is rounded and saturated, then goes to the actuator
-// FIFO (local rows 0 and 1) or back to the fill buffer as a state (rows 2 to 6).
+// FIFO (local rows 0 and 1) or back to the fill buffer as a state (rows 2 to 6). Each register
+// group also runs on a clock gate that opens only with the group's own load enable.
 module ssc_blend (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                test_mode,
 
   input  logic                res_valid,
   input  logic [5:0][47:0]    res_data,
@@ -60,7 +62,16 @@ module ssc_blend (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic select_clk;
+
+  ssc_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (|select),
+    .test_enable (test_mode),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
     if (|select) begin
       select_data <= picked;
     end
@@ -74,7 +85,16 @@ module ssc_blend (
   logic signed [55:0] product_high;
   logic               multiply_valid;
 
-  always_ff @(posedge clk) begin
+  logic product_clk;
+
+  ssc_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (select_valid),
+    .test_enable (test_mode),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     if (select_valid) begin
       product_low <= $signed(select_data) * $signed({1'b0, select_weight[8:0]});
       product_high <= $signed(select_data) * $signed({1'b0, select_weight[16:9]});
@@ -94,7 +114,16 @@ module ssc_blend (
   assign high_term = {{2{product_high[55]}}, product_high, 9'd0};
   assign total = addend + low_term + high_term;
 
-  always_ff @(posedge clk) begin
+  logic ring_clk;
+
+  ssc_clock_gate u_ring_gate (
+    .clk         (clk),
+    .enable      (multiply_valid),
+    .test_enable (test_mode),
+    .gated_clk   (ring_clk)
+  );
+
+  always_ff @(posedge ring_clk) begin
     if (multiply_valid) begin
       ring <= {ring[4:0], total};
     end
@@ -154,7 +183,16 @@ module ssc_blend (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic state_clk;
+
+  ssc_clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (result_valid && !command),
+    .test_enable (test_mode),
+    .gated_clk   (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
     if (result_valid && !command) begin
       state_index <= 5'(result_index - 6'(COMMANDS));
       state_data <= result;
@@ -173,7 +211,17 @@ module ssc_blend (
   assign push = result_valid && command;
   assign pop = act_valid && act_ready;
 
-  always_ff @(posedge clk) begin
+  // One gate serves all twelve words, since each update writes each word once
+  logic fifo_clk;
+
+  ssc_clock_gate u_fifo_gate (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (test_mode),
+    .gated_clk   (fifo_clk)
+  );
+
+  always_ff @(posedge fifo_clk) begin
     if (push) begin
       fifo_word[result_index[3:0]] <= result;
     end

@@ -2,10 +2,13 @@
 // A header is taken from the refill FIFO into the header register and checked in the next cycle against the maps,
 // the slot valid and stale bits and the banks in use, and its effects land at the end of that cycle. An accepted
 // slot refill then sends its 84 payload words through the write-bus register whenever the sequencer grants the bus,
-// while a dropped packet is read up to its last word without touching the bus.
+// while a dropped packet is read up to its last word without touching the bus. The header, the
+// write-bus register and the slot and map state also run on clock gates that open only when
+// they can change.
 module ssc_packet_decoder (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        rd_valid,
   input  logic        rd_last,
   input  logic        rd_flush,
@@ -314,7 +317,16 @@ module ssc_packet_decoder (
   end
 
   // Header capture
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic header_clk;
+
+  ssc_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (state == WAIT_HEADER && take),
+    .test_enable (test_mode),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk or negedge rst_n) begin
     if (!rst_n) begin
       header_type <= '0;
       header_tile <= '0;
@@ -353,25 +365,51 @@ module ssc_packet_decoder (
   // Write bus register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      wr_en   <= '0;
-      wr_addr <= '0;
+      wr_en <= '0;
     end else begin
       wr_en <= '0;
       if (payload_take) begin
         wr_en[header_tile] <= 1'b1;
-        wr_addr            <= payload_addr;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic bus_clk;
+
+  ssc_clock_gate u_bus_gate (
+    .clk         (clk),
+    .enable      (payload_take),
+    .test_enable (test_mode),
+    .gated_clk   (bus_clk)
+  );
+
+  always_ff @(posedge bus_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_addr <= '0;
+    end else if (payload_take) begin
+      wr_addr <= payload_addr;
+    end
+  end
+
+  always_ff @(posedge bus_clk) begin
     if (payload_take) begin
       wr_data <= rd_data;
     end
   end
 
   // Slots, maps and map ready
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Their next state differs from the present one only while a header is checked or in the
+  // cycle after a refill's last word.
+  logic slot_clk;
+
+  ssc_clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (checking || refill_done),
+    .test_enable (test_mode),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid  <= '0;
       slot_stale  <= '0;

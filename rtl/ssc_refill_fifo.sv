@@ -1,5 +1,5 @@
 // Refill FIFO from fabric_clk into clk.
-// Eight words of data and last are held in plain flops written on fabric_clk and read through a mux on the clk side,
+// Eight words of data and last are held in flops written on fabric_clk, each word behind its own clock gate, and read through a mux on the clk side,
 // with Gray pointers crossing each way. The write side also tracks packet boundaries, so that after a compute reset
 // alone we can throw away the rest of a packet that the reset cut. A fabric reset reaches the read side as a level
 // (rd_flush) that blocks reads and clears the read side, which the decoder also uses to drop its packet state.
@@ -104,13 +104,28 @@ module ssc_refill_fifo (
   end
 
   // Storage
+  // Each word also has its own clock gate, open only in the cycle that writes it.
   logic [63:0] word_data [8];
   logic        word_last [8];
 
-  always_ff @(posedge fabric_clk) begin
-    if (push) begin
-      word_data[write_count[2:0]] <= refill_data;
-      word_last[write_count[2:0]] <= refill_last;
+  for (genvar w = 0; w < 8; w++) begin : g_word
+    logic word_write;
+    logic word_clk;
+
+    assign word_write = push && write_count[2:0] == 3'(w);
+
+    ssc_clock_gate u_word_gate (
+      .clk         (fabric_clk),
+      .enable      (word_write),
+      .test_enable (test_mode),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      if (word_write) begin
+        word_data[w] <= refill_data;
+        word_last[w] <= refill_last;
+      end
     end
   end
 

@@ -2,8 +2,9 @@
 // cycles, and each word meets the four operand entries broadcast for the same
 // step. The lanes multiply, the reduction adds the four products, and the
 // accumulator sums each window of 12 steps and hands the result to the top.
-// The datapath runs on a gated clock that is open only while an update is in
-// flight.
+// The feeder and the datapath run on a gated clock that is open only while an
+// update is in flight, and the refill write register on one that is open only
+// when the tile is written.
 module ssc_tile #(
   parameter int LANES = 4
 ) (
@@ -54,7 +55,16 @@ module ssc_tile #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic write_clk;
+
+  ssc_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (wr_en),
+    .test_enable (test_mode),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (wr_en) begin
       write_addr <= wr_addr;
       write_data <= wr_data;
@@ -65,7 +75,7 @@ module ssc_tile #(
   ssc_feeder #(
     .LANES (LANES)
   ) u_feeder (
-    .clk          (clk),
+    .clk          (gated_clk),
     .rst_n        (rst_n),
     .cmd_start    (cmd_start),
     .cfg_slot_map (cfg_slot_map),
@@ -89,9 +99,11 @@ module ssc_tile #(
     .read_data  (read_data)
   );
 
-  // Datapath clock
+  // Feeder and datapath clock
   // cmd_start joins busy so that the edge at the end of the start cycle is
-  // passed as well.
+  // passed as well. With busy and cmd_start low, no feeder register's next
+  // value differs from its present one, so the edges that the gate stops
+  // would change nothing.
   ssc_clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (busy | cmd_start),

@@ -83,6 +83,7 @@ module ssc_top (
   ssc_packet_decoder u_packet_decoder (
     .clk         (clk),
     .rst_n       (rst_sync_n),
+    .test_mode   (test_mode),
     .rd_valid    (rd_valid),
     .rd_last     (rd_last),
     .rd_flush    (rd_flush),
@@ -298,6 +299,7 @@ module ssc_top (
   ssc_blend u_blend (
     .clk         (clk),
     .rst_n       (rst_sync_n),
+    .test_mode   (test_mode),
     .res_valid   (res_valid[0]),
     .res_data    (res_data),
     .weight      (weight),

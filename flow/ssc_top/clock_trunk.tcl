@@ -203,16 +203,31 @@ foreach slice [lsort -integer [dict keys $slice_pins]] {
 }
 
 # Clock gates
-# A gate gets its own tap from the root of the register tree, and the tree
-# builder makes the tree behind it, so its registers can be balanced as one
-# branch. The gates hold the largest trees (960 operand registers each), so
-# they start higher up than the register taps.
+# A gate gets its own tap, and the tree builder makes the tree behind it, so
+# its registers can be balanced as one branch. A gate with at least
+# TOP_GATE_ROOT_SINKS registers (the operand buffers, 960 each) starts at the
+# root of the register tree, higher up than the register taps. Every other
+# gate hangs from the node of its own slice, beside the register tap there,
+# so that the many small gates at the spine's ends do not load the root with
+# long wires.
 set tree_root [$block findNet clk_tree_0_out]
 foreach iterm $gate_pins {
   set inst [$iterm getInst]
   lassign [trunk::center $inst] x y
+  set sinks 0
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      set sinks [expr {[llength [[$output getNet] getITerms]] - 1}]
+    }
+  }
+  if {$sinks >= $::env(TOP_GATE_ROOT_SINKS)} {
+    set feed $tree_root
+  } else {
+    set slice [expr {min($slices - 1, int($x / $slice_width))}]
+    set feed [lindex $level_nodes $slice 1]
+  }
   set name clk_gate_tap_[llength $trunk::leaf_nets]
-  set tap [trunk::buffer $name $tap_cell $x $spine_y $tree_root 0]
+  set tap [trunk::buffer $name $tap_cell $x $spine_y $feed 0]
   lappend trunk::trunk_insts [$block findInst $name]
   $iterm connect $tap
   foreach output [$inst getITerms] {
@@ -252,7 +267,24 @@ foreach iterm $fabric_sinks {
   $iterm connect $tap
 }
 lappend trunk::leaf_nets $tap
-utl::info FLW 944 [format "fabric_clk: %d registers, tap at %.0f %.0f um" [llength $fabric_sinks] $fabric_x $fabric_y]
+
+# The FIFO's word gates hang from the same tap, and the tree builder makes a
+# tree behind each of them as well.
+set fabric_gates 0
+foreach iterm $fabric_sinks {
+  set inst [$iterm getInst]
+  if {[get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] is_register_clock]} {
+    continue
+  }
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      lappend trunk::leaf_nets [$output getNet]
+      incr fabric_gates
+    }
+  }
+}
+utl::info FLW 944 [format "fabric_clk: %d sinks, %d of them clock gates, tap at %.0f %.0f um" \
+  [llength $fabric_sinks] $fabric_gates $fabric_x $fabric_y]
 
 # The trunks stay as built
 # Repair must not resize or rebuffer them, and the leaf nets go to the tree
