@@ -235,6 +235,7 @@ TILE_PLACED := $(TILE_RESULTS)/3_place.odb
 -include checks/layout.mk
 -include checks/views.mk
 -include checks/grades.mk
+-include checks/activity.mk
 
 # ---------------------------------------------------------------------------
 # Sign-off

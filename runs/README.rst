@@ -44,6 +44,9 @@ Run   Level     Stage reached        WNS     TNS     Hold    Overflow  DRC  Area
 021   all four  release 1.2, clean   +0.159  0.000   +0.023  0         0    as 020
                 make signoff, ECO
                 tops
+022   all four  power of release     n/a     n/a     n/a     n/a       n/a  as 021
+                1.2 by group, no
+                change
 ====  ========  ===================  ======  ======  ======  ========  ===  =============
 
 Corrections
