@@ -13,7 +13,7 @@ Sizes) was reviewed the same way and gave F1 to F5, and the 135 MHz grade
 given the requirements, the plan and the interface specification, and gave
 E1 to E9 before the ECO's sign-off. The clock gates of release 1.3 (plan, section
 Power) were reviewed in the same way and gave P1 to P5 before the RTL
-changed. Every finding is listed below with its
+changed. P6 came from the first sign-off of the gated design. Every finding is listed below with its
 fix. Later work that changes the architecture gets the same review.
 
 Tests are the testbench's case scripts of that name. Flow runs are named by
@@ -419,12 +419,26 @@ the step and the script that reports the figure.
        take phantom windows. A feeder flop without a reset would also stay
        frozen after a compute reset in mid-update.
      - serious
-     - The plan now says that ``res_valid`` stays in the accumulator on the
-       free-running clock, that the 342 gated edges end at ``s+341``, and
-       that every feeder register has an asynchronous reset.
+     - ``res_valid`` stays in the accumulator on the free-running clock, and
+       the 342 gated edges end at ``s+341``. The feeder went back to the
+       free-running clock after P6.
      - power gate checker (``res_valid`` high in exactly 28 single cycles an
-       update), ``resets`` and ``both_resets`` on the RTL and both grades'
-       netlists
+       update), ``compute_reset`` and ``both_resets`` on the RTL and both
+       grades' netlists
+   * - P6
+     - Found by sign-off's gate-level runs from a random start, not by the
+       review. A run whose reset synchronizer starts low sees no falling
+       ``rst_n``, so a register with an asynchronous reset is reset only at
+       a clock edge. Behind a gate that is closed in reset, the decoder's
+       slot and map state and the feeder kept their random start, and the
+       tiles fell out of step (``a_tiles_lockstep``) or an update started on
+       a map that was never written.
+     - serious
+     - The decoder's header, bus and slot gates are also open while ``rst_n``
+       is low. The feeder stays on the free-running clock, because the
+       tile's locked gate checker holds the datapath gate closed in reset.
+     - sign-off ``gatesim`` of both levels, every case from three random
+       starts and from all ones
    * - P2
      - In capture ``test_mode`` holds every gate open, so a stuck-at fault on
        a new gate's enable passes every scan pattern, while in function

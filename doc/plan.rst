@@ -284,7 +284,7 @@ Gated registers            Open while
 =========================  ====================================================================
 operand buffers            the buffer is the fill buffer and takes a sensor word or a state
 weight buffers             the buffer is the fill buffer and takes a weight word
-tile feeder and datapath   ``cmd_start``, and the tile is busy until its last window end
+tile datapath              ``cmd_start``, and the tile is busy until its last window end
 tile write register        ``wr_en``
 blend, FIFO and decoder    the group's own load enable (section Power, from release 1.3)
 =========================  ====================================================================
@@ -948,9 +948,9 @@ Power
 Release 1.2 spends 39.7 mW on the sustained workload at 115 MHz and 43.6 mW
 at 135 MHz (typical corner, 100 kHz and 117 kHz samples, run 021). The engine
 computes in 354 of the 1,150 cycles of a sample, yet most registers of the
-top's blend, refill FIFO and decoder, and each tile's refill write register
-and feeder, are clocked in every cycle and hold their value in nearly all of
-them. Release 1.3 puts those groups behind clock gates that open only when the
+top's blend, refill FIFO and decoder, and each tile's refill write register,
+are clocked in every cycle and hold their value in nearly all of them.
+Release 1.3 puts those groups behind clock gates that open only when the
 group loads. The function and the cycle timing stay as in release 1.2, and so
 do the outline, pins and bumps.
 
@@ -990,7 +990,7 @@ decoder slot, map and ready state     110    0.50      a header check or a refil
 ``u_blend.state_index``, data         25     0.10      30 cycles a sample
 decoder header                        24     0.10      once for each header
 tile ``write_data``, addr (each)      73     0.33      once for each word written to that tile
-tile feeder (each)                    45     0.20      342 cycles a sample (the update)
+tile feeder (each)                    45     0.20      342 cycles a sample (the update), not gated
 ====================================  =====  ========  ==========================================
 
 Gates and enables
@@ -1061,24 +1061,15 @@ is exactly the group's load condition, or a condition that includes it.
      - 73
      - ``wr_en``
      - the write register's own load enable
-   * - tile ``u_clock_gate``
-     - ``clk``
-     - 45 more
-     - ``busy`` or ``cmd_start``
-     - as in release 1.0 for the datapath. With both low, the feeder's next state equals its present state, because ``read_en`` is low, the tag pipeline is empty and the step counters have wrapped to zero
 
-The feeder joins the datapath's gate rather than getting one of its own. Its
-address register then takes a clock that is later than the SRAM's by the
-gate's delay, which costs the address path about 0.2 ns of its slack (5 ns at
-115 MHz, over 3 ns at 135 MHz), and ``busy`` now holds its own gate open. The
-gate passes the edge at the end of the start cycle because ``cmd_start`` is in
-the enable, and the edge that clears ``busy`` because ``busy`` is still high
-in that cycle. The tile's gate checker still counts 342 edges an update, at
-the ends of cycles ``s`` to ``s+341``. The last window's ``res_valid`` is high
-in ``s+342`` and must fall at the end of it, after the last gated edge, so
-``res_valid`` stays where it was, in the accumulator on the free-running
-clock. Every feeder register has an asynchronous reset, so a compute reset
-clears the feeder with its gate closed, as it clears the datapath's tags.
+The decoder's three gates are also open while ``rst_n`` is low. Their
+registers have an asynchronous reset, which acts in silicon whatever the
+clock does. A simulator applies it only when it sees ``rst_n`` fall or at a
+clock edge with ``rst_n`` low, and a run that starts with the reset
+synchronizer's output already low sees no fall. With the gates closed in
+reset, the slot and map state then kept its random start, and the first
+update could start on a map that was never written. The other gated groups
+either have no reset or are reloaded before they are read.
 
 Not gated:
 
@@ -1090,6 +1081,11 @@ Not gated:
   FIFO's pointers (about 150 flops, 0.5 mW in all). Most of them change in
   most cycles of an update or a refill, and a gate for each would cost about
   as much as it saved.
+* The tile's feeder (45 flops, 0.20 mW). Behind the datapath gate it would
+  save about 0.14 mW a tile, but its registers then see no clock edge in
+  reset, and the tile's gate checker holds that gate closed in reset.
+  A run that starts with the reset already low then left the feeder at its
+  random start and the tiles out of step.
 * The tile's lanes, reduction and accumulator, which are already gated, and
   the SRAM, whose Liberty gives no power for a clock edge with ``A_MEN`` low.
 
@@ -1105,8 +1101,8 @@ Timing of the enables
 A gate latches its enable while the clock is low and must have it before the
 rising edge at the gate, which comes earlier than at the registers behind it
 by the gate and its tree, about 0.4 ns at the top and 1 ns in a tile. Every
-enable but four comes from registers in the same unit through a few gates.
-The four, with what is left for them after the setup uncertainty and the
+enable but three comes from registers in the same unit through a few gates.
+The three, with what is left for them after the setup uncertainty and the
 gate's early clock:
 
 ==================================  =========================================  ========  ========
@@ -1115,8 +1111,6 @@ Enable                              From                                       1
 ``res_valid`` at the select gate    tile 0's result flag, about 2.3 mm west    3.1 ns    3.1 ns
                                     (the tile's output budget of 3.5 ns)
 ``wr_en`` at a tile's write gate    the tile port, input delay 3.0 ns          4.4 ns    3.1 ns
-``busy`` or ``cmd_start`` at a      the feeder's flop behind the same gate,    7.4 ns    6.1 ns
-tile's datapath gate                and the tile port
 ``refill_valid`` at a word gate     the pin, input delay 8.0 ns of 16 ns       7.1 ns    7.1 ns
 ==================================  =========================================  ========  ========
 
@@ -1161,13 +1155,12 @@ FIFO word gates                        1.0           top
 decoder header, bus and slot gates     0.8           top
 leaf buffers behind the top's gates    0.4           top
 tile write gate                        1.8           tiles
-feeder behind the datapath gate        0.8           tiles
-leaf buffers behind the tiles' gates   0.25          tiles
+leaf buffers behind the tiles' gates   0.15          tiles
 new gates and taps                     -0.1          both
 =====================================  ============  ========
 
-That is about 8.1 mW, or 31.6 mW in all at 115 MHz against the goal of
-33.7 mW, and about 9.5 mW, or 34.1 mW against 37.0 mW, at 135 MHz. The
+That is about 7.2 mW, or 32.5 mW in all at 115 MHz against the goal of
+33.7 mW, and about 8.5 mW, or 35.1 mW against 37.0 mW, at 135 MHz. The
 registers' clock power scales with the clock, while the SRAM and most of the
 datapath's logic scale with the work, so the saving is a little larger at
 135 MHz.

@@ -4,7 +4,7 @@
 // slot refill then sends its 84 payload words through the write-bus register whenever the sequencer grants the bus,
 // while a dropped packet is read up to its last word without touching the bus. The header, the
 // write-bus register and the slot and map state also run on clock gates that open only when
-// they can change.
+// they can change, and in reset.
 module ssc_packet_decoder (
   input  logic        clk,
   input  logic        rst_n,
@@ -317,11 +317,13 @@ module ssc_packet_decoder (
   end
 
   // Header capture
+  // The decoder's gates are also open while rst_n is low. Their registers have an asynchronous
+  // reset, and a simulator applies it at a clock edge unless it sees rst_n fall.
   logic header_clk;
 
   ssc_clock_gate u_header_gate (
     .clk         (clk),
-    .enable      (state == WAIT_HEADER && take),
+    .enable      ((state == WAIT_HEADER && take) || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (header_clk)
   );
@@ -378,7 +380,7 @@ module ssc_packet_decoder (
 
   ssc_clock_gate u_bus_gate (
     .clk         (clk),
-    .enable      (payload_take),
+    .enable      (payload_take || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (bus_clk)
   );
@@ -404,7 +406,7 @@ module ssc_packet_decoder (
 
   ssc_clock_gate u_slot_gate (
     .clk         (clk),
-    .enable      (checking || refill_done),
+    .enable      (checking || refill_done || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (slot_clk)
   );

@@ -2,9 +2,9 @@
 // cycles, and each word meets the four operand entries broadcast for the same
 // step. The lanes multiply, the reduction adds the four products, and the
 // accumulator sums each window of 12 steps and hands the result to the top.
-// The feeder and the datapath run on a gated clock that is open only while an
-// update is in flight, and the refill write register on one that is open only
-// when the tile is written.
+// The datapath runs on a gated clock that is open only while an update is in
+// flight, and the refill write register on one that is open only when the
+// tile is written.
 module ssc_tile #(
   parameter int LANES = 4
 ) (
@@ -75,7 +75,7 @@ module ssc_tile #(
   ssc_feeder #(
     .LANES (LANES)
   ) u_feeder (
-    .clk          (gated_clk),
+    .clk          (clk),
     .rst_n        (rst_n),
     .cmd_start    (cmd_start),
     .cfg_slot_map (cfg_slot_map),
@@ -99,11 +99,9 @@ module ssc_tile #(
     .read_data  (read_data)
   );
 
-  // Feeder and datapath clock
+  // Datapath clock
   // cmd_start joins busy so that the edge at the end of the start cycle is
-  // passed as well. With busy and cmd_start low, no feeder register's next
-  // value differs from its present one, so the edges that the gate stops
-  // would change nothing.
+  // passed as well.
   ssc_clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (busy | cmd_start),
