@@ -17,17 +17,22 @@ last=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1)
 [ "$last" = "BENCH PASS" ] || problems="$problems, no BENCH PASS"
 grep -q "^BENCH FAIL" "$log" && problems="$problems, BENCH FAIL"
 
-# Checkers: one state checker and one clock gate checker in each tile
+# Checkers: one state checker, one clock gate checker in each tile, and
+# the power gate checkers of the blend, the decoder, the FIFO and each tile
 [ "$(grep -c "^state check passed" "$log")" -eq 1 ] || problems="$problems, no state check pass line"
 for tile in 0 1 2 3 4 5; do
   count=$(grep -c "^clock gate check passed in .*\.u_tile$tile\.u_gate_checker:" "$log")
   [ "$count" -eq 1 ] || problems="$problems, no clock gate pass line for u_tile$tile"
 done
+for unit in u_blend u_packet_decoder u_refill_fifo u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5; do
+  count=$(grep -c "^power gate check passed in .*\.$unit\.u_power_gate_checker:" "$log")
+  [ "$count" -eq 1 ] || problems="$problems, no power gate pass line for $unit"
+done
 grep -q "check FAILED" "$log" && problems="$problems, a checker failed"
 
 if [ -n "$problems" ]; then
   echo "$name: FAIL${problems}"
-  grep -E "^(ERROR|state check|clock gate check)|rror" "$log" | head -12
+  grep -E "^(ERROR|state check|clock gate check|power gate check)|rror" "$log" | head -12
   exit 1
 fi
 echo "$name: $(grep "^state check passed" "$log" | sed 's/^state check passed: //')"

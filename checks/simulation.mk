@@ -85,24 +85,26 @@ own-checks: scan-shift-tile scan-shift-top four-state bound-checks
 
 # Bound checkers
 # The testbench runs every case on the RTL with checkers bound into the
-# design, which compare each state written back with the model's and count
-# the edges of every tile's datapath clock. The sign-off bench may not reach
-# inside the design, so these runs are the project's own.
+# design, which compare each state written back with the model's, count
+# the edges of every tile's datapath clock and hold every other clock gate
+# to the loads behind it. The sign-off bench may not reach inside the
+# design, so these runs are the project's own.
 BOUND_RTL ?= $(CHECK_RTL)
 BOUND_TB ?= tb/ssc_top_tb.sv
 BOUND_CASES_DIR ?= tests/cases
 BOUND_CASES ?=
 # The testbench runs at the grade's compute period.
 BOUND_PLUSARGS ?= +period_ns=$(COMPUTE_PERIOD)
-BOUND_CHECKERS := tb/bound/ssc_state_checker.sv tb/bound/ssc_gate_checker.sv
+BOUND_CHECKERS := tb/bound/ssc_state_checker.sv tb/bound/ssc_gate_checker.sv tb/bound/ssc_power_gate_checker.sv
+BOUND_BINDS := tb/bound/ssc_binds.sv tb/bound/ssc_power_binds.sv
 BOUND_MODELS := -v $(KIT_SRAM)/verilog/$(SRAM).v -v $(KIT_SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   tb/cells/sg13g2_slgcp_1.v
 
-.PHONY: bound-checks test-bound-checks
+.PHONY: bound-checks test-bound-checks test-power-gates
 
 # With no BOUND_CASES, every case script in BOUND_CASES_DIR runs. The state
 # checker finds a case's states beside its script.
-bound-checks: $(BOUND_RTL) $(BOUND_CHECKERS) tb/bound/ssc_binds.sv $(BOUND_TB) bench-cases
+bound-checks: $(BOUND_RTL) $(BOUND_CHECKERS) $(BOUND_BINDS) $(BOUND_TB) bench-cases
 	$(simulator_ready)
 	cases="$(BOUND_CASES)"; \
 	if [ -z "$$cases" ]; then cases=$$(cd $(BOUND_CASES_DIR) && ls *.txt | sed 's/\.txt$$//'); fi; \
@@ -113,7 +115,7 @@ bound-checks: $(BOUND_RTL) $(BOUND_CHECKERS) tb/bound/ssc_binds.sv $(BOUND_TB) b
 	  rm -rf $$folder; \
 	  mkdir -p $$folder; \
 	  printf '%s\n' +case=$$name $(BOUND_PLUSARGS) $(if $(filter tests/cases,$(BOUND_CASES_DIR)),,+states=$(BOUND_CASES_DIR)/$$name.states) \
-	    $(BOUND_CHECKERS) $(BOUND_MODELS) $(BOUND_RTL) $(BOUND_TB) tb/bound/ssc_binds.sv > $$folder/files.f; \
+	    $(BOUND_CHECKERS) $(BOUND_MODELS) $(BOUND_RTL) $(BOUND_TB) $(BOUND_BINDS) > $$folder/files.f; \
 	  status=0; \
 	  timeout 300 $(call simulate,ssc_top_tb,$$folder/files.f,$$folder) || status=$$?; \
 	  checks/bound_verdict.sh $$folder/sim.log $$status || failed=$$((failed + 1)); \
@@ -125,6 +127,12 @@ bound-checks: $(BOUND_RTL) $(BOUND_CHECKERS) tb/bound/ssc_binds.sv $(BOUND_TB) b
 # states, a tile clock gate held open and one closed too early.
 test-bound-checks: bench-cases
 	checks/bound_bad_inputs.sh $(SIM_OUT)/bound/bad "$(CHECK_RTL)"
+
+# Each power gate checker must refuse a gate that opens too often, a slot
+# gate that stops a refill's end and a datapath gate that closes on a
+# feeder that is not idle.
+test-power-gates: bench-cases
+	checks/power_gate_bad_inputs.sh $(SIM_OUT)/power_gates/bad "$(CHECK_RTL)"
 
 # Bad inputs that each check must refuse, made from the placed netlists and the RTL
 # The placed netlists are taken as they stand and not rebuilt, so that this
