@@ -105,8 +105,10 @@ module ssc_refill_fifo (
 
   // Storage
   // Each word also has its own clock gate, open only in the cycle that writes it.
-  logic [63:0] word_data [8];
-  logic        word_last [8];
+  // Packed, so that the words on their eight gated clocks stay plain flops
+  // and are never taken for a memory.
+  logic [7:0][63:0] word_data;
+  logic [7:0]       word_last;
 
   for (genvar w = 0; w < 8; w++) begin : g_word
     logic word_write;
