@@ -268,10 +268,12 @@ clean-tile:
 # (or, once they exist, final) layouts.
 
 # Arguments: LEFs, DEF, PNG, width in pixels, clock ports whose trees are
-# drawn in colour, and instance patterns drawn on top with their nets.
+# drawn in colour, instance patterns drawn on top with their nets, 1 to
+# draw the branches behind clock gates in a colour of their own, and 0 to
+# leave the logic cells out.
 PICTURE_LEFS := $(TECH_LEF) $(CELL_LEF) $(KIT_SRAM)/lef/$(SRAM).lef
 picture = QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(1)" PICTURE_DEF=$(2) PICTURE_PNG=$(3) \
-  PICTURE_WIDTH=$(4) PICTURE_CLOCKS="$(5)" PICTURE_MARK="$(6)" \
+  PICTURE_WIDTH=$(4) PICTURE_CLOCKS="$(5)" PICTURE_MARK="$(6)" PICTURE_GATED=$(or $(7),0) PICTURE_CELLS=$(or $(8),1) \
   openroad -no_splash -exit flow/picture.tcl > $(3).log 2>&1
 
 .PHONY: pictures pictures-placed
@@ -288,7 +290,7 @@ pictures-placed: $(TILE)/placed.def $(TOP)/placed.def
 .PHONY: pictures-tile
 pictures-tile: $(TILE)/final/ssc_tile.def
 	mkdir -p runs/pictures
-	$(call picture,$(PICTURE_LEFS),$<,runs/pictures/ssc_tile_final.png,600,clk,clkbuf_* u_clock_gate.*)
+	$(call picture,$(PICTURE_LEFS),$<,runs/pictures/ssc_tile_final$(VARIANT).png,600,clk,u_clock_gate.* u_write_gate.*,1)
 	rm -f runs/pictures/ssc_tile_final.png.log
 
 # ---------------------------------------------------------------------------

@@ -346,7 +346,8 @@ the step and the script that reports the figure.
        and only different flags when error clears load the free bit too. A
        decoder whose in-use check reads the bank after any header gives a
        counterexample.
-     - ``make eco-formal`` and ``make test-eco-formal``, in CI
+     - ``make bank-formal`` and ``make test-bank-formal`` (named ``eco-formal``
+       in release 1.2), in CI
    * - E3
      - Taking out every filler could make the frozen placement check count
        thousands of removed cells, and the repair's legalization could move
@@ -410,7 +411,8 @@ the step and the script that reports the figure.
      - ``make handoff`` builds every view from the ECO's top. The
        integration notes say what changes for the chip. The abstract is
        held equal to the released one.
-     - ``check-eco-abstract`` and the view check, run 020
+     - ``check-eco-abstract`` and the view check, run 020. Since release 1.3,
+       ``check-released-views``
    * - P1
      - The plan moved every feeder flop behind the datapath gate, whose last
        edge ends ``s+341``. The last window's ``res_valid`` is high in

@@ -748,7 +748,9 @@ Plan of fixes
   integration notes list what differs (section Speed grades).
 
 The 115 MHz grade keeps its lead of 0.1 ns and its repair of the control
-nets, so that ``make`` rebuilds release 1.0's layouts.
+nets, as in release 1.0. Since release 1.3 both grades' tiles keep release
+1.0's 147 rows (``TILE_ROWS``), because the clock gates' enables would have
+given the 115 MHz tile one row more from its area.
 
 Error-mask ECO
 --------------
@@ -758,7 +760,9 @@ Errors). Chip integration has built its floorplan on the outline, pins and
 bumps of releases 1.0 and 1.1, and the change sits in the top's packet
 decoder alone, so it is made as a functional ECO on the routed, signed-off
 top of each grade. The tile is not touched, and the ECO's top is built on
-the released tile views.
+the released tile views. Release 1.3 has the change in its RTL, so the ECO's
+patches and make rules (``make eco-sources``, ``make final-eco``) stand at
+release 1.2's commit ``dcff23b`` only.
 
 The change
 ~~~~~~~~~~

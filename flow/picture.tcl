@@ -56,12 +56,15 @@ proc draw {} {
   # At the width of a README picture the viewer leaves out every cell
   # narrower than a few pixels, so the logic cells are highlighted instead,
   # which draws them at any size. Their own outlines would only add noise.
+  # With PICTURE_CELLS at 0 the logic cells are left out, so that the clock
+  # branches stand out.
   gui::set_display_controls "Instances/StdCells/*" visible false
+  set cells [expr {![info exists ::env(PICTURE_CELLS)] || $::env(PICTURE_CELLS)}]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
       gui::highlight_inst [$inst getName] 7
-    } elseif {[$master isCore] && ![$master isFiller] && [$master getType] ne "CORE_ANTENNACELL"} {
+    } elseif {$cells && [$master isCore] && ![$master isFiller] && [$master getType] ne "CORE_ANTENNACELL"} {
       gui::highlight_inst [$inst getName] 5
     }
   }
@@ -90,6 +93,32 @@ proc draw {} {
     gui::selection_add_net $name
   }
 
+  # Clock branches behind clock gates in magenta, when asked for
+  set gated_nets [dict create]
+  if {[info exists ::env(PICTURE_GATED)] && $::env(PICTURE_GATED)} {
+    set gates 0
+    foreach inst [$block getInsts] {
+      if {![string match *lgcp* [[$inst getMaster] getName]]} {
+        continue
+      }
+      incr gates
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          foreach net [clock_nets [[$iterm getNet] getName]] {
+            dict set gated_nets [$net getName] 1
+          }
+        }
+      }
+    }
+    if {$gates == 0} {
+      utl::error FLW 993 "no clock gate to draw"
+    }
+    foreach name [dict keys $gated_nets] {
+      gui::highlight_net $name 3
+    }
+    puts "$gates clock gates: [dict size $gated_nets] nets in colour"
+  }
+
   # Other clock nets in red, cyan and magenta, beneath the cells
   set colours {4 2 3}
   if {[llength $::env(PICTURE_CLOCKS)] > [llength $colours]} {
@@ -101,7 +130,7 @@ proc draw {} {
     }
     set count 0
     foreach net [clock_nets $port] {
-      if {![dict exists $marked_nets [$net getName]]} {
+      if {![dict exists $marked_nets [$net getName]] && ![dict exists $gated_nets [$net getName]]} {
         gui::highlight_net [$net getName] $group
         incr count
       }

@@ -52,11 +52,10 @@ export TILE_MARGIN_SITES = 10
 export TILE_MARGIN_ROWS = 1
 export TILE_SRAM_HALO = 10
 
-# The 135 MHz grade keeps release 1.0's outline, whose core has 147 rows,
-# although its faster synthesis alone would give it one row more.
-ifeq ($(SSC_GRADE),135)
+# Both grades keep release 1.0's outline, whose core has 147 rows. The
+# 135 MHz grade's faster synthesis, and since release 1.3 the clock gates'
+# enables in either grade, would give one row more from the area alone.
 export TILE_ROWS = 147
-endif
 
 # Scan swap
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl

@@ -146,70 +146,78 @@ dict for {tap sinks} $taps {
 # takes the size from TOP_PAD_BUFFERS that lands its branch nearest the
 # latest one, and a branch stops once the gap is under half the smallest pad
 # seen so far.
-set pad_cells $::env(TOP_PAD_BUFFERS)
-estimate_parasitics -placement
-set start [balance::measure $taps $insertion]
-set target [tcl::mathfunc::max {*}[dict values $start]]
-set pads 0
-set smallest 0.05
-dict for {tap sinks} $taps {
-  set branch [dict create $tap $sinks]
-  set tap_inst [[[$block findNet $tap] getFirstOutput] getInst]
-  set tap_input [get_pins [$tap_inst getName]/A]
-  set location [lmap value [balance::center $tap_inst] {format %.2f $value}]
-  dict set added $tap 0
-  for {set round 0} {$round < 40} {incr round} {
-    set before [dict get [balance::measure $branch $insertion] $tap]
-    if {$target - $before < 0.5 * $smallest} {
-      break
+proc balance::even {taps insertion} {
+  set block [ord::get_db_block]
+  set pad_cells $::env(TOP_PAD_BUFFERS)
+  estimate_parasitics -placement
+  set start [balance::measure $taps $insertion]
+  set target [tcl::mathfunc::max {*}[dict values $start]]
+  set pads 0
+  set smallest 0.05
+  set added [dict create]
+  dict for {tap sinks} $taps {
+    set branch [dict create $tap $sinks]
+    set tap_inst [[[$block findNet $tap] getFirstOutput] getInst]
+    set tap_input [get_pins [$tap_inst getName]/A]
+    set location [lmap value [balance::center $tap_inst] {format %.2f $value}]
+    dict set added $tap 0
+    for {set round 0} {$round < 40} {incr round} {
+      set before [dict get [balance::measure $branch $insertion] $tap]
+      if {$target - $before < 0.5 * $smallest} {
+        break
+      }
+      set feed [get_nets -of_objects $tap_input]
+      unset_dont_touch $feed
+      unset_dont_touch [get_cells [$tap_inst getName]]
+      set pad [insert_buffer -load_pins $tap_input -buffer_cell [lindex $pad_cells 0] \
+        -location $location -buffer_name ${tap}_pad -net_name ${tap}_pad]
+      set_dont_touch $feed
+      set_dont_touch [get_cells [$tap_inst getName]]
+      estimate_parasitics -placement
+      set best ""
+      foreach cell $pad_cells {
+        replace_cell $pad [get_lib_cells */$cell]
+        set after [dict get [balance::measure $branch $insertion] $tap]
+        if {$after > $before} {
+          set smallest [expr {min($smallest, $after - $before)}]
+        }
+        if {$best eq "" || abs($target - $after) < abs($target - [lindex $best 1])} {
+          set best [list $cell $after]
+        }
+      }
+      replace_cell $pad [get_lib_cells */[lindex $best 0]]
+      set_dont_touch $pad
+      set_dont_touch [get_nets -of_objects $tap_input]
+      incr pads
+      dict incr added $tap
     }
-    set feed [get_nets -of_objects $tap_input]
-    unset_dont_touch $feed
-    unset_dont_touch [get_cells [$tap_inst getName]]
-    set pad [insert_buffer -load_pins $tap_input -buffer_cell [lindex $pad_cells 0] \
-      -location $location -buffer_name ${tap}_pad -net_name ${tap}_pad]
-    set_dont_touch $feed
-    set_dont_touch [get_cells [$tap_inst getName]]
-    estimate_parasitics -placement
+  }
+
+  # Tap sizes
+  # A pad moves a branch by 70 to 100 ps. Last, each tap takes the size from
+  # TOP_PAD_BUFFERS that lands its branch nearest the target, which closes
+  # most of what the pads leave.
+  dict for {tap sinks} $taps {
+    set branch [dict create $tap $sinks]
+    set tap_cell [get_cells [[[[$block findNet $tap] getFirstOutput] getInst] getName]]
+    unset_dont_touch $tap_cell
     set best ""
     foreach cell $pad_cells {
-      replace_cell $pad [get_lib_cells */$cell]
+      replace_cell $tap_cell [get_lib_cells */$cell]
       set after [dict get [balance::measure $branch $insertion] $tap]
-      if {$after > $before} {
-        set smallest [expr {min($smallest, $after - $before)}]
-      }
       if {$best eq "" || abs($target - $after) < abs($target - [lindex $best 1])} {
         set best [list $cell $after]
       }
     }
-    replace_cell $pad [get_lib_cells */[lindex $best 0]]
-    set_dont_touch $pad
-    set_dont_touch [get_nets -of_objects $tap_input]
-    incr pads
-    dict incr added $tap
+    replace_cell $tap_cell [get_lib_cells */[lindex $best 0]]
+    set_dont_touch $tap_cell
   }
+  return [list $start $target $added $pads]
 }
-utl::info FLW 947 "$pads pad buffers ahead of the taps of clk"
 
-# Tap sizes
-# A pad moves a branch by 70 to 100 ps. Last, each tap takes the size from
-# TOP_PAD_BUFFERS that lands its branch nearest the target, which closes
-# most of what the pads leave.
-dict for {tap sinks} $taps {
-  set branch [dict create $tap $sinks]
-  set tap_cell [get_cells [[[[$block findNet $tap] getFirstOutput] getInst] getName]]
-  unset_dont_touch $tap_cell
-  set best ""
-  foreach cell $pad_cells {
-    replace_cell $tap_cell [get_lib_cells */$cell]
-    set after [dict get [balance::measure $branch $insertion] $tap]
-    if {$best eq "" || abs($target - $after) < abs($target - [lindex $best 1])} {
-      set best [list $cell $after]
-    }
-  }
-  replace_cell $tap_cell [get_lib_cells */[lindex $best 0]]
-  set_dont_touch $tap_cell
-}
+set pad_cells $::env(TOP_PAD_BUFFERS)
+lassign [balance::even $taps $insertion] start target added pads
+utl::info FLW 947 "$pads pad buffers ahead of the taps of clk"
 
 # Tile taps, finer
 # A pad and a tap of the sizes above still leave a tile's branch up to 70 ps
@@ -275,3 +283,38 @@ puts $report [format "top registers from %.3f to %.3f ns, spread %.3f ns" \
   [tcl::mathfunc::min {*}$earliest] [tcl::mathfunc::max {*}$latest] $spread]
 close $report
 utl::info FLW 948 [format "top registers of clk within %.3f ns at the slow corner, latest branch %.3f ns" $spread $target]
+
+# Taps of fabric_clk
+# The FIFO's word gates have a tap of their own beside the registers' tap.
+# The registers' branch is padded to the gated one, so that the port
+# registers of the refill stream stay within the port skew.
+set fabric_taps [dict create]
+foreach name {fabric_clk_tap_out fabric_clk_gate_tap_out} {
+  if {[$block findNet $name] ne "NULL"} {
+    dict set fabric_taps $name {}
+  }
+}
+foreach pin [all_registers -clock_pins -clock [get_clocks fabric_clk]] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set tap [balance::tap_of $iterm $fabric_taps]
+  if {$tap ne ""} {
+    dict lappend fabric_taps $tap $iterm
+  }
+}
+dict for {tap sinks} $fabric_taps {
+  if {![llength $sinks]} {
+    dict unset fabric_taps $tap
+  }
+}
+if {[dict size $fabric_taps] > 1} {
+  lassign [balance::even $fabric_taps $insertion] fabric_start fabric_target fabric_added fabric_pads
+  set fabric_means [balance::measure $fabric_taps $insertion]
+  set report [open $::env(REPORTS_DIR)/4_clock_balance.rpt a]
+  dict for {tap sinks} $fabric_taps {
+    set times [lmap iterm $sinks {balance::sink_arrival $iterm $insertion}]
+    puts $report [format "%-36s %6d %8.3f %8.3f %8.3f %8.3f %5d" $tap [llength $sinks] [dict get $fabric_start $tap] \
+      [dict get $fabric_means $tap] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [dict get $fabric_added $tap]]
+  }
+  close $report
+  utl::info FLW 949 [format "%d pad buffers ahead of the taps of fabric_clk, latest branch %.3f ns" $fabric_pads $fabric_target]
+}

@@ -261,27 +261,38 @@ set fabric_y [expr {$sum_y / [llength $fabric_sinks]}]
 set north_y [expr {[lindex [trunk::center [lindex [$fabric_pin getBPins] 0]] 1] - 6.0}]
 set net [trunk::buffer fabric_clk_trunk_root $trunk_cell $channel_x $north_y $fabric_net]
 set net [trunk::line fabric_clk_trunk_channel $trunk_cell [list $channel_x $north_y] [list $channel_x [expr {$spine_top - 8.0}]] $step $net]
-set tap [trunk::buffer fabric_clk_tap $tap_cell $fabric_x $fabric_y $net 0]
-lappend trunk::trunk_insts [$block findInst fabric_clk_tap]
-foreach iterm $fabric_sinks {
-  $iterm connect $tap
-}
-lappend trunk::leaf_nets $tap
-
-# The FIFO's word gates hang from the same tap, and the tree builder makes a
-# tree behind each of them as well.
-set fabric_gates 0
+# The registers and the FIFO's word gates get a tap each, so that
+# balance_tree.tcl can pad the registers' branch to the gated one, and the
+# tree builder makes a tree behind each gate as well.
+set fabric_registers {}
+set fabric_gate_pins {}
 foreach iterm $fabric_sinks {
   set inst [$iterm getInst]
   if {[get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] is_register_clock]} {
-    continue
+    lappend fabric_registers $iterm
+  } else {
+    lappend fabric_gate_pins $iterm
   }
-  foreach output [$inst getITerms] {
-    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-      lappend trunk::leaf_nets [$output getNet]
-      incr fabric_gates
+}
+set tap [trunk::buffer fabric_clk_tap $tap_cell $fabric_x $fabric_y $net 0]
+lappend trunk::trunk_insts [$block findInst fabric_clk_tap]
+foreach iterm $fabric_registers {
+  $iterm connect $tap
+}
+lappend trunk::leaf_nets $tap
+set fabric_gates [llength $fabric_gate_pins]
+if {$fabric_gates > 0} {
+  set gate_tap [trunk::buffer fabric_clk_gate_tap $tap_cell $fabric_x $fabric_y $net 0]
+  lappend trunk::trunk_insts [$block findInst fabric_clk_gate_tap]
+  foreach iterm $fabric_gate_pins {
+    $iterm connect $gate_tap
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend trunk::leaf_nets [$output getNet]
+      }
     }
   }
+  lappend trunk::leaf_nets $gate_tap
 }
 utl::info FLW 944 [format "fabric_clk: %d sinks, %d of them clock gates, tap at %.0f %.0f um" \
   [llength $fabric_sinks] $fabric_gates $fabric_x $fabric_y]

@@ -217,13 +217,16 @@ signoff-top: final-tile bench-cases
 
 # Final layout picture
 # The clock trunks are marked, and in the 135 MHz grade also the buffer
-# chains of the control nets.
+# chains of the control nets. The branches behind the clock gates are drawn
+# in a colour of their own, and a second picture leaves out the logic cells
+# to show the clock trees alone.
 PICTURE_TOP_MARK := clk_* fabric_clk_* $(if $(filter 135,$(GRADE)),control_*)
 .PHONY: pictures-top
 pictures-top:
 	$(MAKE) --no-print-directory final-top TILE_VIEWS=final
 	mkdir -p runs/pictures
-	$(call picture,$(PICTURE_LEFS) $(TILE)/abstract/ssc_tile.lef,$(TOP)/final/ssc_top.def,runs/pictures/ssc_top_final$(VARIANT).png,800,clk fabric_clk,$(PICTURE_TOP_MARK))
+	$(call picture,$(PICTURE_LEFS) $(TILE)/abstract/ssc_tile.lef,$(TOP)/final/ssc_top.def,runs/pictures/ssc_top_final$(VARIANT).png,800,clk fabric_clk,$(PICTURE_TOP_MARK),1)
+	$(call picture,$(PICTURE_LEFS) $(TILE)/abstract/ssc_tile.lef,$(TOP)/final/ssc_top.def,runs/pictures/ssc_top_clocks$(VARIANT).png,800,clk fabric_clk,$(PICTURE_TOP_MARK),1,0)
 	rm -f runs/pictures/*.log
 
 # Worst paths by class
