@@ -60,13 +60,12 @@ export IO_PLACER_H = $(TOP_PIN_LAYERS_H)
 export IO_PLACER_V = $(TOP_PIN_LAYERS_V)
 export PLACE_PINS_ARGS = -corner_avoidance 0 -min_distance 1 -min_distance_in_tracks
 
-# The 135 MHz grade puts every pin where release 1.0 has it, from the pin
-# list that flow/released_pins.tcl wrote from 1.0's final layout, since the
-# pin placer follows the cells and would move them.
-ifeq ($(SSC_GRADE),135)
+# Both grades put every pin where release 1.0 has it, from the pin list
+# that flow/released_pins.tcl wrote from 1.0's final layout, since the pin
+# placer follows the cells and would move them. pins.tcl placed release
+# 1.0's pins, and the 135 MHz grade has taken the list since release 1.1.
 export IO_CONSTRAINTS = $(TOP_FLOW)/pins_released.tcl
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins_released.tcl
-endif
 
 # Power grid
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl

@@ -221,12 +221,15 @@ signoff-top: final-tile bench-cases
 # in a colour of their own, and a second picture leaves out the logic cells
 # to show the clock trees alone.
 PICTURE_TOP_MARK := clk_* fabric_clk_* $(if $(filter 135,$(GRADE)),control_*)
+# Pictures of earlier releases keep their names, so the release notes can
+# show each release's layout.
+PICTURE_RELEASE := 1_3
 .PHONY: pictures-top
 pictures-top:
 	$(MAKE) --no-print-directory final-top TILE_VIEWS=final
 	mkdir -p runs/pictures
-	$(call picture,$(PICTURE_LEFS) $(TILE)/abstract/ssc_tile.lef,$(TOP)/final/ssc_top.def,runs/pictures/ssc_top_final$(VARIANT).png,800,clk fabric_clk,$(PICTURE_TOP_MARK),1)
-	$(call picture,$(PICTURE_LEFS) $(TILE)/abstract/ssc_tile.lef,$(TOP)/final/ssc_top.def,runs/pictures/ssc_top_clocks$(VARIANT).png,800,clk fabric_clk,$(PICTURE_TOP_MARK),1,0)
+	$(call picture,$(PICTURE_LEFS) $(TILE)/abstract/ssc_tile.lef,$(TOP)/final/ssc_top.def,runs/pictures/ssc_top_$(PICTURE_RELEASE)$(VARIANT).png,800,clk fabric_clk,$(PICTURE_TOP_MARK),1)
+	$(call picture,$(PICTURE_LEFS) $(TILE)/abstract/ssc_tile.lef,$(TOP)/final/ssc_top.def,runs/pictures/ssc_top_clocks_$(PICTURE_RELEASE)$(VARIANT).png,800,clk fabric_clk,$(PICTURE_TOP_MARK),1,0)
 	rm -f runs/pictures/*.log
 
 # Worst paths by class
