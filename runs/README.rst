@@ -47,6 +47,11 @@ Run   Level     Stage reached        WNS     TNS     Hold    Overflow  DRC  Area
 022   all four  power of release     n/a     n/a     n/a     n/a       n/a  as 021
                 1.2 by group, no
                 change
+023   all four  clock gating,        +0.149  0.000   +0.059  0         0    440,921 logic top,
+                signed off at both                                          140,043 tile
+                grades
+024   all four  release 1.3, clean   +0.149  0.000   +0.059  0         0    as 023
+                make signoff
 ====  ========  ===================  ======  ======  ======  ========  ===  =============
 
 Corrections
