@@ -157,10 +157,9 @@ check-bumps`` fails when the two disagree.
 ==============================  =====================  ==============  ====
 Figure                          Limit                  Measured        Run
 ==============================  =====================  ==============  ====
-Static IR drop, tile            1.0%                   0.024%          011
-Static IR drop, top             2.0%                   0.109%          012
-                                                       (1.31 mV)
-Power, sustained workload,      none                   39.6 mW         012
+Static IR drop, tile            1.0%                   0.024%          024
+Static IR drop, top             2.0%                   0.090%          024
+Power, sustained workload,      goal 33.7 mW           29.35 mW        024
 typical corner (1.20 V, 25 C)
 ==============================  =====================  ==============  ====
 
@@ -168,8 +167,10 @@ The IR-drop limit of 3% per rail is shared as 1.0% inside a tile and 2.0% at
 the top, because a tile cell sees both drops. Both drops are estimates. The
 tile's analysis sees the SRAM only as its abstract, and the top's sees the
 tiles as theirs. The power is an estimate as well, because it was taken at the
-typical corner only, with each tile counted at the 4.447 mW of its own run
-(26.7 mW for the six).
+typical corner only, with each tile counted at the 3.769 mW of its own run
+(22.6 mW for the six). The figures are those of the 115 MHz grade of
+release 1.3, and section Speed grades and the release sections give the
+others.
 
 Layers over the block
 ---------------------
@@ -411,7 +412,9 @@ places and the same bump array, and the port budgets, the cycle counts
 (112 cycles of latency, at most 1,150 cycles of occupancy) and the resets'
 minimum lengths are the same. ``make GRADE=135 handoff`` writes the faster
 grade's views into ``build/grade135/handoff``. What differs is below, from
-the sign-off runs and the flat timing check of each grade (runs 014 to 018).
+the sign-off runs and the flat timing check of each grade of releases 1.0
+and 1.1 (runs 014 to 018). Section Release 1.3 gives both grades' figures
+of the gated layouts.
 
 =============================  ======================  ======================
 Figure                         115 MHz                 135 MHz
@@ -461,8 +464,9 @@ removed 15 or 16, and it is not a metal-only change:
 * The top's GDS changes on every layer, the base layers included. The chip
   must take the new ``ssc_top.gds`` on all masks and run its DRC and LVS
   again.
-* The top's abstract is unchanged. ``make check-eco-abstract`` holds the
-  ECO top's LEF equal to one written from the released top in size and in
+* The top's abstract is unchanged. ``make check-eco-abstract`` (at release
+  1.2's commit) holds the ECO top's LEF equal to one written from the
+  released top in size and in
   every pin's name, direction, layer and shape, and the pin table and the
   bump array are those of release 1.0. A chip floorplan built on release
   1.0 or 1.1 stays valid.
@@ -476,9 +480,10 @@ removed 15 or 16, and it is not a metal-only change:
   unchanged, so scan patterns need only be generated again for the new
   netlist's logic.
 
-``make handoff`` and ``make GRADE=135 handoff`` write the views of the ECO's
-top. ``TOP_SHIPPED=released`` on any target selects the released top of the
-grade instead.
+At release 1.2's commit, ``make handoff`` and ``make GRADE=135 handoff``
+write the views of the ECO's top, and ``TOP_SHIPPED=released`` selects the
+released top of the grade instead. From release 1.3 the change is in the
+RTL, and ``make handoff`` writes the views of the new layouts.
 
 The figures below are from the sign-off runs and the flat timing check of
 the ECO's tops (run 020). Setup is at the slow corner and hold at the fast
@@ -495,6 +500,63 @@ hold, top / flat                +0.099 / +0.023 ns     +0.046 / +0.041 ns
 power, sustained workload       39.7 mW at 100 kHz     43.6 mW at 117 kHz
 IR drop, top                    0.109%                 0.123%
 ==============================  =====================  =====================
+
+Release 1.3: clock gating
+-------------------------
+
+Release 1.3 puts most of the top's registers and each tile's refill write
+register behind clock gates (plan, section Power). The interface, the cycle
+timing, the outline, the pins, the pin order and the bump array are those of
+release 1.2, so a chip floorplan built on release 1.0, 1.1 or 1.2 stays
+valid. What changes for the chip:
+
+* Both levels are new layouts in both grades. The chip takes the new
+  ``ssc_top.gds`` and ``ssc_tile.gds`` on every layer and runs its DRC and
+  LVS again.
+* The abstracts are those of release 1.2. ``make check-released-views``
+  holds both levels' LEFs equal to release 1.2's in size and in every pin's
+  name, direction, layer and shape (``checks/released/``).
+* The netlists, SPEF, Liberty models and SDC files are new, written from the
+  new layouts in the same way as before, and the models' arcs differ from
+  release 1.2's (figures below).
+* ``fabric_clk`` reaches its registers later than before, because the FIFO's
+  word gates and their trees set the latest branch and the write side's
+  other registers are padded to it. The chip must balance its
+  ``fabric_clk`` tree against the new insertion.
+* The scan chains keep their clocks and order by placement, but their
+  lengths and members follow the new layout, so scan patterns must be
+  generated again. In capture ``test_mode`` holds every gate open, so the
+  patterns do not observe the gates' enables.
+* The power on the sustained workload falls by about a quarter, and the IR
+  drop with it.
+
+The figures below are from the sign-off runs and the flat timing check of
+release 1.3 (runs 023 and 024), with release 1.2's in parentheses. Setup is
+at the slow corner and hold at the fast corner. The clock-to-output figures
+are the routed top's own, at an input slew of 0.15 ns and a load of 10 fF,
+without derate.
+
+==============================  =========================  =========================
+Figure                          115 MHz                    135 MHz
+==============================  =========================  =========================
+setup, top / flat               +1.022 / +1.029 ns         +0.243 / +0.149 ns
+hold, top / flat                +0.082 / +0.066 ns         +0.071 / +0.059 ns
+``clk`` insertion, slow         2.660 ns (2.366)           2.729 ns (2.421)
+``clk`` insertion, fast         1.157 ns (1.038)           1.201 ns (1.075)
+``clk`` skew, every sink        0.257 ns slow (0.205)      0.382 ns slow (0.269)
+``fabric_clk`` insertion, slow  1.373 ns (0.965)           1.709 ns (0.953)
+``fabric_clk`` insertion, fast  0.611 ns (0.433)           0.746 ns (0.434)
+``fabric_clk`` skew             0.217 ns slow              0.283 ns slow
+``act_valid`` after ``clk``,    4.191 / 1.673 ns           4.263 / 1.709 ns
+slow / fast                     (3.386 / 1.440)            (3.524 / 1.512)
+``refill_ready`` after          3.714 / 1.432 ns           3.834 / 1.503 ns
+``fabric_clk``, slow / fast     (3.123 / 1.204)            (2.369 / 0.973)
+power, sustained workload       29.35 mW at 100 kHz        32.90 mW at 117 kHz
+                                (39.66)                    (43.62)
+power of one tile               3.769 mW (4.447)           4.179 mW (4.817)
+IR drop, tile / top             0.024% / 0.090%            0.025% / 0.106%
+==============================  =========================  =========================
+
 
 Not checked
 -----------

@@ -1138,9 +1138,11 @@ pads every branch to the latest one, as before. Below a closed gate the whole
 branch stops, so the saving covers the branch's buffers as well as its
 registers.
 
-``fabric_clk`` keeps its line down the refill channel to one tap at the FIFO's
-write side. The eight word gates hang from that tap, each with a small tree of
-its own. Inside a tile, the tree builder makes one tree from the clock pin
+``fabric_clk`` keeps its line down the refill channel to the FIFO's write
+side, where it now ends in two taps side by side, one for the write side's
+registers and one for the eight word gates, each gate with a small tree of
+its own. The balancing step pads the registers' tap to the gated branch, so
+that the refill stream's port registers stay within the port skew of 0.5 ns. Inside a tile, the tree builder makes one tree from the clock pin
 with the two gates as branches, as it did with one.
 
 Estimated saving
@@ -1168,3 +1170,8 @@ That is about 7.2 mW, or 32.5 mW in all at 115 MHz against the goal of
 registers' clock power scales with the clock, while the SRAM and most of the
 datapath's logic scale with the work, so the saving is a little larger at
 135 MHz.
+
+Run 023 measured 29.35 mW at 115 MHz and 32.90 mW at 135 MHz, a saving of
+10.3 and 10.7 mW. The estimate counted only the leaf buffers behind each
+gate, while the whole branch below a closed gate stops, and the top's clock
+tree alone fell by 1.6 mW.

@@ -1,6 +1,144 @@
 Bellingham-SSC releases
 =======================
 
+Release 1.3
+-----------
+
+Release 1.3 recovers power on the sustained workload at both speed grades.
+Most registers of the top's blend, refill FIFO and packet decoder, and each
+tile's refill write register, now run on clock gates that open only when
+the register group loads (plan, section Power). The function, the cycle
+timing, the outline, the pins and the bump array are those of release 1.2,
+and the masked error clear of release 1.2 is now part of the RTL. Both
+levels of both grades are new layouts, built from synthesis. Both grades
+pass their whole sign-off at both levels with the release bars and the
+power goals, and the project's own checks pass. The release run, run 024,
+rebuilt both grades from a clean checkout of commit ``f7060ab``.
+
+.. image:: ../runs/pictures/ssc_top_clocks_1_3.png
+   :width: 600
+
+The 115 MHz top of release 1.3 without its logic cells. The branches of
+``clk`` behind clock gates are magenta, the free-running branches red,
+``fabric_clk`` cyan, and the trunks and taps yellow. The operand buffers at
+the spine's west end and the blend at its east end sit almost wholly behind
+gates.
+
+What is new
+~~~~~~~~~~~
+
+* 22 new clock gates, each an ``ssc_clock_gate`` with ``test_mode`` on its
+  test enable: five in the blend (select, products, ring, states, actuator
+  FIFO), three in the decoder (header, write bus, slot and map state), one
+  for each of the FIFO's eight words on ``fabric_clk``, and one for each
+  tile's write register. Every gated group keeps its own load enable, so a
+  gate only removes edges in which the group holds its value.
+* The decoder's gates are also open while ``rst_n`` is low, so that a
+  simulation that starts with the reset already low still resets the
+  registers behind them (review finding P6).
+* The top's clock trunk hangs the small gates from the node of their own
+  slice, and ``fabric_clk`` has a tap of its own for the word gates, padded
+  against the registers' tap so that the refill stream's port registers stay
+  within the port skew.
+* The error-mask change of release 1.2 is folded into ``rtl/``, ``model/``,
+  ``tb/`` and ``tests/cases/``, and ``make signoff`` signs off ``ssc_tile``
+  and ``ssc_top`` of the grade again. The ECO's make rules stand at release
+  1.2's commit only.
+* New checks: power gate checkers bound into every case beside the locked
+  ones (``make bound-checks``, bad inputs in ``make test-power-gates``), a
+  proof of the decoder's 4-cycle flag and clear bound and of a flush's
+  outcome (``make decoder-formal``), the abstracts of both levels against
+  release 1.2's (``make check-released-views``), and the per-group power
+  and activity tools of run 022 (``checks/power_groups.py``, ``make
+  activity``).
+* The 135 MHz grade's abstract check now builds the 115 MHz grade's views
+  itself when they are missing, so it no longer rests on the order in which
+  the two grades are started. The release run ran them in sequence, the
+  115 MHz grade first.
+
+Figures
+~~~~~~~
+
+Every figure is from run 024. Slack is in ns, setup at the slow corner and
+hold at the fast corner.
+
+==================================  ======================  ===========================  ===========================
+Target                              Limit                   115 MHz                      135 MHz
+==================================  ======================  ===========================  ===========================
+power, sustained workload, top      goal 33.7 / 37.0 mW     29.35 mW at 100 kHz          32.90 mW at 117 kHz
+                                                            (1.2: 39.66)                 (1.2: 43.62)
+power of one tile                   none                    3.769 mW (1.2: 4.447)        4.179 mW (1.2: 4.817)
+compute clock, slow corner, 5% OCV  the grade's period      8.695 ns                     7.407 ns
+setup, tile / top / flat            0                       +1.235 / +1.022 / +1.029     +0.152 / +0.243 / +0.149
+hold, tile / top / flat             0                       +0.067 / +0.082 / +0.066     +0.067 / +0.071 / +0.059
+capture, flat, slow / fast          0                       +4.630 / +0.066              +0.863 / +0.059
+clock insertion, slow / fast        5.9 ns                  2.660 / 1.157 ns             2.729 / 1.201 ns
+clock skew, slow                    0.6 ns                  0.257 ns                     0.382 ns
+fabric_clk insertion, slow / fast   5.9 ns                  1.373 / 0.611 ns             1.709 / 0.746 ns
+latency, occupancy                  120, 1,150 cycles       112, 354 cycles              112, 354 cycles
+static IR drop, tile / top          1.0% / 2.0%             0.024% / 0.090%              0.025% / 0.106%
+die area, tile / top (goals)        515,000 / 4,000,000     512,305 / 3,972,817 um2      the same
+tile utilization                    58%                     58.0%                        57.8%
+abstracts of both levels            release 1.2's           equal                        equal
+DRC, LVS, antennas                  clean                   clean                        clean
+==================================  ======================  ===========================  ===========================
+
+Rebuilding
+~~~~~~~~~~
+
+From a clean checkout of ``f7060ab``, in sequence::
+
+    make signoff SIGNOFF_ARGS=--release
+    make signoff GRADE=135 SIGNOFF_ARGS=--release
+
+The two took 16.6 and 14.8 minutes in run 024. ``make handoff`` and ``make handoff GRADE=135`` then list the
+views of each grade. Releases 1.0, 1.1 and 1.2 are rebuilt in the same way
+from their own commits, ``c1bb825``, ``d4791bd`` and ``dcff23b``, as their
+sections below say.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The saving is an estimate at the typical corner, from zero-delay activity
+  that leaves out glitches, with each tile counted at its own run's power.
+  The 135 MHz figure is taken at 117 kHz and is an upper bound for 100 kHz.
+* Scan capture holds every gate open through ``test_mode`` (plan, section
+  Clocks, modes and resets), so scan patterns do not observe the new gates'
+  enables (review finding P2). The testbench and the power gate checkers
+  cover them in function.
+* The power gate checkers run on the RTL only. Sign-off runs the testbench
+  on the netlists, which finds a gate that closes too early but not one
+  that opens too often.
+* The proofs model every clock gate as always open. That the decoder's slot
+  and map state holds its value while its gate is closed is asserted on
+  every case but not proved.
+* The decoder's gates are open in reset only because a simulator applies
+  an asynchronous reset at a clock edge when it has not seen ``rst_n``
+  fall. In silicon the reset acts without the clock, so the term costs a
+  few edges in reset and nothing else.
+* The tile's feeder (0.21 mW a tile) and the broadcast's source register
+  (0.45 mW) stay on the free-running clock. The feeder cannot sit behind
+  the datapath gate, which the tile's gate checker holds closed in reset,
+  and the broadcast is the top's tightest path.
+* ``fabric_clk`` insertion rose from 0.965 to 1.373 ns (115 MHz) and from
+  0.953 to 1.709 ns (135 MHz), because its registers are padded to the word
+  gates' branch. The chip must balance its ``fabric_clk`` tree against the
+  new figure.
+* At 135 MHz the top's worst setup path is now ``wgt_valid`` into the
+  sequencer (+0.243 ns), and the state write-back from ``state_index``,
+  behind the state gate, follows at +0.283 ns. The test-mode setup fell
+  from +3.044 to +1.679 ns for the same reason.
+* The locked testbench opens its case scripts under
+  ``build/error_mask/tests/cases``, where release 1.2's patched copy kept
+  them, so ``make bench-cases`` copies ``tests/cases`` there before every
+  run of it.
+* The mutant survivors are those of release 1.0 (the SRAM's read enable,
+  the feeder's busy term). The mutants drawn in the new enable logic were
+  caught or proved to change only power. 106 of
+  the top's 12,580 compare points at each grade, all in the blend's products, rest on
+  20,000 random cycles.
+* The earlier releases' weaknesses that concern the function still hold.
+
 Release 1.2
 -----------
 
@@ -82,8 +220,8 @@ power, sustained workload           none                    39.7 mW at 100 kHz  
 Rebuilding
 ~~~~~~~~~~
 
-From a clean checkout, the 115 MHz grade first, since the 135 MHz grade's
-abstract check reads its views::
+From a clean checkout of commit ``dcff23b``, the 115 MHz grade first, since
+the 135 MHz grade's abstract check reads its views::
 
     make signoff SIGNOFF_ARGS=--release
     make signoff GRADE=135 SIGNOFF_ARGS=--release
@@ -196,8 +334,8 @@ trunk and taps.
 Rebuilding
 ~~~~~~~~~~
 
-From a clean checkout, the 115 MHz grade first, since the 135 MHz grade's
-abstract check reads its views::
+From a clean checkout of commit ``d4791bd``, the 115 MHz grade first, since
+the 135 MHz grade's abstract check reads its views::
 
     make signoff SIGNOFF_ARGS=--release
     make signoff GRADE=135 SIGNOFF_ARGS=--release
@@ -326,7 +464,8 @@ misreading. From the top's sign-off report
 Rebuilding
 ~~~~~~~~~~
 
-From a clean checkout, with the tools that ``tools/README.rst`` lists::
+From a clean checkout of commit ``c1bb825``, with the tools that
+``tools/README.rst`` lists::
 
     make signoff SIGNOFF_ARGS=--release
     make handoff
