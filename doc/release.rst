@@ -132,9 +132,11 @@ Known weaknesses
   ``build/error_mask/tests/cases``, where release 1.2's patched copy kept
   them, so ``make bench-cases`` copies ``tests/cases`` there before every
   run of it.
-* The mutant survivors are those of release 1.0 (the SRAM's read enable,
-  the feeder's busy term). The mutants drawn in the new enable logic were
-  caught or proved to change only power. 106 of
+* The mutant survivors equal release 1.2's, draw for draw. At the top they
+  are the SRAM's read enable and the feeder's busy term, and in the tile
+  ``busy`` stuck at 1, busy's ``cmd_start`` term and two feeder tags
+  without a reset, which a reset of several cycles clears anyway. The one
+  mutant drawn in a new gate's enable was proved to change only power. 106 of
   the top's 12,580 compare points at each grade, all in the blend's products, rest on
   20,000 random cycles.
 * The earlier releases' weaknesses that concern the function still hold.
