@@ -1506,8 +1506,8 @@ spare clusters                              whole spine         within 150 um of
 ==========================================  ==================  ========================================
 
 The estimates below take 0.55 ns a millimetre of buffered Metal4 and Metal5
-wire at the slow corner with 5% OCV, which is what the two-row top's
-broadcast measured (run 012), and 0.45 ns of clock to output for a scan
+wire at the slow corner with 5% OCV, the figure of section Timing budgets
+(2.9 mm in about 1.6 ns), and 0.45 ns of clock to output for a scan
 flop. The tile's port budgets stand as released (section Timing budgets):
 its inputs must arrive within 3.0 ns of the clock, and its outputs are
 valid 3.5 ns after it.
@@ -1606,8 +1606,8 @@ strap from y = 108.78 um (4 rows), VSS on every third VSS strap from
 y = 198.78 um (3 rows), every 180 um along x, staggered by 90 um. That is
 4 x 31 VDD and 3 x 31 VSS bumps. The strip's ends are served like the
 two-row top's edges: the first and last bumps stand 90 um from the west and
-east edges. The two-row top dropped 0.13% at the same bump density and the
-same power density (run 027), so we expect a drop of the same order, well
+east edges. Release 1.4's two-row top dropped 0.13% at the same bump density
+and about the same power density, so we expect a drop of the same order, well
 within the top's 2.0% share, with the tile's 1.0% inside each tile.
 
 Spare cells
