@@ -16,7 +16,9 @@ Power) were reviewed in the same way and gave P1 to P5 before the RTL
 changed. P6 came from the first sign-off of the gated design. The spare cells and
 the metal-only map re-send ECO of release 1.4 (plan, section Spare cells and
 metal-only ECO) were reviewed in the same way and gave M1 to M7 before the
-ECO was written. Every finding is listed below with its
+ECO was written. The row derivative of release 1.5 (plan, section Row
+derivative) was reviewed in the same way and gave D1 to D9 before the row
+was laid out. Every finding is listed below with its
 fix. Later work that changes the architecture gets the same review.
 
 Tests are the testbench's case scripts of that name. Flow runs are named by
@@ -550,6 +552,93 @@ the step and the script that reports the figure.
      - Stated in the plan and the README as the one exception, with the
        spares counted apart from the function's cells.
      - none, a documentation item
+   * - D1
+     - The row's control nets used the released chain script, which builds
+       one chain a net. From a driver in the middle of the row that chain
+       runs to tile 0 and back east to tile 5, 7.1 mm and 4.4 ns against the
+       tile's input budget of 3.0 ns.
+     - serious
+     - ``TOP_CONTROL_SIDES = both`` in the row's settings gives the tiles on
+       each side of the driver a chain of their own (2.2 ns estimated with
+       the skew shares and OCV). The two-row top keeps one chain.
+     - the row's sign-off setup at the tiles' ``cmd_start``,
+       ``cfg_slot_map`` and ``rst_n``, and the flat timing check
+   * - D2
+     - Nothing put the tiles' drivers at the middle of the row. A driver on
+       a net that spans all six tiles has the same wire length anywhere, so
+       the broadcast registers would stand beside their select at the input
+       stage (3.3 ns at tile 5), and the reset synchronizer could stand at
+       the west end (3.9 ns at tile 5's ``rst_n``).
+     - serious
+     - The reset synchronizer, the sequencer's command registers and the 80
+       broadcast registers are held at the middle during global placement
+       (``anchors.tcl``), and the estimates include the skew shares and OCV
+       (broadcast 2.5 ns).
+     - the first placement's worst paths by class and the row's sign-off
+       setup at the tiles' pins
+   * - D3
+     - The plan read the tile's output delay of 3.5 ns as the time the
+       outputs are valid, where it is the time the top has outside the tile.
+       Tile 0's results to a select at the blend's east part used all of it
+       (-0.05 ns with the skew shares), and ``res_valid`` to the select gate
+       came to -0.1 ns.
+     - serious
+     - Corrected in the plan. The blend's result select registers and their
+       clock gate are held at the blend's west end, x = 3,320 um (2.6 ns of
+       3.5 ns from tile 0). No stage is added, so the latency stays.
+     - the first placement's worst paths by class, the row's sign-off setup
+       and the testbench's latency figure
+   * - D4
+     - The spine was sized by cell density alone. About 360 long nets cross
+       the cut beside the middle of the row, 53% of the tracks of a 159 um
+       spine against about 27% in the two-row top, and the area goal allows
+       166 um, not the 173 um that the plan gave.
+     - serious
+     - The channels, through which no wire runs in the row, shrink to
+       9.6 um, and the spine takes the 45 rows that the height limit allows
+       (170.1 um, 44% of its 810 tracks at the cut). The die is 4.08 mm2.
+     - the global route of the first placement and its congestion, in the
+       run records
+   * - D5
+     - OCV on the two unshared clock lines below the middle node comes to
+       0.07 ns between tile 0's and tile 5's clock pins, not 0.05, which
+       leaves 0.03 ns of the 0.1 ns share for the pads.
+     - minor
+     - Corrected in the plan. The tap sizes are trimmed as in the 135 MHz
+       grade if the pads leave more.
+     - the flat timing check's skew between the tile pins at both corners
+   * - D6
+     - The reset tree was planned for 3,800 registers, but only about 280 of
+       the top's flops have a reset.
+     - minor
+     - Corrected in the plan, with a two-level tree, and removal at the fast
+       corner reported.
+     - the row's sign-off recovery and removal
+   * - D7
+     - The unit extents could not hold the operand buffers' 2,056 flops, and
+       the broadcast select is 24:1, not 4:1.
+     - minor
+     - Extents derived from the units' areas (input stage to about
+       2,300 um, blend from about 3,300 um) and the select path restated
+       (2.5 ns in 8.2 ns).
+     - the first placement's picture and paths
+   * - D8
+     - The tile chains' ``scan_out`` keeps the edge budget of 3.9 ns in the
+       functional mode. Tile 5's chain ran 5.8 mm to the southwest corner,
+       -0.8 ns at placement.
+     - minor
+     - The scan and test pins stand on the north edge beside the refill
+       pins, above the middle of the row, so no chain runs more than about
+       2.3 mm and only the clock climbs the west margin.
+     - the row's sign-off setup in ``func`` at ``scan_out``, and the
+       floorplan check's pin sides
+   * - D9
+     - Three figures were wrong: the bumps do not start 90 um from both
+       ends, the spine's density used release 1.0's growth without the
+       spares, and the power left out the register tree (about 0.4 mW).
+     - minor
+     - Corrected in the plan (32.4 mW estimated against 33.7 mW).
+     - ``make bumps TOP_LAYOUT=row`` and the row's sign-off power
 
 Three runs cover rules that no finding named. ``errors`` raises and clears
 every flag of ``stat_error``. ``both_resets`` asserts the two resets together
@@ -570,3 +659,11 @@ wires across the spine against about 527 tracks a layer, the refill
 channel's 62 tracks a layer for 69 pins, the west margin for the trunk and
 the scan wires, the broadcast's 2.85 mm, the SRAM read margin, the clock
 budget and the power shares.
+
+The review of the row derivative also recomputed and found sound its
+outline and area, the refill path from the north pins (7.5 ns), the sensor,
+weight and actuator port paths and the ready outputs, the west margin's
+tracks for the clock trunk, hold at the tiles nearest the drivers if hold
+repair may act on the chain nets, the clock insertion of about 2.8 ns, the
+IR drop at the bump density of the two-row top, TopMetal2 spacing, the spare
+cluster grid, scan shift and the latency, which gains no stage.

@@ -1433,34 +1433,43 @@ Outline
 
 Every tile is placed R0 on the south edge with its pins up, as the lower row
 of the two-row top is, so one tile abstract serves both products. The spine
-runs along the north edge above the tiles. The sizes use the symbols of
-section Sizes::
+runs along the north edge above the tiles. No wire runs down a channel in
+the row, so the channels are 10 um wide, and the width that they give back
+goes to the spine. The sizes use the symbols of section Sizes::
 
-    W_row  = m + 6 x W_tile + 5 x c                  = 30 + 5,457.60 + 150    = 5,637.60 um
-    S_row  = 42 rows of 3.78 um                                               =   158.76 um
-    H_row  = H_tile + S_row + one row at the north edge = 563.22 + 158.76 + 3.78 = 725.76 um
-    A_row  = W_row x H_row                                                    = 4.092 mm2
-    U_row  = g_top x A_top / (S_row x W_row)         = 434,863 / 895,025      = 49%
+    W_row  = m + 6 x W_tile + 5 x c_row              = 30 + 5,457.60 + 50     = 5,537.60 um
+    S_row  = 45 rows of 3.78 um                                               =   170.10 um
+    H_row  = H_tile + S_row + one row at the north edge = 563.22 + 170.10 + 3.78 = 737.10 um
+    A_row  = W_row x H_row                                                    = 4.082 mm2
+    U_row  = (g_top x A_top + A_spares) / (S_row x W_row)
+                                 = (434,863 + 8,211) / 941,946                =    47%
 
 ==================  ==========================  ==========================================
 Item                Size                        Check
 ==================  ==========================  ==========================================
-top                 5,637.60 x 725.76 um        at most 740 um high, 4.09 mm2 against the
+top                 5,537.60 x 737.10 um        at most 740 um high, 4.08 mm2 against the
                                                 goal of 4.15 mm2
-spine               5,637.60 x 158.76 um        49% with release 1.4's growth
-west margin,        29.76 um                    the requirement's limit of 30 um
-channels
-east margin         1.44 um
-south margin        none, the tiles stand on the edge
+spine               5,537.60 x 170.10 um        47% with the growth of run 012 and the
+                                                spares
+west margin         29.76 um                    the requirement's limit of 30 um
+channels            9.60 um                     the same limit
+east margin         2.24 um
+south margin        0 um                        the tiles stand on the edge
 ==================  ==========================  ==========================================
 
-The columns are snapped to the track grid as in the two-row top, so the
-west margin and the five channels come out at 29.76 um. The area goal would
-allow a spine of up to 173 um. We take 159 um because the spine's nets are
-twice as long as in the two-row top: the broadcast, the write bus, the
-control nets and the results run up to 5.6 mm, and their repeaters and the
-longer clock trunk add cells that the two-row top did not need. At 49% the
-spine keeps about 12 points more room than the two-row top's 61%.
+The columns are snapped to the track grid as in the two-row top, so the west
+margin comes out at 29.76 um and the channels at 9.60 um. The height limit
+allows 45 spine rows and no more. The spine's density is not what sets its
+height. Its horizontal tracks do, because every long net of the top runs
+along it. At the cut beside the middle of the row we count about 360 long
+nets: the broadcast out of its register (80) and the operand select into it
+(80), the write bus (74), the tiles' controls (16), the results toward the
+blend (49), the state write-back (26), the weights toward the blend (17) and
+the scan and test wires (about 16). The spine has 405 tracks on each of
+Metal3 and Metal5, so these nets take 44% of the 810 before any local net,
+against about 27% in the two-row spine. Global routing of the first
+placement is the test, and the spine takes every row that the height limit
+allows.
 
 Which side, and what crosses the row
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1468,125 +1477,147 @@ Which side, and what crosses the row
 The spine runs on the north side because the refill stream, ``fabric_clk``
 and ``fabric_rst_n`` enter on the north edge, and there they land directly on
 the spine. The sensor, weight and ``rst_n`` pins go on the west edge at the
-spine's height (y = 563 to 722 um), and the actuator and ``stat_error`` pins
+spine's height (y = 563 to 733 um), and the actuator and ``stat_error`` pins
 on the east edge at the same height, beside the units that use them. With the
 spine on the south side instead, the 69 refill pins would have to cross the
 tile row down a channel.
 
-Only ``clk`` and the scan ports cross the row. ``clk`` enters at the
-southwest corner, and the scan ports stand on the south edge beside it
-(section Top pins). They climb the west margin, 29.76 um wide and 563 um
-high, to the spine: the clock trunk and 26 scan and test signals
-(``scan_in[11:0]``, ``scan_out[11:0]``, ``scan_en``, ``test_mode``) on 62
-tracks of Metal2 and 62 of Metal4. The margin's soft blockage keeps the
-placer's cells out of it and leaves room for the trunk's repeaters and the
-port buffers. This is the same path that these signals take in the two-row
-top.
+The scan and test pins go on the north edge beside the refill pins, above
+the middle of the row, and not on the south edge as in the two-row top.
+From there each tile's chain and the test controls run at most 2.3 mm to
+their tiles, and none of them climbs the west margin. Only ``clk`` crosses
+the row. It enters at the southwest corner and its trunk climbs the west
+margin, 29.76 um wide and 563 um high, to the spine. The margin has 62
+tracks on each of Metal2 and Metal4, less about 13 a layer under the via
+stack of one TopMetal1 strap, and its soft blockage keeps the placer's cells
+out of it.
 
 Units along the spine
 ~~~~~~~~~~~~~~~~~~~~~
 
-Nothing fences a unit. The pins pull the input stage west and the blend east,
-and the refill pins, put on the north edge above the middle of the row, pull
-the FIFO and the decoder to the middle. The broadcast's output register, the
-sequencer's command registers and the reset synchronizer each drive all six
-tiles, so the placer puts them near the middle too, which halves their
-longest wire. The first placement of the row is read to confirm it.
+The pins pull the input stage west and the blend east, and the refill pins
+pull the FIFO and the decoder to the middle. The extents below follow from
+the units' synthesized areas (section Sizes) at the spine's density. A
+driver whose net spans all six tiles has the same wire length anywhere along
+the row, so the placer alone would leave it beside its inputs. The cells
+that drive every tile or take every tile's results are therefore held at
+their place during global placement (``flow/ssc_top_row/anchors.tcl``) and
+let go for repair and legalization:
+
+* at the middle of the row: the compute reset synchronizer ``u_rst_sync``,
+  the sequencer's ``cmd_start`` and ``cfg_slot_map`` registers and the 80
+  broadcast registers ``u_broadcast.op_data``;
+* at the blend's west end, 0.6 of the width (x = 3,320 um): the blend's
+  result select registers ``select_data``, ``select_weight`` and
+  ``select_valid`` and their clock gate ``u_select_gate``.
 
 ==========================================  ==================  ========================================
 Unit                                        Along the row       Reason
 ==========================================  ==================  ========================================
-input stage, operand and weight buffers     x = 0 to 1,400 um   sensor and weight pins on the west edge
-sequencer, broadcast output register,       x = 2,300 to        they drive all six tiles
-reset synchronizer                          3,300 um
+input stage, operand and weight buffers     x = 0 to 2,300 um   sensor and weight pins on the west edge,
+                                                                2,056 flops and their selects
+sequencer commands, broadcast registers,    x = 2,700 to        held there, they drive all six tiles
+reset synchronizer                          2,850 um
 FIFO, decoder                               middle              refill pins above, write bus to all tiles
-blend, actuator FIFO                        x = 4,300 to        actuator pins on the east edge
-                                            5,637 um
+blend, actuator FIFO                        x = 3,300 to        actuator pins on the east edge, its
+                                            5,537 um            result select held at its west end
 spare clusters                              whole spine         within 150 um of every point
 ==========================================  ==================  ========================================
 
 The estimates below take 0.55 ns a millimetre of buffered Metal4 and Metal5
 wire at the slow corner with 5% OCV, the figure of section Timing budgets
-(2.9 mm in about 1.6 ns), and 0.45 ns of clock to output for a scan
-flop. The tile's port budgets stand as released (section Timing budgets):
-its inputs must arrive within 3.0 ns of the clock, and its outputs are
-valid 3.5 ns after it.
+(2.9 mm in about 1.6 ns), and 0.45 ns of clock to output for a scan flop.
+As in that section, the skew shares of the top's registers and the tile
+pins (0.35 ns) are added to each arrival at a tile, and 0.18 ns of clock
+OCV between a top register and a tile register below the middle node. The
+tile's port budgets stand as released: its inputs must arrive within 3.0 ns
+of the clock, and the top has 3.5 ns outside the tile for each of its
+outputs. The farthest tile pin is 2.3 mm from the middle of the row.
 
 ==========================================  =================================================  =========
 Path                                        Estimate at the slow corner                        Margin
 ==========================================  =================================================  =========
-broadcast, middle to the farthest lane      0.45 + 2.8 mm x 0.55 = 2.0 ns arrival              +1.0 ns
-                                            against the tile's 3.0 ns
-broadcast, if its register stood at the     0.45 + 5.6 mm x 0.55 = 3.5 ns arrival              -0.5 ns
+broadcast, middle to the farthest lane      0.45 + 2.7 mm x 0.55 + 0.35 + 0.18 = 2.5 ns        +0.5 ns
+                                            arrival against the tile's 3.0 ns
+broadcast, if its register stood at the     0.45 + 5.3 mm x 0.55 + 0.53 = 3.9 ns arrival       -0.9 ns
 west end
-operand buffers to the broadcast register   0.45 + 4:1 select 0.6 + 2.8 mm = 2.6 ns in         +5.8 ns
-                                            8.43 ns
-sequencer commands and tile reset, middle   0.45 + 2.8 mm = 2.0 ns arrival, with a buffer       +1.0 ns
-to the farthest tile                        chain of one ``sg13g2_buf_8`` a tile column
-results, tile 0 to the blend                3.5 + 4.9 mm x 0.55 + 6:1 select 0.5 = 6.7 ns      +1.5 ns
+operand buffers to the broadcast register   0.45 + 24:1 select 1.2 + 1.5 mm x 0.55 = 2.5 ns    +5.7 ns
                                             in 8.2 ns
-state write-back, blend to the fill buffer  0.45 + 5.4 mm x 0.55 + write select 1.2 = 4.6 ns   +3.6 ns
-sensor and weight inputs                    beside their pins, as in the two-row top           4.9 ns
-                                                                                               budget
+sequencer commands and tile reset, middle   0.45 + 2.3 mm x 0.55 + 0.53 = 2.2 ns arrival,      +0.8 ns
+to the farthest tile                        one chain of ``sg13g2_buf_8`` on each side
+results, tile 0 to the select at            2.8 mm x 0.55 + 6:1 select 0.5 + 0.53 = 2.6 ns     +0.9 ns
+x = 3,320 um                                of the top's 3.5 ns
+``res_valid``, tile 0 to the select gate    2.8 mm x 0.55 + OR 0.15 + 0.53 = 2.2 ns of 3.1 ns  +0.9 ns
+state write-back, blend to the fill buffer  0.45 + 4.0 mm x 0.55 + write select 1.2 = 3.9 ns   +4.3 ns
+sensor and weight inputs                    beside their pins, about 2.0 ns of 4.9 ns          +2.9 ns
 actuator outputs, ``stat_error``            blend beside its pins; ``stat_error`` from the     +2.5 ns
                                             decoder, 0.45 + 2.8 mm = 2.0 ns in 4.5 ns
-compute reset recovery, synchronizer to     0.45 + 2.8 mm + four levels of fanout 1.0 =        +5.2 ns
-the farthest register                       3.0 ns in 8.2 ns
+``scan_out`` of tile 5's chain in ``func``  from the tile's pin to the north pins, 2.3 mm,       +1.5 ns
+                                            about 3.0 ns in 4.5 ns
 ==========================================  =================================================  =========
 
 In release 1.4 the two-row top's worst setup path is the sequencer's
-``cfg_slot_map[8]`` to tile 5, the farthest tile (+0.537 ns at 115 MHz).
-Its repair put a ``sg13g2_buf_1`` on 250 fF, with a slew of 1.6 ns. The
-compute reset's recovery paths have +4.3 ns there. In the row the command
-and reset nets are twice as long, so they get the buffer chain that the
-135 MHz grade uses (``flow/ssc_top/control_nets.tcl``): the control nets
-``cmd_start``, ``cfg_slot_map``, the tiles' ``rst_n``, ``scan_en`` and
-``test_mode`` each get one ``sg13g2_buf_8`` beside each tile's pins,
-chained from the farthest tile back to the driver, before repair.
+``cfg_slot_map[8]`` to tile 5, the farthest tile (+0.537 ns at 115 MHz), and
+not the compute reset's recovery, which has +4.3 ns there. Its repair put a
+``sg13g2_buf_1`` on 250 fF, with a slew of 1.6 ns. In the row the command
+and reset nets run from the middle, and each gets the buffer chain of the
+135 MHz grade (``flow/ssc_top/control_nets.tcl``): ``cmd_start``,
+``cfg_slot_map``, the tiles' ``rst_n``, ``scan_en`` and ``test_mode`` get one
+``sg13g2_buf_8`` beside each tile's pins. The row's setting
+``TOP_CONTROL_SIDES = both`` gives the tiles on each side of the driver a
+chain of their own, from the farthest tile back to the driver, because one
+chain from a driver in the middle would run to tile 0 and back to tile 5,
+7.1 mm and 4.4 ns.
 
 Compute reset
 ~~~~~~~~~~~~~
 
 ``rst_n`` enters on the west edge and reaches the two flops of
-``u_rst_sync`` as an asynchronous input. The synchronizer's output drives
-every register of the top's compute domain and the six tiles' ``rst_n``.
-The synchronizer stands where the placer puts it, near the middle of the
-row, where its loads are centred. The tiles get one branch, the buffer
-chain above with a buffer at each tile. The top's 3,800 registers get the
-repair's buffer tree, one branch for each stretch of the spine, because
-their reset pins are spread over the whole row and a chain would make the
-far end late. The records give the recovery slack to the farthest register
-and the arrival at each tile's ``rst_n``.
+``u_rst_sync`` as an asynchronous input. The synchronizer is held at the
+middle of the row. Its output reaches the six tiles' ``rst_n`` over the two
+control chains above, one buffer at each tile, and about 280 registers of
+the top's compute domain: the other 3,565 flops have no reset (section
+Sizes). Those 280 are the sequencer's, the decoder's, the FIFO's read side
+and the blend's control registers, and the repair's buffer tree reaches them
+in two levels. Recovery to the farthest of them is about 0.45 + 2.8 mm x
+0.55 + 0.6 = 2.6 ns in 8.2 ns. The records give the recovery slack, the
+removal slack at the fast corner and the arrival at each tile's ``rst_n``.
 
 Clock tree
 ~~~~~~~~~~
 
 The trunk starts at the southwest corner, climbs the west margin to the
-spine and runs east to the middle of the row (3.4 mm, five ``sg13g2_buf_16``
+spine and runs east to the middle of the row (3.3 mm, five ``sg13g2_buf_16``
 at most 800 um apart). From that node one line runs west and one runs east,
-each with a node at the three tile columns on its side, 470, 1,410 and
-2,350 um away. Each tile pin gets a tap buffer of its own at the spine's
+each with a node at the three tile columns on its side, about 450, 1,380
+and 2,300 um away. Each tile pin gets a tap buffer of its own at the spine's
 edge beside it, and ``balance_tree.tcl`` pads the nearer taps up to the
-farthest, so the six pins are matched within the 0.1 ns share. Driving from
-the middle halves the longest branch against a trunk that starts at the west
-end, and with it the pads and the OCV on the unshared part (2.35 mm, about
-0.05 ns of OCV between the first and the sixth tile).
+farthest. Driving from the middle halves the longest branch against a trunk
+that starts at the west end, and with it the pads.
+
+The two lines below the middle node are not shared, so OCV between tile 0's
+and tile 5's clock pins is about 5% x (0.7 + 0.7) = 0.07 ns, and between
+tiles 2 and 3, whose pads fill the difference, about the same. That leaves
+0.03 ns of the 0.1 ns share for the pads' mismatch, against 0.107 ns seen
+with pads alone in the 135 MHz two-row top. If the pads leave more, the tap
+sizes are trimmed as in that grade (``TOP_TILE_TAP_TRIM``). The flat timing
+check gives the tile-pin skew at both corners.
 
 ==========================================  ==========  ========================
 Item                                        Estimate    Budget
 ==========================================  ==========  ========================
-trunk, corner to the middle node            1.0 ns      
-middle node to the farthest tile pin        0.7 ns      
-inside a tile (release 1.4)                 1.1 ns      
+trunk, corner to the middle node            1.0 ns
+middle node to the farthest tile pin        0.7 ns
+inside a tile (release 1.4)                 1.1 ns
 insertion through the hierarchy             about 2.8   5.9 ns
                                             ns
-skew between the first and the sixth tile   0.05 ns     0.1 ns (tile pins)
-pin                                         after pads
+skew between the tile pins, with OCV        0.07 ns     0.1 ns
+                                            and pads
 skew over the top's registers               0.2 ns      0.25 ns
 ==========================================  ==========  ========================
 
 The register tree starts at the middle node and halves down to 16 slices of
-352 um, so every register tap lies the same way from the root. Each clock
+346 um, so every register tap lies the same way from the root. Each clock
 gate gets its own tap at its slice's node, and the gates of the operand
 buffers, with 960 registers each, start at the tree's root.
 
@@ -1603,20 +1634,21 @@ pitch, with 20 um between neighbours on TopMetal2, so TM2.bR (5 um where a
 line over 5 um wide runs beside another for over 50 um) holds. The bumps
 follow the same array rule on the row's outline: VDD on every third VDD
 strap from y = 108.78 um (4 rows), VSS on every third VSS strap from
-y = 198.78 um (3 rows), every 180 um along x, staggered by 90 um. That is
-4 x 31 VDD and 3 x 31 VSS bumps. The strip's ends are served like the
-two-row top's edges: the first and last bumps stand 90 um from the west and
-east edges. Release 1.4's two-row top dropped 0.13% at the same bump density
-and about the same power density, so we expect a drop of the same order, well
-within the top's 2.0% share, with the tile's 1.0% inside each tile.
+y = 198.78 um (3 rows), every 180 um along x from x = 90 um (VDD) and
+x = 180 um (VSS), staggered by 90 um. That is 4 x 31 VDD and 3 x 30 VSS
+bumps. The farthest points from a bump of their own rail are the corners,
+up to about 270 um, as in the two-row top. Release 1.4's two-row top
+dropped 0.13% at the same bump density and about the same power density, so
+we expect a drop of the same order, well within the top's 2.0% share, with
+the tile's 1.0% inside each tile.
 
 Spare cells
 ~~~~~~~~~~~
 
 The spine gets release 1.4's mix and reach (section Spare cells and
-metal-only ECO). With a band of 5,637 x 159 um and a reach of 150 um,
-``flow/spares.tcl`` takes one row of 23 clusters, about 245 um apart: 552
-spares and 184 ties.
+metal-only ECO). With a band of 5,537 x 170 um and a reach of 150 um,
+``flow/spares.tcl`` takes one row of about 23 clusters, about 240 um apart:
+about 550 spares and 180 ties.
 
 The spare flops stay on the free clock. A spare clock gate held off ahead of
 each would cost more than it saves: ``sg13g2_slgcp_1`` puts 4.98 fF on the
@@ -1632,9 +1664,10 @@ Power
 
 Release 1.4's ECO top spends 30.94 mW on the workload at 115 MHz. The row
 adds about 0.3 mW in its longer clock trunk (about 8.6 mm of trunk against
-3.4 mm), about 0.5 mW in the broadcast, whose 80 nets grow by about 2.4 mm
+3.4 mm), about 0.4 mW in the register tree (about 11 mm of branches against
+4.2 mm), about 0.5 mW in the broadcast, whose 80 nets grow by about 2.4 mm
 each and toggle in the update's 336 cycles, and about 0.2 mW in the write
-bus, results and controls. That gives about 32 mW against the goal of
+bus, results and controls. That gives about 32.4 mW against the goal of
 33.7 mW.
 
 Scan
@@ -1642,6 +1675,6 @@ Scan
 
 Chains 0 to 5 run through the tiles, wired in the RTL, and chains 6 to 11
 are stitched by location after the first global placement, as in the
-two-row top. Their ports stand at the southwest corner, so each of the
-top's chains runs east along the spine and back, about 11 mm of wire at the
-shift clock of 25 MHz.
+two-row top. Their ports stand above the middle of the row, so each of the
+top's chains runs from the middle along the spine and back, at the shift
+clock of 25 MHz.
