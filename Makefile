@@ -233,7 +233,8 @@ TILE_PLACED := $(TILE_RESULTS)/3_place.odb
 # The steps run one after the other, each in its own make, and every step
 # runs even when an earlier one failed, so that one run shows every failure:
 # the tile, the base top, the map re-send ECO on the base top, the own checks
-# of the base top and then those of the ECO's top, which ships. The tops and
+# of the base top and then those of the ECO's top, which ships, and at
+# 115 MHz the row derivative and its own checks. The tops and
 # the checks run on the routed tile's views: with the default placed views,
 # the checks' layout rules would rebuild the top. SIGNOFF_ARGS=--release
 # applies the release bars to every level.
@@ -246,6 +247,10 @@ signoff:
 	$(MAKE) --no-print-directory signoff-eco TILE_VIEWS=final || status=1; \
 	$(MAKE) --no-print-directory own-checks TILE_VIEWS=final CHECKED_TOP=base || status=1; \
 	$(MAKE) --no-print-directory own-checks formal TILE_VIEWS=final || status=1; \
+	if [ "$(GRADE)" = 115 ]; then \
+	  $(MAKE) --no-print-directory signoff-top TOP_LAYOUT=row TILE_VIEWS=final || status=1; \
+	  $(MAKE) --no-print-directory own-checks TOP_LAYOUT=row TILE_VIEWS=final || status=1; \
+	fi; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a step failed"; fi; \
 	exit $$status
 
@@ -278,7 +283,7 @@ pictures:
 pictures-placed: $(TILE)/placed.def $(TOP)/placed.def
 	mkdir -p runs/pictures
 	$(call picture,$(PICTURE_LEFS),$(TILE)/placed.def,runs/pictures/ssc_tile_placed.png,600)
-	$(call picture,$(PICTURE_LEFS) $(TILE_ABSTRACT)/ssc_tile.lef,$(TOP)/placed.def,runs/pictures/ssc_top_placed.png,600)
+	$(call picture,$(PICTURE_LEFS) $(TILE_ABSTRACT)/ssc_tile.lef,$(TOP)/placed.def,runs/pictures/$(TOP_NAME)_placed.png,600)
 	rm -f runs/pictures/*.log
 
 # Final tile picture

@@ -85,9 +85,15 @@ if {$::env(CHECK_LEVEL) eq "top"} {
   write channel_31um
   move_inst $tile $x $y $orient
 
-  # Outline 5% wider than 2:1
-  $block setDieArea [odb::Rect [$die xMin] [$die yMin] [expr {[$die xMin] + round(1.05 * [$die dx])}] [$die yMax]]
-  write outline_wide
+  # Outline 5% wider than a ratio, or 1 um over a height limit
+  lassign [expr {[info exists ::env(CHECK_OUTLINE)] ? $::env(CHECK_OUTLINE) : "ratio 2"}] rule limit
+  if {$rule eq "height"} {
+    set off [odb::Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + [microns [expr {$limit + 1.0}]]}]]
+  } else {
+    set off [odb::Rect [$die xMin] [$die yMin] [expr {[$die xMin] + round(1.05 * [$die dx])}] [$die yMax]]
+  }
+  $block setDieArea $off
+  write outline_off
   $block setDieArea $die
   set die [$block getDieArea]
 
@@ -96,11 +102,12 @@ if {$::env(CHECK_LEVEL) eq "top"} {
   write pin_north
   place_pin_shape [$block findBTerm sens_valid] $saved
 
-  # Upper tile turned over, so that its pins face the north margin
-  set tile [lindex $upper 0]
+  # A tile turned over, so that its pins face its outer margin: the first
+  # upper tile, or the first tile of a single row
+  set tile [lindex [concat $upper $lower] 0]
   set orient [$tile getOrient]
   lassign [$tile getLocation] x y
-  move_inst $tile $x $y R0
+  move_inst $tile $x $y [expr {$orient eq "R0" ? "MX" : "R0"}]
   write tile_turned
   move_inst $tile $x $y $orient
 

@@ -24,6 +24,12 @@ $(error LAYOUT_STAGE is final or placed, not $(LAYOUT_STAGE))
 endif
 LAYOUT_LEFS := $(TECH_LEF) $(CELL_LEF) $(KIT_SRAM)/lef/$(SRAM).lef
 
+# Outline rule and scan pin edge of the checked top: twice as wide as high
+# with the scan pins south, or the row derivative's height limit with the
+# scan pins north (eco/eco.mk)
+LAYOUT_OUTLINE ?= ratio 2
+LAYOUT_SCAN_SIDE ?= south
+
 # Netlists and parasitics
 # The sign-off run extracts each corner with its own RC rules and writes the
 # netlist that matches its SPEF. LAYOUT_PARASITICS=extract or estimate makes
@@ -92,7 +98,8 @@ $(foreach mode,func shift capture,$(foreach corner,slow fast,$(eval $(call flat_
 check-top-layout: $(LAYOUT_CHECKS)/top_layout/pass
 $(LAYOUT_CHECKS)/top_layout/pass: $(LAYOUT_TOP_DEF) $(LAYOUT_TILE_LEF) checks/top_layout.tcl checks/layout_setup.tcl
 	mkdir -p $(@D)
-	export CHECK_LEFS="$(LAYOUT_LEFS) $(LAYOUT_TILE_LEF)" CHECK_DEF=$(LAYOUT_TOP_DEF); \
+	export CHECK_LEFS="$(LAYOUT_LEFS) $(LAYOUT_TILE_LEF)" CHECK_DEF=$(LAYOUT_TOP_DEF) CHECK_OUTLINE="$(LAYOUT_OUTLINE)" \
+	  CHECK_SCAN_SIDE=$(LAYOUT_SCAN_SIDE); \
 	  $(call layout_session,checks/top_layout.tcl,$(@D)/session.log)
 	touch $@
 
@@ -107,7 +114,7 @@ $(LAYOUT_CHECKS)/tile_layout/pass: $(LAYOUT_TILE_DEF) $(TILE_CONFIG) checks/tile
 # Each breaks one rule of a good input, and the checks must refuse it.
 $(LAYOUT_TESTS)/bad/top.done: $(LAYOUT_TOP_DEF) $(LAYOUT_TILE_LEF) checks/bad_layouts.tcl
 	mkdir -p $(@D)
-	CHECK_LEVEL=top CHECK_BAD=$(@D) CHECK_LEFS="$(LAYOUT_LEFS) $(LAYOUT_TILE_LEF)" CHECK_DEF=$(LAYOUT_TOP_DEF) \
+	CHECK_LEVEL=top CHECK_BAD=$(@D) CHECK_LEFS="$(LAYOUT_LEFS) $(LAYOUT_TILE_LEF)" CHECK_DEF=$(LAYOUT_TOP_DEF) CHECK_OUTLINE="$(LAYOUT_OUTLINE)" \
 	  $(pnr) checks/bad_layouts.tcl > $(@D)/top.log 2>&1 || { tail -n 3 $(@D)/top.log; exit 1; }
 	touch $@
 

@@ -53,7 +53,7 @@ expect_pass() {
 }
 
 # Top floorplan
-for case in channel_31um:"FAIL channels: channel .* 31.00 um" outline_wide:"FAIL outline" \
+for case in channel_31um:"FAIL channels: channel .* 31.00 um" outline_off:"FAIL outline" \
     pin_north:"FAIL pin_sides: sens_valid is on the north edge" tile_turned:"FAIL pin_sides: .* do not face the spine" \
     tm2_pair_4um:"FAIL tm2_spacing: .* 4.00 um apart"; do
   expect ${case%%:*} "${case#*:}" check-top-layout LAYOUT_TOP_DEF=$bad/${case%%:*}.def

@@ -9,11 +9,23 @@ proc um {value} {
 }
 
 # Outline
-# Rows and tracks snap the height, so 0.5% is allowed on the 2:1 ratio.
+# CHECK_OUTLINE gives the rule: "ratio 2" for the two-row top, which is twice
+# as wide as high, and "height 740" for the row derivative. Rows and tracks
+# snap the height, so 0.5% is allowed on a ratio.
+set outline [expr {[info exists ::env(CHECK_OUTLINE)] ? $::env(CHECK_OUTLINE) : "ratio 2"}]
+lassign $outline rule limit
 set ratio [expr {double([$die dx]) / [$die dy]}]
 report outline [format "%.2f x %.2f um, %.4f:1" [um [$die dx]] [um [$die dy]] $ratio]
-if {abs($ratio / 2.0 - 1.0) > 0.005} {
-  fail outline [format "width to height is %.4f, the specification's outline is 2:1" $ratio]
+if {$rule eq "ratio"} {
+  if {abs($ratio / $limit - 1.0) > 0.005} {
+    fail outline [format "width to height is %.4f, the outline is %s:1" $ratio $limit]
+  }
+} elseif {$rule eq "height"} {
+  if {[um [$die dy]] > $limit + 1e-6} {
+    fail outline [format "the die is %.2f um high, limit %s um" [um [$die dy]] $limit]
+  }
+} else {
+  fail outline "no outline rule '$outline'"
 }
 
 # Tiles in rows
@@ -31,14 +43,22 @@ set rows {}
 foreach inst $tiles {
   dict lappend rows [[$inst getBBox] yMin] $inst
 }
-set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+
+# The spine lies on the side of each tile with more room to the die's edge
+proc spine_above {inst} {
+  global die
+  set box [$inst getBBox]
+  expr {[$die yMax] - [$box yMax] > [$box yMin] - [$die yMin]}
+}
 
 # Channels and margins
 # Each row is read west to east. The west margin is taken in every row, and
-# the north margin above the highest tile.
+# the outer margin of each tile on its side away from the spine: north of a
+# tile whose pins face down, south of one whose pins face up.
 set channel_limit 30.0
 set widths {}
-set north [$die yMax]
+set north {}
+set south {}
 dict for {y row} $rows {
   set row [lsort -integer -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $row]
   set first [lindex $row 0]
@@ -48,10 +68,19 @@ dict for {y row} $rows {
       [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
   }
   foreach inst $row {
-    set north [expr {min($north, [$die yMax] - [[$inst getBBox] yMax])}]
+    if {[spine_above $inst]} {
+      lappend south [expr {[[$inst getBBox] yMin] - [$die yMin]}]
+    } else {
+      lappend north [expr {[$die yMax] - [[$inst getBBox] yMax]}]
+    }
   }
 }
-dict set widths "north margin" [um $north]
+if {[llength $north]} {
+  dict set widths "north margin" [um [tcl::mathfunc::max {*}$north]]
+}
+if {[llength $south]} {
+  dict set widths "south margin" [um [tcl::mathfunc::max {*}$south]]
+}
 dict for {name width} $widths {
   report $name [format "%.2f um" $width]
   if {$width > $channel_limit + 1e-6} {
@@ -60,11 +89,11 @@ dict for {name width} $widths {
 }
 
 # Tile pins toward the spine
-# The lower row's pins must be on the tile's north edge and the upper row's
-# on its south edge, whatever orientation put them there.
+# A tile below the spine must have its pins on its north edge and a tile
+# above it on its south edge, whatever orientation put them there.
 foreach inst $tiles {
   set box [$inst getBBox]
-  set lower [expr {[$box yMax] <= $middle}]
+  set lower [spine_above $inst]
   set edge [expr {$lower ? [$box yMax] : [$box yMin]}]
   set away 0
   foreach iterm [$inst getITerms] {
@@ -84,14 +113,12 @@ foreach inst $tiles {
 
 # Top pin sides
 # Each pin family has its edge in the plan (section Top pins), and clk must
-# lie within one margin of the southwest corner.
-set sides {
-  west {sens_* wgt_* rst_n}
-  east {act_* stat_*}
-  north {refill_* fabric_*}
-  south {scan_* test_mode}
-  corner {clk}
-}
+# lie within one margin of the southwest corner. The scan and test pins are
+# on the south edge of the two-row top and on the north edge of the row
+# derivative (CHECK_SCAN_SIDE).
+set scan_side [expr {[info exists ::env(CHECK_SCAN_SIDE)] ? $::env(CHECK_SCAN_SIDE) : "south"}]
+set sides [dict create west {sens_* wgt_* rst_n} east {act_* stat_*} north {refill_* fabric_*} south {} corner {clk}]
+dict lappend sides $scan_side scan_* test_mode
 set corner_reach [expr {$channel_limit * $dbu}]
 set counts {}
 set misplaced {}

@@ -1508,8 +1508,9 @@ let go for repair and legalization:
   the sequencer's ``cmd_start`` and ``cfg_slot_map`` registers and the 80
   broadcast registers ``u_broadcast.op_data``;
 * at the blend's west end, 0.6 of the width (x = 3,320 um): the blend's
-  result select registers ``select_data``, ``select_weight`` and
-  ``select_valid`` and their clock gate ``u_select_gate``.
+  result select registers ``select_data`` and ``select_valid`` and their
+  clock gate ``u_select_gate``. The weight register ``select_weight`` that
+  loads beside them takes no tile output and stays with the multiply.
 
 ==========================================  ==================  ========================================
 Unit                                        Along the row       Reason

@@ -126,10 +126,11 @@ $(ECO_TOP)/final/ssc_top.def: $(ECO_RESULTS)/5_route.odb $(TILE)/final/ssc_tile.
 # The checked top
 # Release 1.4 ships the ECO's top, so the hand-off views, the own checks and
 # the pictures take it by default. CHECKED_TOP=base selects the grade's base
-# top, whose checks and views go to folders of their own. The ECO's checks
+# top, whose checks and views go to folders of their own, and with
+# TOP_LAYOUT=row the row derivative is checked (CHECKED_TOP=row). The ECO's checks
 # also run the bound and power gate checkers on the patched RTL and cases.
 
-CHECKED_TOP ?= map_resend
+CHECKED_TOP ?= $(if $(filter row,$(TOP_LAYOUT)),row,map_resend)
 ifeq ($(CHECKED_TOP),map_resend)
 SHIP_TOP = $(ECO_TOP)
 SHIP_RESULTS = $(ECO_RESULTS)
@@ -148,8 +149,24 @@ SHIP_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco
 SHIP_NAME := ssc_top
 HANDOFF_NAME := handoff_base
 CHECKS_NAME := checks_base
+else ifeq ($(CHECKED_TOP),row)
+ifneq ($(TOP_LAYOUT),row)
+$(error CHECKED_TOP=row checks the row derivative and needs TOP_LAYOUT=row)
+endif
+SHIP_TOP = $(TOP)
+SHIP_RESULTS = $(TOP_ECO_RESULTS)
+SHIP_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco
+SHIP_NAME := ssc_top_row
+HANDOFF_NAME := handoff_row
+CHECKS_NAME := checks_row
+CHECK_RTL := $(sort $(TILE_RTL) $(ECO_TOP_RTL))
+BOUND_TB := $(ECO_SOURCES)/tb/ssc_top_tb.sv
+BOUND_CASES_DIR := $(ECO_SOURCES)/tests/cases
+PIN_TABLE := doc/pins_row.rst
+LAYOUT_OUTLINE := height 740
+LAYOUT_SCAN_SIDE := north
 else
-$(error CHECKED_TOP is map_resend or base, not $(CHECKED_TOP))
+$(error CHECKED_TOP is map_resend, base or row, not $(CHECKED_TOP))
 endif
 
 $(ECO_SOURCES)/tb/ssc_top_tb.sv $(ECO_SOURCES)/tests/cases: $(ECO_SOURCES)/applied ;

@@ -1,7 +1,8 @@
 # Control nets from the spine to the six tiles
 # cmd_start, the slot map, the tiles' reset and the test pins reach a pin of
 # every tile. Each net gets a chain of buffers along the spine, one for each
-# tile column, placed midway between the lower and the upper tile's pin. The
+# tile column, placed midway between the lower and the upper tile's pin, and
+# a second chain where tile columns stand on both sides of the driver. The
 # column farthest from the driver comes first, so that each buffer drives
 # its own column's two pins and the next column's buffer. The rest of the
 # net stays with its driver and the repair that follows. The chain's buffers
@@ -155,25 +156,35 @@ foreach net_name [lsort -dictionary [dict keys $tile_pins]] {
   }
   set ordered [lsort -real -decreasing -index 0 $ordered]
 
-  # The chain, from the far end back to the driver
-  set next_input {}
+  # The chains, from the far ends back to the driver
+  # With TOP_CONTROL_SIDES = both, the columns on either side of the driver
+  # get a chain of their own, so that a driver in the middle of a row does
+  # not send one chain to and fro. Otherwise one chain takes every column.
+  set split [expr {[info exists ::env(TOP_CONTROL_SIDES)] && $::env(TOP_CONTROL_SIDES) eq "both"}]
+  set sides {}
+  foreach entry $ordered {
+    dict lappend sides [expr {$split && [lindex $entry 1] < $source_x}] $entry
+  }
   set label [regsub -all {[^A-Za-z0-9]+} $net_name _]
   set index [llength $ordered]
-  foreach entry $ordered {
-    lassign $entry distance x y column
-    incr index -1
-    set loads [lmap iterm $column {
-      get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    }]
-    if {$next_input ne ""} {
-      lappend loads $next_input
+  dict for {side entries} $sides {
+    set next_input {}
+    foreach entry $entries {
+      lassign $entry distance x y column
+      incr index -1
+      set loads [lmap iterm $column {
+        get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }]
+      if {$next_input ne ""} {
+        lappend loads $next_input
+      }
+      set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $loads -load_pins_on_diff_nets \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name control_${label}_$index -net_name control_${label}_$index]
+      set next_input [get_pins -of_objects $buffer -filter "direction == input"]
+      lappend chain $buffer
+      incr count
     }
-    set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $loads -load_pins_on_diff_nets \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name control_${label}_$index -net_name control_${label}_$index]
-    set next_input [get_pins -of_objects $buffer -filter "direction == input"]
-    lappend chain $buffer
-    incr count
   }
 }
 

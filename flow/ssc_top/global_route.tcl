@@ -13,8 +13,8 @@ set_global_routing_layer_adjustment Metal2-Metal5 0.15
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
-set lower_top [$die yMin]
-set upper_bottom [$die yMax]
+set lower_top [expr {[$die yMin] / $dbu}]
+set upper_bottom [expr {[$die yMax] / $dbu}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]

@@ -2,12 +2,38 @@
 # Included by the project's Makefile after the tile's rules, whose stamp and
 # unmatched_constraints it uses.
 
+# Layout of the top
+# TOP_LAYOUT=two_rows is the top of releases 1.0 to 1.4, with the tiles in two
+# rows of three. TOP_LAYOUT=row builds the row derivative of release 1.5,
+# ssc_top_row, with the six tiles in one row, at 115 MHz only. It is laid out
+# from the copy of the RTL with the map re-send patch applied (eco/eco.mk),
+# in a folder of its own, and its flow settings and scripts add to the
+# two-row top's.
+TOP_LAYOUT ?= two_rows
+ifeq ($(TOP_LAYOUT),two_rows)
 TOP := $(BUILD)/ssc_top
+TOP_NAME := ssc_top
+TOP_CONFIG := flow/ssc_top/config.mk
+TOP_SOURCES :=
+TOP_LAYOUT_FILES :=
+else ifeq ($(TOP_LAYOUT),row)
+ifneq ($(GRADE),115)
+$(error the row derivative is built at 115 MHz only)
+endif
+TOP := $(BUILD)/ssc_top_row
+TOP_NAME := ssc_top_row
+TOP_CONFIG := flow/ssc_top_row/config.mk
+TOP_SOURCES := build/map_resend/
+TOP_LAYOUT_FILES := flow/ssc_top/config.mk $(sort $(wildcard flow/ssc_top_row/*.tcl))
+else
+$(error TOP_LAYOUT is two_rows or row, not $(TOP_LAYOUT))
+endif
+
 TOP_RTL := rtl/ssc_sync.sv rtl/ssc_reset_sync.sv rtl/ssc_clock_gate.sv \
   rtl/ssc_refill_fifo.sv rtl/ssc_packet_decoder.sv rtl/ssc_input_stage.sv \
   rtl/ssc_broadcast.sv rtl/ssc_sequencer.sv rtl/ssc_blend.sv rtl/ssc_top.sv
 TOP_SDC := constraints/ssc_grade.sdc constraints/ssc_top_func.sdc constraints/ssc_top_shift.sdc constraints/ssc_top_ports.sdc
-TOP_CONFIG := flow/ssc_top/config.mk
+TOP_SYNTH_RTL := $(addprefix $(TOP_SOURCES),$(TOP_RTL))
 TOP_RESULTS = $(TOP)/results/ihp-sg13g2/ssc_top/base
 TOP_ECO_RESULTS = $(TOP)/results/ihp-sg13g2/ssc_top/eco
 TOP_LOGS = $(TOP)/logs/ihp-sg13g2/ssc_top/base
@@ -83,12 +109,12 @@ $(TILE_PLACED_VIEWS)/ssc_tile.lef: $(TOP)/stamps/abstract
 
 # Synthesis
 # The tile is a black box, timed by its slow view, which is read last.
-$(TOP)/stamps/synth: $(TILE_ABSTRACT)/ssc_tile.lef FORCE
-	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(SLOW_LIBS) $(TILE_ABSTRACT)/ssc_tile_slow.lib tools/synth.tcl tools/tools.mk,$(SYNTH_DONT_USE))
+$(TOP)/stamps/synth: $(TILE_ABSTRACT)/ssc_tile.lef $(if $(TOP_SOURCES),$(TOP_SOURCES)applied) FORCE
+	$(call stamp,$(TOP_SYNTH_RTL) $(TOP_SDC) $(SLOW_LIBS) $(TILE_ABSTRACT)/ssc_tile_slow.lib tools/synth.tcl tools/tools.mk,$(SYNTH_DONT_USE))
 
 $(TOP)/synth/ssc_top.v: $(TOP)/stamps/synth
 	mkdir -p $(@D)
-	SYNTH_TOP=ssc_top SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=constraints/ssc_top_func.sdc SYNTH_OUT=$(@D) \
+	SYNTH_TOP=ssc_top SYNTH_RTL="$(TOP_SYNTH_RTL)" SYNTH_SDC=constraints/ssc_top_func.sdc SYNTH_OUT=$(@D) \
 	  SYNTH_LIBS="$(SLOW_LIBS) $(TILE_ABSTRACT)/ssc_tile_slow.lib" SYNTH_TECH_LEF=$(TECH_LEF) \
 	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" NUM_CORES=$(NUM_CORES) FLOW_SCAN_FREE=1 \
 	  $(synthesize) > $(@D)/synth.log 2>&1
@@ -98,7 +124,7 @@ $(TOP)/synth/ssc_top.v: $(TOP)/stamps/synth
 # Floorplan, scan swap and power grid
 $(TOP)/stamps/floorplan: $(TOP)/synth/ssc_top.v FORCE
 	$(call stamp,$< $(TOP_SDC) $(TILE_ABSTRACT)/ssc_tile.lef $(TOP_CONFIG) flow/ssc_top/floorplan.tcl \
-	  flow/ssc_top/keepouts.tcl flow/ssc_top/pins.tcl flow/ssc_top/pins_released.tcl flow/ssc_top/pdn.tcl flow/ssc_top/tracks.tcl flow/scan_swap.tcl)
+	  flow/ssc_top/keepouts.tcl flow/ssc_top/pins.tcl flow/ssc_top/pins_released.tcl flow/ssc_top/pdn.tcl flow/ssc_top/tracks.tcl flow/scan_swap.tcl $(TOP_LAYOUT_FILES))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP)/stamps/floorplan
 	$(TOP_FLOW) do-yosys do-1_synth
@@ -111,7 +137,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP)/stamps/floorplan
 $(TOP)/stamps/place: $(TOP_RESULTS)/2_floorplan.odb FORCE
 	$(call stamp,$< $(TOP_CONFIG) flow/scan_stitch.tcl flow/spares.tcl flow/post_global_place.tcl flow/ssc_top/check_constraints.tcl flow/placed_checks.tcl \
 	  flow/ssc_top/report_place.tcl flow/ssc_top/pre_resize.tcl flow/ssc_top/control_nets.tcl \
-	  flow/ssc_top/port_buffers.tcl,$(SSC_GRADE))
+	  flow/ssc_top/port_buffers.tcl $(TOP_LAYOUT_FILES),$(SSC_GRADE))
 
 $(TOP_RESULTS)/3_place.odb: $(TOP)/stamps/place
 	$(TOP_FLOW) do-place
@@ -126,7 +152,7 @@ $(TOP)/placed.def: $(TOP_RESULTS)/3_place.odb
 	cat $(TOP)/place/func/summary.rpt
 
 early-top: $(TOP)/placed.def
-	signoff run signoff/ssc_top.toml --early $< $(SIGNOFF_TOP_GRADE) -D tile_views=$(TILE_ABSTRACT)
+	signoff run signoff/$(TOP_NAME).toml --early $< $(SIGNOFF_TOP_GRADE) -D tile_views=$(TILE_ABSTRACT)
 
 # Clock tree
 # Both trunks and the taps are built by clock_trunk.tcl, the leaves by the
@@ -134,7 +160,7 @@ early-top: $(TOP)/placed.def
 # tiles' insertion delay before repair.
 $(TOP)/stamps/cts: $(TOP_RESULTS)/3_place.odb FORCE
 	$(call stamp,$< $(TOP_RESULTS)/3_place.sdc $(TOP_SDC) $(TOP_CONFIG) $(TILE_ABSTRACT)/ssc_tile_slow.lib \
-	  flow/ssc_top/clock_trunk.tcl flow/ssc_top/balance_tree.tcl flow/ssc_top/post_cts.tcl)
+	  flow/ssc_top/clock_trunk.tcl flow/ssc_top/balance_tree.tcl flow/ssc_top/post_cts.tcl $(TOP_LAYOUT_FILES))
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP)/stamps/cts
 	$(TOP_FLOW) do-cts
@@ -145,7 +171,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP)/stamps/cts
 # over its tracks. Edges over the adjusted capacity that still have free
 # tracks are allowed.
 $(TOP)/stamps/grt: $(TOP_RESULTS)/4_cts.odb FORCE
-	$(call stamp,$< $(TOP_RESULTS)/4_cts.sdc $(TOP_CONFIG) flow/ssc_top/global_route.tcl flow/ssc_top/tile_antennas.tcl)
+	$(call stamp,$< $(TOP_RESULTS)/4_cts.sdc $(TOP_CONFIG) flow/ssc_top/global_route.tcl flow/ssc_top/tile_antennas.tcl $(TOP_LAYOUT_FILES))
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP)/stamps/grt
 	$(TOP_FLOW) do-5_1_grt
@@ -160,7 +186,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 # show, and writes the result as the routed database of the flow variant
 # eco, from which the final steps run.
 $(TOP)/stamps/eco: $(TOP_RESULTS)/5_route.odb FORCE
-	$(call stamp,$< $(TOP_RESULTS)/5_route.sdc $(TOP_CONFIG) flow/ssc_top/eco.tcl)
+	$(call stamp,$< $(TOP_RESULTS)/5_route.sdc $(TOP_CONFIG) flow/ssc_top/eco.tcl $(TOP_LAYOUT_FILES))
 
 $(TOP_ECO_RESULTS)/5_route.odb: $(TOP)/stamps/eco
 	rm -f $@
@@ -195,16 +221,17 @@ released-pins:
 # check-bumps fails where they do not fit the outline of the layout.
 .PHONY: bumps check-bumps test-bumps
 BUMPS_DEF ?= $(TOP)/placed.def
+BUMPS_TOML := signoff/$(TOP_NAME)_bumps.toml
 bumps: $(TOP)/placed.def
-	tclsh flow/ssc_top/bumps.tcl $< signoff/ssc_top_setup.toml
+	tclsh flow/ssc_top/bumps.tcl $< $(BUMPS_TOML)
 
 check-bumps: $(BUMPS_DEF)
-	tclsh flow/ssc_top/bumps.tcl $< signoff/ssc_top_setup.toml --check
+	tclsh flow/ssc_top/bumps.tcl $< $(BUMPS_TOML) --check
 
 test-bumps: $(TOP)/placed.def
 	mkdir -p $(TOP)/bumps_test
 	awk '/^DIEAREA/ {$$7 = $$7 + 180000} {print}' $< > $(TOP)/bumps_test/wider.def
-	if tclsh flow/ssc_top/bumps.tcl $(TOP)/bumps_test/wider.def signoff/ssc_top_setup.toml --check; then \
+	if tclsh flow/ssc_top/bumps.tcl $(TOP)/bumps_test/wider.def $(BUMPS_TOML) --check; then \
 	  echo "check-bumps passed on a die 180 um wider"; exit 1; fi
 	echo "check-bumps failed on a die 180 um wider, as it must"
 
@@ -213,7 +240,7 @@ test-bumps: $(TOP)/placed.def
 signoff-top: final-tile
 	$(MAKE) --no-print-directory final-top TILE_VIEWS=final
 	$(MAKE) --no-print-directory check-bumps TILE_VIEWS=final BUMPS_DEF=$(TOP)/final/ssc_top.def
-	signoff run signoff/ssc_top.toml $(SIGNOFF_TOP_GRADE) $(SIGNOFF_ARGS)
+	signoff run signoff/$(TOP_NAME).toml $(SIGNOFF_TOP_GRADE) $(SIGNOFF_ARGS)
 
 # Final layout picture
 # The clock trunks are marked, and in the 135 MHz grade also the buffer
@@ -223,13 +250,13 @@ signoff-top: final-tile
 PICTURE_TOP_MARK := clk_* fabric_clk_* $(if $(filter 135,$(GRADE)),control_*)
 # Pictures of earlier releases keep their names, so the release notes can
 # show each release's layout.
-PICTURE_RELEASE := 1_4
+PICTURE_RELEASE := $(if $(filter row,$(TOP_LAYOUT)),1_5,1_4)
 .PHONY: pictures-top
 pictures-top:
 	$(MAKE) --no-print-directory final-top TILE_VIEWS=final
 	mkdir -p runs/pictures
-	$(call picture,$(PICTURE_LEFS) $(TILE)/abstract/ssc_tile.lef,$(TOP)/final/ssc_top.def,runs/pictures/ssc_top_$(PICTURE_RELEASE)$(VARIANT).png,800,clk fabric_clk,$(PICTURE_TOP_MARK),1)
-	$(call picture,$(PICTURE_LEFS) $(TILE)/abstract/ssc_tile.lef,$(TOP)/final/ssc_top.def,runs/pictures/ssc_top_clocks_$(PICTURE_RELEASE)$(VARIANT).png,800,clk fabric_clk,$(PICTURE_TOP_MARK),1,0)
+	$(call picture,$(PICTURE_LEFS) $(TILE)/abstract/ssc_tile.lef,$(TOP)/final/ssc_top.def,runs/pictures/$(TOP_NAME)_$(PICTURE_RELEASE)$(VARIANT).png,800,clk fabric_clk,$(PICTURE_TOP_MARK),1)
+	$(call picture,$(PICTURE_LEFS) $(TILE)/abstract/ssc_tile.lef,$(TOP)/final/ssc_top.def,runs/pictures/$(TOP_NAME)_clocks_$(PICTURE_RELEASE)$(VARIANT).png,800,clk fabric_clk,$(PICTURE_TOP_MARK),1,0)
 	rm -f runs/pictures/*.log
 
 # Worst paths by class

@@ -1,0 +1,24 @@
+# Bellingham-SSC row derivative: sign-off configuration
+# The released 115 MHz tile six times in one row, laid out from the copy of
+# the RTL with the map re-send patch applied. Its bench runs the eleven other
+# released cases and map_resend on that copy, as the ECO's does.
+include = ["signoff/ssc_top_row.limits.toml", "signoff/grade115.toml", "signoff/power115.toml",
+  "signoff/ssc_top_setup.toml", "signoff/ssc_top_row_bumps.toml"]
+name = "ssc_top_row"
+design = "designs/ssc_top_row.json"
+
+# The tile's views are the routed tile's for a whole run; an early run may
+# point at the views of the placed tile (-D tile_views=build/ssc_top_row/abstract).
+[vars]
+grade = "115"
+variant = ""
+build = "build"
+tile_views = "$build/ssc_tile/abstract"
+
+[files]
+synth = "$build/ssc_top_row/synth/ssc_top.v"
+def = "$build/ssc_top_row/final/ssc_top.def"
+gds = "$build/ssc_top_row/final/ssc_top.gds"
+
+[power]
+workload = "case=workload,cases=cases"
