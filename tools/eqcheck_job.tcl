@@ -15,7 +15,7 @@ close $netlist
 
 # Scan
 # EQUIV_SCAN is scan_in:scan_en:scan_out, or empty for a netlist without
-# scan. The RTL leaves scan_out tied low and scan_en unread. The netlist
+# scan. The ports may be buses, as at the top. The RTL leaves scan_out tied low and scan_en unread. The netlist
 # shifts only while scan_en is high, so the job holds it low, and scan_out is
 # taken off both sides.
 set constants {}
@@ -25,7 +25,7 @@ if {$::env(EQUIV_SCAN) ne ""} {
   lappend constants "$scan_en: 0"
   lappend removed --remove-port $scan_out
   regsub "(module $top\\s*\\(\[^)\]*?),\\s*$scan_out\\M" $text {\1} text
-  regsub "\\n\\s*output\\s+$scan_out\\s*;" $text "\n  wire $scan_out;" text
+  regsub "\\n\\s*output\\s+(\\\[\[^\]\]*\\\]\\s*)?$scan_out\\s*;" $text "\n  wire \\1$scan_out;" text
 }
 set copy [open $work/in/netlist.v w]
 puts -nonewline $copy $text
