@@ -18,3 +18,10 @@ activity: $(CHECK_RTL) $(ACTIVITY_PROBE) tb/ssc_top_tb.sv
 	grep -q "^activity: table written" $(ACTIVITY_OUT)/sim.log || { grep "^activity" $(ACTIVITY_OUT)/sim.log; exit 1; }
 	sed -n '/^activity: [0-9]* samples/,/^activity: table written/p' $(ACTIVITY_OUT)/sim.log | grep -v "^activity: table written" \
 	  | tee $(ACTIVITY_OUT)/activity.rst
+
+# Power of the spare flops' clocks on the workload, from the checked top's
+# sign-off run: the flops and the clock buffers that serve only them
+.PHONY: spare-clock-power
+spare-clock-power:
+	python3 checks/spare_clock.py $(SIGNOFF_OUT)/$(SHIP_NAME)$(VARIANT)/layout/final.v \
+	  $(SIGNOFF_OUT)/$(SHIP_NAME)$(VARIANT)/power/instances.tsv

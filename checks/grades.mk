@@ -37,7 +37,10 @@ test-grade-views:
 # the abstracts of the tile and the top must equal release 1.2's, kept in
 # checks/released/ (checks/pin_abstract.tcl wrote them from release 1.2's
 # hand-off views).
+# The row derivative has a top of its own outline, so only its tile is held
+# to the released abstract (eco/eco.mk).
 RELEASED_VIEWS := checks/released
+RELEASED_VIEW_LEVELS ?= ssc_tile ssc_top
 
 .PHONY: check-released-views test-released-views
 own-checks: check-released-views
@@ -45,7 +48,7 @@ own-checks: check-released-views
 check-released-views:
 	$(MAKE) --no-print-directory handoff
 	failed=0; \
-	for level in ssc_tile ssc_top; do \
+	for level in $(RELEASED_VIEW_LEVELS); do \
 	  tclsh checks/grade_lefs.tcl $(RELEASED_VIEWS)/$${level}_1_2.lef $(HANDOFF)/$$level.lef || failed=1; \
 	done; \
 	exit $$failed

@@ -163,8 +163,10 @@ CHECK_RTL := $(sort $(TILE_RTL) $(ECO_TOP_RTL))
 BOUND_TB := $(ECO_SOURCES)/tb/ssc_top_tb.sv
 BOUND_CASES_DIR := $(ECO_SOURCES)/tests/cases
 PIN_TABLE := doc/pins_row.rst
+PIN_TABLE_TITLE := Bellingham-SSC row derivative pins
 LAYOUT_OUTLINE := height 740
 LAYOUT_SCAN_SIDE := north
+RELEASED_VIEW_LEVELS := ssc_tile
 else
 $(error CHECKED_TOP is map_resend, base or row, not $(CHECKED_TOP))
 endif

@@ -11,6 +11,8 @@ PIN_TABLE_CHECKS ?= $(BUILD)/$(CHECKS_NAME)/pin_table
 
 # $(call compare_pin_table,def,folder) writes the table of the DEF into the
 # folder and fails where it differs from the committed one.
+PIN_TABLE_TITLE ?= Bellingham-SSC top pins
+export PIN_TABLE_TITLE
 compare_pin_table = mkdir -p $(2); \
   tclsh flow/pin_table.tcl $(1) $(2)/pins.rst $(PIN_TABLE_CLOCKS); \
   if ! diff -u $(PIN_TABLE) $(2)/pins.rst; then \

@@ -151,6 +151,16 @@ $(TOP)/placed.def: $(TOP_RESULTS)/3_place.odb
 	done
 	cat $(TOP)/place/func/summary.rpt
 
+# Equivalence of the placed top with the RTL that it was synthesized from.
+# The tiles are black boxes by their slow view on both sides, and scan_en is
+# held low, since the RTL has no chains of its own.
+.PHONY: equiv-top
+equiv-top: $(TOP)/equiv/placed/pass
+
+$(TOP)/equiv/placed/pass: $(TOP)/placed.def $(TOP_SYNTH_RTL)
+	$(call equivalence,ssc_top,clk fabric_clk,$(TOP_SYNTH_RTL),$(SLOW_LIBS) $(TILE_ABSTRACT)/ssc_tile_slow.lib,$(TOP)/placed.v,$(TOP)/synth/stages,$(@D),scan_in:scan_en:scan_out)
+	touch $@
+
 early-top: $(TOP)/placed.def
 	signoff run signoff/$(TOP_NAME).toml --early $< $(SIGNOFF_TOP_GRADE) -D tile_views=$(TILE_ABSTRACT)
 
@@ -257,6 +267,17 @@ pictures-top:
 	mkdir -p runs/pictures
 	$(call picture,$(PICTURE_LEFS) $(TILE)/abstract/ssc_tile.lef,$(TOP)/final/ssc_top.def,runs/pictures/$(TOP_NAME)_$(PICTURE_RELEASE)$(VARIANT).png,800,clk fabric_clk,$(PICTURE_TOP_MARK),1)
 	$(call picture,$(PICTURE_LEFS) $(TILE)/abstract/ssc_tile.lef,$(TOP)/final/ssc_top.def,runs/pictures/$(TOP_NAME)_clocks_$(PICTURE_RELEASE)$(VARIANT).png,800,clk fabric_clk,$(PICTURE_TOP_MARK),1,0)
+	rm -f runs/pictures/*.log
+
+# Placed row with its held drivers
+# The cells that anchors.tcl held during global placement are drawn on top
+# with their nets.
+.PHONY: pictures-row-placed
+pictures-row-placed: $(TOP)/placed.def
+	test "$(TOP_LAYOUT)" = row
+	mkdir -p runs/pictures
+	$(call picture,$(PICTURE_LEFS) $(TILE_ABSTRACT)/ssc_tile.lef,$<,runs/pictures/ssc_top_row_placed.png,1400,,\
+	  u_rst_sync.* u_sequencer.cmd_start* u_broadcast.op_data* u_blend.select_data*,0,1,1)
 	rm -f runs/pictures/*.log
 
 # Worst paths by class
