@@ -186,11 +186,28 @@ while {[llength $level_nodes] < $slices} {
 set slice_width $width
 
 # Register taps, one per slice that holds registers
+# Most of the spine's registers sit behind clock gates, so some slices hold
+# only a spare flop or two. A tap of their own, padded to the tree's
+# insertion, cost about 0.5 mW in the first layout, so each spare flop joins
+# the nearest slice that has working registers.
 set slice_pins [dict create]
+set spare_pins {}
 foreach iterm $register_pins {
+  if {[string match spare_*_flop [[$iterm getInst] getName]]} {
+    lappend spare_pins $iterm
+    continue
+  }
   set x [lindex [trunk::center [$iterm getInst]] 0]
   set slice [expr {min($slices - 1, int($x / $slice_width))}]
   dict lappend slice_pins $slice $iterm
+}
+set working [dict keys $slice_pins]
+foreach iterm $spare_pins {
+  set x [lindex [trunk::center [$iterm getInst]] 0]
+  set nearest [lindex [lsort -real -index 1 [lmap slice $working {
+    list $slice [expr {abs(($slice + 0.5) * $slice_width - $x)}]
+  }]] 0 0]
+  dict lappend slice_pins $nearest $iterm
 }
 foreach slice [lsort -integer [dict keys $slice_pins]] {
   lassign [lindex $level_nodes $slice] x net
