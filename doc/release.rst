@@ -123,8 +123,12 @@ Known weaknesses
 * At 135 MHz the tile's removal check of ``rst_n`` has +0.016 ns and the
   flat hold +0.013 ns, both at the fast corner, and the tile's share of the
   clock skew is 0.241 ns against 0.25.
-* The top's worst setup check is now the compute reset's recovery at both
-  grades (+0.537 and +0.155 ns on the ECO tops).
+* The top's worst setup check is the sequencer's ``cfg_slot_map[8]`` to
+  tile 5 at 115 MHz (+0.537 ns), through a ``sg13g2_buf_1`` on 250 fF, and
+  the blend's multiply at 135 MHz (+0.155 ns), on the ECO tops. These notes
+  first named the compute reset's recovery check, which is the first path
+  of the report's asynchronous group and has +4.3 ns (corrected in release
+  1.5).
 * Sign-off allows twelve bench runs, so the ECO's bench runs eleven
   released cases and ``map_resend``, which begins with the whole ``errors``
   case. The twelve released cases also pass on the patched RTL in the

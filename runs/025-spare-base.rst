@@ -88,6 +88,13 @@ lengthened. Its cause was not looked into further, since it passes at both
 grades. The tile's worst hold check at 135 MHz is
 the removal check of ``rst_n`` at ``u_feeder.read_addr[8]``, 16 ps.
 
+Correction, from release 1.5: the recovery path above is the first path of
+the setup report, which lists the asynchronous group first, and has
++4.3 ns at 115 MHz. The worst setup check is the sequencer's
+``cfg_slot_map[8]`` into tile 5 at 115 MHz (+0.559 ns on this base top) and
+the blend's multiply into ``product_low[54]`` at 135 MHz (+0.165 ns), as
+``timing/func/slow_1p08V_125C/sta.tsv`` of each run gives them.
+
 Power
 -----
 

@@ -80,9 +80,9 @@ hold func typ      +0.168       +0.171       +0.135       +0.136
 hold func slow     +0.277       +0.282       +0.268       +0.269
 =================  ===========  ===========  ===========  ===========
 
-The worst setup check at the slow corner stays the compute reset's
-recovery check of run 025 at both grades. It lost 22 and 10 ps to the
-rerouted neighbours of its reset buffers.
+The worst setup check at the slow corner stays that of run 025 at both
+grades. It lost 22 and 10 ps to the rerouted neighbours. Run 025's
+correction says which paths these are.
 
 Flat timing through the hierarchy, from the own checks, at the slow corner
 (fast in parentheses):
