@@ -47,3 +47,9 @@ export TOP_PORT_BUFFER_INSET = 2
 # 5.6 mm spine down to 16 slices of 352 um.
 export PRE_CTS_TCL = $(ROW_FLOW)/clock_trunk.tcl
 export TOP_REGISTER_TAPS = 16
+
+# Repair after the tree
+# Sign-off's extraction read the long select nets into the broadcast
+# registers up to 0.65 ns slower than the flow's estimate (run 029), so the
+# repair after the tree works to a setup margin of 0.8 ns.
+export SETUP_SLACK_MARGIN = 0.8
