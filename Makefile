@@ -233,22 +233,32 @@ TILE_PLACED := $(TILE_RESULTS)/3_place.odb
 # The steps run one after the other, each in its own make, and every step
 # runs even when an earlier one failed, so that one run shows every failure:
 # the tile, the base top, the map re-send ECO on the base top, the own checks
-# of the base top and then those of the ECO's top, which ships, and at
-# 115 MHz the row derivative and its own checks. The tops and
-# the checks run on the routed tile's views: with the default placed views,
-# the checks' layout rules would rebuild the top. SIGNOFF_ARGS=--release
-# applies the release bars to every level.
+# of the base top and then those of the ECO's top, which ships. At 115 MHz
+# the row derivative is laid out after the tile, and its sign-off runs
+# beside the two-row steps, with its log in build/signoff_row.log. Only the
+# sign-off command runs there, so no two makes check the same stages at
+# once. The row's own checks follow the two-row checks, with which they
+# share the proofs' folders. The tops and the checks run on the routed
+# tile's views:
+# with the default placed views, the checks' layout rules would rebuild the
+# top. SIGNOFF_ARGS=--release applies the release bars to every level.
 .PHONY: signoff signoff-tile
 SIGNOFF_ARGS ?=
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-tile || status=1; \
+	if [ "$(GRADE)" = 115 ]; then \
+	  $(MAKE) --no-print-directory final-top check-bumps TOP_LAYOUT=row TILE_VIEWS=final \
+	    BUMPS_DEF=$(BUILD)/ssc_top_row/final/ssc_top.def || status=1; \
+	  signoff run signoff/ssc_top_row.toml $(SIGNOFF_ARGS) > $(BUILD)/signoff_row.log 2>&1 & row=$$!; \
+	fi; \
 	$(MAKE) --no-print-directory signoff-top TILE_VIEWS=final || status=1; \
 	$(MAKE) --no-print-directory signoff-eco TILE_VIEWS=final || status=1; \
 	$(MAKE) --no-print-directory own-checks TILE_VIEWS=final CHECKED_TOP=base || status=1; \
 	$(MAKE) --no-print-directory own-checks formal TILE_VIEWS=final || status=1; \
 	if [ "$(GRADE)" = 115 ]; then \
-	  $(MAKE) --no-print-directory signoff-top TOP_LAYOUT=row TILE_VIEWS=final || status=1; \
+	  wait $$row || { status=1; echo "make signoff: the row derivative's sign-off failed"; }; \
+	  cat $(BUILD)/signoff_row.log; \
 	  $(MAKE) --no-print-directory own-checks TOP_LAYOUT=row TILE_VIEWS=final || status=1; \
 	fi; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a step failed"; fi; \

@@ -162,34 +162,26 @@ foreach iterm $tile_pins {
   lappend trunk::trunk_insts [$block findInst $name]
 }
 
-# Register tree along the spine
-# It starts at the middle node and splits in halves down to TOP_REGISTER_TAPS slices of equal width, so every tap lies
-# the same way from the root.
+# Slices of the spine
+# The registers and the smaller clock gates go to the slice of the spine
+# that they stand in. Most of the spine's registers sit behind clock gates,
+# so some slices hold only a spare flop or two. A tap of their own, padded to
+# the tree's insertion, cost about 0.5 mW in the first layout, so each spare
+# flop joins the nearest slice that has working registers. A gate with at
+# least TOP_GATE_ROOT_SINKS registers (the operand buffers, 960 each), or
+# whose registers spread over more than a slice, starts at the root of the
+# register tree instead: the blend's state gate, whose 25 registers run from
+# the blend to the fill buffer, came out 0.4 ns later than every other
+# branch from a slice node, and every other tap was padded to it.
 set slices $::env(TOP_REGISTER_TAPS)
-set level_nodes [list [list $middle [trunk::buffer clk_tree_0 $trunk_cell $middle $spine_y $middle_net]]]
-set width $die_width
-set level 0
-while {[llength $level_nodes] < $slices} {
-  incr level
-  set width [expr {$width / 2.0}]
-  set next {}
-  foreach node $level_nodes {
-    lassign $node x net
-    foreach side {-1 1} {
-      set child_x [expr {$x + $side * $width / 2.0}]
-      set name clk_tree_${level}_[llength $next]
-      lappend next [list $child_x [trunk::line $name $trunk_cell [list $x $spine_y] [list $child_x $spine_y] $step $net]]
-    }
-  }
-  set level_nodes $next
+set slice_width [expr {$die_width / $slices}]
+set trunk::slices $slices
+set trunk::slice_width $slice_width
+proc trunk::slice_of {x} {
+  variable slices
+  variable slice_width
+  expr {min($slices - 1, int($x / $slice_width))}
 }
-set slice_width $width
-
-# Register taps, one per slice that holds registers
-# Most of the spine's registers sit behind clock gates, so some slices hold
-# only a spare flop or two. A tap of their own, padded to the tree's
-# insertion, cost about 0.5 mW in the first layout, so each spare flop joins
-# the nearest slice that has working registers.
 set slice_pins [dict create]
 set spare_pins {}
 foreach iterm $register_pins {
@@ -197,9 +189,7 @@ foreach iterm $register_pins {
     lappend spare_pins $iterm
     continue
   }
-  set x [lindex [trunk::center [$iterm getInst]] 0]
-  set slice [expr {min($slices - 1, int($x / $slice_width))}]
-  dict lappend slice_pins $slice $iterm
+  dict lappend slice_pins [trunk::slice_of [lindex [trunk::center [$iterm getInst]] 0]] $iterm
 }
 set working [dict keys $slice_pins]
 foreach iterm $spare_pins {
@@ -209,8 +199,62 @@ foreach iterm $spare_pins {
   }]] 0 0]
   dict lappend slice_pins $nearest $iterm
 }
+set root_gates {}
+set slice_gates [dict create]
+foreach iterm $gate_pins {
+  set inst [$iterm getInst]
+  set sinks 0
+  set xs {}
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      set sinks [expr {[llength [[$output getNet] getITerms]] - 1}]
+      foreach load [[$output getNet] getITerms] {
+        lappend xs [lindex [trunk::center [$load getInst]] 0]
+      }
+    }
+  }
+  set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  if {$sinks >= $::env(TOP_GATE_ROOT_SINKS) || $spread > $slice_width} {
+    lappend root_gates $iterm
+  } else {
+    dict lappend slice_gates [trunk::slice_of [lindex [trunk::center $inst] 0]] $iterm
+  }
+}
+set used [lsort -integer -unique [concat [dict keys $slice_pins] [dict keys $slice_gates]]]
+
+# Register tree along the spine
+# It starts at the middle node and splits in halves down to the slices, so
+# every tap lies the same way from the root. Only the branches that lead to
+# a used slice are built.
+set level_nodes [list [list $middle [trunk::buffer clk_tree_0 $trunk_cell $middle $spine_y $middle_net] 0 $slices]]
+set width $die_width
+set level 0
+while {$width > $slice_width * 1.5} {
+  incr level
+  set width [expr {$width / 2.0}]
+  set next {}
+  foreach node $level_nodes {
+    lassign $node x net first count
+    set half [expr {$count / 2}]
+    foreach side {-1 1} start [list $first [expr {$first + $half}]] {
+      if {![llength [lmap slice $used {expr {$slice >= $start && $slice < $start + $half ? $slice : [continue]}}]]} {
+        continue
+      }
+      set child_x [expr {$x + $side * $width / 2.0}]
+      set name clk_tree_${level}_[llength $next]
+      lappend next [list $child_x [trunk::line $name $trunk_cell [list $x $spine_y] [list $child_x $spine_y] $step $net] $start $half]
+    }
+  }
+  set level_nodes $next
+}
+set slice_nodes [dict create]
+foreach node $level_nodes {
+  dict set slice_nodes [lindex $node 2] [lrange $node 0 1]
+}
+
+# Register taps, one per slice that holds registers
 foreach slice [lsort -integer [dict keys $slice_pins]] {
-  lassign [lindex $level_nodes $slice] x net
+  lassign [dict get $slice_nodes $slice] x net
   set tap [trunk::buffer clk_tap_$slice $tap_cell $x $spine_y $net 0]
   lappend trunk::trunk_insts [$block findInst clk_tap_$slice]
   foreach iterm [dict get $slice_pins $slice] {
@@ -222,27 +266,18 @@ foreach slice [lsort -integer [dict keys $slice_pins]] {
 
 # Clock gates
 # A gate gets its own tap, and the tree builder makes the tree behind it, so
-# its registers can be balanced as one branch. A gate with at least
-# TOP_GATE_ROOT_SINKS registers (the operand buffers, 960 each) starts at the
-# root of the register tree, higher up than the register taps. Every other
-# gate hangs from the node of its own slice, beside the register tap there,
-# so that the many small gates at the spine's ends do not load the root with
-# long wires.
+# its registers can be balanced as one branch. The large and the spread
+# gates hang from the root of the register tree, every other gate from the
+# node of its own slice, so that the many small gates do not load the root
+# with long wires.
 set tree_root [$block findNet clk_tree_0_out]
-foreach iterm $gate_pins {
+foreach iterm [concat $root_gates {*}[dict values $slice_gates]] {
   set inst [$iterm getInst]
   lassign [trunk::center $inst] x y
-  set sinks 0
-  foreach output [$inst getITerms] {
-    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-      set sinks [expr {[llength [[$output getNet] getITerms]] - 1}]
-    }
-  }
-  if {$sinks >= $::env(TOP_GATE_ROOT_SINKS)} {
+  if {$iterm in $root_gates} {
     set feed $tree_root
   } else {
-    set slice [expr {min($slices - 1, int($x / $slice_width))}]
-    set feed [lindex $level_nodes $slice 1]
+    set feed [lindex [dict get $slice_nodes [trunk::slice_of $x]] 1]
   }
   set name clk_gate_tap_[llength $trunk::leaf_nets]
   set tap [trunk::buffer $name $tap_cell $x $spine_y $feed 0]

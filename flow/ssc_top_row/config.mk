@@ -44,9 +44,12 @@ export TOP_PORT_BUFFER_INSET = 2
 
 # Clock tree
 # The trunk runs to the middle of the row, and the register tree halves the
-# 5.6 mm spine down to 16 slices of 352 um.
+# 5.5 mm spine down to eight slices of 692 um, with only the branches that
+# lead to registers or clock gates. Sixteen slices built 16 tree buffers at
+# the last level and padded every tap to the later gated branches, 1.5 mW
+# in the trunk and 1.1 mW in pads (run 029).
 export PRE_CTS_TCL = $(ROW_FLOW)/clock_trunk.tcl
-export TOP_REGISTER_TAPS = 16
+export TOP_REGISTER_TAPS = 8
 
 # Repair after the tree
 # Sign-off's extraction read the long select nets into the broadcast
