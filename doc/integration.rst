@@ -643,6 +643,107 @@ IR drop, tile / top             0.025% / 0.129%            0.029% / 0.118%
 The power rose by 1.6 mW at both grades, almost all of it in the tiles'
 clock trees, which now reach the eight spare flops of each tile.
 
+Release 1.5: the row derivative
+-------------------------------
+
+Release 1.5 adds a second top level, ``ssc_top_row``, for a chip that has
+room for the engine only in a strip along its edge, at most 740 um high.
+It holds the same six released 115 MHz tiles in one row and the top's own
+logic in a spine along the row's north side (plan, section Row
+derivative). Its function is release 1.4's, map re-send included, laid out
+from the RTL with that change applied, and it exists at 115 MHz only. The
+two-row top of releases 1.0 to 1.4 is unchanged and stays the product for
+chips with room for its outline. The derivative is not a drop-in for it:
+its outline, pins and bumps are its own.
+
+The macro keeps the module name ``ssc_top``, so a chip uses one of the two
+tops, not both. ``make handoff TOP_LAYOUT=row`` writes its views into
+``build/handoff_row``, with the same files as the two-row top (section
+Hand-off views). The tile's views, GDS and netlist are release 1.4's
+115 MHz tile, unchanged: ``make check-released-views TOP_LAYOUT=row``
+compares its abstract with the released one.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The outline is 5,537.60 x 737.10 um (4.08 mm2), origin at the southwest
+corner. The tiles stand R0 on the south edge at x = 29.76 um and every
+919.20 um after it, with their pins facing north, and the spine runs from
+y = 563.22 um to the north edge. Every pin is listed in Bellingham-SSC row
+derivative pins (``doc/pins_row.rst``), which ``make pin-table
+TOP_LAYOUT=row`` writes from the final layout and ``make check-pin-table
+TOP_LAYOUT=row`` compares with it.
+
+==========================================  =====  ==============================================
+Pins                                        Edge   Where
+==========================================  =====  ==============================================
+``sens_``, ``wgt_``, ``rst_n``              west   y = 621 to 677 um, at the spine's height
+``act_``, ``stat_error``                    east   y = 625 to 662 um, at the spine's height
+``refill_``, ``fabric_clk``,                north  x = 2,768 to 2,799 um, above the middle of the
+``fabric_rst_n``                                   row
+``scan_in``, ``scan_out``, ``scan_en``,     north  x = 2,801 to 2,821 um, beside the refill pins
+``test_mode``
+``clk``                                     south  x = 1.92 um, at the southwest corner
+==========================================  =====  ==============================================
+
+The scan and test pins are on the north edge, not on the south edge as in
+the two-row top, so that the chains start in the middle of the row. The
+port budgets, the drivers and loads, and the resets' bounds are those of
+the two-row top (section Ports and budgets).
+
+Bumps
+~~~~~
+
+The grid is the two-row top's, with TopMetal2 straps as the supply pins:
+VSS centred at y = 18.78 um and VDD at y = 48.78 um, every 60 um, twelve
+of each. The bumps follow the same rule: VDD on every third VDD strap
+from y = 108.78 um (4 rows) and VSS on every third VSS strap from
+y = 198.78 um (3 rows), every 180 um along x from x = 90 um (VDD) and
+x = 180 um (VSS). That is 124 VDD and 90 VSS bumps, which
+``signoff/ssc_top_row_bumps.toml`` lists and sign-off feeds its IR
+analysis at.
+
+Clocks
+~~~~~~
+
+``clk`` enters at the southwest corner and runs up the west margin and
+along the spine to the middle of the row, from where one line serves the
+three tiles on each side and a tree serves the top's registers. The chip
+balances its clock against the insertion below. ``fabric_clk`` enters
+above the FIFO in the middle of the north edge and reaches it directly.
+
+The figures are the flat timing check's on the final layout (run 029),
+through the hierarchy, with the two-row ECO top's of release 1.4 beside
+them:
+
+==============================  ===================  ===================
+Figure                          Row derivative       Two-row ECO top
+==============================  ===================  ===================
+``clk`` insertion, slow / fast  3.429 / 1.571 ns     2.566 / 1.126 ns
+``clk`` skew, every sink, slow  0.299 ns             0.214 ns
+skew shares, slow: tile, top,   0.117, 0.136,        0.117, 0.124,
+tile pins                       0.042 ns             0.052 ns
+``fabric_clk`` insertion,       1.407 / 0.558 ns     1.293 / 0.571 ns
+slow / fast
+``fabric_clk`` skew, slow       0.353 ns             n/a
+==============================  ===================  ===================
+
+What differs from the two-row top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The outline (5,537.60 x 737.10 um against 2,818.80 x 1,409.40 um), the
+  pins, the bump array and every view of the top are new. The tile is the
+  same.
+* The scan and test pins are on the north edge. The chains through the
+  tiles are as before, and the top's six chains are stitched again by
+  location, in the same lengths (661, 661, 661, 661, 658 and 544 flops).
+* The function is release 1.4's, laid out directly from the patched RTL.
+  The spare clusters (23 along the spine) are all free.
+* The clock insertion is 3.429 ns at the slow corner, against 2.566 ns
+  for the two-row top, because the trunk runs to the middle of a 5.5 mm row
+  before it turns to the tiles.
+* The power on the sustained workload is 33.36 mW against 30.94 mW.
+
 Not checked
 -----------
 

@@ -1617,10 +1617,13 @@ skew between the tile pins, with OCV        0.07 ns     0.1 ns
 skew over the top's registers               0.2 ns      0.25 ns
 ==========================================  ==========  ========================
 
-The register tree starts at the middle node and halves down to 16 slices of
-346 um, so every register tap lies the same way from the root. Each clock
-gate gets its own tap at its slice's node, and the gates of the operand
-buffers, with 960 registers each, start at the tree's root.
+The register tree starts at the middle node and halves down to eight
+slices of 692 um, so every register tap lies the same way from the root,
+and only the branches that lead to registers or gates are built. Each clock
+gate gets its own tap at its slice's node. The gates of the operand
+buffers, with 960 registers each, and any gate whose registers spread over
+more than a slice start at the tree's root, because such a branch would
+otherwise come out last and every other tap would be padded to it.
 
 ``fabric_clk`` enters on the north edge above the FIFO's write side, so its
 line is a few tens of microns long, down to one tap for the FIFO's registers
@@ -1679,3 +1682,38 @@ are stitched by location after the first global placement, as in the
 two-row top. Their ports stand above the middle of the row, so each of the
 top's chains runs from the middle along the spine and back, at the shift
 clock of 25 MHz.
+
+Measured
+~~~~~~~~
+
+Runs 028 and 029 laid the row out and closed it, and run 030 rebuilt and
+signed it off from a clean checkout. The outline is as planned, 5,537.60 x
+737.10 um, with 9.60 um channels and a 29.76 um west margin. Nine in ten
+of the input stage's named cells stand west of x = 2,380 um and of the
+blend's east of x = 3,990 um, the decoder and the FIFO between 2,720 and
+3,630 um beside the refill pins, and the held drivers at the middle. The
+sequencer's step counters, which are not held, stand in the input stage's
+half, and the path from them through the operand select into the held
+broadcast registers is the row's worst setup path. The spine's
+horizontal layers carry about twice the two-row top's share (Metal3 81% and
+Metal5 75% of their adjusted capacity at global route), and detailed
+routing finished clean.
+
+Three estimates were off. Sign-off read the long select nets into the
+broadcast registers up to 0.65 ns slower than the flow's estimate, so the
+repair after the tree works to a setup margin of 0.8 ns. The power came to
+34.2 mW with a register tree of sixteen slices, all built, and every tap
+padded to one late gated branch. With eight slices, only the branches that
+are used and the spread gates at the root, it is 33.36 mW against the
+goal of 33.7 mW and the estimate of 32.4 mW. The rest of the excess over
+release 1.4's two-row top is in the repair buffers of the 5 mm nets
+(2.2 mW against 1.0 mW). The 23 spare flops and the clock buffers that serve
+only them take 0.45 mW, against the estimate of 0.1 mW: the spine has only
+227 registers on the free-running clock, so the tree builder gives most
+spare flops a leaf buffer of their own.
+
+The clock insertion through the hierarchy is 3.429 ns against the estimate
+of 2.8 ns, and the skew between the tile pins 0.042 ns with OCV. The worst
+recovery check of the compute reset has +3.18 ns, against the estimate of
+about +5.6 ns, and the tiles' ``rst_n`` arrive with +4.1 ns or more.
+

@@ -1,6 +1,150 @@
 Bellingham-SSC releases
 =======================
 
+Release 1.5
+-----------
+
+Release 1.5 is a derivative for a second chip: the engine in a strip along
+the die's edge, at most 740 um high. A new top level, ``ssc_top_row``,
+holds the six released 115 MHz tiles in one row with the spine along the
+row's north side (plan, section Row derivative), at 115 MHz only. It is laid
+out from the RTL with release 1.4's map re-send patch applied, so its
+function is release 1.4's. The two-row products of release 1.4, at 115 and
+135 MHz, stay as released and rebuild from this commit with the same final
+layouts. The row top passes its whole sign-off with the release bars and
+the 115 MHz power goal, and its own checks pass. The release run, run 030,
+rebuilt everything from a clean checkout of commit ``0cf8eea``.
+
+.. image:: ../runs/pictures/ssc_top_row_1_5.png
+   :width: 700
+
+The row top of release 1.5, 5,537.60 x 737.10 um: the six tiles (blue) on
+the south edge and the spine with the top's own logic (green) along the
+north edge. The clock trunk (red) climbs the west margin and runs to the
+middle of the row, where the lines to the tiles and the register tree
+start.
+
+What is new
+~~~~~~~~~~~
+
+* ``make ... TOP_LAYOUT=row`` builds the row top under
+  ``build/ssc_top_row`` from the patched copy of the RTL, with the flow
+  settings and scripts of the two-row top and those of
+  ``flow/ssc_top_row/``: outline, keep-outs, pins, the clock trunk from the
+  middle of the row, and the held drivers.
+* The cells that drive all six tiles (the compute reset synchronizer, the
+  sequencer's commands, the broadcast registers) are held at the middle of
+  the row during global placement, and the blend's result select at the
+  blend's west end (``flow/ssc_top_row/anchors.tcl``, review findings D2
+  and D3).
+* Each control net to the tiles gets one buffer chain on each side of its
+  driver (``TOP_CONTROL_SIDES``, finding D1).
+* Its sign-off configuration (``signoff/ssc_top_row.toml``) takes the locked
+  limits of the row, with a die area goal of 4,150,000 um2, and the 115 MHz
+  power goal, and the bench runs the eleven other released cases and
+  ``map_resend`` on the patched copy.
+* The own checks take the checked top's outline rule (2:1 or at most
+  740 um high) and its scan pin edge, the pin table of the row
+  (``doc/pins_row.rst``), and the tile's abstract against the released
+  one.
+* The landing checks take the row top through global placement with its
+  floorplan rules, a scan shift through every chain of the placed
+  netlists, its bumps, the equivalence of the placed top with the patched
+  RTL (``make equiv-top``) and its early sign-off.
+* ``make spare-clock-power`` gives the workload power of the spare flops and
+  of the clock buffers that serve only them (review of release 1.4,
+  finding 1).
+* The two-row top's bumps moved to ``signoff/ssc_top_bumps.toml``, since
+  the row has bumps of its own. Its sign-off is otherwise unchanged.
+
+Figures
+~~~~~~~
+
+Every figure is from the release run, run 030, and the flat timing check
+of run 029 on the same layout. Slack is in ns, setup at the slow corner and
+hold at the fast corner.
+
+==================================  ======================  ===========================
+Target                              Limit                   Row derivative, 115 MHz
+==================================  ======================  ===========================
+outline                             at most 740 um high     5,537.60 x 737.10 um
+die area                            goal 4,150,000 um2      4,081,765 um2
+channels, west margin               at most 30 um           9.60 um, 29.76 um
+power, sustained workload           goal 33.7 mW            33.36 mW (two-row ECO
+                                                            top: 30.94)
+setup, top / flat                   0                       +0.085 / +0.084
+hold, top / flat                    0                       +0.062 / +0.063
+compute reset recovery, removal     0                       +3.184, +0.307
+clock insertion, slow / fast        5.9 ns                  3.429 / 1.571 ns
+clock skew, slow                    0.6 ns                  0.299 ns
+skew shares: tile, top, tile pins   0.25, 0.25, 0.1 ns      0.117, 0.136, 0.042 ns
+fabric_clk insertion, slow / fast   5.9 ns                  1.407 / 0.558 ns
+latency, occupancy                  120, 1,150 cycles       112, 354 cycles
+static IR drop, tile / top          1.0% / 2.0%             0.025% / 0.121%
+spare cells in the spine            as release 1.4          552 spares, 184 ties in 23
+                                                            clusters
+spare flops' clock power            none                    0.449 mW (23 flops)
+placed cells, top                   none                    28,070, of which 736 spares
+                                                            and ties
+tile                                release 1.4's           the same layout and views
+DRC, LVS, antennas                  clean                   clean
+==================================  ======================  ===========================
+
+Rebuilding
+~~~~~~~~~~
+
+From a clean checkout of ``0cf8eea``, in sequence::
+
+    make signoff SIGNOFF_ARGS=--release
+    make signoff GRADE=135 SIGNOFF_ARGS=--release
+
+The first builds and signs off the tile, the two-row base top and its ECO
+at 115 MHz, then the row top, and runs the own checks of all three tops.
+The second does the same for the 135 MHz grade, which has no row top.
+``make handoff TOP_LAYOUT=row`` lists the row top's views. The two-row
+products of release 1.4 come out with the final layouts of run 027.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* Setup at the slow corner has +0.085 ns on the row top. The worst paths
+  run from the sequencer's step counters, which are not held and stand in
+  the input stage's half of the row, through the 24:1 operand select into
+  the broadcast registers held at the middle. The flow's estimate reads
+  these long nets up to 0.65 ns better than sign-off's extraction, and the
+  repair after the tree works to a margin of 0.8 ns to cover it.
+* The power is 33.36 mW against the goal of 33.7 mW, 1% in hand. The row
+  spends about 2.4 mW more than the two-row ECO top, mostly in the repair
+  buffers of the 5 mm spine nets and in the longer clock trunk.
+* The 23 spare flops and the clock buffers that serve only them take
+  0.449 mW (review of release 1.4, finding 1). Each joins a register slice
+  with working registers, but the spine has only 227 registers on the
+  free-running clock, so most get a leaf buffer of their own. A held-off
+  clock gate ahead of each would cost more: its clock pin is 4.98 fF
+  against the flop's 2.94 fF, and its latch switches at every edge.
+* The tile's port budgets stand as released (inputs within 3.0 ns, 3.5 ns
+  outside the tile for outputs). Sign-off times the top against the tile's
+  timing views, and the flat check times the whole, but no check of the
+  project compares the arrivals at the tile pins with those budgets.
+* When the tile's sign-off run has read another GDS file of the same
+  layout (the GDS carries its date), sign-off cannot take the tile as clean:
+  LVS stops, and the kit's flat DRC rules check the six tiles' whole
+  contents, which ran for over an hour on the row (run 029). ``make
+  signoff`` signs off the tile first, and the release run's DRC of the row
+  took 544 s.
+* Both tops keep the module name ``ssc_top``. A chip takes one of them.
+* The scan and test pins are on the north edge of the row, where the plan
+  of release 1.0 put them on the south edge beside the clock (review
+  finding D8).
+* ``flow/ssc_top_row/clock_trunk.tcl`` and ``floorplan.tcl`` repeat parts of
+  the two-row top's scripts, which stay unchanged so that the two-row
+  layouts rebuild with run 027's final DEFs.
+* The row exists at 115 MHz only.
+* Release 1.4's notes named the compute reset's recovery as the two-row
+  top's worst setup path. It is the sequencer's slot map into tile 5 at
+  115 MHz and the blend's multiply at 135 MHz; that section is corrected.
+* The earlier releases' weaknesses that concern the function still hold.
+
 Release 1.4
 -----------
 

@@ -59,6 +59,12 @@ Run   Level     Stage reached        WNS     TNS     Hold    Overflow  DRC  Area
       both      spares, signed off                                          added or moved
 027   all six   release 1.4, clean   +0.138  0.000   +0.013  0         0    as 025, 026
                 make signoff
+028   row top   placed, globally     +0.100  0.000   +0.48   0         n/a  4,081,765 die
+                routed
+029   row top   routed, four         +0.085  0.000   +0.062  0         0    468,841 logic,
+                sign-off runs                                               4,081,765 die
+030   all       release 1.5, clean   @S30@  0.000   @H30@  0         0    as 027, 029
+                make signoff
 ====  ========  ===================  ======  ======  ======  ========  ===  =============
 
 Corrections
@@ -75,6 +81,12 @@ runs 012 to 014, release notes  The top's worst setup path at sign-off (+0.636 n
                                 flat worst path (+0.672 ns) is the same command into the
                                 feeder of tile 5, not a tile's result into the blend. Run 012
                                 keeps its first reading.
+runs 025, 026, 1.4's notes      The worst setup path of the two-row tops of release 1.4 is the
+                                sequencer's ``cfg_slot_map[8]`` into tile 5 at 115 MHz
+                                (+0.537 ns) and the blend's multiply at 135 MHz (+0.155 ns),
+                                not the compute reset's recovery check, which leads the
+                                setup report's asynchronous group with +4.3 ns. Corrected in
+                                release 1.5.
 plan, README, release notes     The plan (section Sizes) states the measured instance counts
                                 of run 014 against the specification's estimates and why they
                                 differ. The README and the release notes no longer describe
