@@ -63,7 +63,7 @@ Run   Level     Stage reached        WNS     TNS     Hold    Overflow  DRC  Area
                 routed
 029   row top   routed, four         +0.085  0.000   +0.062  0         0    468,841 logic,
                 sign-off runs                                               4,081,765 die
-030   all       release 1.5, clean   @S30@  0.000   @H30@  0         0    as 027, 029
+030   all       release 1.5, clean   +0.085  0.000   +0.013  0         0    as 027, 029
                 make signoff
 ====  ========  ===================  ======  ======  ======  ========  ===  =============
 
