@@ -13,8 +13,12 @@ own-checks: check-grade-views
 endif
 
 # The 115 MHz grade's views are a prerequisite, built here when missing, so
-# the grades can run in sequence in either order.
+# the grades can run in sequence in either order. Those views take their
+# parasitics and netlists from the 115 MHz sign-off runs of the tile and the
+# shipped top, so each of the two is signed off first when no run of its
+# final layout is on hand.
 check-grade-views:
+	$(MAKE) --no-print-directory grade-reference GRADE=115
 	$(MAKE) --no-print-directory handoff GRADE=115
 	$(MAKE) --no-print-directory handoff
 	failed=0; \
@@ -22,6 +26,14 @@ check-grade-views:
 	  tclsh checks/grade_lefs.tcl $(GRADE_REFERENCE)/$$level.lef $(HANDOFF)/$$level.lef || failed=1; \
 	done; \
 	exit $$failed
+
+.PHONY: grade-reference
+grade-reference:
+	$(MAKE) --no-print-directory final-tile final-eco TILE_VIEWS=final
+	if ! ( $(call signoff_layout,ssc_tile$(VARIANT),$(TILE)/final/ssc_tile.def) ); then \
+	  $(MAKE) --no-print-directory signoff-tile; fi
+	if ! ( $(call signoff_layout,$(SHIP_NAME)$(VARIANT),$(SHIP_TOP)/final/ssc_top.def) ); then \
+	  $(MAKE) --no-print-directory signoff-eco TILE_VIEWS=final; fi
 
 # A pin moved by 20 um must be refused
 test-grade-views:
