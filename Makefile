@@ -11,7 +11,32 @@ export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# Product
+# SLOTS=6 builds the released products, whose tile ssc_tile holds six
+# grid-point slots in a 512x64 SRAM. SLOTS=12 builds the 12-slot derivative of
+# release 1.6 at 115 MHz: the tile ssc_tile_12slot with a 1024x64 SRAM and
+# the two-row top ssc_top_12slot, from a copy of the RTL with the map re-send
+# and the derivative's patches applied (derivative/12slot/derivative.mk), in
+# folders under build/12slot.
+SLOTS ?= 6
+SLOT12_SOURCES := build/12slot/sources
+ifeq ($(SLOTS),6)
+TILE_MODULE := ssc_tile
+TOP_MODULE := ssc_top
 SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+TILE_SOURCES :=
+TILE_CONFIG := flow/ssc_tile/config.mk
+else ifeq ($(SLOTS),12)
+TILE_MODULE := ssc_tile_12slot
+TOP_MODULE := ssc_top_12slot
+SRAM := RM_IHPSG13_1P_1024x64_c2_bm_bist
+TILE_SOURCES := $(SLOT12_SOURCES)/
+TILE_CONFIG := flow/ssc_tile_12slot/config.mk
+else
+$(error SLOTS is 6 or 12, not $(SLOTS))
+endif
+export TILE_MODULE TOP_MODULE
 TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT_SRAM)/lib/$(SRAM)_slow_1p08V_125C.lib
@@ -45,6 +70,12 @@ SIGNOFF_TOP_GRADE := $(SIGNOFF_GRADE) -D top_design=designs/ssc_top$(VARIANT).js
 else
 $(error GRADE is 115 or 135, not $(GRADE))
 endif
+ifeq ($(SLOTS),12)
+ifneq ($(GRADE),115)
+$(error the 12-slot derivative is built at 115 MHz only)
+endif
+BUILD := build/12slot
+endif
 export SSC_GRADE := $(GRADE)
 SIGNOFF_OUT := build/signoff
 
@@ -67,44 +98,43 @@ endef
 # ---------------------------------------------------------------------------
 # Tile
 
-TILE := $(BUILD)/ssc_tile
-TILE_RTL := rtl/ssc_clock_gate.sv rtl/ssc_sram.sv rtl/ssc_feeder.sv rtl/ssc_lane.sv \
-  rtl/ssc_reduce.sv rtl/ssc_accumulator.sv rtl/ssc_tile.sv
+TILE := $(BUILD)/$(TILE_MODULE)
+TILE_RTL := $(addprefix $(TILE_SOURCES),rtl/ssc_clock_gate.sv rtl/ssc_sram.sv rtl/ssc_feeder.sv rtl/ssc_lane.sv \
+  rtl/ssc_reduce.sv rtl/ssc_accumulator.sv rtl/ssc_tile.sv)
 TILE_SDC := constraints/ssc_grade.sdc constraints/ssc_tile_func.sdc constraints/ssc_tile_ports.sdc
-TILE_CONFIG := flow/ssc_tile/config.mk
-TILE_RESULTS = $(TILE)/results/ihp-sg13g2/ssc_tile/base
-TILE_LOGS = $(TILE)/logs/ihp-sg13g2/ssc_tile/base
-TILE_REPORTS = $(TILE)/reports/ihp-sg13g2/ssc_tile/base
+TILE_RESULTS = $(TILE)/results/ihp-sg13g2/$(TILE_MODULE)/base
+TILE_LOGS = $(TILE)/logs/ihp-sg13g2/$(TILE_MODULE)/base
+TILE_REPORTS = $(TILE)/reports/ihp-sg13g2/$(TILE_MODULE)/base
 TILE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(TILE_CONFIG)) WORK_HOME=$(abspath $(TILE)) \
-  SYNTH_NETLIST_FILES=$(abspath $(TILE)/synth/ssc_tile.v) TILE_SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD) $(FLOW_TOOLS)
+  SYNTH_NETLIST_FILES=$(abspath $(TILE)/synth/$(TILE_MODULE).v) TILE_SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD) $(FLOW_TOOLS)
 
 # The tile's layout flow runs on four threads (config.mk), and synthesis and
 # the equivalence checks of the tile take the same, so that its runs repeat.
-$(TILE)/synth/ssc_tile.v $(TILE)/equiv/synth/pass $(TILE)/equiv/placed/pass: NUM_CORES := 4
+$(TILE)/synth/$(TILE_MODULE).v $(TILE)/equiv/synth/pass $(TILE)/equiv/placed/pass: NUM_CORES := 4
 
 .PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile final-tile abstract-tile
-synth-tile: $(TILE)/synth/ssc_tile.v
+synth-tile: $(TILE)/synth/$(TILE_MODULE).v
 floorplan-tile: $(TILE_RESULTS)/2_floorplan.odb
 place-tile: $(TILE)/placed.def
 cts-tile: $(TILE_RESULTS)/4_cts.odb
 route-tile: $(TILE_RESULTS)/5_route.odb
-final-tile: $(TILE)/final/ssc_tile.def
-abstract-tile: $(TILE)/abstract/ssc_tile.lef
+final-tile: $(TILE)/final/$(TILE_MODULE).def
+abstract-tile: $(TILE)/abstract/$(TILE_MODULE).lef
 
 # Synthesis
-$(TILE)/stamps/synth: FORCE
+$(TILE)/stamps/synth: $(if $(TILE_SOURCES),$(TILE_SOURCES)applied) FORCE
 	$(call stamp,$(TILE_RTL) $(TILE_SDC) $(SLOW_LIBS) tools/synth.tcl tools/tools.mk,$(SYNTH_DONT_USE))
 
-$(TILE)/synth/ssc_tile.v: $(TILE)/stamps/synth
+$(TILE)/synth/$(TILE_MODULE).v: $(TILE)/stamps/synth
 	mkdir -p $(@D)
-	SYNTH_TOP=ssc_tile SYNTH_RTL="$(TILE_RTL)" SYNTH_SDC=constraints/ssc_tile_func.sdc SYNTH_OUT=$(@D) \
+	SYNTH_TOP=$(TILE_MODULE) SYNTH_RTL="$(TILE_RTL)" SYNTH_SDC=constraints/ssc_tile_func.sdc SYNTH_OUT=$(@D) \
 	  SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	  NUM_CORES=$(NUM_CORES) FLOW_SCAN_FREE=1 $(synthesize) > $(@D)/synth.log 2>&1
 	cat $(@D)/results.rpt
 
 # Floorplan, scan swap and power grid
-$(TILE)/stamps/floorplan: $(TILE)/synth/ssc_tile.v FORCE
+$(TILE)/stamps/floorplan: $(TILE)/synth/$(TILE_MODULE).v FORCE
 	$(call stamp,$< $(TILE_SDC) $(TILE_CONFIG) flow/ssc_tile/floorplan.tcl flow/ssc_tile/pins.tcl \
 	  flow/ssc_tile/pdn.tcl flow/ssc_tile/tracks.tcl flow/ssc_tile/fastroute.tcl flow/scan_swap.tcl flow/check_grid.tcl)
 
@@ -148,28 +178,28 @@ $(TILE)/stamps/final: $(TILE_RESULTS)/5_route.odb FORCE
 # (flow/def_paths.py). The router writes some paths backwards, and the
 # sign-off's extraction, which reads the DEF, then cut a tie net's driver off
 # its loads in the 135 MHz tile. The shapes stay as they are.
-$(TILE)/final/ssc_tile.def: $(TILE)/stamps/final flow/def_paths.py
+$(TILE)/final/$(TILE_MODULE).def: $(TILE)/stamps/final flow/def_paths.py
 	$(TILE_FLOW) do-final do-gds
 	mkdir -p $(@D)
 	python3 flow/def_paths.py $(TILE_RESULTS)/6_final.def $@
-	cp $(TILE_RESULTS)/6_final.gds $(@D)/ssc_tile.gds
-	cp $(TILE_RESULTS)/6_final.v $(@D)/ssc_tile.v
+	cp $(TILE_RESULTS)/6_final.gds $(@D)/$(TILE_MODULE).gds
+	cp $(TILE_RESULTS)/6_final.v $(@D)/$(TILE_MODULE).v
 
 # Abstract and timing views, one corner a session
 # With several corners loaded, every view gets the slow corner's
 # clock-to-output, which would hide hold misses at the top. The views are
 # written from a copy of the final SDC without its driving cells, which name
 # the slow library and would add their delay to every arc.
-$(TILE)/abstract/ssc_tile.lef: $(TILE)/final/ssc_tile.def
+$(TILE)/abstract/$(TILE_MODULE).lef: $(TILE)/final/$(TILE_MODULE).def
 	mkdir -p $(@D)
 	cp $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_views.odb
 	cp $(TILE_RESULTS)/6_final.spef $(TILE_RESULTS)/6_views.spef
 	grep -v "^set_driving_cell" $(TILE_RESULTS)/6_final.sdc > $(TILE_RESULTS)/6_views.sdc
 	for corner in fast typ slow; do \
 	  $(TILE_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=$$corner; \
-	  cp $(TILE_RESULTS)/ssc_tile_$$corner.lib $(@D)/; \
+	  cp $(TILE_RESULTS)/$(TILE_MODULE)_$$corner.lib $(@D)/; \
 	done
-	cp $(TILE_RESULTS)/ssc_tile.lef $@
+	cp $(TILE_RESULTS)/$(TILE_MODULE).lef $@
 
 # Checks of the placed tile
 # CHECK_DEF may name another layout, as the floorplan tests do.
@@ -178,24 +208,24 @@ CHECK_DEF ?= $(TILE)/placed.def
 
 check-floorplan-tile: $(CHECK_DEF)
 	CHECK_DEF=$< CHECK_LEFS="$(TECH_LEF) $(CELL_LEF) $(KIT_SRAM)/lef/$(SRAM).lef" \
-	CHECK_CONFIG=$(TILE_CONFIG) CHECK_LIMITS=signoff/ssc_tile.limits.toml \
-	CHECK_NETLIST=$(TILE)/synth/ssc_tile.v openroad -no_splash -exit flow/check_floorplan.tcl
+	CHECK_CONFIG=$(TILE_CONFIG) CHECK_LIMITS=signoff/$(TILE_MODULE).limits.toml \
+	CHECK_NETLIST=$(TILE)/synth/$(TILE_MODULE).v openroad -no_splash -exit flow/check_floorplan.tcl
 
 test-floorplan-tile: $(TILE)/placed.def
 	tests/floorplan/bad_inputs.sh $< $(TILE)/floorplan_tests
 
 equiv-tile: $(TILE)/equiv/synth/pass $(TILE)/equiv/placed/pass
 
-$(TILE)/equiv/synth/pass: $(TILE)/synth/ssc_tile.v $(TILE_RTL)
-	$(call equivalence,ssc_tile,clk,$(TILE_RTL),$(SLOW_LIBS),$<,$(TILE)/synth/stages,$(@D),)
+$(TILE)/equiv/synth/pass: $(TILE)/synth/$(TILE_MODULE).v $(TILE_RTL)
+	$(call equivalence,$(TILE_MODULE),clk,$(TILE_RTL),$(SLOW_LIBS),$<,$(TILE)/synth/stages,$(@D),)
 	touch $@
 
 $(TILE)/equiv/placed/pass: $(TILE)/placed.def $(TILE_RTL)
-	$(call equivalence,ssc_tile,clk,$(TILE_RTL),$(SLOW_LIBS),$(TILE)/placed.v,$(TILE)/synth/stages,$(@D),scan_in:scan_en:scan_out)
+	$(call equivalence,$(TILE_MODULE),clk,$(TILE_RTL),$(SLOW_LIBS),$(TILE)/placed.v,$(TILE)/synth/stages,$(@D),scan_in:scan_en:scan_out)
 	touch $@
 
 early-tile: $(TILE)/placed.def
-	signoff run signoff/ssc_tile.toml --early $< $(SIGNOFF_GRADE)
+	signoff run signoff/$(TILE_MODULE).toml --early $< $(SIGNOFF_GRADE)
 
 ci-tile: check-floorplan-tile test-floorplan-tile equiv-tile early-tile
 
@@ -210,6 +240,9 @@ TILE_PLACED := $(TILE_RESULTS)/3_place.odb
 
 # Map re-send ECO of the top
 -include eco/eco.mk
+
+# Sources of the 12-slot derivative
+-include derivative/12slot/derivative.mk
 
 # Hand-off views of both levels (make handoff)
 -include flow/handoff.mk
@@ -244,12 +277,23 @@ TILE_PLACED := $(TILE_RESULTS)/3_place.odb
 # top. SIGNOFF_ARGS=--release applies the release bars to every level.
 .PHONY: signoff signoff-tile
 SIGNOFF_ARGS ?=
+# With SLOTS=12 the 12-slot derivative's tile and top are built, signed off
+# and checked in the same way.
+ifeq ($(SLOTS),12)
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-tile || status=1; \
+	$(MAKE) --no-print-directory signoff-top TILE_VIEWS=final || status=1; \
+	$(MAKE) --no-print-directory own-checks TILE_VIEWS=final || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a step failed"; fi; \
+	exit $$status
+else
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-tile || status=1; \
 	if [ "$(GRADE)" = 115 ]; then \
 	  $(MAKE) --no-print-directory final-top check-bumps TOP_LAYOUT=row TILE_VIEWS=final \
-	    BUMPS_DEF=$(BUILD)/ssc_top_row/final/ssc_top.def || status=1; \
+	    BUMPS_DEF=$(BUILD)/ssc_top_row/final/$(TOP_MODULE).def || status=1; \
 	  signoff run signoff/ssc_top_row.toml $(SIGNOFF_ARGS) > $(BUILD)/signoff_row.log 2>&1 & row=$$!; \
 	fi; \
 	$(MAKE) --no-print-directory signoff-top TILE_VIEWS=final || status=1; \
@@ -263,9 +307,10 @@ signoff:
 	fi; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a step failed"; fi; \
 	exit $$status
+endif
 
 signoff-tile: final-tile
-	signoff run signoff/ssc_tile.toml $(SIGNOFF_GRADE) $(SIGNOFF_ARGS)
+	signoff run signoff/$(TILE_MODULE).toml $(SIGNOFF_GRADE) $(SIGNOFF_ARGS)
 
 .PHONY: clean-tile
 clean-tile:
@@ -292,16 +337,16 @@ pictures:
 
 pictures-placed: $(TILE)/placed.def $(TOP)/placed.def
 	mkdir -p runs/pictures
-	$(call picture,$(PICTURE_LEFS),$(TILE)/placed.def,runs/pictures/ssc_tile_placed.png,600)
-	$(call picture,$(PICTURE_LEFS) $(TILE_ABSTRACT)/ssc_tile.lef,$(TOP)/placed.def,runs/pictures/$(TOP_NAME)_placed.png,600)
+	$(call picture,$(PICTURE_LEFS),$(TILE)/placed.def,runs/pictures/$(TILE_MODULE)_placed.png,600)
+	$(call picture,$(PICTURE_LEFS) $(TILE_ABSTRACT)/$(TILE_MODULE).lef,$(TOP)/placed.def,runs/pictures/$(TOP_NAME)_placed.png,600)
 	rm -f runs/pictures/*.log
 
 # Final tile picture
 .PHONY: pictures-tile
-pictures-tile: $(TILE)/final/ssc_tile.def
+pictures-tile: $(TILE)/final/$(TILE_MODULE).def
 	mkdir -p runs/pictures
-	$(call picture,$(PICTURE_LEFS),$<,runs/pictures/ssc_tile_$(PICTURE_RELEASE)$(VARIANT).png,600,clk,u_clock_gate.* u_write_gate.*,1,1,1)
-	rm -f runs/pictures/ssc_tile_$(PICTURE_RELEASE)$(VARIANT).png.log
+	$(call picture,$(PICTURE_LEFS),$<,runs/pictures/$(TILE_MODULE)_$(PICTURE_RELEASE)$(VARIANT).png,600,clk,u_clock_gate.* u_write_gate.*,1,1,1)
+	rm -f runs/pictures/$(TILE_MODULE)_$(PICTURE_RELEASE)$(VARIANT).png.log
 
 # ---------------------------------------------------------------------------
 # Formal proofs

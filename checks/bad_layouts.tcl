@@ -65,7 +65,7 @@ if {$::env(CHECK_LEVEL) eq "top"} {
   set lower {}
   set upper {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "ssc_tile"} {
+    if {[[$inst getMaster] getName] eq $::env(TILE_MODULE)} {
       if {[[$inst getBBox] yMin] == [$die yMin]} {
         lappend lower [list [[$inst getBBox] xMin] $inst]
       } else {

@@ -36,21 +36,21 @@ foreach lib $::env(CHECK_LIBS) {
 }
 read_verilog $::env(CHECK_TILE_NETLIST)
 read_verilog $::env(CHECK_TOP_NETLIST)
-link_design -hier ssc_top
-puts "Flat timing of ssc_top, $mode mode, $corner corner"
+link_design -hier $::env(TOP_MODULE)
+puts "Flat timing of $::env(TOP_MODULE), $mode mode, $corner corner"
 
 # Tile instances
 # The linker may give each copy a module of its own (ssc_tile_u_tile1).
 set tiles {}
 foreach cell [get_cells *] {
-  if {[get_property $cell is_hierarchical] && [regexp {^ssc_tile(_|$)} [get_property $cell ref_name]]} {
+  if {[get_property $cell is_hierarchical] && [regexp "^$::env(TILE_MODULE)(_|\$)" [get_property $cell ref_name]]} {
     lappend tiles [get_full_name $cell]
   }
 }
 set tiles [lsort -dictionary $tiles]
 figure tiles [llength $tiles]
 if {![llength $tiles]} {
-  fail link "no ssc_tile instance in the top's netlist"
+  fail link "no $::env(TILE_MODULE) instance in the top's netlist"
   exit 1
 }
 

@@ -2,6 +2,10 @@
 
 `timescale 1ns/1ps
 
+`ifndef TOP_MODULE
+`define TOP_MODULE ssc_top
+`endif
+
 module four_state_tb;
 
   localparam real CLK_HALF_NS         = 4.3475;
@@ -25,7 +29,7 @@ module four_state_tb;
   logic [11:0] scan_out;
 
   // Inputs idle in the functional mode
-  ssc_top dut (
+  `TOP_MODULE dut (
     .clk          (clk),
     .rst_n        (rst_n),
     .fabric_clk   (fabric_clk),

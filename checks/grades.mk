@@ -22,7 +22,7 @@ check-grade-views:
 	$(MAKE) --no-print-directory handoff GRADE=115
 	$(MAKE) --no-print-directory handoff
 	failed=0; \
-	for level in ssc_tile ssc_top; do \
+	for level in $(TILE_MODULE) $(TOP_MODULE); do \
 	  tclsh checks/grade_lefs.tcl $(GRADE_REFERENCE)/$$level.lef $(HANDOFF)/$$level.lef || failed=1; \
 	done; \
 	exit $$failed
@@ -30,16 +30,16 @@ check-grade-views:
 .PHONY: grade-reference
 grade-reference:
 	$(MAKE) --no-print-directory final-tile final-eco TILE_VIEWS=final
-	if ! ( $(call signoff_layout,ssc_tile$(VARIANT),$(TILE)/final/ssc_tile.def) ); then \
+	if ! ( $(call signoff_layout,$(TILE_MODULE)$(VARIANT),$(TILE)/final/$(TILE_MODULE).def) ); then \
 	  $(MAKE) --no-print-directory signoff-tile; fi
-	if ! ( $(call signoff_layout,$(SHIP_NAME)$(VARIANT),$(SHIP_TOP)/final/ssc_top.def) ); then \
+	if ! ( $(call signoff_layout,$(SHIP_NAME)$(VARIANT),$(SHIP_TOP)/final/$(TOP_MODULE).def) ); then \
 	  $(MAKE) --no-print-directory signoff-eco TILE_VIEWS=final; fi
 
 # A pin moved by 20 um must be refused
 test-grade-views:
 	mkdir -p $(GRADE_CHECKS)
-	tclsh checks/bad_views.tcl move_pin $(GRADE_REFERENCE)/ssc_tile.lef $(GRADE_CHECKS)/moved_pin.lef cfg_slot_map[0] 20
-	if tclsh checks/grade_lefs.tcl $(GRADE_REFERENCE)/ssc_tile.lef $(GRADE_CHECKS)/moved_pin.lef \
+	tclsh checks/bad_views.tcl move_pin $(GRADE_REFERENCE)/$(TILE_MODULE).lef $(GRADE_CHECKS)/moved_pin.lef cfg_slot_map[0] 20
+	if tclsh checks/grade_lefs.tcl $(GRADE_REFERENCE)/$(TILE_MODULE).lef $(GRADE_CHECKS)/moved_pin.lef \
 	    > $(GRADE_CHECKS)/moved_pin.log; then \
 	  echo "the abstract check passed a moved pin"; exit 1; fi
 	grep "^FAIL" $(GRADE_CHECKS)/moved_pin.log
@@ -52,10 +52,12 @@ test-grade-views:
 # The row derivative has a top of its own outline, so only its tile is held
 # to the released abstract (eco/eco.mk).
 RELEASED_VIEWS := checks/released
-RELEASED_VIEW_LEVELS ?= ssc_tile ssc_top
+RELEASED_VIEW_LEVELS ?= $(TILE_MODULE) $(TOP_MODULE)
 
 .PHONY: check-released-views test-released-views
+ifneq ($(RELEASED_VIEW_LEVELS),)
 own-checks: check-released-views
+endif
 
 check-released-views:
 	$(MAKE) --no-print-directory handoff

@@ -8,15 +8,15 @@ LAYOUT_TESTS ?= $(BUILD)/$(CHECKS_NAME)/tests
 # placed ones, with estimated parasitics, while the routing is not done.
 LAYOUT_STAGE ?= final
 ifeq ($(LAYOUT_STAGE),final)
-LAYOUT_TILE_DEF ?= $(TILE)/final/ssc_tile.def
-LAYOUT_TOP_DEF ?= $(SHIP_TOP)/final/ssc_top.def
-LAYOUT_TILE_LEF ?= $(TILE)/abstract/ssc_tile.lef
+LAYOUT_TILE_DEF ?= $(TILE)/final/$(TILE_MODULE).def
+LAYOUT_TOP_DEF ?= $(SHIP_TOP)/final/$(TOP_MODULE).def
+LAYOUT_TILE_LEF ?= $(TILE)/abstract/$(TILE_MODULE).lef
 LAYOUT_PARASITICS ?= signoff
 FLAT_CLOCKS ?= propagated
 else ifeq ($(LAYOUT_STAGE),placed)
 LAYOUT_TILE_DEF ?= $(TILE)/placed.def
 LAYOUT_TOP_DEF ?= $(TOP)/placed.def
-LAYOUT_TILE_LEF ?= $(TILE_ABSTRACT)/ssc_tile.lef
+LAYOUT_TILE_LEF ?= $(TILE_ABSTRACT)/$(TILE_MODULE).lef
 LAYOUT_PARASITICS ?= estimate
 FLAT_CLOCKS ?= ideal
 else
@@ -38,7 +38,7 @@ LAYOUT_SCAN_SIDE ?= south
 FLAT_CORNER_slow := slow_1p08V_125C
 FLAT_CORNER_fast := fast_1p32V_m40C
 ifeq ($(LAYOUT_PARASITICS),signoff)
-FLAT_TILE_NETLIST ?= $(SIGNOFF_OUT)/ssc_tile$(VARIANT)/layout/final.v
+FLAT_TILE_NETLIST ?= $(SIGNOFF_OUT)/$(TILE_MODULE)$(VARIANT)/layout/final.v
 FLAT_TOP_NETLIST ?= $(SIGNOFF_OUT)/$(SHIP_NAME)$(VARIANT)/layout/final.v
 flat_spef = $(SIGNOFF_OUT)/$(3)$(VARIANT)/parasitics/$(FLAT_CORNER_$(2)).spef
 else
@@ -46,10 +46,10 @@ FLAT_TILE_NETLIST ?= $(basename $(LAYOUT_TILE_DEF)).v
 FLAT_TOP_NETLIST ?= $(basename $(LAYOUT_TOP_DEF)).v
 flat_spef = $(LAYOUT_CHECKS)/parasitics/$(1).spef
 endif
-FLAT_TILE_SPEF_slow ?= $(call flat_spef,ssc_tile,slow,ssc_tile)
-FLAT_TILE_SPEF_fast ?= $(call flat_spef,ssc_tile,fast,ssc_tile)
-FLAT_TOP_SPEF_slow ?= $(call flat_spef,ssc_top,slow,$(SHIP_NAME))
-FLAT_TOP_SPEF_fast ?= $(call flat_spef,ssc_top,fast,$(SHIP_NAME))
+FLAT_TILE_SPEF_slow ?= $(call flat_spef,$(TILE_MODULE),slow,$(TILE_MODULE))
+FLAT_TILE_SPEF_fast ?= $(call flat_spef,$(TILE_MODULE),fast,$(TILE_MODULE))
+FLAT_TOP_SPEF_slow ?= $(call flat_spef,$(TOP_MODULE),slow,$(SHIP_NAME))
+FLAT_TOP_SPEF_fast ?= $(call flat_spef,$(TOP_MODULE),fast,$(SHIP_NAME))
 
 # $(call layout_session,script,log) runs one session of the router's timer
 # and shows the check's own report lines. When the script stopped before it
@@ -63,13 +63,13 @@ own-checks: own-checks-layout
 own-checks-layout: flat-timing check-top-layout check-tile-layout
 
 # Parasitics of one level
-$(LAYOUT_CHECKS)/parasitics/ssc_tile.spef: $(LAYOUT_TILE_DEF) checks/parasitics.tcl
+$(LAYOUT_CHECKS)/parasitics/$(TILE_MODULE).spef: $(LAYOUT_TILE_DEF) checks/parasitics.tcl
 	mkdir -p $(@D)
 	CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_LIBS="$(TILE_LIBS_slow)" CHECK_DEF=$< CHECK_SPEF=$@ \
 	  CHECK_PARASITICS=$(LAYOUT_PARASITICS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(pnr) checks/parasitics.tcl > $@.log 2>&1 || { tail -n 3 $@.log; exit 1; }
 
-$(LAYOUT_CHECKS)/parasitics/ssc_top.spef: $(LAYOUT_TOP_DEF) $(LAYOUT_TILE_LEF) checks/parasitics.tcl
+$(LAYOUT_CHECKS)/parasitics/$(TOP_MODULE).spef: $(LAYOUT_TOP_DEF) $(LAYOUT_TILE_LEF) checks/parasitics.tcl
 	mkdir -p $(@D)
 	CHECK_LEFS="$(LAYOUT_LEFS) $(LAYOUT_TILE_LEF)" CHECK_LIBS="$(TILE_LIBS_slow)" CHECK_DEF=$< CHECK_SPEF=$@ \
 	  CHECK_PARASITICS=$(LAYOUT_PARASITICS) PLATFORM_DIR=$(PLATFORM_DIR) \

@@ -2,6 +2,13 @@
 
 `timescale 1ns/1ps
 
+`ifndef TOP_MODULE
+`define TOP_MODULE ssc_top
+`endif
+`ifndef TILE_MODULE
+`define TILE_MODULE ssc_tile
+`endif
+
 module scan_shift_tb;
 
   // CHAINS, LENGTH and INVERTED, traced from the same netlist
@@ -20,7 +27,7 @@ module scan_shift_tb;
 
   // Design in shift mode, functional inputs held low
 `ifdef SHIFT_TOP
-  ssc_top dut (
+  `TOP_MODULE dut (
     .clk          (clk),
     .rst_n        (1'b1),
     .fabric_clk   (clk),
@@ -46,7 +53,7 @@ module scan_shift_tb;
     .scan_out     (scan_out)
   );
 `else
-  ssc_tile dut (
+  `TILE_MODULE dut (
     .clk          (clk),
     .rst_n        (1'b1),
     .cmd_start    (1'b0),

@@ -4,13 +4,13 @@
 # The routed netlists by default. Until they exist, the placed ones can be
 # given on the command line, for example
 #   make scan-shift-tile CHECK_TILE_NETLIST=build/ssc_tile/placed.v
-CHECK_TILE_NETLIST ?= $(TILE)/final/ssc_tile.v
-CHECK_TOP_NETLIST ?= $(SHIP_TOP)/final/ssc_top.v
+CHECK_TILE_NETLIST ?= $(TILE)/final/$(TILE_MODULE).v
+CHECK_TOP_NETLIST ?= $(SHIP_TOP)/final/$(TOP_MODULE).v
 CHECK_RTL ?= $(sort $(TILE_RTL) $(TOP_RTL))
 SIM_OUT ?= $(BUILD)/$(CHECKS_NAME)
 
-$(TILE)/final/ssc_tile.v: $(TILE)/final/ssc_tile.def
-$(SHIP_TOP)/final/ssc_top.v: $(SHIP_TOP)/final/ssc_top.def
+$(TILE)/final/$(TILE_MODULE).v: $(TILE)/final/$(TILE_MODULE).def
+$(SHIP_TOP)/final/$(TOP_MODULE).v: $(SHIP_TOP)/final/$(TOP_MODULE).def
 
 # Cell models
 # Scan shift runs on models built from the Liberty views, whose flops update
@@ -46,7 +46,7 @@ define scan_shift
 	rm -rf $(2)
 	mkdir -p $(2)
 	tclsh checks/scan_chains.tcl -top $(1) -out $(2) -libs "$(SIM_CELL_LIB) $(SIM_SRAM_LIB)" -netlists "$(3)"
-	printf '%s\n' +incdir+$(2) $(4) $(SHIFT_MODELS) $(3) checks/scan_shift_tb.sv > $(2)/files.f
+	printf '%s\n' +incdir+$(2) $(4) +define+TOP_MODULE=$(TOP_MODULE) +define+TILE_MODULE=$(TILE_MODULE) $(SHIFT_MODELS) $(3) checks/scan_shift_tb.sv > $(2)/files.f
 	timeout 900 $(call simulate,scan_shift_tb,$(2)/files.f,$(2)) || { tail -20 $(2)/sim.log; exit 1; }
 	grep -E "^(chain|scan shift)" $(2)/sim.log
 	grep -q "^scan shift passed" $(2)/sim.log
@@ -57,7 +57,7 @@ define four_state
 	$(simulator_ready)
 	rm -rf $(1)
 	mkdir -p $(1)
-	printf '%s\n' +define+FUNCTIONAL $(FOUR_STATE_MODELS) $(2) checks/four_state_tb.sv > $(1)/files.f
+	printf '%s\n' +define+FUNCTIONAL +define+TOP_MODULE=$(TOP_MODULE) $(FOUR_STATE_MODELS) $(2) checks/four_state_tb.sv > $(1)/files.f
 	timeout 900 $(call simulate,four_state_tb,$(1)/files.f,$(1)) || { tail -30 $(1)/sim.log; exit 1; }
 	grep -E "^(four-state|[a-z_]+(\[[0-9]+\])?: FAIL)" $(1)/sim.log
 	grep -q "^four-state check passed" $(1)/sim.log
@@ -66,12 +66,12 @@ endef
 .PHONY: scan-shift-tile scan-shift-top four-state four-state-rtl four-state-netlist test-own-checks-sim
 
 scan-shift-tile: $(CHECK_TILE_NETLIST) $(LIBERTY_MODELS)
-	$(call scan_shift,ssc_tile,$(SIM_OUT)/shift_tile,$(CHECK_TILE_NETLIST),)
+	$(call scan_shift,$(TILE_MODULE),$(SIM_OUT)/shift_tile,$(CHECK_TILE_NETLIST),)
 
 # The top's netlist holds the tile as a block, so the tile's netlist goes in
 # with it and the tile chains are shifted through real flops.
 scan-shift-top: $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(LIBERTY_MODELS)
-	$(call scan_shift,ssc_top,$(SIM_OUT)/shift_top,$(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST),+define+SHIFT_TOP)
+	$(call scan_shift,$(TOP_MODULE),$(SIM_OUT)/shift_top,$(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST),+define+SHIFT_TOP)
 
 four-state: four-state-rtl four-state-netlist
 
@@ -95,8 +95,8 @@ BOUND_CASES_DIR ?= tests/cases
 BOUND_CASES ?=
 # The testbench runs at the grade's compute period.
 BOUND_PLUSARGS ?= +period_ns=$(COMPUTE_PERIOD)
-BOUND_CHECKERS := tb/bound/ssc_state_checker.sv tb/bound/ssc_gate_checker.sv tb/bound/ssc_power_gate_checker.sv
-BOUND_BINDS := tb/bound/ssc_binds.sv tb/bound/ssc_power_binds.sv
+BOUND_CHECKERS ?= tb/bound/ssc_state_checker.sv tb/bound/ssc_gate_checker.sv tb/bound/ssc_power_gate_checker.sv
+BOUND_BINDS ?= tb/bound/ssc_binds.sv tb/bound/ssc_power_binds.sv
 BOUND_MODELS := -v $(KIT_SRAM)/verilog/$(SRAM).v -v $(KIT_SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   tb/cells/sg13g2_slgcp_1.v
 
@@ -152,6 +152,6 @@ ENABLE_CONE_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 enable-cones: $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)
 	mkdir -p $(ENABLE_CONES)
 	python3 checks/enable_cones.py $(CHECK_TILE_NETLIST) $(ENABLE_CONE_LIBS) $(KIT_SRAM)/lib/$(SRAM)_typ_1p20V_25C.lib \
-	  --top ssc_tile --out $(ENABLE_CONES)/ssc_tile.txt
-	python3 checks/enable_cones.py $(CHECK_TOP_NETLIST) $(ENABLE_CONE_LIBS) $(TILE)/abstract/ssc_tile_typ.lib \
-	  --top ssc_top --out $(ENABLE_CONES)/ssc_top.txt
+	  --top $(TILE_MODULE) --out $(ENABLE_CONES)/$(TILE_MODULE).txt
+	python3 checks/enable_cones.py $(CHECK_TOP_NETLIST) $(ENABLE_CONE_LIBS) $(TILE)/abstract/$(TILE_MODULE)_typ.lib \
+	  --top $(TOP_MODULE) --out $(ENABLE_CONES)/$(TOP_MODULE).txt

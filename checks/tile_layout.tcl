@@ -60,7 +60,7 @@ if {[llength $away]} {
 }
 
 if {$failures} {
-  puts "Layout check of ssc_tile: $failures failures"
+  puts "Layout check of $::env(TILE_MODULE): $failures failures"
   exit 1
 }
-puts "Layout check of ssc_tile: pass"
+puts "Layout check of $::env(TILE_MODULE): pass"

@@ -31,7 +31,7 @@ if {$rule eq "ratio"} {
 # Tiles in rows
 set tiles {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "ssc_tile"} {
+  if {[[$inst getMaster] getName] eq $::env(TILE_MODULE)} {
     lappend tiles $inst
   }
 }
@@ -276,7 +276,7 @@ if {$breaches > 10} {
 }
 
 if {$failures} {
-  puts "Layout check of ssc_top: $failures failures"
+  puts "Layout check of $::env(TOP_MODULE): $failures failures"
   exit 1
 }
-puts "Layout check of ssc_top: pass"
+puts "Layout check of $::env(TOP_MODULE): pass"

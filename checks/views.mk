@@ -7,15 +7,15 @@ VIEWS_TESTS ?= $(VIEWS_CHECKS)/tests
 # VIEWS_HANDOFF may name another set of views, with the layouts and the
 # top's final SDC that they were written from.
 VIEWS_HANDOFF ?= $(HANDOFF)
-VIEWS_TILE_DEF ?= $(TILE)/final/ssc_tile.def
-VIEWS_TOP_DEF ?= $(SHIP_TOP)/final/ssc_top.def
+VIEWS_TILE_DEF ?= $(TILE)/final/$(TILE_MODULE).def
+VIEWS_TOP_DEF ?= $(SHIP_TOP)/final/$(TOP_MODULE).def
 VIEWS_TOP_SDC ?= $(SHIP_RESULTS)/6_final.sdc
-VIEWS_TILE_LEF ?= $(VIEWS_HANDOFF)/ssc_tile.lef
-VIEWS_TOP_LEF ?= $(VIEWS_HANDOFF)/ssc_top.lef
-VIEWS_TOP_NETLIST ?= $(VIEWS_HANDOFF)/ssc_top.v
-$(foreach corner,slow typ fast,$(eval VIEWS_TILE_LIB_$(corner) ?= $(VIEWS_HANDOFF)/ssc_tile_$(corner).lib))
-$(foreach corner,slow fast,$(eval VIEWS_TOP_LIB_$(corner) ?= $(VIEWS_HANDOFF)/ssc_top_$(corner).lib))
-$(foreach corner,slow fast,$(eval VIEWS_TOP_SPEF_$(corner) ?= $(VIEWS_HANDOFF)/ssc_top_$(corner).spef))
+VIEWS_TILE_LEF ?= $(VIEWS_HANDOFF)/$(TILE_MODULE).lef
+VIEWS_TOP_LEF ?= $(VIEWS_HANDOFF)/$(TOP_MODULE).lef
+VIEWS_TOP_NETLIST ?= $(VIEWS_HANDOFF)/$(TOP_MODULE).v
+$(foreach corner,slow typ fast,$(eval VIEWS_TILE_LIB_$(corner) ?= $(VIEWS_HANDOFF)/$(TILE_MODULE)_$(corner).lib))
+$(foreach corner,slow fast,$(eval VIEWS_TOP_LIB_$(corner) ?= $(VIEWS_HANDOFF)/$(TOP_MODULE)_$(corner).lib))
+$(foreach corner,slow fast,$(eval VIEWS_TOP_SPEF_$(corner) ?= $(VIEWS_HANDOFF)/$(TOP_MODULE)_$(corner).spef))
 VIEWS_LEFS = $(TECH_LEF) $(CELL_LEF) $(KIT_SRAM)/lef/$(SRAM).lef
 VIEWS_CELL_LIB_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 VIEWS_CELL_LIB_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
@@ -72,15 +72,15 @@ check-views:
 	    $(pnr) checks/views_timing.tcl > $$run/model.log 2>&1 \
 	    || { echo "model timing at $$corner stopped:"; tail -n 3 $$run/model.log; }; \
 	done; \
-	( export VIEWS_LEVEL=ssc_tile VIEWS_REPORTS=$(VIEWS_CHECKS)/run/ssc_tile VIEWS_LEFS="$(VIEWS_LEFS)" \
+	( export VIEWS_LEVEL=$(TILE_MODULE) VIEWS_REPORTS=$(VIEWS_CHECKS)/run/$(TILE_MODULE) VIEWS_LEFS="$(VIEWS_LEFS)" \
 	    VIEWS_LEF=$(VIEWS_TILE_LEF) VIEWS_DEF=$(VIEWS_TILE_DEF) \
 	    VIEWS_LIBERTY="slow $(VIEWS_TILE_LIB_slow) typ $(VIEWS_TILE_LIB_typ) fast $(VIEWS_TILE_LIB_fast)"; \
-	  $(call views_session,checks/views.tcl,$(VIEWS_CHECKS)/run/ssc_tile.log) ) || failed=1; \
-	( export VIEWS_LEVEL=ssc_top VIEWS_REPORTS=$(VIEWS_CHECKS)/run/ssc_top VIEWS_LEFS="$(VIEWS_LEFS) $(VIEWS_TILE_LEF)" \
+	  $(call views_session,checks/views.tcl,$(VIEWS_CHECKS)/run/$(TILE_MODULE).log) ) || failed=1; \
+	( export VIEWS_LEVEL=$(TOP_MODULE) VIEWS_REPORTS=$(VIEWS_CHECKS)/run/$(TOP_MODULE) VIEWS_LEFS="$(VIEWS_LEFS) $(VIEWS_TILE_LEF)" \
 	    VIEWS_LEF=$(VIEWS_TOP_LEF) VIEWS_DEF=$(VIEWS_TOP_DEF) \
 	    VIEWS_LIBERTY="slow $(VIEWS_TOP_LIB_slow) fast $(VIEWS_TOP_LIB_fast)" \
 	    VIEWS_FIGURES="$(foreach corner,slow fast,$(corner) $(VIEWS_CHECKS)/run/$(corner)/routed.txt $(VIEWS_CHECKS)/run/$(corner)/model.txt)"; \
-	  $(call views_session,checks/views.tcl,$(VIEWS_CHECKS)/run/ssc_top.log) ) || failed=1; \
+	  $(call views_session,checks/views.tcl,$(VIEWS_CHECKS)/run/$(TOP_MODULE).log) ) || failed=1; \
 	exit $$failed
 
 # Bad views

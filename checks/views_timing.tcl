@@ -38,7 +38,7 @@ if {[info exists ::env(VIEWS_MODEL)]} {
     lassign $declaration direction range name
     puts $file "  $direction $range $name;"
   }
-  puts $file "  ssc_top block ([join [lmap declaration $declarations {format .%s(%s) [lindex $declaration 2] [lindex $declaration 2]}] {, }]);"
+  puts $file "  $::env(TOP_MODULE) block ([join [lmap declaration $declarations {format .%s(%s) [lindex $declaration 2] [lindex $declaration 2]}] {, }]);"
   puts $file "endmodule"
   close $file
   read_liberty $::env(VIEWS_MODEL)
@@ -53,7 +53,7 @@ if {[info exists ::env(VIEWS_MODEL)]} {
   # resets are timed here as ordinary paths.
   set design routed
   read_verilog $::env(VIEWS_NETLIST)
-  link_design ssc_top
+  link_design $::env(TOP_MODULE)
   read_spef $::env(VIEWS_SPEF)
   set kept [lsearch -all -inline -not -regexp $sdc_lines {^\s*(set_driving_cell|set_input_delay|set_output_delay|set_load)\s}]
   set kept [lsearch -all -inline -not -regexp $kept {^\s*set_max_delay\s.*-from\s+\[(list\s+\[)?get_ports\M}]

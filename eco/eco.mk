@@ -127,10 +127,11 @@ $(ECO_TOP)/final/ssc_top.def: $(ECO_RESULTS)/5_route.odb $(TILE)/final/ssc_tile.
 # Release 1.4 ships the ECO's top, so the hand-off views, the own checks and
 # the pictures take it by default. CHECKED_TOP=base selects the grade's base
 # top, whose checks and views go to folders of their own, and with
-# TOP_LAYOUT=row the row derivative is checked (CHECKED_TOP=row). The ECO's checks
+# TOP_LAYOUT=row the row derivative is checked (CHECKED_TOP=row), and with
+# SLOTS=12 the 12-slot derivative (CHECKED_TOP=12slot). The ECO's checks
 # also run the bound and power gate checkers on the patched RTL and cases.
 
-CHECKED_TOP ?= $(if $(filter row,$(TOP_LAYOUT)),row,map_resend)
+CHECKED_TOP ?= $(if $(filter row,$(TOP_LAYOUT)),row,$(if $(filter 12,$(SLOTS)),12slot,map_resend))
 ifeq ($(CHECKED_TOP),map_resend)
 SHIP_TOP = $(ECO_TOP)
 SHIP_RESULTS = $(ECO_RESULTS)
@@ -167,8 +168,27 @@ PIN_TABLE_TITLE := Bellingham-SSC row derivative pins
 LAYOUT_OUTLINE := height 740
 LAYOUT_SCAN_SIDE := north
 RELEASED_VIEW_LEVELS := ssc_tile
+else ifeq ($(CHECKED_TOP),12slot)
+ifneq ($(SLOTS),12)
+$(error CHECKED_TOP=12slot checks the 12-slot derivative and needs SLOTS=12)
+endif
+SHIP_TOP = $(TOP)
+SHIP_RESULTS = $(TOP_ECO_RESULTS)
+SHIP_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco
+SHIP_NAME := ssc_top_12slot
+HANDOFF_NAME := handoff
+CHECKS_NAME := checks
+CHECK_RTL := $(sort $(TILE_RTL) $(TOP_SYNTH_RTL))
+BOUND_TB := $(SLOT12_SOURCES)/tb/ssc_top_tb.sv
+BOUND_CASES_DIR := $(SLOT12_SOURCES)/tests/cases
+BOUND_CHECKERS := $(addprefix $(SLOT12_SOURCES)/tb/bound/,ssc_state_checker.sv ssc_gate_checker.sv ssc_power_gate_checker.sv)
+BOUND_BINDS := $(addprefix $(SLOT12_SOURCES)/tb/bound/,ssc_binds.sv ssc_power_binds.sv)
+PIN_TABLE := doc/pins_12slot.rst
+PIN_TABLE_TITLE := Bellingham-SSC 12-slot derivative pins
+RELEASED_VIEW_LEVELS :=
+own-checks: slot12-checks
 else
-$(error CHECKED_TOP is map_resend, base or row, not $(CHECKED_TOP))
+$(error CHECKED_TOP is map_resend, base, row or 12slot, not $(CHECKED_TOP))
 endif
 
 $(ECO_SOURCES)/tb/ssc_top_tb.sv $(ECO_SOURCES)/tests/cases: $(ECO_SOURCES)/applied ;

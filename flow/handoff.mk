@@ -2,18 +2,18 @@
 # Included by the project's Makefile after top.mk, whose variables it uses.
 
 HANDOFF := $(BUILD)/$(HANDOFF_NAME)
-TOP_LIBS_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(TILE)/abstract/ssc_tile_slow.lib
-TOP_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(TILE)/abstract/ssc_tile_fast.lib
+TOP_LIBS_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(TILE)/abstract/$(TILE_MODULE)_slow.lib
+TOP_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(TILE)/abstract/$(TILE_MODULE)_fast.lib
 
 $(HANDOFF)/%: private NUM_CORES := $(TOP_CORES)
 
 # The top's views must come from the top built on the routed tile
 .PHONY: handoff
 ifeq ($(TILE_VIEWS),final)
-handoff: $(HANDOFF)/ssc_tile.lef $(HANDOFF)/ssc_top.gds $(HANDOFF)/ssc_top.lef \
-  $(HANDOFF)/ssc_top_slow.lib $(HANDOFF)/ssc_top_fast.lib \
-  $(HANDOFF)/ssc_top_func.sdc $(HANDOFF)/ssc_top_shift.sdc $(HANDOFF)/ssc_top_capture.sdc \
-  $(HANDOFF)/ssc_tile_lvs.v $(HANDOFF)/ssc_top_lvs.v $(HANDOFF)/ssc_tile_synth.v $(HANDOFF)/ssc_top_synth.v
+handoff: $(HANDOFF)/$(TILE_MODULE).lef $(HANDOFF)/$(TOP_MODULE).gds $(HANDOFF)/$(TOP_MODULE).lef \
+  $(HANDOFF)/$(TOP_MODULE)_slow.lib $(HANDOFF)/$(TOP_MODULE)_fast.lib \
+  $(HANDOFF)/$(TOP_MODULE)_func.sdc $(HANDOFF)/$(TOP_MODULE)_shift.sdc $(HANDOFF)/$(TOP_MODULE)_capture.sdc \
+  $(HANDOFF)/$(TILE_MODULE)_lvs.v $(HANDOFF)/$(TOP_MODULE)_lvs.v $(HANDOFF)/$(TILE_MODULE)_synth.v $(HANDOFF)/$(TOP_MODULE)_synth.v
 	ls -l $(HANDOFF)
 else
 handoff:
@@ -31,39 +31,39 @@ signoff_layout = hash=$$(sha256sum < $(2) | cut -c1-64); \
     echo "$(1): no sign-off run of $(2) in $(SIGNOFF_OUT), so there are no parasitics to hand off"; exit 1; fi
 
 # Tile
-$(HANDOFF)/ssc_tile.lef: $(TILE)/abstract/ssc_tile.lef $(TILE)/final/ssc_tile.def
-	@$(call signoff_layout,ssc_tile$(VARIANT),$(TILE)/final/ssc_tile.def)
+$(HANDOFF)/$(TILE_MODULE).lef: $(TILE)/abstract/$(TILE_MODULE).lef $(TILE)/final/$(TILE_MODULE).def
+	@$(call signoff_layout,$(TILE_MODULE)$(VARIANT),$(TILE)/final/$(TILE_MODULE).def)
 	mkdir -p $(@D)
-	cp $(TILE)/final/ssc_tile.gds $(@D)/
-	cp $(SIGNOFF_OUT)/ssc_tile$(VARIANT)/layout/final.v $(@D)/ssc_tile.v
-	cp $(TILE)/abstract/ssc_tile_slow.lib $(TILE)/abstract/ssc_tile_typ.lib $(TILE)/abstract/ssc_tile_fast.lib $(@D)/
-	cp $(SIGNOFF_OUT)/ssc_tile$(VARIANT)/parasitics/slow_1p08V_125C.spef $(@D)/ssc_tile_slow.spef
-	cp $(SIGNOFF_OUT)/ssc_tile$(VARIANT)/parasitics/fast_1p32V_m40C.spef $(@D)/ssc_tile_fast.spef
+	cp $(TILE)/final/$(TILE_MODULE).gds $(@D)/
+	cp $(SIGNOFF_OUT)/$(TILE_MODULE)$(VARIANT)/layout/final.v $(@D)/$(TILE_MODULE).v
+	cp $(TILE)/abstract/$(TILE_MODULE)_slow.lib $(TILE)/abstract/$(TILE_MODULE)_typ.lib $(TILE)/abstract/$(TILE_MODULE)_fast.lib $(@D)/
+	cp $(SIGNOFF_OUT)/$(TILE_MODULE)$(VARIANT)/parasitics/slow_1p08V_125C.spef $(@D)/$(TILE_MODULE)_slow.spef
+	cp $(SIGNOFF_OUT)/$(TILE_MODULE)$(VARIANT)/parasitics/fast_1p32V_m40C.spef $(@D)/$(TILE_MODULE)_fast.spef
 	cp $< $@
 
 # Top layout, netlist and parasitics
-$(HANDOFF)/ssc_top.gds: $(SHIP_TOP)/final/ssc_top.def
+$(HANDOFF)/$(TOP_MODULE).gds: $(SHIP_TOP)/final/$(TOP_MODULE).def
 	@$(call signoff_layout,$(SHIP_NAME)$(VARIANT),$<)
 	mkdir -p $(@D)
-	cp $(SIGNOFF_OUT)/$(SHIP_NAME)$(VARIANT)/layout/final.v $(@D)/ssc_top.v
-	cp $(SIGNOFF_OUT)/$(SHIP_NAME)$(VARIANT)/parasitics/slow_1p08V_125C.spef $(@D)/ssc_top_slow.spef
-	cp $(SIGNOFF_OUT)/$(SHIP_NAME)$(VARIANT)/parasitics/fast_1p32V_m40C.spef $(@D)/ssc_top_fast.spef
-	cp $(SHIP_TOP)/final/ssc_top.gds $@
+	cp $(SIGNOFF_OUT)/$(SHIP_NAME)$(VARIANT)/layout/final.v $(@D)/$(TOP_MODULE).v
+	cp $(SIGNOFF_OUT)/$(SHIP_NAME)$(VARIANT)/parasitics/slow_1p08V_125C.spef $(@D)/$(TOP_MODULE)_slow.spef
+	cp $(SIGNOFF_OUT)/$(SHIP_NAME)$(VARIANT)/parasitics/fast_1p32V_m40C.spef $(@D)/$(TOP_MODULE)_fast.spef
+	cp $(SHIP_TOP)/final/$(TOP_MODULE).gds $@
 
 # Top abstract and timing views, one corner a session
 # A session loads only its own corner's libraries and parasitics. With both
 # corners loaded, the fast view would get the slow clock-to-output. The SDC
 # is the flow's final one without set_driving_cell, because the buffer that
 # it puts on clk would be counted into every arc.
-$(HANDOFF)/ssc_top.lef: $(HANDOFF)/ssc_top.gds
+$(HANDOFF)/$(TOP_MODULE).lef: $(HANDOFF)/$(TOP_MODULE).gds
 	cp $(SHIP_RESULTS)/6_final.odb $(SHIP_RESULTS)/6_views.odb
 	grep -v "^set_driving_cell" $(SHIP_RESULTS)/6_final.sdc > $(SHIP_RESULTS)/6_views.sdc
 	for corner in slow fast; do \
-	  cp $(@D)/ssc_top_$$corner.spef $(SHIP_RESULTS)/6_views.spef; \
+	  cp $(@D)/$(TOP_MODULE)_$$corner.spef $(SHIP_RESULTS)/6_views.spef; \
 	  $(SHIP_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=$$corner \
 	    > $(SHIP_TOP)/views_$$corner.log 2>&1; \
 	done
-	cp $(SHIP_RESULTS)/ssc_top.lef $@
+	cp $(SHIP_RESULTS)/$(TOP_MODULE).lef $@
 
 # Margins of the top's timing views
 # As written, the views are optimistic on the long inputs: the writer takes
@@ -77,44 +77,44 @@ TOP_LIB_SLEWS := 0.05 0.1 0.15 0.2 0.3 0.4 0.5
 TOP_LIB_LOADS := 0.005 0.01 0.015 0.025 0.035 0.05
 TOP_LIB_DRIVER := $(shell sed -n 's/^set_driving_cell -lib_cell \([^ ]*\) -pin \([^ ]*\) .*/\1 \2/p' constraints/ssc_top_ports.sdc)
 
-$(HANDOFF)/ssc_top_%.lib: $(HANDOFF)/ssc_top.lef flow/handoff_margins.tcl checks/views_timing.tcl
+$(HANDOFF)/$(TOP_MODULE)_%.lib: $(HANDOFF)/$(TOP_MODULE).lef flow/handoff_margins.tcl checks/views_timing.tcl
 	mkdir -p $(SHIP_TOP)/margins
-	export VIEWS_NETLIST=$(@D)/ssc_top.v VIEWS_SDC=$(SHIP_RESULTS)/6_final.sdc \
+	export VIEWS_NETLIST=$(@D)/$(TOP_MODULE).v VIEWS_SDC=$(SHIP_RESULTS)/6_final.sdc \
 	  VIEWS_CLOCK_SLEWS="$(TOP_LIB_CLOCK_SLEWS)" VIEWS_SLEWS="$(TOP_LIB_SLEWS)" VIEWS_DRIVER_SLEWS="$(TOP_LIB_SLEWS)" \
 	  VIEWS_LOADS="$(TOP_LIB_LOADS)" VIEWS_DRIVER="$(TOP_LIB_DRIVER)"; \
-	VIEWS_LIBS="$(TOP_LIBS_$*)" VIEWS_SPEF=$(@D)/ssc_top_$*.spef VIEWS_FIGURES=$(SHIP_TOP)/margins/routed_$*.txt \
+	VIEWS_LIBS="$(TOP_LIBS_$*)" VIEWS_SPEF=$(@D)/$(TOP_MODULE)_$*.spef VIEWS_FIGURES=$(SHIP_TOP)/margins/routed_$*.txt \
 	  $(pnr) checks/views_timing.tcl > $(SHIP_TOP)/margins/routed_$*.log 2>&1; \
-	VIEWS_LIBS=$(firstword $(TOP_LIBS_$*)) VIEWS_MODEL=$(SHIP_RESULTS)/ssc_top_$*.lib \
+	VIEWS_LIBS=$(firstword $(TOP_LIBS_$*)) VIEWS_MODEL=$(SHIP_RESULTS)/$(TOP_MODULE)_$*.lib \
 	  VIEWS_FIGURES=$(SHIP_TOP)/margins/model_$*.txt $(pnr) checks/views_timing.tcl > $(SHIP_TOP)/margins/model_$*.log 2>&1
-	HANDOFF_LIB_IN=$(SHIP_RESULTS)/ssc_top_$*.lib HANDOFF_ROUTED=$(SHIP_TOP)/margins/routed_$*.txt \
-	  HANDOFF_MODEL=$(SHIP_TOP)/margins/model_$*.txt HANDOFF_MARGINS=$(SHIP_TOP)/margins/ssc_top_$*.txt HANDOFF_LIB_OUT=$@ \
+	HANDOFF_LIB_IN=$(SHIP_RESULTS)/$(TOP_MODULE)_$*.lib HANDOFF_ROUTED=$(SHIP_TOP)/margins/routed_$*.txt \
+	  HANDOFF_MODEL=$(SHIP_TOP)/margins/model_$*.txt HANDOFF_MARGINS=$(SHIP_TOP)/margins/$(TOP_MODULE)_$*.txt HANDOFF_LIB_OUT=$@ \
 	  tclsh flow/handoff_margins.tcl
-	head -n 3 $(SHIP_TOP)/margins/ssc_top_$*.txt
+	head -n 3 $(SHIP_TOP)/margins/$(TOP_MODULE)_$*.txt
 
 # Constraints of each mode
 # The port budgets count from the mean clock arrival of the built tree, so
 # the files are written out from a session with the final layout loaded.
 # Unlike the views, they keep set_driving_cell.
-$(HANDOFF)/ssc_top_%.sdc: $(HANDOFF)/ssc_top.gds constraints/ssc_top_%.sdc constraints/ssc_top_ports.sdc
+$(HANDOFF)/$(TOP_MODULE)_%.sdc: $(HANDOFF)/$(TOP_MODULE).gds constraints/ssc_top_%.sdc constraints/ssc_top_ports.sdc
 	HANDOFF_DATABASE=$(SHIP_RESULTS)/6_final.odb HANDOFF_MODE_SDC=constraints/ssc_top_$*.sdc \
 	  HANDOFF_LIBS_slow="$(TOP_LIBS_slow)" HANDOFF_LIBS_fast="$(TOP_LIBS_fast)" \
-	  HANDOFF_SPEF_slow=$(@D)/ssc_top_slow.spef HANDOFF_SPEF_fast=$(@D)/ssc_top_fast.spef \
+	  HANDOFF_SPEF_slow=$(@D)/$(TOP_MODULE)_slow.spef HANDOFF_SPEF_fast=$(@D)/$(TOP_MODULE)_fast.spef \
 	  HANDOFF_SDC=$@ $(pnr) flow/handoff_sdc.tcl > $(SHIP_TOP)/handoff_$*.log 2>&1
 
 # Netlists with power pins for the chip's LVS
 # They are written from the same final databases as the GDS, after the
 # sign-off run's layout has been matched.
-$(HANDOFF)/ssc_tile_lvs.v: $(HANDOFF)/ssc_tile.lef flow/handoff_netlist.tcl
+$(HANDOFF)/$(TILE_MODULE)_lvs.v: $(HANDOFF)/$(TILE_MODULE).lef flow/handoff_netlist.tcl
 	HANDOFF_DATABASE=$(TILE_RESULTS)/6_final.odb HANDOFF_NETLIST=$@ \
 	  $(pnr) flow/handoff_netlist.tcl > $(TILE)/handoff_netlist.log 2>&1
 
-$(HANDOFF)/ssc_top_lvs.v: $(HANDOFF)/ssc_top.gds flow/handoff_netlist.tcl
+$(HANDOFF)/$(TOP_MODULE)_lvs.v: $(HANDOFF)/$(TOP_MODULE).gds flow/handoff_netlist.tcl
 	HANDOFF_DATABASE=$(SHIP_RESULTS)/6_final.odb HANDOFF_NETLIST=$@ \
 	  $(pnr) flow/handoff_netlist.tcl > $(SHIP_TOP)/handoff_netlist.log 2>&1
 
 # Synthesized netlists of both levels
-$(HANDOFF)/ssc_tile_synth.v: $(TILE)/synth/ssc_tile.v $(HANDOFF)/ssc_tile.lef
+$(HANDOFF)/$(TILE_MODULE)_synth.v: $(TILE)/synth/$(TILE_MODULE).v $(HANDOFF)/$(TILE_MODULE).lef
 	cp $< $@
 
-$(HANDOFF)/ssc_top_synth.v: $(SHIP_TOP)/synth/ssc_top.v $(HANDOFF)/ssc_top.gds
+$(HANDOFF)/$(TOP_MODULE)_synth.v: $(SHIP_TOP)/synth/$(TOP_MODULE).v $(HANDOFF)/$(TOP_MODULE).gds
 	cp $< $@

@@ -1,7 +1,7 @@
 # Pin table of the top for the integration notes
 
 PIN_TABLE ?= doc/pins.rst
-PIN_TABLE_DEF ?= $(SHIP_TOP)/final/ssc_top.def
+PIN_TABLE_DEF ?= $(SHIP_TOP)/final/$(TOP_MODULE).def
 PIN_TABLE_CLOCKS ?= clk fabric_clk
 PIN_TABLE_CHECKS ?= $(BUILD)/$(CHECKS_NAME)/pin_table
 

@@ -14,6 +14,8 @@ variant = ""
 build = "build"
 top_design = "design.json"
 tile_views = "$build/ssc_tile/abstract"
+tile = "ssc_tile"
+sram = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [files]
 synth = "$build/ssc_top/synth/ssc_top.v"

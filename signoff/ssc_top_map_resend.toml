@@ -12,6 +12,8 @@ variant = ""
 build = "build"
 eco_design = "eco/map_resend/design.json"
 tile_views = "$build/ssc_tile/abstract"
+tile = "ssc_tile"
+sram = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [files]
 synth = "$build/ssc_top_map_resend/synth/ssc_top.v"

@@ -14,6 +14,8 @@ grade = "115"
 variant = ""
 build = "build"
 tile_views = "$build/ssc_tile/abstract"
+tile = "ssc_tile"
+sram = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [files]
 synth = "$build/ssc_top_row/synth/ssc_top.v"

@@ -1,4 +1,4 @@
-# Bellingham-SSC top level: modes, macros, exceptions and crossings, shared by the two-row top, its ECOs and the row derivative
+# Bellingham-SSC top level: modes, macros, exceptions and crossings, shared by the two-row top, its ECOs and the derivatives
 
 [[mode]]
 name = "func"
@@ -15,15 +15,16 @@ name = "capture"
 sdc = ["constraints/ssc_top_capture.sdc"]
 vars = { SSC_GRADE = "$grade" }
 
+# The tile and its SRAM are the product's, named in each top's [vars]
 [[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+name = "$sram"
 
 [[macro]]
-name = "ssc_tile"
-lef = "$tile_views/ssc_tile.lef"
-gds = "$build/ssc_tile/final/ssc_tile.gds"
-report = "build/signoff/ssc_tile$variant/report.json"
-lib = { slow = "$tile_views/ssc_tile_slow.lib", typical = "$tile_views/ssc_tile_typ.lib", fast = "$tile_views/ssc_tile_fast.lib" }
+name = "$tile"
+lef = "$tile_views/$tile.lef"
+gds = "$build/$tile/final/$tile.gds"
+report = "build/signoff/$tile$variant/report.json"
+lib = { slow = "$tile_views/${tile}_slow.lib", typical = "$tile_views/${tile}_typ.lib", fast = "$tile_views/${tile}_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

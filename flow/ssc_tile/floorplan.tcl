@@ -15,7 +15,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $sram] != 1} {
-  utl::error FLW 901 "ssc_tile holds [llength $sram] macros, one SRAM expected"
+  utl::error FLW 901 "$::env(DESIGN_NAME) holds [llength $sram] macros, one SRAM expected"
 }
 set sram_master [$sram getMaster]
 set sram_width [expr {double([$sram_master getWidth]) / $dbu}]

@@ -33,5 +33,5 @@ estimate_parasitics -placement
 # The top's tree supplies the source latency
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name ssc_tile_$corner $out/ssc_tile_$corner.lib
-write_abstract_lef -bloat_occupied_layers $out/ssc_tile.lef
+write_timing_model -library_name $::env(TILE_MODULE)_$corner $out/$::env(TILE_MODULE)_$corner.lib
+write_abstract_lef -bloat_occupied_layers $out/$::env(TILE_MODULE).lef

@@ -16,7 +16,7 @@ set dbu [$block getDbUnitsPerMicron]
 proc control_pins {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "ssc_tile"} {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne $::env(TILE_MODULE)} {
       continue
     }
     foreach iterm [$inst getITerms] {

@@ -27,5 +27,5 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 # Each tile brings its supply out on Metal5 straps across its width. The
 # TopMetal1 straps above cross them, and this grid drops vias at every
 # crossing.
-define_pdn_grid -macro -name tiles -cells {ssc_tile} -grid_over_boundary
+define_pdn_grid -macro -name tiles -cells [list $::env(TILE_MODULE)] -grid_over_boundary
 add_pdn_connect -grid tiles -layers {Metal5 TopMetal1}

@@ -5,7 +5,7 @@ set reports $::env(TOP_REPORTS)/$mode
 file mkdir $reports
 
 read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $::env(TILE_ABSTRACT)/ssc_tile_slow.lib
+read_liberty $::env(TILE_ABSTRACT)/$::env(TILE_MODULE)_slow.lib
 read_db $::env(TOP_DATABASE)
 
 # The mode as sign-off reads it, with the test pins held and ideal clocks

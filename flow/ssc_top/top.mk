@@ -9,14 +9,23 @@
 # from the copy of the RTL with the map re-send patch applied (eco/eco.mk),
 # in a folder of its own, and its flow settings and scripts add to the
 # two-row top's.
+# The 12-slot derivative (SLOTS=12) is laid out in the two-row outline from
+# its own patched copy, and its settings and scripts add to the two-row top's
+# as well.
 TOP_LAYOUT ?= two_rows
-ifeq ($(TOP_LAYOUT),two_rows)
-TOP := $(BUILD)/ssc_top
+ifeq ($(TOP_LAYOUT)-$(SLOTS),two_rows-6)
+TOP := $(BUILD)/$(TOP_MODULE)
 TOP_NAME := ssc_top
 TOP_CONFIG := flow/ssc_top/config.mk
 TOP_SOURCES :=
 TOP_LAYOUT_FILES :=
-else ifeq ($(TOP_LAYOUT),row)
+else ifeq ($(TOP_LAYOUT)-$(SLOTS),two_rows-12)
+TOP := $(BUILD)/$(TOP_MODULE)
+TOP_NAME := ssc_top_12slot
+TOP_CONFIG := flow/ssc_top_12slot/config.mk
+TOP_SOURCES := $(SLOT12_SOURCES)/
+TOP_LAYOUT_FILES := flow/ssc_top/config.mk $(sort $(wildcard flow/ssc_top_12slot/*.tcl))
+else ifeq ($(TOP_LAYOUT)-$(SLOTS),row-6)
 ifneq ($(GRADE),115)
 $(error the row derivative is built at 115 MHz only)
 endif
@@ -26,7 +35,7 @@ TOP_CONFIG := flow/ssc_top_row/config.mk
 TOP_SOURCES := build/map_resend/
 TOP_LAYOUT_FILES := flow/ssc_top/config.mk $(sort $(wildcard flow/ssc_top_row/*.tcl))
 else
-$(error TOP_LAYOUT is two_rows or row, not $(TOP_LAYOUT))
+$(error TOP_LAYOUT is two_rows or row, and the row only with SLOTS=6, not $(TOP_LAYOUT) with SLOTS=$(SLOTS))
 endif
 
 TOP_RTL := rtl/ssc_sync.sv rtl/ssc_reset_sync.sv rtl/ssc_clock_gate.sv \
@@ -34,10 +43,10 @@ TOP_RTL := rtl/ssc_sync.sv rtl/ssc_reset_sync.sv rtl/ssc_clock_gate.sv \
   rtl/ssc_broadcast.sv rtl/ssc_sequencer.sv rtl/ssc_blend.sv rtl/ssc_top.sv
 TOP_SDC := constraints/ssc_grade.sdc constraints/ssc_top_func.sdc constraints/ssc_top_shift.sdc constraints/ssc_top_ports.sdc
 TOP_SYNTH_RTL := $(addprefix $(TOP_SOURCES),$(TOP_RTL))
-TOP_RESULTS = $(TOP)/results/ihp-sg13g2/ssc_top/base
-TOP_ECO_RESULTS = $(TOP)/results/ihp-sg13g2/ssc_top/eco
-TOP_LOGS = $(TOP)/logs/ihp-sg13g2/ssc_top/base
-TOP_REPORTS = $(TOP)/reports/ihp-sg13g2/ssc_top/base
+TOP_RESULTS = $(TOP)/results/ihp-sg13g2/$(TOP_MODULE)/base
+TOP_ECO_RESULTS = $(TOP)/results/ihp-sg13g2/$(TOP_MODULE)/eco
+TOP_LOGS = $(TOP)/logs/ihp-sg13g2/$(TOP_MODULE)/base
+TOP_REPORTS = $(TOP)/reports/ihp-sg13g2/$(TOP_MODULE)/base
 TOP_CORES := 6
 
 # Tile views
@@ -49,30 +58,30 @@ TILE_VIEWS ?= placed
 TILE_PLACED_VIEWS := $(TOP)/abstract
 ifeq ($(TILE_VIEWS),final)
 TILE_ABSTRACT := $(TILE)/abstract
-TILE_LAYOUT := $(TILE)/final/ssc_tile.def
-TILE_GDS_ARGS := TILE_GDS=$(abspath $(TILE)/final/ssc_tile.gds)
+TILE_LAYOUT := $(TILE)/final/$(TILE_MODULE).def
+TILE_GDS_ARGS := TILE_GDS=$(abspath $(TILE)/final/$(TILE_MODULE).gds)
 else
 TILE_ABSTRACT := $(TILE_PLACED_VIEWS)
 TILE_LAYOUT :=
-TILE_GDS_ARGS := GDS_ALLOW_EMPTY='ssc_tile|RM_IHPSG13_.*'
+TILE_GDS_ARGS := GDS_ALLOW_EMPTY='$(TILE_MODULE)|RM_IHPSG13_.*'
 endif
 
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP)) \
-  SYNTH_NETLIST_FILES=$(abspath $(TOP)/synth/ssc_top.v) TILE_ABSTRACT=$(abspath $(TILE_ABSTRACT)) \
+  SYNTH_NETLIST_FILES=$(abspath $(TOP)/synth/$(TOP_MODULE).v) TILE_ABSTRACT=$(abspath $(TILE_ABSTRACT)) \
   $(TILE_GDS_ARGS) $(FLOW_TOOLS)
 
 .PHONY: abstract-tile-placed synth-top floorplan-top place-top early-top
 .PHONY: cts-top grt-top route-top eco-top final-top signoff-top
-abstract-tile-placed: $(TILE_PLACED_VIEWS)/ssc_tile.lef
-synth-top: $(TOP)/synth/ssc_top.v
+abstract-tile-placed: $(TILE_PLACED_VIEWS)/$(TILE_MODULE).lef
+synth-top: $(TOP)/synth/$(TOP_MODULE).v
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 place-top: $(TOP)/placed.def
 cts-top: $(TOP_RESULTS)/4_cts.odb
 grt-top: $(TOP_RESULTS)/5_1_grt.odb
 route-top: $(TOP_RESULTS)/5_route.odb
 eco-top: $(TOP_ECO_RESULTS)/5_route.odb
-final-top: $(TOP)/final/ssc_top.def
+final-top: $(TOP)/final/$(TOP_MODULE).def
 
 # Every step of the top runs on the top's own share of the machine
 $(TOP)/%: private NUM_CORES := $(TOP_CORES)
@@ -91,10 +100,10 @@ TILE_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT_S
 $(TOP)/stamps/abstract: FORCE
 	$(call stamp,$(TILE_PLACED) $(TILE_SDC) flow/ssc_top/abstract.tcl)
 
-$(TILE_PLACED_VIEWS)/ssc_tile.lef: $(TOP)/stamps/abstract
+$(TILE_PLACED_VIEWS)/$(TILE_MODULE).lef: $(TOP)/stamps/abstract
 	mkdir -p $(@D)
 	awk '/^source constraints\//{while ((getline line < $$2) > 0) print line; next} {print}' \
-	  constraints/ssc_tile_func.sdc | grep -v '^set_driving_cell' > $(@D)/ssc_tile.sdc
+	  constraints/ssc_tile_func.sdc | grep -v '^set_driving_cell' > $(@D)/$(TILE_MODULE).sdc
 	for corner in fast typ slow; do \
 	  case $$corner in \
 	    fast) libs="$(TILE_LIBS_fast)" ;; \
@@ -102,28 +111,28 @@ $(TILE_PLACED_VIEWS)/ssc_tile.lef: $(TOP)/stamps/abstract
 	    slow) libs="$(TILE_LIBS_slow)" ;; \
 	  esac; \
 	  TILE_CORNER=$$corner TILE_LIBS="$$libs" TILE_DATABASE=$(TILE_PLACED) TILE_ABSTRACT_DIR=$(@D) \
-	  TILE_ABSTRACT_SDC=$(@D)/ssc_tile.sdc TILE_MACRO_LEFS=$(KIT_SRAM)/lef/$(SRAM).lef \
+	  TILE_ABSTRACT_SDC=$(@D)/$(TILE_MODULE).sdc TILE_MACRO_LEFS=$(KIT_SRAM)/lef/$(SRAM).lef \
 	  TECH_LEF=$(TECH_LEF) SC_LEF=$(CELL_LEF) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SCAN_FREE=1 \
 	    $(pnr) flow/ssc_top/abstract.tcl > $(@D)/$$corner.log 2>&1; \
 	done
 
 # Synthesis
 # The tile is a black box, timed by its slow view, which is read last.
-$(TOP)/stamps/synth: $(TILE_ABSTRACT)/ssc_tile.lef $(if $(TOP_SOURCES),$(TOP_SOURCES)applied) FORCE
-	$(call stamp,$(TOP_SYNTH_RTL) $(TOP_SDC) $(SLOW_LIBS) $(TILE_ABSTRACT)/ssc_tile_slow.lib tools/synth.tcl tools/tools.mk,$(SYNTH_DONT_USE))
+$(TOP)/stamps/synth: $(TILE_ABSTRACT)/$(TILE_MODULE).lef $(if $(TOP_SOURCES),$(TOP_SOURCES)applied) FORCE
+	$(call stamp,$(TOP_SYNTH_RTL) $(TOP_SDC) $(SLOW_LIBS) $(TILE_ABSTRACT)/$(TILE_MODULE)_slow.lib tools/synth.tcl tools/tools.mk,$(SYNTH_DONT_USE))
 
-$(TOP)/synth/ssc_top.v: $(TOP)/stamps/synth
+$(TOP)/synth/$(TOP_MODULE).v: $(TOP)/stamps/synth
 	mkdir -p $(@D)
-	SYNTH_TOP=ssc_top SYNTH_RTL="$(TOP_SYNTH_RTL)" SYNTH_SDC=constraints/ssc_top_func.sdc SYNTH_OUT=$(@D) \
-	  SYNTH_LIBS="$(SLOW_LIBS) $(TILE_ABSTRACT)/ssc_tile_slow.lib" SYNTH_TECH_LEF=$(TECH_LEF) \
+	SYNTH_TOP=$(TOP_MODULE) SYNTH_RTL="$(TOP_SYNTH_RTL)" SYNTH_SDC=constraints/ssc_top_func.sdc SYNTH_OUT=$(@D) \
+	  SYNTH_LIBS="$(SLOW_LIBS) $(TILE_ABSTRACT)/$(TILE_MODULE)_slow.lib" SYNTH_TECH_LEF=$(TECH_LEF) \
 	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" NUM_CORES=$(NUM_CORES) FLOW_SCAN_FREE=1 \
 	  $(synthesize) > $(@D)/synth.log 2>&1
 	awk '$$3 ~ /^sg13g2_/ {print $$3, $$1}' $(@D)/cells.rpt > $(@D)/top_cells.txt
 	cat $(@D)/results.rpt
 
 # Floorplan, scan swap and power grid
-$(TOP)/stamps/floorplan: $(TOP)/synth/ssc_top.v FORCE
-	$(call stamp,$< $(TOP_SDC) $(TILE_ABSTRACT)/ssc_tile.lef $(TOP_CONFIG) flow/ssc_top/floorplan.tcl \
+$(TOP)/stamps/floorplan: $(TOP)/synth/$(TOP_MODULE).v FORCE
+	$(call stamp,$< $(TOP_SDC) $(TILE_ABSTRACT)/$(TILE_MODULE).lef $(TOP_CONFIG) flow/ssc_top/floorplan.tcl \
 	  flow/ssc_top/keepouts.tcl flow/ssc_top/pins.tcl flow/ssc_top/pins_released.tcl flow/ssc_top/pdn.tcl flow/ssc_top/tracks.tcl flow/scan_swap.tcl $(TOP_LAYOUT_FILES))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP)/stamps/floorplan
@@ -158,7 +167,7 @@ $(TOP)/placed.def: $(TOP_RESULTS)/3_place.odb
 equiv-top: $(TOP)/equiv/placed/pass
 
 $(TOP)/equiv/placed/pass: $(TOP)/placed.def $(TOP_SYNTH_RTL)
-	$(call equivalence,ssc_top,clk fabric_clk,$(TOP_SYNTH_RTL),$(SLOW_LIBS) $(TILE_ABSTRACT)/ssc_tile_slow.lib,$(TOP)/placed.v,$(TOP)/synth/stages,$(@D),scan_in:scan_en:scan_out)
+	$(call equivalence,$(TOP_MODULE),clk fabric_clk,$(TOP_SYNTH_RTL),$(SLOW_LIBS) $(TILE_ABSTRACT)/$(TILE_MODULE)_slow.lib,$(TOP)/placed.v,$(TOP)/synth/stages,$(@D),scan_in:scan_en:scan_out)
 	touch $@
 
 early-top: $(TOP)/placed.def
@@ -169,7 +178,7 @@ early-top: $(TOP)/placed.def
 # tree builder, and the taps are balanced against each other and against the
 # tiles' insertion delay before repair.
 $(TOP)/stamps/cts: $(TOP_RESULTS)/3_place.odb FORCE
-	$(call stamp,$< $(TOP_RESULTS)/3_place.sdc $(TOP_SDC) $(TOP_CONFIG) $(TILE_ABSTRACT)/ssc_tile_slow.lib \
+	$(call stamp,$< $(TOP_RESULTS)/3_place.sdc $(TOP_SDC) $(TOP_CONFIG) $(TILE_ABSTRACT)/$(TILE_MODULE)_slow.lib \
 	  flow/ssc_top/clock_trunk.tcl flow/ssc_top/balance_tree.tcl flow/ssc_top/post_cts.tcl $(TOP_LAYOUT_FILES))
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP)/stamps/cts
@@ -203,19 +212,19 @@ $(TOP_ECO_RESULTS)/5_route.odb: $(TOP)/stamps/eco
 	$(TOP_FLOW) FLOW_VARIANT=eco ECO_SOURCE=$(abspath $(TOP_RESULTS)) RUN_SCRIPT=$(abspath flow/ssc_top/eco.tcl) \
 	  RUN_LOG_NAME_STEM=5_eco run
 	test -f $@
-	cat $(TOP)/reports/ihp-sg13g2/ssc_top/eco/5_eco.rpt
+	cat $(TOP)/reports/ihp-sg13g2/$(TOP_MODULE)/eco/5_eco.rpt
 
 # Final reports, GDS and the files that sign-off reads
 # The platform's layer map puts pin shapes on the drawing datatype of their
 # layer as well as on the pin datatype, so the kit's decks see them as they
 # are.
-$(TOP)/final/ssc_top.def: $(TOP_ECO_RESULTS)/5_route.odb $(TILE_LAYOUT) flow/def_paths.py
+$(TOP)/final/$(TOP_MODULE).def: $(TOP_ECO_RESULTS)/5_route.odb $(TILE_LAYOUT) flow/def_paths.py
 	$(TOP_FLOW) FLOW_VARIANT=eco do-final do-gds
 	mkdir -p $(@D)
 	python3 flow/def_paths.py $(TOP_ECO_RESULTS)/6_final.def $@
-	cp $(TOP_ECO_RESULTS)/6_final.v $(@D)/ssc_top.v
-	cp $(TOP_ECO_RESULTS)/6_final.spef $(@D)/ssc_top.spef
-	cp $(TOP_ECO_RESULTS)/6_final.gds $(@D)/ssc_top.gds
+	cp $(TOP_ECO_RESULTS)/6_final.v $(@D)/$(TOP_MODULE).v
+	cp $(TOP_ECO_RESULTS)/6_final.spef $(@D)/$(TOP_MODULE).spef
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(@D)/$(TOP_MODULE).gds
 
 # Pins of release 1.0 for the 135 MHz grade
 # make released-pins writes flow/ssc_top/pins_released.tcl from the 115 MHz
@@ -223,7 +232,7 @@ $(TOP)/final/ssc_top.def: $(TOP_ECO_RESULTS)/5_route.odb $(TILE_LAYOUT) flow/def
 .PHONY: released-pins
 released-pins:
 	test "$(GRADE)" = 115
-	tclsh flow/released_pins.tcl $(TOP)/final/ssc_top.def flow/ssc_top/pins_released.tcl
+	tclsh flow/released_pins.tcl $(TOP)/final/$(TOP_MODULE).def flow/ssc_top/pins_released.tcl
 
 # Bump positions
 # Sign-off feeds its IR analysis at the bumps listed in the top's
@@ -249,7 +258,7 @@ test-bumps: $(TOP)/placed.def
 # make signoff runs it after the tile's own sign-off.
 signoff-top: final-tile
 	$(MAKE) --no-print-directory final-top TILE_VIEWS=final
-	$(MAKE) --no-print-directory check-bumps TILE_VIEWS=final BUMPS_DEF=$(TOP)/final/ssc_top.def
+	$(MAKE) --no-print-directory check-bumps TILE_VIEWS=final BUMPS_DEF=$(TOP)/final/$(TOP_MODULE).def
 	signoff run signoff/$(TOP_NAME).toml $(SIGNOFF_TOP_GRADE) $(SIGNOFF_ARGS)
 
 # Final layout picture
@@ -265,8 +274,8 @@ PICTURE_RELEASE := $(if $(filter row,$(TOP_LAYOUT)),1_5,1_4)
 pictures-top:
 	$(MAKE) --no-print-directory final-top TILE_VIEWS=final
 	mkdir -p runs/pictures
-	$(call picture,$(PICTURE_LEFS) $(TILE)/abstract/ssc_tile.lef,$(TOP)/final/ssc_top.def,runs/pictures/$(TOP_NAME)_$(PICTURE_RELEASE)$(VARIANT).png,800,clk fabric_clk,$(PICTURE_TOP_MARK),1)
-	$(call picture,$(PICTURE_LEFS) $(TILE)/abstract/ssc_tile.lef,$(TOP)/final/ssc_top.def,runs/pictures/$(TOP_NAME)_clocks_$(PICTURE_RELEASE)$(VARIANT).png,800,clk fabric_clk,$(PICTURE_TOP_MARK),1,0)
+	$(call picture,$(PICTURE_LEFS) $(TILE)/abstract/$(TILE_MODULE).lef,$(TOP)/final/$(TOP_MODULE).def,runs/pictures/$(TOP_NAME)_$(PICTURE_RELEASE)$(VARIANT).png,800,clk fabric_clk,$(PICTURE_TOP_MARK),1)
+	$(call picture,$(PICTURE_LEFS) $(TILE)/abstract/$(TILE_MODULE).lef,$(TOP)/final/$(TOP_MODULE).def,runs/pictures/$(TOP_NAME)_clocks_$(PICTURE_RELEASE)$(VARIANT).png,800,clk fabric_clk,$(PICTURE_TOP_MARK),1,0)
 	rm -f runs/pictures/*.log
 
 # Placed row with its held drivers
@@ -276,7 +285,7 @@ pictures-top:
 pictures-row-placed: $(TOP)/placed.def
 	test "$(TOP_LAYOUT)" = row
 	mkdir -p runs/pictures
-	$(call picture,$(PICTURE_LEFS) $(TILE_ABSTRACT)/ssc_tile.lef,$<,runs/pictures/ssc_top_row_placed.png,1400,,\
+	$(call picture,$(PICTURE_LEFS) $(TILE_ABSTRACT)/$(TILE_MODULE).lef,$<,runs/pictures/ssc_top_row_placed.png,1400,,\
 	  u_rst_sync.* u_sequencer.cmd_start* u_broadcast.op_data* u_blend.select_data*,0,1,1)
 	rm -f runs/pictures/*.log
 
@@ -294,7 +303,7 @@ paths:
 	  PATHS_SDC=constraints/ssc_tile_func.sdc PATHS_CLOCKS=ideal PATHS_PARASITICS=placement PATHS_COUNT=50 \
 	  PATHS_OUT=$(PATHS)/tile_placed.tsv PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(pnr) flow/worst_paths.tcl > $(PATHS)/tile_placed.log 2>&1
-	PATHS_LIBS=$(TILE_ABSTRACT)/ssc_tile_slow.lib PATHS_DATABASE=$(TOP_RESULTS)/5_1_grt.odb \
+	PATHS_LIBS=$(TILE_ABSTRACT)/$(TILE_MODULE)_slow.lib PATHS_DATABASE=$(TOP_RESULTS)/5_1_grt.odb \
 	  PATHS_SDC=constraints/ssc_top_func.sdc PATHS_CLOCKS=propagated PATHS_PARASITICS=global_routing PATHS_COUNT=50 \
 	  PATHS_OUT=$(PATHS)/top_global_route.tsv PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(pnr) flow/worst_paths.tcl > $(PATHS)/top_global_route.log 2>&1

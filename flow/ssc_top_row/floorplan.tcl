@@ -9,13 +9,13 @@ set margin $::env(TOP_MARGIN)
 set tiles {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] && [$master getName] eq "ssc_tile"} {
+  if {[$master isBlock] && [$master getName] eq $::env(TILE_MODULE)} {
     lappend tiles [list [$inst getName] $inst]
   }
 }
 set tiles [lmap tile [lsort -dictionary -index 0 $tiles] {lindex $tile 1}]
 if {[llength $tiles] != 6} {
-  utl::error FLW 971 "ssc_top holds [llength $tiles] tiles, six expected"
+  utl::error FLW 971 "$::env(DESIGN_NAME) holds [llength $tiles] tiles, six expected"
 }
 set master [[lindex $tiles 0] getMaster]
 set tile_width [expr {[$master getWidth] / double($dbu)}]
