@@ -485,3 +485,72 @@ Cycle                  Event at the tile's ports
 written one cycle later. ``wr_en`` must be low in cycles ``s`` to ``s+335``,
 while the update reads the SRAM, and ``cmd_start`` may come again only after
 the last ``res_valid``.
+
+12-slot derivative
+------------------
+
+Release 1.6 adds a derivative whose tiles hold twelve grid-point slots
+instead of six, so that the fabric can load the grid points of the next
+crossings well ahead while four slots stay in use. Its top is
+``ssc_top_12slot``, with the same ports as ``ssc_top``, and its tile is
+``ssc_tile_12slot``, with one 1,024x64 SRAM, since twelve slots of 84 words
+take 1,008 words. The function is release 1.4's, map re-send included, with
+the changes in this section. Formats, latency, occupancy, the error mask,
+the map re-send, the in-use rules and the resets are unchanged.
+
+The slot fields of the slot refill and of the map write each gain one bit,
+which is reserved in release 1.4:
+
+======  ================  ===========================================================
+Bits    Field             Meaning
+======  ================  ===========================================================
+55:52   slot              slot refill: slot number 0 to 11
+15:12   slot3             map write: slot of grid point 3
+11:8    slot2             map write: slot of grid point 2
+7:4     slot1             map write: slot of grid point 1
+3:0     slot0             map write: slot of grid point 0
+======  ================  ===========================================================
+
+Every other field and reserved bit is as in section Refill stream and
+packets, and bits 3:0 of an error clear are still its mask.
+
+Slot codes 6 to 11 are slots. Codes 12 to 15 in a slot refill or a map write
+set flag 1 (range) and drop the packet, as tile codes 6 and 7 do, so a slot
+refill is in range when its tile is below 6 and its slot below 12. A map
+write is valid when its four slots are distinct, each is below 12, and each
+is valid and not stale in all six tiles. A re-send compares all four bits of
+each slot field. Payload word ``p`` of slot ``s`` goes to word address
+``84*s + p``, which reaches 1,007 with word 83 of slot 11. Addresses 1,008
+to 1,023 are never written or read.
+
+The decoder keeps a valid bit and a stale bit for every slot of every tile,
+6x12 of each, and the rules of section Slots, maps and validity apply to
+each of them.
+
+A fabric that uses only slots 0 to 5 and sends the reserved bits as zero
+sees release 1.4's behaviour. Bit 55 of a refill header and bits 15, 11, 7
+and 3 of a map write are ignored by release 1.4 but name other slots here,
+and slot codes 6 and 7 no longer set flag 1.
+
+Two tile ports grow. Every other tile port and the timing of section Tile
+ports are unchanged.
+
+======================  =====  ============================================================
+Port                    Dir    Function
+======================  =====  ============================================================
+``cfg_slot_map[15:0]``  in     slots of grid points 3 to 0, 4 bits each (grid point ``g`` in
+                               bits ``4g+3`` to ``4g``), valid in cycle ``s``
+``wr_addr[9:0]``        in     SRAM word address, 0 to 1,007
+======================  =====  ============================================================
+
+For example, the header ``14B0000000000000`` starts a refill of slot 11 in
+tile 4: type 1 in bits 63:60, tile 4 in bits 58:56 and slot 11 (binary 1011)
+in bits 55:52. Its 84 payload words go to word addresses 924 to 1,007 of
+tile 4's SRAM. The last of them, at address 1,007, holds columns 44 to 47 of
+local row 6, which is global row 40 (next state 28). Once slots 8 to 11 are
+valid in all six tiles and bank B is not in use, the map write
+``200100000000BA98`` sets bank B's map to slots 8, 9, 10 and 11 for grid
+points 0 to 3. A sample on bank B then reads grid point 3 from addresses 924
+to 1,007 of every tile. Release 1.4 would take the same map write as slots
+0, 1, 2 and 3, because bits 15, 11, 7 and 3 are reserved there. The header
+``14C0000000000000`` (slot 12) is dropped with flag 1.

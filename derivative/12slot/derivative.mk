@@ -1,0 +1,65 @@
+# 12-slot derivative (release 1.6)
+# The released RTL, model, testbench, cases and proof harnesses stay as they
+# are. The derivative's patches are applied to a copy of the map re-send copy
+# under build/12slot/sources, from which the derivative is synthesized and
+# its model, cases, testbench and decoder proofs run. make SLOTS=12 builds
+# its levels (see the Makefile).
+
+SLOT12_PATCHES := $(sort $(wildcard derivative/12slot/*.patch))
+
+.PHONY: slot12-sources slot12-model slot12-cases
+slot12-sources: $(SLOT12_SOURCES)/applied
+
+$(SLOT12_SOURCES)/stamps/sources: $(ECO_SOURCES)/applied FORCE
+	$(call stamp,$(ECO_RELEASED) $(ECO_PATCHES) $(SLOT12_PATCHES))
+
+$(SLOT12_SOURCES)/applied: $(SLOT12_SOURCES)/stamps/sources
+	rm -rf $(SLOT12_SOURCES)/rtl $(SLOT12_SOURCES)/model $(SLOT12_SOURCES)/tb $(SLOT12_SOURCES)/tests $(SLOT12_SOURCES)/formal
+	cp -r $(ECO_SOURCES)/rtl $(ECO_SOURCES)/model $(ECO_SOURCES)/tb $(ECO_SOURCES)/tests $(ECO_SOURCES)/formal $(SLOT12_SOURCES)/
+	for patch in $(SLOT12_PATCHES); do \
+	  patch -p1 -s -f --no-backup-if-mismatch -d $(SLOT12_SOURCES) < $$patch || exit 1; \
+	done
+	touch $@
+
+$(sort $(filter $(SLOT12_SOURCES)/%,$(TILE_RTL) $(TOP_SYNTH_RTL))) $(SLOT12_SOURCES)/tb/ssc_top_tb.sv $(SLOT12_SOURCES)/tests/cases: $(SLOT12_SOURCES)/applied ;
+
+# The patched model's own tests, and its generator must rewrite the patched
+# case scripts exactly
+slot12-model: $(SLOT12_SOURCES)/applied
+	cd $(SLOT12_SOURCES) && python3 model/test_model.py
+
+slot12-cases: $(SLOT12_SOURCES)/applied
+	rm -rf build/12slot/generated
+	mkdir -p build/12slot/generated/tests
+	cp -r $(SLOT12_SOURCES)/model build/12slot/generated/
+	cp -r $(SLOT12_SOURCES)/tests/cases build/12slot/generated/tests/
+	python3 build/12slot/generated/model/gen_cases.py > /dev/null
+	diff -r $(SLOT12_SOURCES)/tests/cases build/12slot/generated/tests/cases
+
+# ---------------------------------------------------------------------------
+# Proofs on the patched copy
+# The decoder's flag and clear bound and its bank bit, and the accumulator
+# bound, as in the released checks, with the derivative's RTL and harnesses.
+SLOT12_FORMAL := $(BUILD)/checks/formal
+SLOT12_DECODER := $(SLOT12_SOURCES)/rtl/ssc_packet_decoder.sv
+
+.PHONY: slot12-formal slot12-checks
+slot12-formal: $(SLOT12_SOURCES)/applied
+	mkdir -p $(SLOT12_FORMAL)
+	sed -e 's|^rtl/|$(SLOT12_SOURCES)/rtl/|' -e 's|^formal/|$(SLOT12_SOURCES)/formal/|' \
+	  formal/decoder_bound.sby > $(SLOT12_FORMAL)/decoder_bound.sby
+	grep -q '^$(SLOT12_DECODER)$$' $(SLOT12_FORMAL)/decoder_bound.sby
+	grep -q '^$(SLOT12_SOURCES)/formal/decoder_bound.sv$$' $(SLOT12_FORMAL)/decoder_bound.sby
+	sby -f -d $(SLOT12_FORMAL)/decoder_bound $(SLOT12_FORMAL)/decoder_bound.sby
+	sed -e 's|^rtl/|$(SLOT12_SOURCES)/rtl/|' -e 's|^formal/|$(SLOT12_SOURCES)/formal/|' \
+	  -e 's|build/formal/error_mask_bank/|$(SLOT12_FORMAL)/bank/|' formal/error_mask_bank.sby > $(SLOT12_FORMAL)/bank.sby
+	grep -q '^$(SLOT12_DECODER)$$' $(SLOT12_FORMAL)/bank.sby
+	$(MAKE) --no-print-directory bank-formal BANK_FORMAL=$(SLOT12_FORMAL)/bank BANK_FORMAL_DECODER=$(SLOT12_DECODER) \
+	  BANK_FORMAL_SBY=$(SLOT12_FORMAL)/bank.sby
+
+	sed -e 's|^rtl/|$(SLOT12_SOURCES)/rtl/|' -e 's|^formal/|$(SLOT12_SOURCES)/formal/|' -e 's|512x64|1024x64|g' \
+	  formal/accumulator_bound.sby > $(SLOT12_FORMAL)/accumulator_bound.sby
+	grep -q '^$(SLOT12_SOURCES)/formal/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv$$' $(SLOT12_FORMAL)/accumulator_bound.sby
+	sby -f -d $(SLOT12_FORMAL)/accumulator_bound $(SLOT12_FORMAL)/accumulator_bound.sby
+
+slot12-checks: slot12-model slot12-cases slot12-formal
