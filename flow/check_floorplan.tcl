@@ -24,6 +24,9 @@ proc read_settings {path} {
   set file [open $path]
   foreach line [split [read $file] \n] {
     if {[regexp {^\s*-?include\s+(\S+)} $line -> included]} {
+      # A derivative's settings include the released ones from a path
+      # that starts at their own folder
+      regsub {^\$\(\w+\)} $included [file dirname $path] included
       set settings [dict merge $settings [read_settings $included]]
     } elseif {[regexp {^\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
       dict set settings $name $value

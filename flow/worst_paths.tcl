@@ -14,7 +14,11 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -$::env(PATHS_PARASITICS)
+if {$::env(PATHS_PARASITICS) eq "spef"} {
+  read_spef $::env(PATHS_SPEF)
+} else {
+  estimate_parasitics -$::env(PATHS_PARASITICS)
+}
 
 # One line a path, the worst first: slack in ns, startpoint, endpoint.
 # Every path group is searched, then the worst are kept over all groups.

@@ -43,23 +43,46 @@ slot12-cases: $(SLOT12_SOURCES)/applied
 SLOT12_FORMAL := $(BUILD)/checks/formal
 SLOT12_DECODER := $(SLOT12_SOURCES)/rtl/ssc_packet_decoder.sv
 
-.PHONY: slot12-formal slot12-checks
-slot12-formal: $(SLOT12_SOURCES)/applied
+.PHONY: slot12-formal slot12-decoder-formal slot12-bank-formal slot12-accumulator-formal slot12-checks
+slot12-formal: slot12-decoder-formal slot12-bank-formal slot12-accumulator-formal
+
+slot12-decoder-formal: $(SLOT12_SOURCES)/applied
 	mkdir -p $(SLOT12_FORMAL)
 	sed -e 's|^rtl/|$(SLOT12_SOURCES)/rtl/|' -e 's|^formal/|$(SLOT12_SOURCES)/formal/|' \
 	  formal/decoder_bound.sby > $(SLOT12_FORMAL)/decoder_bound.sby
 	grep -q '^$(SLOT12_DECODER)$$' $(SLOT12_FORMAL)/decoder_bound.sby
 	grep -q '^$(SLOT12_SOURCES)/formal/decoder_bound.sv$$' $(SLOT12_FORMAL)/decoder_bound.sby
 	sby -f -d $(SLOT12_FORMAL)/decoder_bound $(SLOT12_FORMAL)/decoder_bound.sby
+
+# The bank proof takes about 15 minutes on the twelve-slot decoder, against
+# half a minute on the released one, so it runs in make signoff only.
+slot12-bank-formal: $(SLOT12_SOURCES)/applied
+	mkdir -p $(SLOT12_FORMAL)
 	sed -e 's|^rtl/|$(SLOT12_SOURCES)/rtl/|' -e 's|^formal/|$(SLOT12_SOURCES)/formal/|' \
 	  -e 's|build/formal/error_mask_bank/|$(SLOT12_FORMAL)/bank/|' formal/error_mask_bank.sby > $(SLOT12_FORMAL)/bank.sby
 	grep -q '^$(SLOT12_DECODER)$$' $(SLOT12_FORMAL)/bank.sby
 	$(MAKE) --no-print-directory bank-formal BANK_FORMAL=$(SLOT12_FORMAL)/bank BANK_FORMAL_DECODER=$(SLOT12_DECODER) \
 	  BANK_FORMAL_SBY=$(SLOT12_FORMAL)/bank.sby
 
+slot12-accumulator-formal: $(SLOT12_SOURCES)/applied
+	mkdir -p $(SLOT12_FORMAL)
 	sed -e 's|^rtl/|$(SLOT12_SOURCES)/rtl/|' -e 's|^formal/|$(SLOT12_SOURCES)/formal/|' -e 's|512x64|1024x64|g' \
 	  formal/accumulator_bound.sby > $(SLOT12_FORMAL)/accumulator_bound.sby
 	grep -q '^$(SLOT12_SOURCES)/formal/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv$$' $(SLOT12_FORMAL)/accumulator_bound.sby
 	sby -f -d $(SLOT12_FORMAL)/accumulator_bound $(SLOT12_FORMAL)/accumulator_bound.sby
 
 slot12-checks: slot12-model slot12-cases slot12-formal
+
+# The patched proof must refuse a twelve-slot decoder that still takes
+# refill slots 6 to 11 as out of range
+.PHONY: test-slot12-decoder-formal
+test-slot12-decoder-formal: $(SLOT12_SOURCES)/applied
+	mkdir -p $(SLOT12_FORMAL)/six_slot_range
+	sed "s/(header_slot > 4'd11)/(header_slot > 4'd5)/" $(SLOT12_DECODER) > $(SLOT12_FORMAL)/six_slot_range/ssc_packet_decoder.sv
+	! cmp -s $(SLOT12_DECODER) $(SLOT12_FORMAL)/six_slot_range/ssc_packet_decoder.sv
+	sed -e 's|^rtl/ssc_packet_decoder.sv|$(SLOT12_FORMAL)/six_slot_range/ssc_packet_decoder.sv|' -e 's|^rtl/|$(SLOT12_SOURCES)/rtl/|' \
+	  -e 's|^formal/|$(SLOT12_SOURCES)/formal/|' formal/decoder_bound.sby > $(SLOT12_FORMAL)/six_slot_range.sby
+	if sby -f -d $(SLOT12_FORMAL)/six_slot_range/run $(SLOT12_FORMAL)/six_slot_range.sby \
+	    > $(SLOT12_FORMAL)/six_slot_range/run.log 2>&1; then \
+	  echo "the decoder proof passed a decoder with the six-slot range"; exit 1; fi
+	grep -E "DONE \(FAIL" $(SLOT12_FORMAL)/six_slot_range/run.log

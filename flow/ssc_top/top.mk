@@ -309,3 +309,35 @@ paths:
 	  $(pnr) flow/worst_paths.tcl > $(PATHS)/top_global_route.log 2>&1
 	tclsh flow/path_classes.tcl $(PATHS)/tile_placed.tsv $(PATHS)/top_global_route.tsv \
 	  $(wildcard $(LAYOUT_CHECKS)/flat/func_slow/worst_paths.tsv) | tee $(PATHS)/classes.txt
+
+# Flow against sign-off
+# make slack-table times the top's routed layout as the flow saw it at three
+# stages (placement estimate after the tree, global routing estimate, the
+# flow's own extraction of the final layout) and lists the slack at sign-off's
+# worst setup endpoints beside sign-off's, at the slow corner in the
+# functional mode. The repair margin is read from this table. Sign-off must
+# have run on the final layout first.
+SLACKS := $(TOP)/slacks
+SLACKS_SIGNOFF = $(SIGNOFF_OUT)/$(TOP_NAME)$(VARIANT)/timing/func/slow_1p08V_125C/sta.tsv
+slack_paths = PATHS_LIBS=$(TILE_ABSTRACT)/$(TILE_MODULE)_slow.lib PATHS_DATABASE=$(1) PATHS_SDC=constraints/ssc_top_func.sdc \
+  PATHS_CLOCKS=propagated PATHS_PARASITICS=$(2) PATHS_SPEF=$(3) PATHS_COUNT=100000 PATHS_OUT=$(SLACKS)/$(4).tsv \
+  PLATFORM_DIR=$(PLATFORM_DIR) $(pnr) flow/worst_paths.tcl > $(SLACKS)/$(4).log 2>&1
+
+.PHONY: slack-table test-slack-table
+slack-table:
+	test -f $(TOP_RESULTS)/4_cts.odb && test -f $(TOP_RESULTS)/5_1_grt.odb && test -f $(TOP_ECO_RESULTS)/6_final.odb
+	test -f $(SLACKS_SIGNOFF)
+	mkdir -p $(SLACKS)
+	$(call slack_paths,$(TOP_RESULTS)/4_cts.odb,placement,,placement)
+	$(call slack_paths,$(TOP_RESULTS)/5_1_grt.odb,global_routing,,global_route)
+	$(call slack_paths,$(TOP_ECO_RESULTS)/6_final.odb,spef,$(TOP_ECO_RESULTS)/6_final.spef,extracted)
+	python3 flow/slack_table.py $(SLACKS_SIGNOFF) placement=$(SLACKS)/placement.tsv \
+	  global_route=$(SLACKS)/global_route.tsv extracted=$(SLACKS)/extracted.tsv --out $(SLACKS)/table.tsv
+
+# A flow table whose endpoints are all renamed must be refused
+test-slack-table:
+	test -f $(SLACKS)/extracted.tsv
+	sed '2,$$s/\t\([^\t]*\)$$/\tother.\1/' $(SLACKS)/extracted.tsv > $(SLACKS)/renamed.tsv
+	if python3 flow/slack_table.py $(SLACKS_SIGNOFF) renamed=$(SLACKS)/renamed.tsv > $(SLACKS)/renamed.log 2>&1; then \
+	  echo "the slack table passed a flow table with no endpoint of sign-off"; exit 1; fi
+	cat $(SLACKS)/renamed.log
