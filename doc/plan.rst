@@ -1717,3 +1717,399 @@ of 2.8 ns, and the skew between the tile pins 0.042 ns with OCV. The worst
 recovery check of the compute reset has +3.18 ns, against the estimate of
 about +5.6 ns, and the tiles' ``rst_n`` arrive with +4.1 ns or more.
 
+
+12-slot derivative
+------------------
+
+Release 1.6 adds a derivative whose tiles hold twelve grid-point slots
+instead of six, so that the fabric can load the grid points of the next
+crossings well ahead while four slots stay in use (interface specification,
+section 12-slot derivative). Twelve slots of 84 words take 1,008 words,
+which the 512x64 SRAM cannot hold. The derivative has a tile of its own,
+``ssc_tile_12slot``, placed six times in the two-row top ``ssc_top_12slot``,
+at 115 MHz only. Both are built from the RTL with release 1.4's map re-send
+patch and the derivative's patches (``derivative/12slot/``) applied, and
+``make SLOTS=12`` builds them under ``build/12slot``. The released tiles and
+tops stay as they are.
+
+The figures of this section come from the derivative's first synthesis,
+floorplan and routed tile and from the kit's views of the SRAMs. Every timing and power
+figure that rests on the SRAM's Liberty or on a tile abstract is an estimate
+until the derivative has been signed off.
+
+Memory
+~~~~~~
+
+The kit offers two ways to hold 1,008 words of 64 bits: one
+``RM_IHPSG13_1P_1024x64_c2_bm_bist``, or two of the released
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` with the top address bit choosing
+between them. The two macros have the same pin edge, and every pin of the
+512x64 stands at the same place on the 1024x64, which adds ``A_ADDR[9]``
+among the address pins (x = 401 um in the macro's frame). Energies are the
+``internal_power`` of ``A_CLK`` in the typical Liberty (1.2 V, 25 C) and
+delays are from the slow Liberty.
+
+=================================  ========================  ==================================
+Figure                             One 1024x64               Two 512x64
+=================================  ========================  ==================================
+outline                            784.48 x 336.46 um        2 x 784.48 x 191.34 um
+area                               263,946 um2               300,205 um2
+energy of a read                   91.83 pJ                  68.90 pJ, one macro enabled
+energy of a write                  110.92 pJ                 80.02 pJ
+clock to ``A_DOUT``, rising,       7.27 to 7.58 ns           6.42 to 6.73 ns, then a 2:1 select
+over the table's slews and loads
+leakage, typical                   0.79 uW                   0.79 uW
+tile core at 58% (below)           698,321 um2               760,836 um2
+=================================  ========================  ==================================
+
+A read of the 1024x64 takes 33% more energy than a read of one 512x64 and a
+write 39% more, and its read is 0.86 ns slower at every point of the delay
+table. Two 512x64 would keep the released read energy and most of the read
+time. We still chose the single 1024x64, for these reasons:
+
+* Area. Two macros take 36,259 um2 more, and at 58% the tile's core would
+  grow to about 761,000 um2, above the tile's area goal of 725,000 um2. To
+  keep the spine at the released density, the tile would also have to be
+  about 1,090 um wide (worked as in section Tile outline below), and the top
+  would come to about 5.64 mm2 against its goal of 5.3 mm2.
+* One port. The feeder and the write register keep one address, one enable
+  set and one read-data bus, and the address adds only a bit (``read_addr``
+  and ``wr_addr`` grow from 9 to 10 bits). Two macros would need the top bit
+  decoded into two sets of enables on both the read and the write side.
+* Halo and wiring. Two macros stacked along the tile's edge need a second
+  halo, and the outer macro's pins would face the back of the inner one, so
+  its data and address wires would run around the inner macro's ends to
+  the lanes.
+* The worst path. The read data of two macros pass a 64-bit 2:1 select
+  after the SRAM, on the tile's worst path, and the select bit needs a
+  register of its own one cycle behind the address. The single macro
+  closes this path at 115 MHz with margin (below), so the faster read would
+  buy nothing that we need.
+
+The price is about 0.24 mW a tile of SRAM power on the workload (section
+Power below).
+
+Tile outline
+~~~~~~~~~~~~
+
+The tile keeps the released arrangement (section Inside a tile). The SRAM
+lies along the tile's outer edge, centred and oriented MX so that its pins
+face the logic, with a halo of 10 um on its west, east and north sides. The
+four lanes stand side by side above their ``A_DOUT`` groups, and the tile
+pins are on the north edge, above the SRAM's pins: each lane's operand and
+write data above the lane, and the controls, results and scan pins in the
+middle above the SRAM's control pins. The tile has 227 pins against 222,
+because ``cfg_slot_map`` grows to 16 bits and ``wr_addr`` to 10.
+
+The sizes follow section Sizes, with the derivative's first synthesis in
+place of the trial's. The growth from synthesized to routed cell area is
+taken as the released tile's.
+
+==========  ===============================================  ==================  ============================
+Symbol      Input                                            Released tile       12-slot tile
+==========  ===============================================  ==================  ============================
+A_cells     synthesized cell area of one tile                119,685 um2         120,581 um2 (9,919 cells,
+                                                                                 676 registers)
+g           growth from synthesized to routed cell area      1.17                1.17
+A_sram      SRAM outline                                     150,102 um2         263,946 um2
+U_tile      utilization of the tile's core                   0.58                0.58
+W_tile      tile width, the one free choice                  910 um              1,050 um
+==========  ===============================================  ==================  ============================
+
+Of the six registers that the tile gains, four widen the feeder's slot map
+and two add a bit to the read and the write address. With the same insets and grids as the
+released tile::
+
+    A_core  = (g x A_cells + A_sram) / U_tile          = (141,080 + 263,946) / 0.58  = 698,321 um2
+    W_core  = W_tile - 2 x 4.8, down to whole sites    = 1,040.16 um
+    H_core  = A_core / W_core, up to whole rows        = 178 rows                    = 672.84 um
+    W_tile  = W_core + 2 x 4.8                         = 1,049.76 um
+    H_tile  = H_core + 2 x 3.78                        = 680.40 um
+
+==================  ===========================  ===========================  ==================================
+Item                Released tile                12-slot tile                 Check
+==================  ===========================  ===========================  ==================================
+tile                909.60 x 563.22 um           1,049.76 x 680.40 um         714,257 um2 against the goal of
+                                                                              725,000 um2
+core                900.00 x 555.66 um,          1,040.16 x 672.84 um,        57.9% at the floorplan
+                    147 rows                     178 rows
+SRAM                191 um of 563 um high        336 um of 680 um high        at x = 132.48 um, y = 3.78 um, MX
+logic band          900 x 355 um                 1,040 x 326 um               above the halo
+beside the halo     48 um at each end            118 um at each end           the whole height of the SRAM
+==================  ===========================  ===========================  ==================================
+
+The SRAM is centred and snapped down to the site grid, which puts it at
+x = 132.48 um. Since the SRAM's area counts in the 58%, the larger macro
+leaves more room for the cells. They fill about a third of the core that
+the macro and its halo leave free (141,080 of 421,141 um2), against about
+41% in the released tile. The placer can therefore keep each lane above its
+``A_DOUT`` pins as before. The tile takes no fixed row count
+(``TILE_ROWS``), because no released outline binds it.
+
+``W_tile`` is again the one free choice, and this time the top's area goal
+bounds it. The top is ``m + 3 x W_tile + 2 x c`` wide and half as high::
+
+    A_top   = (90 + 3 x W_tile)^2 / 2 <= 5,300,000 um2, so W_tile <= 1,055 um
+
+With the tile's area fixed by the 58%, its height follows from its width,
+and the spine gets what is left of the top's height. A narrower tile makes
+the top narrower and lower while the tile grows taller, so the spine shrinks
+from both sides. The last column takes the top's growth of 1.28 (section
+Sizes) and the spare cells below:
+
+=========  ======================  ===============  ============  =================
+W_tile     Tile                    Top              Spine         Spine, routed
+                                                    height        (estimate)
+=========  ======================  ===============  ============  =================
+1,040 um   1,039.68 x 687.96 um    5,148,969 um2    200.34 um     70%
+1,045 um   1,044.96 x 684.18 um    5,199,926 um2    215.46 um     65%
+1,050 um   1,049.76 x 680.40 um    5,246,467 um2    230.58 um     61%
+1,055 um   1,054.56 x 676.62 um    5,293,217 um2    245.70 um     57%
+=========  ======================  ===============  ============  =================
+
+We take 1,050 um (``TILE_WIDTH`` in the tile's settings). It puts the spine
+at the released top's 61% and keeps 1.0% in hand on the area goal, where
+1,055 um would keep 0.1%. Against the released tile the 12-slot tile is
+140 um wider and 117 um taller.
+
+SRAM read
+~~~~~~~~~
+
+The tile's worst path at 115 MHz is the SRAM read, from the macro's clock
+to the lanes' coefficient registers, as in the released tile (+1.226 ns
+in release 1.4's tile and +1.235 ns in release 1.3's). The 1024x64 reads
+0.86 ns later, so we budget the path again, with 5% OCV on the macro's
+arc:
+
+=================================================  ==========
+Item                                               ns
+=================================================  ==========
+period                                             8.695
+setup uncertainty                                  -0.261
+SRAM clock lead against the capture registers      +0.1
+clock to ``A_DOUT``, 7.33 in Liberty at the        -7.69
+tile's slew and load, with OCV
+setup of ``sg13g2_sdfrbpq_1``, with OCV            -0.32
+left for the wire and the clock's OCV              +0.52
+=================================================  ==========
+
+The coefficient registers stand within a few tens of microns of their
+``A_DOUT`` pins, as in the released tile, so the wire takes little of the
+0.52 ns. The first routed tile of the flow gave +0.436 ns on this path, from
+``A_DOUT[63]`` to lane 3's coefficient register, and the sign-off run with
+extracted parasitics will give the figure that counts. The lead is the
+released 115 MHz setting and counts in the tile's skew share as before.
+Hold from ``A_DOUT`` gains, because the 1024x64's clock to output at the
+fast corner is at least 2.64 ns against 2.32 ns.
+
+At the 135 MHz grade's 7.407 ns the read alone, 7.69 ns with OCV, would be
+longer than the period. That is why the derivative is built at 115 MHz only.
+
+Top outline
+~~~~~~~~~~~
+
+The top is the two-row top of section Floorplan with the taller tiles. The
+lower row is placed R0 at y = 0 and the upper row MX, the units keep their
+places along the spine, and the pins keep their edges (section Top pins).
+The top has the ports of ``ssc_top``, and its pins are placed by edge from
+the tiles and the spine, since no released pin list binds it. The symbols
+are those of section Sizes::
+
+    W_top   = m + 3 x W_tile + 2 x c                   = 30 + 3,149.28 + 60          = 3,239.28 um
+    H_top   = W_top / 2                                = 1,619.64 um
+    S       = H_top - m_north - 2 x H_tile             = 1,619.64 - 28.26 - 1,360.80 = 230.58 um
+    U       = A_top / (S x W_top)                      = 348,711 / 746,913           = 46.7%, synthesized
+    U       = (g_top x A_top + A_spares) / (S x W_top) = (446,350 + 6,069) / 746,913 = 61%, routed (estimate)
+
+==================  ===========================  ===========================  ===============================
+Item                Released top                 12-slot top                  Check
+==================  ===========================  ===========================  ===============================
+top                 2,818.80 x 1,409.40 um       3,239.28 x 1,619.64 um       2.000:1, 5,246,467 um2 against
+                                                                              the goal of 5,300,000 um2
+tile columns        x = 29.76, 969.12 and        x = 29.76, 1,109.28 and      channels and west margin
+                    1,908.48 um                  2,188.80 um                  29.76 um
+upper tile row      y = 816.48 um, MX            y = 910.98 um, MX
+spine               253.26 um, 67 rows           230.58 um from y = 680.40,   746,913 um2
+                                                 61 rows
+north margin        29.70 um                     28.26 um                     the requirement's limit of 30 um
+east margin         0.72 um                      0.72 um
+==================  ===========================  ===========================  ===============================
+
+The top's own logic synthesizes to 348,711 um2 (21,145 cells, 3,937
+registers), against 20,582 cells and 3,846 registers in release 1.4's
+re-send synthesis. The spine is six rows lower than the released one and
+carries five more long nets (four slot-map bits and one address bit to the
+tiles). The long nets' share of its horizontal tracks therefore rises from
+about 27% to about 30%, well below the row derivative's 44%, which routed
+clean. The refill pins still enter down the channel between the upper
+tiles of columns 0 and 1, now 680 um long, with 62 tracks on each of
+Metal2 and Metal4 for about 70 signals. Scan is as released, with the
+tile's 676 flops on its chain and 91 more flops on the top's chains.
+
+The decoder's state
+~~~~~~~~~~~~~~~~~~~
+
+The 91 new registers of the top hold the decoder's and the sequencer's
+wider slot state and addresses:
+
+=================================  ========  ========  =================================================
+Registers                          Release   12-slot   Clock
+                                   1.4
+=================================  ========  ========  =================================================
+valid and stale bits of the slots  72        144       decoder's slot gate, 6 tiles x 12 slots x 2 bits
+slot maps of the two banks         24        32        decoder's slot gate, four 4-bit slots a bank
+header map and header slot         15        20        decoder's header gate
+write and payload address          18        20        decoder's bus gate and ``clk``
+``cfg_slot_map`` to the tiles      12        16        ``clk``, in the sequencer
+=================================  ========  ========  =================================================
+
+The compares grow with them. A map write's four slots are checked for
+range and against each other in 4 bits instead of 3, each slot's usable
+bit is the AND of twelve valid-and-not-stale pairs per tile instead of six,
+and the re-send compares 16 bits of map instead of 12. ``map_ready``, which
+is taken from the next state, selects from 16 loaded bits instead of 8.
+That is one more select level, about 0.3 ns, on a path that had +1.802 ns
+in release 1.3.
+
+Paths to the tiles
+~~~~~~~~~~~~~~~~~~
+
+The top is 3.24 mm wide against 2.82 mm, and its farthest tile pin lies
+about 0.35 mm farther east. We estimate the long paths as the row
+derivative does: 0.55 ns a millimetre of buffered Metal4 and Metal5 wire at
+the slow corner with 5% OCV, 0.45 ns of clock to output, and 0.53 ns for
+the skew shares of the top's registers and the tile pins with the clock's
+OCV. The tile's port budgets stand as released (inputs within 3.0 ns, and
+3.5 ns outside the tile for its outputs).
+
+==========================================  ====================================================  =========
+Path                                        Estimate at the slow corner                           Margin
+==========================================  ====================================================  =========
+broadcast, west end of the spine to the     0.45 + 3.25 mm x 0.55 + 0.53 = 2.8 ns arrival         +0.2 ns
+farthest lane                               against the tile's 3.0 ns
+commands and slot map to tile 5             +0.537 ns measured in release 1.4, less 0.35 mm       about
+                                            at 0.55 ns a millimetre                               +0.3 ns
+results, tile 0 to the blend's select       2.3 mm x 0.55 + 6:1 select 0.5 + 0.53 = 2.3 ns        +1.2 ns
+                                            of the top's 3.5 ns
+``res_valid``, tile 0 to the select gate    2.3 mm x 0.55 + OR 0.15 + 0.53 = 2.0 ns of 3.1 ns     +1.1 ns
+refill input, north pins to the FIFO        0.71 mm down the channel in 7.5 ns                    ample
+==========================================  ====================================================  =========
+
+The broadcast has the least margin. The estimate runs the whole 3.25 mm to
+the lane's register, where the budget ends at the tile pin, and takes both
+skew shares at their full size, while release 1.4's top used 0.214 ns of
+skew in all. If the routed top comes out short, the broadcast registers can
+be held at the middle of the spine as in the row derivative
+(``flow/ssc_top_row/anchors.tcl``). The commands keep the released repair
+at 115 MHz. Should they come out short, they take the buffer chain of the
+135 MHz grade (section Plan of fixes).
+
+Clock tree
+~~~~~~~~~~
+
+The tree is the released two-row tree (sections Clock tree and The clock
+tree after gating), with the same skew shares: 0.25 ns inside a tile,
+0.25 ns over the top's registers and 0.1 ns between the six tile clock
+pins, within 0.6 ns in all and 5.9 ns of insertion. The trunk climbs about
+0.1 mm higher to the spine and runs about 0.35 mm farther east, about 15%
+more than released, which adds about 0.25 ns of insertion.
+
+==========================================  ==============  ================  ==========
+Item                                        Release 1.4     12-slot,          Budget
+                                                            estimate
+==========================================  ==============  ================  ==========
+insertion through the hierarchy             2.566 ns        about 2.8 ns      5.9 ns
+skew through the hierarchy                  0.214 ns        about 0.25 ns     0.6 ns
+skew inside a tile                          0.117 ns        about 0.12 ns     0.25 ns
+skew over the top's registers               0.124 ns        about 0.14 ns     0.25 ns
+skew between the tile clock pins            0.052 ns        about 0.06 ns     0.1 ns
+==========================================  ==============  ================  ==========
+
+Inside the tile the SRAM's lead of 0.1 ns counts in the tile's share, as
+released. The top's eight register slices grow from 352 to 405 um. The
+tile columns stand 1,080 um apart instead of 939 um, so the pads that
+balance the nearer tile pins grow by about 0.15 ns, and their 5% of OCV
+adds about 0.01 ns between the tile pins. ``fabric_clk`` comes down the refill
+channel as released, 680 um instead of 563 um.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The grid is the released one (section Power grid). The TopMetal2 straps are
+10 um wide and alternate VSS and VDD every 30 um, so neighbours stand 20 um
+apart, and TM2.bR (5 um between TopMetal2 lines wider than 5 um that run
+side by side for more than 50 um) holds. It is measured on the final
+layout. The bumps follow the released array rule on the larger outline: VDD
+on every third VDD strap from y = 108.78 um and every 180 um from
+x = 90 um, VSS on every third VSS strap from y = 198.78 um and every 180 um
+from x = 180 um. That gives 162 VDD bumps (9 rows of 18) and 136 VSS bumps
+(8 rows of 17), against 128 and 105 on the released top. The corners stay
+within about 270 um of a bump of their own rail.
+
+The IR-drop shares stay at 1.0% in the tile and 2.0% at the top. Release
+1.4 dropped 0.025% and 0.129%. The derivative's estimated 33.6 mW (below)
+gives about 0.21 mW a VDD bump against 0.24 mW, so we expect the top's
+drop to stay near release 1.4's. Inside the tile, the SRAM draws about a
+third more through Metal5 straps that cross its supply pins as before, and
+we expect the tile's drop to stay at a few hundredths of a percent.
+
+Spare cells
+~~~~~~~~~~~
+
+The mix, the reach of 150 um and the spare flops on ``clk`` are release
+1.4's (section Spare cells and metal-only ECO). ``flow/spares.tcl`` draws
+the grids from the new bands:
+
+=========  ======================  ========  ===========  ==========  ========  =====
+Level      Band                    Grid      Pitch        Farthest    Spares    Ties
+                                                          point
+=========  ======================  ========  ===========  ==========  ========  =====
+tile       1,040 x 326 um          2 x 5     208 x 163    132 um      240       80
+top        3,239 x 231 um          1 x 17    191 x 231    150 um      408       136
+=========  ======================  ========  ===========  ==========  ========  =====
+
+The whole block holds 6 x 240 + 408 = 1,848 spares and 616 tie cells. The
+tile's ten clusters take 3,570 um2, 0.5 points of its core, and the top's
+seventeen take 6,069 um2 of the spine, which the spine's 61% above
+includes.
+
+Power
+~~~~~
+
+The derivative's goal is 34.5 mW on the workload at 115 MHz, typical
+corner. Sign-off runs the released workload case on the derivative's RTL,
+so each SRAM does the released 336 reads and 42 writes a sample (run 022),
+and the activity elsewhere is release 1.4's. We start from release 1.4's
+shipped two-row top and add what the derivative changes:
+
+==============================================  =========  ================================================
+Item                                            mW         How
+==============================================  =========  ================================================
+release 1.4, shipped two-row top, measured      30.94
+SRAMs, six tiles                                +1.46      0.717 mW a tile (runs 022 and 023) x 0.34
+tile registers and logic, six tiles             +0.2       six more flops, five on the free-running clock,
+                                                           and 0.7% more cell area
+spare flops and clock trees, six tiles          +0.5       two more spare flops a tile at 0.027 mW each,
+                                                           and 5% more tree over a band 15% wider
+decoder and sequencer                           +0.1       91 more flops, 86 of them behind gates, and
+                                                           2.7% more cells
+wider outline                                   +0.4       trunk, register tree, broadcast and the repair
+                                                           of the long nets, 15% longer
+total, estimated                                33.6       against the goal of 34.5 mW
+==============================================  =========  ================================================
+
+The SRAM line rests on the kit's Liberty. A read of the 1024x64 takes
+91.83 pJ against 68.90 pJ and a write 110.92 pJ against 80.02 pJ. Weighted
+by 336 reads and 42 writes, that is 34% more, so the 0.717 mW a tile of
+releases 1.2 and 1.3 becomes about 0.96 mW. The spare flops of release 1.4
+took 0.20 to 0.23 mW for eight a tile with the buffers that reach them,
+about 0.027 mW each, and the derivative's tile has ten. The outline line
+scales release 1.5's row top, which spent 2.42 mW more than the two-row top
+for 2.72 mm more width, about 0.9 mW a millimetre. For the derivative's
+0.42 mm that gives 0.4 mW, about what 15% of the two-row top's clock tree
+(2.87 mW) comes to. The row's figure holds spare flops far from other
+registers and the repair of 5 mm nets, so the rate is on the safe side.
+
+The estimate leaves 0.9 mW to the goal, about what the row derivative's
+estimate missed by (32.4 mW against 33.36 mW measured). The sign-off power
+check of the first routed top is the test.

@@ -269,7 +269,7 @@ signoff-top: final-tile
 PICTURE_TOP_MARK := clk_* fabric_clk_* $(if $(filter 135,$(GRADE)),control_*)
 # Pictures of earlier releases keep their names, so the release notes can
 # show each release's layout.
-PICTURE_RELEASE := $(if $(filter row,$(TOP_LAYOUT)),1_5,1_4)
+PICTURE_RELEASE := $(if $(filter row,$(TOP_LAYOUT)),1_5,$(if $(filter 12,$(SLOTS)),1_6,1_4))
 .PHONY: pictures-top
 pictures-top:
 	$(MAKE) --no-print-directory final-top TILE_VIEWS=final
