@@ -495,7 +495,9 @@ crossings well ahead while four slots stay in use. Its top is
 ``ssc_top_12slot``, with the same ports as ``ssc_top``, and its tile is
 ``ssc_tile_12slot``, with one 1,024x64 SRAM, since twelve slots of 84 words
 take 1,008 words. The function is release 1.4's, map re-send included, with
-the changes in this section. Formats, latency, occupancy, the error mask,
+the changes in this section. The derivative runs ``clk`` at 115 MHz
+(8.695 ns) only: the 1,024x64 SRAM's read does not fit the 135 MHz grade's
+7.407 ns period. Formats, latency, occupancy, the error mask,
 the map re-send, the in-use rules and the resets are unchanged.
 
 The slot fields of the slot refill and of the map write each gain one bit,

@@ -1745,7 +1745,10 @@ The kit offers two ways to hold 1,008 words of 64 bits: one
 ``RM_IHPSG13_1P_512x64_c2_bm_bist`` with the top address bit choosing
 between them. The two macros have the same pin edge, and every pin of the
 512x64 stands at the same place on the 1024x64, which adds ``A_ADDR[9]``
-among the address pins (x = 401 um in the macro's frame). Energies are the
+among the address pins (x = 401 um in the macro's frame) and
+``A_BIST_ADDR[9]`` among the BIST pins. The wrapper ties all ten BIST
+address bits with the other BIST inputs, so 208 pins are tied at the macro
+where the 512x64 has 207. Energies are the
 ``internal_power`` of ``A_CLK`` in the typical Liberty (1.2 V, 25 C) and
 delays are from the slow Liberty.
 
