@@ -133,11 +133,25 @@ if {$::env(CHECK_LEVEL) eq "top"} {
   write tm2_pair_4um
   odb::dbNet_destroy $net
 } else {
-  set file [open $::env(CHECK_CONFIG)]
-  if {![regexp -line {^\s*export\s+TILE_UTILIZATION\s*=\s*(\S+)} [read $file] -> target]} {
+  source [file join [file dirname [info script]] config_settings.tcl]
+  set target [config_value TILE_UTILIZATION]
+  if {$target eq ""} {
     error "no TILE_UTILIZATION in $::env(CHECK_CONFIG)"
   }
-  close $file
+
+  # A logic cell moved to the core's southwest corner, beside the SRAM and
+  # away from every spare cluster
+  set core [$block getCoreArea]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE" && ![string match spare_* [$inst getName]]} {
+      break
+    }
+  }
+  lassign [$inst getLocation] x y
+  set orient [$inst getOrient]
+  move_inst $inst [$core xMin] [$core yMin] R0
+  write spare_far
+  move_inst $inst $x $y $orient
 
   # Result valid on the south edge
   set saved [move_pin res_valid south]

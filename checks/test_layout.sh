@@ -60,6 +60,7 @@ for case in channel_31um:"FAIL channels: channel .* 31.00 um" outline_off:"FAIL 
 done
 
 # Tile floorplan
+expect spare_far "FAIL spare_reach: 1 cells stand farther" check-tile-layout LAYOUT_TILE_DEF=$bad/spare_far.def
 expect pin_south "FAIL pin_sides: .* res_valid" check-tile-layout LAYOUT_TILE_DEF=$bad/pin_south.def
 expect utilization_low "FAIL utilization" check-tile-layout LAYOUT_TILE_DEF=$bad/utilization_low.def
 expect_pass utilization_on_plan "FAIL utilization" check-tile-layout LAYOUT_TILE_DEF=$bad/utilization_on_plan.def
