@@ -56,13 +56,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+case=workload +cases=build/12slot/sources/tests/cases",
-      "+case=power_up +cases=build/12slot/sources/tests/cases",
       "+case=latency_refill +cases=build/12slot/sources/tests/cases",
-      "+case=crossing +cases=build/12slot/sources/tests/cases",
-      "+case=fabric_reset +cases=build/12slot/sources/tests/cases",
-      "+case=compute_reset +cases=build/12slot/sources/tests/cases",
-      "+case=wrong_length +cases=build/12slot/sources/tests/cases",
-      "+case=both_resets +cases=build/12slot/sources/tests/cases",
       "+case=stalls +cases=build/12slot/sources/tests/cases",
       "+case=slots12_workload +cases=build/12slot/sources/tests/cases",
       "+case=slots12_crossing +cases=build/12slot/sources/tests/cases",

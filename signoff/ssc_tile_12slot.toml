@@ -1,6 +1,6 @@
 # Bellingham-SSC 12-slot tile: sign-off configuration
 # The released tile's modes, port budgets and exclusions, with the 1024x64
-# SRAM. Its bench runs the released cases and the derivative's on the
+# SRAM. Its bench runs the derivative's cases and three released ones on the
 # patched copy of the RTL.
 include = ["signoff/ssc_tile_12slot.limits.toml", "signoff/grade115.toml", "signoff/ssc_tile_setup.toml"]
 name = "ssc_tile_12slot"

@@ -5,12 +5,16 @@
 include = ["signoff/ssc_top_12slot.limits.toml", "signoff/grade115.toml", "signoff/ssc_top_setup.toml",
   "signoff/ssc_top_12slot_bumps.toml"]
 name = "ssc_top_12slot"
-design = "designs/ssc_top_12slot.json"
+design = "$top_design"
 
 # The tile's views are the routed tile's for a whole run; an early run may
 # point at the views of the placed tile
-# (-D tile_views=build/12slot/ssc_top_12slot/abstract).
+# (-D tile_views=build/12slot/ssc_top_12slot/abstract). The bench allows
+# twelve runs: the derivative's nine cases and three released ones run here,
+# and the six other released cases on the patched copy run with
+# -D top_design=designs/ssc_top_12slot_released.json --only bench.
 [vars]
+top_design = "designs/ssc_top_12slot.json"
 grade = "115"
 variant = ""
 build = "build/12slot"
