@@ -29,11 +29,11 @@ check-grade-views:
 
 .PHONY: grade-reference
 grade-reference:
-	$(MAKE) --no-print-directory final-tile final-eco TILE_VIEWS=final
+	$(MAKE) --no-print-directory final-tile $(if $(filter signoff-eco,$(SHIP_SIGNOFF)),final-eco,final-top) TILE_VIEWS=final
 	if ! ( $(call signoff_layout,$(TILE_MODULE)$(VARIANT),$(TILE)/final/$(TILE_MODULE).def) ); then \
 	  $(MAKE) --no-print-directory signoff-tile; fi
 	if ! ( $(call signoff_layout,$(SHIP_NAME)$(VARIANT),$(SHIP_TOP)/final/$(TOP_MODULE).def) ); then \
-	  $(MAKE) --no-print-directory signoff-eco TILE_VIEWS=final; fi
+	  $(MAKE) --no-print-directory $(SHIP_SIGNOFF) TILE_VIEWS=final; fi
 
 # A pin moved by 20 um must be refused
 test-grade-views:

@@ -18,8 +18,11 @@ the metal-only map re-send ECO of release 1.4 (plan, section Spare cells and
 metal-only ECO) were reviewed in the same way and gave M1 to M7 before the
 ECO was written. The row derivative of release 1.5 (plan, section Row
 derivative) was reviewed in the same way and gave D1 to D9 before the row
-was laid out. Every finding is listed below with its
-fix. Later work that changes the architecture gets the same review.
+was laid out. The 12-slot derivative of release 1.6 (plan, section 12-slot
+derivative) was reviewed in the same way and gave T1 to T4 after its first
+placement, which had sized the outline, and before its closure. Every
+finding is listed below with its fix. Later work that changes the
+architecture gets the same review.
 
 Tests are the testbench's case scripts of that name. Flow runs are named by
 the step and the script that reports the figure.
@@ -639,6 +642,47 @@ the step and the script that reports the figure.
      - minor
      - Corrected in the plan (32.4 mW estimated against 33.7 mW).
      - ``make bumps TOP_LAYOUT=row`` and the row's sign-off power
+   * - T1
+     - The plan took the SRAMs' power from sign-off's power check, 0.717 mW
+       for a 512x64. With 336 reads and 42 writes a tile each sample, the
+       typical Liberty's energies (68.90 pJ a read, 80.02 pJ a write) give
+       2.65 mW, and 3.55 mW for the 1024x64. The check weights the states of
+       ``A_CLK`` by the product of the separate duties of ``A_MEN``,
+       ``A_REN`` and ``A_WEN``, as if they were independent, while a read
+       holds ``A_MEN`` and ``A_REN`` high together. The derivative's real
+       increase is 0.90 mW a tile, not 0.24, and the estimate exceeds the
+       34.5 mW goal.
+     - serious
+     - The plan counts SRAM energy from accesses. ``make sram-power`` counts
+       each SRAM's enable states on the workload and gives the top's power
+       with the counted SRAMs in place of sign-off's figure. Every product is
+       over its goal that way, so the power goal stays open with a ``tool:``
+       reason in ``signoff/pending``. The 1024x64 stays, since two 512x64
+       break both area goals and would still leave the top over the goal.
+     - ``make sram-power`` and its bad input ``make test-sram-power``
+   * - T2
+     - The pockets beside the taller SRAM (117.68 x 346.46 um each) lie
+       outside the spare grid's band, so a cell placed low in one would be
+       up to 440 um from a cluster against the 150 um reach.
+     - minor
+     - None in the layout: the placer leaves the pockets to fill cells, and
+       the farthest cell of the routed tile is 131 um from a cluster. The
+       tile's layout check now holds every cell within the reach.
+     - ``make check-tile-layout SLOTS=12`` (spare reach), bad input
+       ``spare_far``
+   * - T3
+     - The 1024x64 has ten ``A_BIST_ADDR`` pins. A wrapper that adds only
+       ``A_ADDR[9]`` leaves ``A_BIST_ADDR[9]`` floating.
+     - minor
+     - The wrapper ties all ten, and the plan names the pin (208 tied pins).
+     - Sign-off's LVS of the tile; the final netlist ties all ten bits
+   * - T4
+     - The interface gave the derivative ``ssc_top``'s ports, whose ``clk``
+       runs at 115 or 135 MHz, while the 1024x64's read misses 7.407 ns by
+       0.67 ns.
+     - minor
+     - The interface states that the derivative runs at 115 MHz only.
+     - The derivative has no 135 MHz configuration
 
 Three runs cover rules that no finding named. ``errors`` raises and clears
 every flag of ``stat_error``. ``both_resets`` asserts the two resets together
@@ -667,3 +711,12 @@ tracks for the clock trunk, hold at the tiles nearest the drivers if hold
 repair may act on the chain nets, the clock insertion of about 2.8 ns, the
 IR drop at the bump density of the two-row top, TopMetal2 spacing, the spare
 cluster grid, scan shift and the latency, which gains no stage.
+
+The review of the 12-slot derivative also recomputed and found sound the
+SRAM read at the slow corner with OCV (+0.52 ns in the plan's budget), the
+1024x64's input timing, which equals the 512x64's, the single port's reads
+and refill writes, which never meet, the slot codes 5, 6, 11, 12 and 15 in
+both packet types with release 1.4's reserved bits, the decoder's 91 new
+registers and its one-cycle check, the broadcast and command paths to the
+farthest tile, hold at the near tiles, the tile's and the top's areas, the
+bumps, TopMetal2 spacing, and the IR and clock shares.

@@ -137,6 +137,7 @@ SHIP_TOP = $(ECO_TOP)
 SHIP_RESULTS = $(ECO_RESULTS)
 SHIP_FLOW = $(ECO_FLOW)
 SHIP_NAME := ssc_top_map_resend
+SHIP_SIGNOFF := signoff-eco
 HANDOFF_NAME := handoff
 CHECKS_NAME := checks
 CHECK_RTL := $(sort $(TILE_RTL) $(ECO_TOP_RTL))
@@ -148,6 +149,7 @@ SHIP_TOP = $(TOP)
 SHIP_RESULTS = $(TOP_ECO_RESULTS)
 SHIP_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco
 SHIP_NAME := ssc_top
+SHIP_SIGNOFF := signoff-top
 HANDOFF_NAME := handoff_base
 CHECKS_NAME := checks_base
 else ifeq ($(CHECKED_TOP),row)
@@ -158,6 +160,7 @@ SHIP_TOP = $(TOP)
 SHIP_RESULTS = $(TOP_ECO_RESULTS)
 SHIP_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco
 SHIP_NAME := ssc_top_row
+SHIP_SIGNOFF := signoff-top
 HANDOFF_NAME := handoff_row
 CHECKS_NAME := checks_row
 CHECK_RTL := $(sort $(TILE_RTL) $(ECO_TOP_RTL))
@@ -176,11 +179,19 @@ SHIP_TOP = $(TOP)
 SHIP_RESULTS = $(TOP_ECO_RESULTS)
 SHIP_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco
 SHIP_NAME := ssc_top_12slot
+SHIP_SIGNOFF := signoff-top
 HANDOFF_NAME := handoff
 CHECKS_NAME := checks
 CHECK_RTL := $(sort $(TILE_RTL) $(TOP_SYNTH_RTL))
 BOUND_TB := $(SLOT12_SOURCES)/tb/ssc_top_tb.sv
 BOUND_CASES_DIR := $(SLOT12_SOURCES)/tests/cases
+# bad_codes, errors, error_mask and map_resend take slot codes 6 and 7 as out
+# of range and set bits that name slots in the derivative, so their release
+# 1.4 expectations do not hold for it. The slots12_ cases are their
+# derivative forms, and every other case runs.
+BOUND_CASES := workload power_up latency_refill crossing fabric_reset compute_reset wrong_length both_resets stalls \
+  slots12_workload slots12_crossing slots12_last_word slots12_codes slots12_in_use slots12_resets \
+  slots12_errors slots12_error_mask slots12_map_resend
 BOUND_CHECKERS := $(addprefix $(SLOT12_SOURCES)/tb/bound/,ssc_state_checker.sv ssc_gate_checker.sv ssc_power_gate_checker.sv)
 BOUND_BINDS := $(addprefix $(SLOT12_SOURCES)/tb/bound/,ssc_binds.sv ssc_power_binds.sv)
 PIN_TABLE := doc/pins_12slot.rst
