@@ -27,6 +27,20 @@ ssc_tile-135,setup_slack_ns,0.138324
 ssc_tile-135,synth_cells,9756
 ssc_tile-135,timed_endpoints,4545
 ssc_tile-135,wire_length_um,313561
+ssc_tile_12slot,bench_latency_cycles,112
+ssc_tile_12slot,bench_sample_cycles,354
+ssc_tile_12slot,cell_area_um2,143118
+ssc_tile_12slot,core_area_um2,699861
+ssc_tile_12slot,die_area_um2,714257
+ssc_tile_12slot,excepted_endpoints,0
+ssc_tile_12slot,exceptions,4
+ssc_tile_12slot,hold_slack_ns,0.078543
+ssc_tile_12slot,period_ns,8.695
+ssc_tile_12slot,power_mw,4.24138
+ssc_tile_12slot,setup_slack_ns,0.441178
+ssc_tile_12slot,synth_cells,9918
+ssc_tile_12slot,timed_endpoints,4599
+ssc_tile_12slot,wire_length_um,307904
 ssc_top,bench_latency_cycles,112
 ssc_top,bench_sample_cycles,354
 ssc_top,cell_area_um2,448208
