@@ -71,6 +71,21 @@ ssc_top-135,setup_slack_ns,0.164865
 ssc_top-135,synth_cells,20607
 ssc_top-135,timed_endpoints,27144
 ssc_top-135,wire_length_um,1.9522e+06
+ssc_top_12slot,bench_latency_cycles,112
+ssc_top_12slot,bench_sample_cycles,354
+ssc_top_12slot,cell_area_um2,466283
+ssc_top_12slot,core_area_um2,5.21576e+06
+ssc_top_12slot,die_area_um2,5.24647e+06
+ssc_top_12slot,excepted_endpoints,2202
+ssc_top_12slot,exceptions,10
+ssc_top_12slot,hold_slack_ns,0.058029
+ssc_top_12slot,max_delays_ns,8.695
+ssc_top_12slot,period_ns,8.695
+ssc_top_12slot,power_mw,33.3099
+ssc_top_12slot,setup_slack_ns,0.407758
+ssc_top_12slot,synth_cells,21208
+ssc_top_12slot,timed_endpoints,28053
+ssc_top_12slot,wire_length_um,2.19989e+06
 ssc_top_map_resend,bench_latency_cycles,112
 ssc_top_map_resend,bench_sample_cycles,354
 ssc_top_map_resend,cell_area_um2,448208
