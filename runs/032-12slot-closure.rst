@@ -81,7 +81,7 @@ Endpoint                               Sign-off  Placement  Global route  Extrac
 ``u_input_stage...entry[403]`` (D)     +0.467    +1.221     +1.311        +1.044
 ``u_tile0/cmd_start``                  +0.513    +0.914     +1.421        +1.346
 ``u_tile3/cmd_start``                  +0.535    +0.918     +1.457        +1.361
-``u_tile0/cfg_slot_map[*]``            above +0.78
+``u_tile0/cfg_slot_map[*]``            > +0.78
 =====================================  ========  =========  ============  =========
 
 Over all endpoints, the extraction now reads 0.13 ns better on average,

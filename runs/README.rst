@@ -65,6 +65,12 @@ Run   Level     Stage reached        WNS     TNS     Hold    Overflow  DRC  Area
                 sign-off runs                                               4,081,765 die
 030   all       release 1.5, clean   +0.085  0.000   +0.013  0         0    as 027, 029
                 make signoff
+031   12-slot   tile routed, top     +0.436  0.000   +0.080  0         0    714,257 tile die,
+      tile,     routed in the flow                                          5,246,467 top die
+      top
+032   12-slot   both signed off,     +0.408  0.000   +0.058  0         0    as 031
+      tile,     control chains
+      top
 ====  ========  ===================  ======  ======  ======  ========  ===  =============
 
 Corrections
