@@ -744,6 +744,104 @@ What differs from the two-row top
   before it turns to the tiles.
 * The power on the sustained workload is 33.36 mW against 30.94 mW.
 
+Release 1.6: the 12-slot derivative
+-----------------------------------
+
+Release 1.6 adds a derivative for a chip that needs the engine to hold more
+of the grid around the stage: twelve grid-point slots a tile instead of
+six, so that the fabric can load the grid points of the next crossings well
+ahead while four stay in use (interface specification, section 12-slot
+derivative). Each tile's 512x64 SRAM becomes a 1024x64. The levels have
+names of their own, ``ssc_tile_12slot`` (six instances) and
+``ssc_top_12slot``, so that their views can stand in one library with the
+released products'. It runs at 115 MHz only and keeps the two-row outline's
+plan: two rows of three tiles and the spine between them (plan, section
+12-slot derivative). The released two-row top and row top are unchanged,
+and both keep the module name ``ssc_top``, so a chip still uses one of
+those two.
+
+``make handoff SLOTS=12`` writes the derivative's views into
+``build/12slot/handoff``: the same set as the two-row top's (section
+Hand-off views), named after the new levels.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The outline is 3,239.28 x 1,619.64 um (5.25 mm2), origin at the southwest
+corner. The tiles are 1,049.76 x 680.40 um, at x = 29.76, 1,109.28 and
+2,188.80 um, the lower row R0 on the south edge and the upper row MX at
+y = 910.98 um, so both rows face the spine between y = 680.40 and
+910.98 um. Every pin is listed in Bellingham-SSC 12-slot derivative pins
+(``doc/pins_12slot.rst``), which ``make pin-table SLOTS=12`` writes from
+the final layout and ``make check-pin-table SLOTS=12`` compares with it.
+
+==========================================  =====  ==============================================
+Pins                                        Edge   Where
+==========================================  =====  ==============================================
+``sens_``, ``wgt_``, ``rst_n``              west   y = 763 to 901 um, at the spine's height
+``act_``, ``stat_error``                    east   y = 783 to 854 um, at the spine's height
+``refill_``, ``fabric_clk``,                north  x = 1,091 to 1,108 um, above the channel
+``fabric_rst_n``                                   between the upper tiles of columns 0 and 1
+``scan_in``, ``scan_out``, ``scan_en``,     south  x = 17 to 30 um, beside the clock
+``test_mode``
+``clk``                                     south  x = 1.92 um, at the southwest corner
+==========================================  =====  ==============================================
+
+The edges are the two-row top's, but the positions are not: the outline is
+larger and the pins are placed from the tiles and the spine. The port
+budgets, the drivers and loads, and the resets' bounds are those of the
+two-row top (section Ports and budgets), at 115 MHz.
+
+Bumps
+~~~~~
+
+The grid is the two-row top's, with TopMetal2 straps as the supply pins:
+VSS centred at y = 18.78 um and VDD at y = 48.78 um, every 60 um. The bumps
+follow the same rule: VDD on every third VDD strap from y = 108.78 um and
+VSS on every third VSS strap from y = 198.78 um, every 180 um along x from
+x = 90 um (VDD) and x = 180 um (VSS). That is 162 VDD and 136 VSS bumps,
+which ``signoff/ssc_top_12slot_bumps.toml`` lists and sign-off feeds its
+IR analysis at.
+
+Clocks
+~~~~~~
+
+``clk`` enters at the southwest corner and runs up the west margin and
+east along the spine, as in the two-row top. ``fabric_clk`` enters above the
+refill channel and reaches the FIFO's write side at its foot. The figures
+are the flat timing check's on the final layout, through the hierarchy
+(run 033):
+
+==============================  ===================  ===================
+Figure                          12-slot top          Two-row ECO top
+==============================  ===================  ===================
+``clk`` insertion, slow / fast  3.291 / 1.435 ns     2.566 / 1.126 ns
+``clk`` skew, every sink, slow  0.366 ns             0.214 ns
+skew shares, slow: tile, top,   0.174, 0.172,        0.117, 0.124,
+tile pins                       0.039 ns             0.052 ns
+``fabric_clk`` insertion,       1.813 / 0.779 ns     1.293 / 0.571 ns
+slow / fast
+==============================  ===================  ===================
+
+What differs from the released products
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The packet fields: bit 55 of a slot refill's header and bits 15, 11, 7
+  and 3 of a map write name slots 8 to 15, and slot codes 6 to 11 are
+  slots. A fabric that uses only slots 0 to 5 and sends reserved bits as
+  zero sees release 1.4's behaviour, but codes 6 and 7 no longer set
+  flag 1 (range): codes 12 to 15 do.
+* The tile's ``cfg_slot_map`` is 16 bits and its ``wr_addr`` 10 bits.
+  Neither is a pin of the top.
+* The outline, the pins, the bump array and every view of both levels are
+  new, and so are the module names.
+* The derivative exists at 115 MHz only, because the 1024x64's read
+  (7.33 ns in the slow Liberty) does not fit the 135 MHz grade's period.
+* The power on the sustained workload is 33.31 mW in sign-off's figure
+  (goal 34.5 mW), against 30.94 mW for the two-row ECO top. With the SRAMs'
+  power counted from their accesses it is 46.69 mW (release notes, Known
+  weaknesses).
+
 Not checked
 -----------
 

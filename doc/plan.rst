@@ -1789,8 +1789,8 @@ time. We still chose the single 1024x64, for these reasons:
   closes this path at 115 MHz with margin (below), so the faster read would
   buy nothing that we need.
 
-The price is about 0.24 mW a tile of SRAM power on the workload (section
-Power below).
+The price is about 0.9 mW a tile of SRAM power on the workload, counted
+from the accesses (section Power below).
 
 Tile outline
 ~~~~~~~~~~~~
@@ -2114,5 +2114,28 @@ for 2.72 mm more width, about 0.9 mW a millimetre. For the derivative's
 registers and the repair of 5 mm nets, so the rate is on the safe side.
 
 The estimate leaves 0.9 mW to the goal, about what the row derivative's
-estimate missed by (32.4 mW against 33.36 mW measured). The sign-off power
-check of the first routed top is the test.
+estimate missed by (32.4 mW against 33.36 mW measured), on sign-off's
+measure.
+
+That measure is low for the SRAMs. Sign-off weights each state of the
+SRAM clock's Liberty power by the product of the separate duties of
+``A_MEN``, ``A_REN`` and ``A_WEN``, as if they were independent (about 0.29,
+0.26 and 0.03 on the workload), but a read holds ``A_MEN`` and ``A_REN``
+high together. Counted from the accesses, an SRAM takes about 3.3 times
+sign-off's figure:
+
+==============================================  =============  =============
+Figure                                          512x64         1024x64
+==============================================  =============  =============
+SRAM, sign-off's figure                         0.717 mW       0.948 mW
+SRAM, counted (336 reads, 42 writes a sample)   2.373 mW       3.179 mW
+two-row top with the six counted SRAMs          40.87 mW       46.69 mW
+goal                                            33.7 mW        34.5 mW
+==============================================  =============  =============
+
+On the counted measure the derivative is 12 mW over its goal, and release
+1.4's top is 7 mW over its own. The reads are the function, 336 a tile each
+sample, so no floorplan closes the gap. Two 512x64 a tile would save about
+0.9 mW a tile (5.4 mW in all) and still leave the top near 41 mW, while
+breaking both area goals. We keep the 1024x64, report both measures, and
+hold the counted one open (``make sram-power``, design review T1).
