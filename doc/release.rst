@@ -1,6 +1,154 @@
 Bellingham-SSC releases
 =======================
 
+Release 1.6
+-----------
+
+Release 1.6 is a derivative whose tiles hold twelve grid-point slots
+instead of six, in a 1024x64 SRAM each, for a chip that loads the grid
+points of the next crossings well ahead (plan, section 12-slot
+derivative). Its levels are ``ssc_tile_12slot`` (six instances) and
+``ssc_top_12slot``, at 115 MHz, in the two-row outline's plan. The
+function is release 1.4's, map re-send included, with the slot fields one
+bit wider (interface specification, section 12-slot derivative). The
+released products stay as they are and rebuild from this commit with the
+final layouts of runs 027 and 030. Both levels of the derivative pass
+their whole sign-off with the release bars and the power goal of
+sign-off's figure, and every own check passes but one: with the SRAMs'
+power counted from their accesses, every product's top is over its power
+goal (below). The release run, run 033, rebuilt everything from a clean
+checkout of commit ``3d38dfa``.
+
+.. image:: ../runs/pictures/ssc_top_12slot_1_6.png
+   :width: 700
+
+The 12-slot top, 3,239.28 x 1,619.64 um: six tiles (blue) with their
+taller SRAMs in two rows of three, and the spine between them with the
+top's own logic (green). The clock trunk (yellow) climbs the west margin to
+the spine, and the fabric clock comes down the refill channel beside
+``u_tile3``.
+
+What is new
+~~~~~~~~~~~
+
+* ``make ... SLOTS=12`` builds the derivative under ``build/12slot`` from a
+  copy of the RTL with the map re-send patches and the derivative's patches
+  applied (``derivative/12slot/``), with the released flow settings and
+  scripts and those of ``flow/ssc_tile_12slot`` and
+  ``flow/ssc_top_12slot``. ``make signoff SLOTS=12`` builds and signs off
+  both levels and runs their own checks.
+* The make files, layout scripts and own checks take the level names from
+  ``TILE_MODULE`` and ``TOP_MODULE``. The released targets' commands are
+  unchanged.
+* The model takes the slot count as a setting, which the derivative's
+  patch sets to 12. Nine new cases (``slots12_``) run on the patched copy.
+  Sign-off's bench takes twelve runs: the nine with ``workload``,
+  ``latency_refill`` and ``stalls``. The six other released cases that hold
+  for the derivative run as a bench of their own in the landing checks,
+  and the bound checkers run all eighteen.
+* ``make sram-power`` counts the SRAMs' enable states on the workload and
+  gives each top's power with the counted SRAMs (review finding T1).
+* ``make slack-table`` lists the flow's slack against sign-off's at every
+  setup endpoint of the top (review of release 1.5, finding 1, run 032).
+* The tile's layout check holds every cell within the spare reach (finding
+  T2).
+* ``make signoff GRADE=135`` stands alone from a clean checkout: its views
+  check signs off the 115 MHz tile and top that its reference views need
+  (review of release 1.5, finding 3).
+
+Figures
+~~~~~~~
+
+Every figure is from the release run, run 033, unless marked. Slack is in
+ns, setup at the slow corner and hold at the fast corner.
+
+==================================  ======================  ===========================
+Target                              Limit                   12-slot derivative, 115 MHz
+==================================  ======================  ===========================
+tile outline, area                  goal 725,000 um2        1,049.76 x 680.40 um,
+                                                            714,257 um2
+top outline, area                   2:1, goal               3,239.28 x 1,619.64 um,
+                                    5,300,000 um2           5,246,467 um2
+channels, margins                   at most 30 um           29.76 um, north 28.26 um
+tile utilization                    58%                     58.2%
+power, sustained workload           goal 34.5 mW            33.31 mW in sign-off's
+                                                            figure, 46.69 mW with the
+                                                            SRAMs counted (open)
+power of one tile                   none                    4.241 mW (released 4.044)
+setup, tile / top / flat            0                       +0.441 / +0.408 / +0.407
+hold, tile / top / flat             0                       +0.079 / +0.058 / +0.033
+SRAM read, tile                     0                       +0.441 (7.69 ns with OCV)
+clock insertion, slow / fast        5.9 ns                  3.291 / 1.435 ns
+clock skew, slow                    0.6 ns                  0.366 ns
+skew shares: tile, top, tile pins   0.25, 0.25, 0.1 ns      0.174, 0.172, 0.039 ns
+fabric_clk insertion, slow / fast   5.9 ns                  1.813 / 0.779 ns
+latency, occupancy                  120, 1,150 cycles       112, 354 cycles
+static IR drop, tile / top          1.0% / 2.0%             0.023% / 0.099%
+mutants, first draw / control       85% / 70%               tile 97% / 85%, top 100% /
+                                                            95%
+coverage                            90%                     passed, 2 exclusions
+placed cells, tile / top            none                    11,330 / 28,319
+DRC, LVS, antennas                  clean                   clean
+==================================  ======================  ===========================
+
+Rebuilding
+~~~~~~~~~~
+
+From a clean checkout of ``3d38dfa``::
+
+    make signoff GRADE=135 SIGNOFF_ARGS=--release
+    make signoff SIGNOFF_ARGS=--release
+    make signoff SLOTS=12 SIGNOFF_ARGS=--release
+
+The first builds, signs off and checks the 135 MHz grade, and with it the
+115 MHz tile and tops that its views check needs. The second does the
+same for the 115 MHz grade and the row top, and the third for the 12-slot
+derivative. ``make handoff SLOTS=12`` lists the derivative's views. The
+release run ran the first two in one checkout and the third in another.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* Power with the SRAMs counted. Sign-off's power check weights the states
+  of each SRAM's clock by the separate duties of ``A_MEN``, ``A_REN`` and
+  ``A_WEN``, as if they were independent, while a read holds the first two
+  high together. It gives a 1024x64 0.948 mW on the workload, where the
+  accesses and the typical Liberty's energies give 3.179 mW. The
+  derivative's top is then 46.69 mW against its goal of 34.5 mW. The
+  released tops are over their goals the same way: 40.87 mW at 115 MHz
+  against 33.7 mW, 46.05 mW at 135 MHz against 37.0 mW, and the row top
+  43.30 mW against 33.7 mW. The goals were set from sign-off's figures.
+  The SRAM reads are the function (336 a tile each sample), so no layout
+  change closes this: two 512x64 would save about 0.9 mW a tile and break
+  both area goals. Each top stands in ``tb/pending`` with its counted figure.
+* Setup at the slow corner has +0.408 ns on the top and +0.441 ns on the
+  tile. The tile's worst path is the SRAM read (7.69 ns with OCV). The
+  top's are long nets that repair leaves on ``buf_1`` and ``inv_1``: the
+  state write-back into the fill buffer and ``cmd_start`` to the west
+  tiles. The flow's placement estimate reads them up to 0.75 ns better than
+  sign-off, and its extraction about 0.57 ns, because sign-off's slow
+  corner takes 12% more wire capacitance (run 032). The repair works with
+  no margin.
+* The released cases ``bad_codes``, ``errors``, ``error_mask`` and
+  ``map_resend`` take slot codes 6 and 7 as out of range and set bits that
+  name slots here, so they do not run on the derivative. The ``slots12_``
+  cases are their derivative forms, with codes 12 to 15.
+* Mutants survive in the tile's draw (29 of 30 and 17 of 20 caught): the
+  feeder's ``busy`` stuck at 1 and ``cmd_start`` stuck at 1 in its logic,
+  which only hold the datapath clock gate open, and the lost resets of
+  ``reduce_last`` and ``window_end``. The bound gate checkers count the
+  gate's edges, but sign-off's bench cannot run them. The lost resets were
+  not analysed further and have no better test yet.
+* The bank proof takes about ten minutes on the twelve-slot decoder,
+  against half a minute on the released one, so it runs in ``make
+  signoff`` only. The landing checks run the decoder-bound and accumulator
+  proofs on the patched copy.
+* ``ssc_tile_12slot`` and ``ssc_top_12slot`` stay in the files
+  ``ssc_tile.sv`` and ``ssc_top.sv`` of the patched copy, so that the
+  patches keep the released file list.
+* The earlier releases' weaknesses still hold where they concern the
+  function, the clock structure or the checks.
+
 Release 1.5
 -----------
 

@@ -71,6 +71,9 @@ Run   Level     Stage reached        WNS     TNS     Hold    Overflow  DRC  Area
 032   12-slot   both signed off,     +0.408  0.000   +0.058  0         0    as 031
       tile,     control chains
       top
+033   all       release 1.6, clean   +0.085  0.000   +0.013  0         0    as 027, 030, 032
+                make signoff, three
+                commands
 ====  ========  ===================  ======  ======  ======  ========  ===  =============
 
 Corrections
