@@ -18,9 +18,10 @@ missing. The first attempt of that check, in a clean checkout of
 top. The check now signs off the top that the checked views need, and the
 base top's views check passed in that checkout before this run.
 
-Each command exited 2, each on one step only: ``make sram-power``, the
-project's count of the SRAMs' power, which puts every top over its power
-goal (design review T1, ``tb/pending``). Every sign-off run gave SIGNOFF
+Each ``make signoff`` exited 2, and only on ``make sram-power``, the
+project's count of the SRAMs' power, which failed on every top that it
+checked because it puts each over its power goal (design review T1,
+``tb/pending``). Every sign-off run gave SIGNOFF
 PASS with the release bars, and every other own check passed.
 
 The sign-off verdicts::
