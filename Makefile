@@ -100,7 +100,7 @@ endef
 
 TILE := $(BUILD)/$(TILE_MODULE)
 TILE_RTL := $(addprefix $(TILE_SOURCES),rtl/ssc_clock_gate.sv rtl/ssc_sram.sv rtl/ssc_feeder.sv rtl/ssc_lane.sv \
-  rtl/ssc_reduce.sv rtl/ssc_accumulator.sv rtl/ssc_tile.sv)
+  rtl/ssc_reduce.sv rtl/ssc_accumulator.sv rtl/$(TILE_MODULE).sv)
 TILE_SDC := constraints/ssc_grade.sdc constraints/ssc_tile_func.sdc constraints/ssc_tile_ports.sdc
 TILE_RESULTS = $(TILE)/results/ihp-sg13g2/$(TILE_MODULE)/base
 TILE_LOGS = $(TILE)/logs/ihp-sg13g2/$(TILE_MODULE)/base

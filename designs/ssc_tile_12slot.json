@@ -7,7 +7,7 @@
     "build/12slot/sources/rtl/ssc_lane.sv",
     "build/12slot/sources/rtl/ssc_reduce.sv",
     "build/12slot/sources/rtl/ssc_accumulator.sv",
-    "build/12slot/sources/rtl/ssc_tile.sv"
+    "build/12slot/sources/rtl/ssc_tile_12slot.sv"
   ],
   "inc": [],
   "clocks": [
@@ -33,7 +33,7 @@
       "build/12slot/sources/rtl/ssc_broadcast.sv",
       "build/12slot/sources/rtl/ssc_sequencer.sv",
       "build/12slot/sources/rtl/ssc_blend.sv",
-      "build/12slot/sources/rtl/ssc_top.sv",
+      "build/12slot/sources/rtl/ssc_top_12slot.sv",
       "build/12slot/sources/tb/ssc_top_tb.sv"
     ],
     "inc": [],

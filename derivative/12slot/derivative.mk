@@ -11,14 +11,17 @@ SLOT12_PATCHES := $(sort $(wildcard derivative/12slot/*.patch))
 slot12-sources: $(SLOT12_SOURCES)/applied
 
 $(SLOT12_SOURCES)/stamps/sources: $(ECO_SOURCES)/applied FORCE
-	$(call stamp,$(ECO_RELEASED) $(ECO_PATCHES) $(SLOT12_PATCHES))
+	$(call stamp,$(ECO_RELEASED) $(ECO_PATCHES) $(SLOT12_PATCHES) derivative/12slot/derivative.mk)
 
+# The tile and top files take the names of their renamed modules
 $(SLOT12_SOURCES)/applied: $(SLOT12_SOURCES)/stamps/sources
 	rm -rf $(SLOT12_SOURCES)/rtl $(SLOT12_SOURCES)/model $(SLOT12_SOURCES)/tb $(SLOT12_SOURCES)/tests $(SLOT12_SOURCES)/formal
 	cp -r $(ECO_SOURCES)/rtl $(ECO_SOURCES)/model $(ECO_SOURCES)/tb $(ECO_SOURCES)/tests $(ECO_SOURCES)/formal $(SLOT12_SOURCES)/
 	for patch in $(SLOT12_PATCHES); do \
 	  patch -p1 -s -f --no-backup-if-mismatch -d $(SLOT12_SOURCES) < $$patch || exit 1; \
 	done
+	mv $(SLOT12_SOURCES)/rtl/ssc_tile.sv $(SLOT12_SOURCES)/rtl/$(TILE_MODULE).sv
+	mv $(SLOT12_SOURCES)/rtl/ssc_top.sv $(SLOT12_SOURCES)/rtl/$(TOP_MODULE).sv
 	touch $@
 
 $(sort $(filter $(SLOT12_SOURCES)/%,$(TILE_RTL) $(TOP_SYNTH_RTL))) $(SLOT12_SOURCES)/tb/ssc_top_tb.sv $(SLOT12_SOURCES)/tests/cases: $(SLOT12_SOURCES)/applied ;
@@ -67,7 +70,7 @@ slot12-bank-formal: $(SLOT12_SOURCES)/applied
 slot12-accumulator-formal: $(SLOT12_SOURCES)/applied
 	mkdir -p $(SLOT12_FORMAL)
 	sed -e 's|^rtl/|$(SLOT12_SOURCES)/rtl/|' -e 's|^formal/|$(SLOT12_SOURCES)/formal/|' -e 's|512x64|1024x64|g' \
-	  formal/accumulator_bound.sby > $(SLOT12_FORMAL)/accumulator_bound.sby
+	  -e 's|ssc_tile\.sv|$(TILE_MODULE).sv|g' formal/accumulator_bound.sby > $(SLOT12_FORMAL)/accumulator_bound.sby
 	grep -q '^$(SLOT12_SOURCES)/formal/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv$$' $(SLOT12_FORMAL)/accumulator_bound.sby
 	sby -f -d $(SLOT12_FORMAL)/accumulator_bound $(SLOT12_FORMAL)/accumulator_bound.sby
 

@@ -40,7 +40,7 @@ endif
 
 TOP_RTL := rtl/ssc_sync.sv rtl/ssc_reset_sync.sv rtl/ssc_clock_gate.sv \
   rtl/ssc_refill_fifo.sv rtl/ssc_packet_decoder.sv rtl/ssc_input_stage.sv \
-  rtl/ssc_broadcast.sv rtl/ssc_sequencer.sv rtl/ssc_blend.sv rtl/ssc_top.sv
+  rtl/ssc_broadcast.sv rtl/ssc_sequencer.sv rtl/ssc_blend.sv rtl/$(TOP_MODULE).sv
 TOP_SDC := constraints/ssc_grade.sdc constraints/ssc_top_func.sdc constraints/ssc_top_shift.sdc constraints/ssc_top_ports.sdc
 TOP_SYNTH_RTL := $(addprefix $(TOP_SOURCES),$(TOP_RTL))
 TOP_RESULTS = $(TOP)/results/ihp-sg13g2/$(TOP_MODULE)/base
