@@ -37,7 +37,8 @@ SRAM_POWER_LOG := $(SRAM_POWER_OUT)/workload/sim.log
 SRAM_POWER_LIB := $(KIT_SRAM)/lib/$(SRAM)_typ_1p20V_25C.lib
 SRAM_POWER_ARGS = --cell $(SRAM) --tile $(TILE_MODULE) \
   --tile-run $(SIGNOFF_OUT)/$(TILE_MODULE)$(VARIANT) --top-run $(SIGNOFF_OUT)/$(SHIP_NAME)$(VARIANT) \
-  --config signoff/$(SHIP_NAME).toml --define grade=$(GRADE) --define variant=$(VARIANT)
+  --config signoff/$(SHIP_NAME).toml --define grade=$(GRADE) --define variant=$(VARIANT) \
+  --goals checks/counted_power.toml --grade $(GRADE)
 
 $(SRAM_POWER_LOG): $(CHECK_RTL) $(BOUND_TB) $(BOUND_CASES_DIR)/workload.txt checks/sram_power_probe.sv
 	$(simulator_ready)
@@ -51,12 +52,12 @@ $(SRAM_POWER_LOG): $(CHECK_RTL) $(BOUND_TB) $(BOUND_CASES_DIR)/workload.txt chec
 
 .PHONY: sram-power test-sram-power
 own-checks: sram-power
-sram-power: $(SRAM_POWER_LOG) checks/sram_power.py
+sram-power: $(SRAM_POWER_LOG) checks/sram_power.py checks/counted_power.toml
 	python3 checks/sram_power.py $< --liberty $(SRAM_POWER_LIB) $(SRAM_POWER_ARGS) | tee $(SRAM_POWER_OUT)/sram_power.txt
 
 # The script must refuse a Liberty without the read condition of the SRAM
-# clock, and a probe log that lacks one tile.
-test-sram-power: $(SRAM_POWER_LOG) checks/sram_power.py
+# clock, a probe log that lacks one tile and a goal file without this top.
+test-sram-power: $(SRAM_POWER_LOG) checks/sram_power.py checks/counted_power.toml
 	rm -rf $(SRAM_POWER_OUT)/bad
 	mkdir -p $(SRAM_POWER_OUT)/bad
 	awk '/internal_power *\(\)/ { held = 1; group = ""; depth = 0 } \
@@ -73,3 +74,9 @@ test-sram-power: $(SRAM_POWER_LOG) checks/sram_power.py
 	if python3 checks/sram_power.py $(SRAM_POWER_OUT)/bad/no_tile3.log --liberty $(SRAM_POWER_LIB) $(SRAM_POWER_ARGS) \
 	    > $(SRAM_POWER_OUT)/bad/no_tile3.run.log 2>&1; then echo "a probe log without u_tile3 passed"; exit 1; fi
 	grep "no probe line of u_tile3" $(SRAM_POWER_OUT)/bad/no_tile3.run.log
+	awk '/^\[/ { skip = ($$0 == "[$(SHIP_NAME)]") } !skip' checks/counted_power.toml > $(SRAM_POWER_OUT)/bad/no_top.toml
+	grep -q "^\[$(SHIP_NAME)\]" checks/counted_power.toml
+	if python3 checks/sram_power.py $(SRAM_POWER_LOG) --liberty $(SRAM_POWER_LIB) \
+	    $(subst checks/counted_power.toml,$(SRAM_POWER_OUT)/bad/no_top.toml,$(SRAM_POWER_ARGS)) \
+	    > $(SRAM_POWER_OUT)/bad/no_top.log 2>&1; then echo "a goal file without $(SHIP_NAME) passed"; exit 1; fi
+	grep "no grade$(GRADE)_mw for $(SHIP_NAME)" $(SRAM_POWER_OUT)/bad/no_top.log

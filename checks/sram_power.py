@@ -336,6 +336,7 @@ def read_report(run):
         return {
             "name": report["name"],
             "power_mw": float(report["figures"]["power_mw"]),
+            "macro_power_mw": float(report["figures"].get("macro_power_mw", 0.0)),
             "workload_ns": float(power["figures"]["workload_ns"]["value"]),
         }
     except (ValueError, KeyError, TypeError):
@@ -383,6 +384,22 @@ def power_goals(config, defines):
     return min(goals)
 
 
+# Goal on the counted measure, from the committed file of counted goals
+
+def counted_goal(path, top, grade):
+    try:
+        goals = tomllib.loads(read_text(path))
+    except tomllib.TOMLDecodeError as error:
+        raise Failure(f"{path}: {error}")
+    key = f"grade{grade}_mw"
+    if top not in goals or key not in goals[top]:
+        raise Failure(f"{path}: no {key} for {top}")
+    try:
+        return float(goals[top][key])
+    except (TypeError, ValueError):
+        raise Failure(f"{path}: {top}.{key} is not a number")
+
+
 # Tables
 
 def table(header, rows):
@@ -404,9 +421,13 @@ def main():
     parser.add_argument("--tile", required=True, help="tile module, as the top's table names its instances' cell")
     parser.add_argument("--tile-run", required=True, help="sign-off run folder of the tile")
     parser.add_argument("--top-run", required=True, help="sign-off run folder of the top")
-    parser.add_argument("--config", required=True, help="sign-off configuration of the top")
+    parser.add_argument("--config", help="sign-off configuration of the top")
     parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE",
                         help="configuration variable, as given to sign-off")
+    parser.add_argument("--goals", help="file of the goals on the counted measure")
+    parser.add_argument("--grade", help="speed grade, the goals' key")
+    parser.add_argument("--figures-only", action="store_true",
+                        help="give the figures without goals or verdict, as for an earlier release")
     options = parser.parse_args()
 
     try:
@@ -422,7 +443,12 @@ def main():
         tile_report = read_report(options.tile_run)
         top_rows = read_instances(options.top_run)
         top_report = read_report(options.top_run)
-        goal, goal_file = power_goals(options.config, defines)
+        if not options.figures_only:
+            if not (options.config and options.goals and options.grade):
+                raise Failure("--config, --goals and --grade are needed for a verdict")
+            goal, goal_file = power_goals(options.config, defines)
+            counted_max = counted_goal(options.goals, top_report["name"].removesuffix(f"-{options.grade}"),
+                                       options.grade)
 
         # Tiles of the top, each counted with the tile run's power
         tiles = sorted(name for name, (cell, _) in top_rows.items() if cell == options.tile)
@@ -430,6 +456,12 @@ def main():
             raise Failure(f"{options.top_run}: the top's table has no instance of {options.tile}")
         own_mw = 1e3 * sum(power for name, (cell, power) in top_rows.items() if cell != options.tile)
         counted_total = own_mw + len(tiles) * tile_report["power_mw"]
+        # A run of the power check alone gives the top's own cells without the tiles, which only a
+        # whole run adds, and is taken for figures only.
+        if (options.figures_only and top_report["macro_power_mw"] == 0.0
+                and abs(own_mw - top_report["power_mw"]) <= TOTAL_TOLERANCE * top_report["power_mw"]):
+            print(f"{options.top_run} is a run of the power check alone, so its tiles are added from {options.tile_run}")
+            top_report["power_mw"] = counted_total
         if abs(counted_total - top_report["power_mw"]) > TOTAL_TOLERANCE * top_report["power_mw"]:
             raise Failure(f"{options.top_run}: its {top_report['power_mw']:.3f} mW is not its own cells' {own_mw:.3f} mW "
                           f"and {len(tiles)} tiles at {tile_report['power_mw']:.3f} mW of {options.tile_run}")
@@ -499,16 +531,32 @@ def main():
         [f"less {len(tiles)} x the tile's sign-off SRAM", f"-{replaced:.3f}"],
         ["plus the counted SRAMs", f"+{counted_srams_mw:.3f}"],
         ["with the counted SRAMs", f"{corrected_mw:.3f}"],
-        [f"goal power_mw ({goal_file})", f"{goal:.3f}"],
+    ]))
+    print()
+    if options.figures_only:
+        print(f"sram power: figures only, {top_report['power_mw']:.3f} mW at sign-off and {corrected_mw:.3f} mW "
+              "with the counted SRAMs, no goal given")
+        return 0
+    print(table(["Measure", "Power (mW)", "Goal (mW)", "Goal from"], [
+        ["sign-off", f"{top_report['power_mw']:.3f}", f"{goal:.3f}", goal_file],
+        ["counted SRAMs", f"{corrected_mw:.3f}", f"{counted_max:.3f}", options.goals],
     ]))
     print()
     print(f"Sign-off measures one tile's SRAM ({options.tile_run}) and counts every tile with it.")
     print(f"The counted figure is the {CLOCK_PIN} energy of each enable state at its rising edge, with the fall energy "
           "taken in the same cycle. The SRAM's other pin energies, its net switching and its leakage are left out.")
-    if corrected_mw > goal:
-        print(f"sram power: FAIL, {corrected_mw:.3f} mW with the counted SRAMs is over the goal of {goal:.3f} mW")
+    failed = False
+    if top_report["power_mw"] > goal:
+        print(f"sram power: FAIL, sign-off's {top_report['power_mw']:.3f} mW is over its goal of {goal:.3f} mW")
+        failed = True
+    if corrected_mw > counted_max:
+        print(f"sram power: FAIL, {corrected_mw:.3f} mW with the counted SRAMs is over the counted goal of "
+              f"{counted_max:.3f} mW")
+        failed = True
+    if failed:
         return 1
-    print(f"sram power: PASS, {corrected_mw:.3f} mW with the counted SRAMs is within the goal of {goal:.3f} mW")
+    print(f"sram power: PASS, {top_report['power_mw']:.3f} mW within {goal:.3f} mW on sign-off's measure, "
+          f"{corrected_mw:.3f} mW within {counted_max:.3f} mW with the counted SRAMs")
     return 0
 
 

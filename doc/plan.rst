@@ -1181,6 +1181,47 @@ Run 023 measured 29.35 mW at 115 MHz and 32.90 mW at 135 MHz, a saving of
 gate, while the whole branch below a closed gate stops, and the top's clock
 tree alone fell by 1.6 mW.
 
+Goals on two measures
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power check prices each state of an SRAM's clock in its Liberty
+by the product of the separate duties of ``A_MEN``, ``A_REN`` and
+``A_WEN``, as if they were independent. A read holds ``A_MEN`` and
+``A_REN`` high together, so the check puts a 512x64 at 0.717 mW on the
+workload where the energy of its counted accesses is 2.373 mW (design
+review T1). We therefore state every power goal on two measures:
+
+* Sign-off's measure is the ``power_mw`` figure of the top's sign-off run.
+* The counted measure is that figure with each SRAM's sign-off figure
+  replaced by its counted one, as ``make sram-power`` computes it from the
+  enable states that a probe counts on the workload, edge by edge.
+
+The goals of release 1.3 were set 15% below release 1.2 on sign-off's
+measure, and they stand. The counted goals follow the same definitions on
+the counted measure, with release 1.2 rebuilt from its release commit and
+its SRAMs counted on its own workload (run 034). They are kept in
+``checks/counted_power.toml``, which ``make sram-power`` reads.
+
+==========================  ==========  ==========  =================================================
+Top                         Sign-off    Counted     Definition of the counted goal
+                            goal (mW)   goal (mW)
+==========================  ==========  ==========  =================================================
+two-row, 115 MHz            33.7        42.157      15% below release 1.2's 49.597 mW (39.662 mW
+                                                    with six SRAMs counted at 2.373 mW, not 0.717)
+two-row, 135 MHz            37.0        46.841      15% below release 1.2's 55.108 mW (43.616 mW
+                                                    with six SRAMs counted at 2.716 mW, not 0.801)
+row, 115 MHz                33.7        42.157      the two-row goal at 115 MHz
+12-slot, 115 MHz            34.5        46.992      the two-row goal at 115 MHz plus six times
+                                                    3.179 less 2.373 mW, the counted 1024x64 on its
+                                                    workload against the 512x64 on the two-row one
+==========================  ==========  ==========  =================================================
+
+A top that misses either goal stays in ``tb/pending`` with its figure and
+cause, and its ``make signoff`` exits non-zero. The chip's power budget
+should take the counted figure, which is the one that follows the SRAMs'
+accesses. Sign-off's figure stays the signed-off one, since sign-off makes
+it.
+
 Spare cells and metal-only ECO
 ------------------------------
 
