@@ -17,6 +17,27 @@ PHYSICAL = re.compile(r"^sg13g2_(fill|decap|antenna)")
 ECO_CELL = re.compile(r"^eco_([a-z0-9_]+?)_+[0-9]+_$")
 CLASSES = ("clock tree", "registers", "logic", "SRAM and macros")
 
+# Cells by the names that the layout scripts and the repairs give them
+LAYOUT_CLASSES = (
+    ("registers", None),
+    ("clock gates", None),
+    ("clock trunk and register tree", re.compile(r"^(clk_trunk_|clk_tree_|fabric_clk_trunk_)")),
+    ("pads ahead of the clock taps", re.compile(r"^(clk|fabric_clk)_.*_pad[0-9]*$")),
+    ("clock taps", re.compile(r"^(clk_tap_|clk_gate_tap_|clk_tile_tap_|fabric_clk_tap|fabric_clk_gate_tap)")),
+    ("leaf trees", re.compile(r"^clkbuf_")),
+    ("spare cells", re.compile(r"^spare_")),
+    ("control chains", re.compile(r"^control_")),
+    ("repair on the broadcast nets", None),
+    ("repair on the control nets", None),
+    ("repair, other nets", re.compile(r"^(rebuffer|split|load_slew|fanout|wire|max_cap|input|output|strong_buffer)[0-9]*$")),
+    ("hold buffers", re.compile(r"^hold[0-9]+$")),
+    ("logic", None),
+)
+REPAIR = re.compile(r"^(rebuffer|split|load_slew|fanout|wire|max_cap|input|output|hold|strong_buffer)[0-9]*$")
+BROADCAST_SOURCE = re.compile(r"^u_broadcast\.op_data")
+CONTROL_SOURCE = re.compile(r"^(u_sequencer\.(cmd_start|cfg_slot_map)|u_rst_sync\.|control_|rst_n$|scan_en$|test_mode$)")
+OUTPUT_PINS = ("X", "Y", "Q", "Q_N", "GCLK", "L_LO", "L_HI")
+
 
 class Failure(Exception):
     pass
@@ -91,6 +112,61 @@ def cell_class(name, cell):
     return "logic"
 
 
+def read_drivers(path):
+    """Net to driving instance, and each cell's input nets, from a flat gate netlist"""
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise Failure(f"cannot read {path}: {error}")
+    drivers = {}
+    inputs = {}
+    ports = set(re.findall(r"^\s*input\s+(?:\[[0-9:]+\]\s*)?(\\?\S+?)\s*;", text, re.M))
+    for match in re.finditer(r"^\s*(sg13g2_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S):
+        name = match[2].lstrip("\\")
+        for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|[\w\[\]]+)\s*\)", match[3]):
+            net = net.strip().lstrip("\\")
+            if pin in OUTPUT_PINS:
+                drivers[net] = name
+            else:
+                inputs.setdefault(name, []).append(net)
+    if not drivers:
+        raise Failure(f"{path}: no standard cells found")
+    for port in ports:
+        drivers.setdefault(port.lstrip("\\"), port.lstrip("\\"))
+    return drivers, inputs
+
+
+def repair_source(name, drivers, inputs):
+    # Back through repair buffers to the first cell or port that is not one
+    seen = set()
+    while REPAIR.match(name) and name not in seen:
+        seen.add(name)
+        nets = inputs.get(name, [])
+        if len(nets) != 1 or nets[0] not in drivers:
+            return ""
+        name = drivers[nets[0]]
+    return name
+
+
+def layout_class(name, cell, netlist):
+    if not cell.startswith("sg13g2_"):
+        return "tiles and macros"
+    if REGISTER.match(cell) and not name.startswith("spare_"):
+        return "registers"
+    if CLOCK_GATE.match(cell):
+        return "clock gates"
+    if netlist and REPAIR.match(name) and not name.startswith("hold"):
+        source = repair_source(name, *netlist)
+        if BROADCAST_SOURCE.match(source):
+            return "repair on the broadcast nets"
+        if CONTROL_SOURCE.match(source):
+            return "repair on the control nets"
+    for label, pattern in LAYOUT_CLASSES:
+        if pattern and pattern.match(name):
+            return label
+    return "logic"
+
+
 def generate_wildcards(path):
     return re.sub(r"\[[0-9]+\]", "[*]", path)
 
@@ -136,11 +212,13 @@ def main():
     parser.add_argument("instances", help="power/instances.tsv of a sign-off run")
     parser.add_argument("--report", help="the run's report.json (default: beside, or one folder up)")
     parser.add_argument("--groups", type=int, default=0, help="print only the N largest register groups")
+    parser.add_argument("--netlist", help="the run's gate netlist, for the layout classes of the repair buffers")
     arguments = parser.parse_args()
 
     try:
         report_path, name, totals = load_report(arguments.instances, arguments.report)
         rows = load_instances(arguments.instances)
+        netlist = read_drivers(arguments.netlist) if arguments.netlist else None
     except Failure as failure:
         sys.exit(f"power_groups: FAIL, {failure}")
 
@@ -193,6 +271,24 @@ def main():
                                                                    "combinational_power_mw", "macro_power_mw")]
                  + [f"{totals['power_mw']:.3f}", ""])
     print(simple_table(header, table, "lr" + "r" * (len(header) - 2)))
+    print()
+
+    # Layout classes
+    by_layout = collections.defaultdict(lambda: [0, 0.0])
+    for instance, cell, power in rows:
+        if PHYSICAL.match(cell):
+            continue
+        block = not cell.startswith("sg13g2_") and power == 0.0
+        entry = by_layout[layout_class(instance, cell, netlist)]
+        entry[0] += 1
+        entry[1] += block_power / len(blocks) if block else power
+    labels = ["tiles and macros"] + [label for label, _ in LAYOUT_CLASSES]
+    table = [[label, str(by_layout[label][0]), f"{by_layout[label][1]:.3f}"] for label in labels if label in by_layout]
+    table.append(["total", str(sum(count for count, _ in by_layout.values())),
+                  f"{sum(power for _, power in by_layout.values()):.3f}"])
+    print(simple_table(["Layout class", "Cells", "mW"], table, "lrr"))
+    if not netlist:
+        print("Without --netlist the repair buffers of the broadcast and control nets count with the other nets.")
     print()
 
     # Register groups

@@ -334,6 +334,27 @@ slack-table:
 	python3 flow/slack_table.py $(SLACKS_SIGNOFF) placement=$(SLACKS)/placement.tsv \
 	  global_route=$(SLACKS)/global_route.tsv extracted=$(SLACKS)/extracted.tsv --out $(SLACKS)/table.tsv
 
+# Power estimate of a stage
+# make power-estimate ESTIMATE_STAGE=cts (or grt) gives the workload power of
+# the top's own cells by class at that stage, with the pin activity of the
+# top's last sign-off power run, so that a layout change can be judged before
+# routing. The layout is read as it stands, and none is rebuilt.
+ESTIMATE_STAGE ?= cts
+ESTIMATE_ACTIVITY ?= $(SIGNOFF_OUT)/$(TOP_NAME)$(VARIANT)/activity/activity.tcl
+ESTIMATE := $(TOP)/estimate/$(ESTIMATE_STAGE)
+.PHONY: power-estimate
+power-estimate:
+	test -f $(ESTIMATE_ACTIVITY)
+	test -f $(TOP_RESULTS)/$(if $(filter cts,$(ESTIMATE_STAGE)),4_cts,5_1_grt).odb
+	rm -rf $(ESTIMATE)
+	mkdir -p $(ESTIMATE)
+	ESTIMATE_LIBS=$(TILE_ABSTRACT)/$(TILE_MODULE)_typ.lib ESTIMATE_DATABASE=$(TOP_RESULTS)/$(if $(filter cts,$(ESTIMATE_STAGE)),4_cts,5_1_grt).odb \
+	  ESTIMATE_CLOCKS=propagated ESTIMATE_SDC=constraints/ssc_top_func.sdc \
+	  ESTIMATE_PARASITICS=$(if $(filter cts,$(ESTIMATE_STAGE)),placement,global_routing) \
+	  ESTIMATE_ACTIVITY=$(ESTIMATE_ACTIVITY) ESTIMATE_OUT=$(ESTIMATE) ESTIMATE_NAME=$(TOP_NAME)_$(ESTIMATE_STAGE) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(pnr) flow/power_estimate.tcl > $(ESTIMATE)/estimate.log 2>&1 || { tail -5 $(ESTIMATE)/estimate.log; exit 1; }
+	python3 checks/power_groups.py $(ESTIMATE)/instances.tsv --netlist $(ESTIMATE)/netlist.v | tee $(ESTIMATE)/classes.rst
+
 # A flow table whose endpoints are all renamed must be refused
 test-slack-table:
 	test -f $(SLACKS)/extracted.tsv
