@@ -132,54 +132,58 @@ $(ECO_TOP)/final/ssc_top.def: $(ECO_RESULTS)/5_route.odb $(TILE)/final/ssc_tile.
 # also run the bound and power gate checkers on the patched RTL and cases.
 
 CHECKED_TOP ?= $(if $(filter row,$(TOP_LAYOUT)),row,$(if $(filter 12,$(SLOTS)),12slot,map_resend))
+ifeq ($(filter $(CHECKED_TOP),map_resend base row 12slot),)
+$(error CHECKED_TOP is map_resend, base, row or 12slot, not $(CHECKED_TOP))
+endif
+
+# The shipped ECO top is the map re-send's; every other checked top is the
+# top flow's own layout after its ECO stage.
 ifeq ($(CHECKED_TOP),map_resend)
 SHIP_TOP = $(ECO_TOP)
 SHIP_RESULTS = $(ECO_RESULTS)
 SHIP_FLOW = $(ECO_FLOW)
-SHIP_NAME := ssc_top_map_resend
 SHIP_SIGNOFF := signoff-eco
-HANDOFF_NAME := handoff
-CHECKS_NAME := checks
-CHECK_RTL := $(sort $(TILE_RTL) $(ECO_TOP_RTL))
-BOUND_TB := $(ECO_SOURCES)/tb/ssc_top_tb.sv
-BOUND_CASES_DIR := $(ECO_SOURCES)/tests/cases
 own-checks: eco-checks
-else ifeq ($(CHECKED_TOP),base)
+else
 SHIP_TOP = $(TOP)
 SHIP_RESULTS = $(TOP_ECO_RESULTS)
 SHIP_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco
-SHIP_NAME := ssc_top
 SHIP_SIGNOFF := signoff-top
+endif
+
+# The map re-send top and the row derivative run the map re-send copy's RTL,
+# testbench and cases.
+ifneq ($(filter map_resend row,$(CHECKED_TOP)),)
+CHECK_RTL := $(sort $(TILE_RTL) $(ECO_TOP_RTL))
+BOUND_TB := $(ECO_SOURCES)/tb/ssc_top_tb.sv
+BOUND_CASES_DIR := $(ECO_SOURCES)/tests/cases
+endif
+
+ifeq ($(CHECKED_TOP),map_resend)
+SHIP_NAME := ssc_top_map_resend
+HANDOFF_NAME := handoff
+CHECKS_NAME := checks
+else ifeq ($(CHECKED_TOP),base)
+SHIP_NAME := ssc_top
 HANDOFF_NAME := handoff_base
 CHECKS_NAME := checks_base
 else ifeq ($(CHECKED_TOP),row)
 ifneq ($(TOP_LAYOUT),row)
 $(error CHECKED_TOP=row checks the row derivative and needs TOP_LAYOUT=row)
 endif
-SHIP_TOP = $(TOP)
-SHIP_RESULTS = $(TOP_ECO_RESULTS)
-SHIP_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco
 SHIP_NAME := ssc_top_row
-SHIP_SIGNOFF := signoff-top
 HANDOFF_NAME := handoff_row
 CHECKS_NAME := checks_row
-CHECK_RTL := $(sort $(TILE_RTL) $(ECO_TOP_RTL))
-BOUND_TB := $(ECO_SOURCES)/tb/ssc_top_tb.sv
-BOUND_CASES_DIR := $(ECO_SOURCES)/tests/cases
 PIN_TABLE := doc/pins_row.rst
 PIN_TABLE_TITLE := Bellingham-SSC row derivative pins
 LAYOUT_OUTLINE := height 740
 LAYOUT_SCAN_SIDE := north
 RELEASED_VIEW_LEVELS := ssc_tile
-else ifeq ($(CHECKED_TOP),12slot)
+else
 ifneq ($(SLOTS),12)
 $(error CHECKED_TOP=12slot checks the 12-slot derivative and needs SLOTS=12)
 endif
-SHIP_TOP = $(TOP)
-SHIP_RESULTS = $(TOP_ECO_RESULTS)
-SHIP_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco
 SHIP_NAME := ssc_top_12slot
-SHIP_SIGNOFF := signoff-top
 HANDOFF_NAME := handoff
 CHECKS_NAME := checks
 CHECK_RTL := $(sort $(TILE_RTL) $(TOP_SYNTH_RTL))
@@ -198,8 +202,6 @@ PIN_TABLE := doc/pins_12slot.rst
 PIN_TABLE_TITLE := Bellingham-SSC 12-slot derivative pins
 RELEASED_VIEW_LEVELS :=
 own-checks: slot12-checks
-else
-$(error CHECKED_TOP is map_resend, base, row or 12slot, not $(CHECKED_TOP))
 endif
 
 $(ECO_SOURCES)/tb/ssc_top_tb.sv $(ECO_SOURCES)/tests/cases: $(ECO_SOURCES)/applied ;
@@ -225,13 +227,20 @@ ECO_DECODER := $(ECO_SOURCES)/rtl/ssc_packet_decoder.sv
 .PHONY: eco-checks eco-formal eco-masks
 eco-checks: eco-model eco-cases eco-formal test-eco-formal eco-masks test-eco-checks
 
+# $(call decoder_bound_proof,COPY,DECODER,FOLDER) runs the decoder's flag and
+# clear bound proof on a patched copy of the sources, with DECODER in place
+# of the copy's decoder, in FOLDER.
+define decoder_bound_proof
+	mkdir -p $(3)
+	sed -e 's|^rtl/ssc_packet_decoder.sv|$(2)|' -e 's|^rtl/|$(1)/rtl/|' -e 's|^formal/|$(1)/formal/|' \
+	  formal/decoder_bound.sby > $(3)/decoder_bound.sby
+	grep -q '^$(2)$$' $(3)/decoder_bound.sby
+	grep -q '^$(1)/formal/decoder_bound.sv$$' $(3)/decoder_bound.sby
+	sby -f -d $(3)/decoder_bound $(3)/decoder_bound.sby
+endef
+
 eco-formal: $(ECO_SOURCES)/applied
-	mkdir -p $(ECO_CHECKS)
-	sed -e 's|^rtl/ssc_packet_decoder.sv|$(ECO_DECODER)|' -e 's|^formal/decoder_bound.sv|$(ECO_SOURCES)/formal/decoder_bound.sv|' \
-	  formal/decoder_bound.sby > $(ECO_CHECKS)/decoder_bound.sby
-	grep -q '^$(ECO_DECODER)$$' $(ECO_CHECKS)/decoder_bound.sby
-	grep -q '^$(ECO_SOURCES)/formal/decoder_bound.sv$$' $(ECO_CHECKS)/decoder_bound.sby
-	sby -f -d $(ECO_CHECKS)/decoder_bound $(ECO_CHECKS)/decoder_bound.sby
+	$(call decoder_bound_proof,$(ECO_SOURCES),$(ECO_DECODER),$(ECO_CHECKS))
 	sed -e 's|^rtl/ssc_packet_decoder.sv|$(ECO_DECODER)|' -e 's|build/formal/error_mask_bank/|$(ECO_CHECKS)/bank/|' \
 	  formal/error_mask_bank.sby > $(ECO_CHECKS)/bank.sby
 	grep -q '^$(ECO_DECODER)$$' $(ECO_CHECKS)/bank.sby

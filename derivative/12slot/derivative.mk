@@ -50,12 +50,7 @@ SLOT12_DECODER := $(SLOT12_SOURCES)/rtl/ssc_packet_decoder.sv
 slot12-formal: slot12-decoder-formal slot12-bank-formal slot12-accumulator-formal
 
 slot12-decoder-formal: $(SLOT12_SOURCES)/applied
-	mkdir -p $(SLOT12_FORMAL)
-	sed -e 's|^rtl/|$(SLOT12_SOURCES)/rtl/|' -e 's|^formal/|$(SLOT12_SOURCES)/formal/|' \
-	  formal/decoder_bound.sby > $(SLOT12_FORMAL)/decoder_bound.sby
-	grep -q '^$(SLOT12_DECODER)$$' $(SLOT12_FORMAL)/decoder_bound.sby
-	grep -q '^$(SLOT12_SOURCES)/formal/decoder_bound.sv$$' $(SLOT12_FORMAL)/decoder_bound.sby
-	sby -f -d $(SLOT12_FORMAL)/decoder_bound $(SLOT12_FORMAL)/decoder_bound.sby
+	$(call decoder_bound_proof,$(SLOT12_SOURCES),$(SLOT12_DECODER),$(SLOT12_FORMAL))
 
 # The bank proof takes about 15 minutes on the twelve-slot decoder, against
 # half a minute on the released one, so it runs in make signoff only.
