@@ -195,14 +195,18 @@ proc balance::even {taps insertion} {
 
   # Tap sizes
   # A pad moves a branch by 70 to 100 ps. Last, each tap takes the size from
-  # TOP_PAD_BUFFERS that lands its branch nearest the target, which closes
-  # most of what the pads leave.
+  # TOP_TAP_SIZES (by default the pads' cells) that lands its branch nearest
+  # the target, which closes most of what the pads leave.
+  set tap_cells $pad_cells
+  if {[info exists ::env(TOP_TAP_SIZES)]} {
+    set tap_cells $::env(TOP_TAP_SIZES)
+  }
   dict for {tap sinks} $taps {
     set branch [dict create $tap $sinks]
     set tap_cell [get_cells [[[[$block findNet $tap] getFirstOutput] getInst] getName]]
     unset_dont_touch $tap_cell
     set best ""
-    foreach cell $pad_cells {
+    foreach cell $tap_cells {
       replace_cell $tap_cell [get_lib_cells */$cell]
       set after [dict get [balance::measure $branch $insertion] $tap]
       if {$best eq "" || abs($target - $after) < abs($target - [lindex $best 1])} {

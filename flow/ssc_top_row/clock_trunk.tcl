@@ -164,15 +164,12 @@ foreach iterm $tile_pins {
 
 # Slices of the spine
 # The registers and the smaller clock gates go to the slice of the spine
-# that they stand in. Most of the spine's registers sit behind clock gates,
-# so some slices hold only a spare flop or two. A tap of their own, padded to
-# the tree's insertion, cost about 0.5 mW in the first layout, so each spare
-# flop joins the nearest slice that has working registers. A gate with at
-# least TOP_GATE_ROOT_SINKS registers (the operand buffers, 960 each), or
-# whose registers spread over more than a slice, starts at the root of the
-# register tree instead: the blend's state gate, whose 25 registers run from
-# the blend to the fill buffer, came out 0.4 ns later than every other
-# branch from a slice node, and every other tap was padded to it.
+# that they stand in. A gate with at least TOP_GATE_ROOT_SINKS registers
+# (the operand buffers, 960 each), or whose registers spread over more than
+# a slice, starts at the root of the register tree instead: the blend's
+# state gate, whose 25 registers run from the blend to the fill buffer, came
+# out 0.4 ns later than every other branch from a slice node, and every
+# other tap was padded to it.
 set slices $::env(TOP_REGISTER_TAPS)
 set slice_width [expr {$die_width / $slices}]
 set trunk::slices $slices
@@ -190,14 +187,6 @@ foreach iterm $register_pins {
     continue
   }
   dict lappend slice_pins [trunk::slice_of [lindex [trunk::center [$iterm getInst]] 0]] $iterm
-}
-set working [dict keys $slice_pins]
-foreach iterm $spare_pins {
-  set x [lindex [trunk::center [$iterm getInst]] 0]
-  set nearest [lindex [lsort -real -index 1 [lmap slice $working {
-    list $slice [expr {abs(($slice + 0.5) * $slice_width - $x)}]
-  }]] 0 0]
-  dict lappend slice_pins $nearest $iterm
 }
 set root_gates {}
 set slice_gates [dict create]
@@ -288,6 +277,35 @@ foreach iterm [concat $root_gates {*}[dict values $slice_gates]] {
       lappend trunk::leaf_nets [$output getNet]
     }
   }
+}
+
+# Spare flops
+# The row's own free-running registers stand in a few groups, and the spare
+# clusters every 240 um along the spine, so spare flops on the register
+# taps drew those trees out over the whole row (about 0.6 mW of leaf and
+# tap trees in release 1.5). Each spare flop joins instead the gated tree
+# whose register stands nearest, which runs only while its gate is open. An
+# ECO that gives a spare flop a function moves its clock pin onto the
+# nearest free-running leaf net in metal.
+set gated_loads {}
+foreach iterm $gate_pins {
+  foreach output [[$iterm getInst] getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend gated_loads [concat [trunk::center [$load getInst]] [list [$output getNet]]]
+      }
+    }
+  }
+}
+foreach iterm $spare_pins {
+  lassign [trunk::center [$iterm getInst]] x y
+  set nearest [lindex [lsort -real -index 0 [lmap load $gated_loads {
+    list [expr {abs([lindex $load 0] - $x) + abs([lindex $load 1] - $y)}] [lindex $load 2]
+  }]] 0]
+  $iterm connect [lindex $nearest 1]
+  utl::info FLW 956 [format "%s joins %s, %.0f um from its nearest register" \
+    [[$iterm getInst] getName] [[lindex $nearest 1] getName] [lindex $nearest 0]]
 }
 
 # fabric_clk from its pin on the north edge

@@ -27,8 +27,12 @@ export PRE_IO_PLACEMENT_TCL = $(ROW_FLOW)/pins.tcl
 # the wire length alone does not pull them there (anchors.tcl).
 export PRE_GLOBAL_PLACE_TCL = $(ROW_FLOW)/anchors.tcl
 export POST_GLOBAL_PLACE_TCL = $(ROW_FLOW)/post_global_place.tcl
+# The sequencer's step counters drive the operand select ahead of the
+# broadcast's registers, so they are held beside those (release 1.5 left
+# them at the west end, on its worst setup path).
 export TOP_ANCHORS = 0.5:u_rst_sync.* 0.5:u_sequencer.cmd_start* 0.5:u_sequencer.cfg_slot_map* \
-  0.5:u_broadcast.op_data* 0.6:u_blend.select_data* 0.6:u_blend.select_valid* 0.6:u_blend.u_select_gate*
+  0.5:u_sequencer.step_* 0.5:u_broadcast.op_data* 0.6:u_blend.select_data* 0.6:u_blend.select_valid* \
+  0.6:u_blend.u_select_gate*
 export TOP_ANCHOR_ROWS = 6
 
 # Control nets to the tiles
@@ -36,7 +40,7 @@ export TOP_ANCHOR_ROWS = 6
 # 2.8 mm to the farthest tile, so each net gets a chain of buffers with one
 # buffer beside each tile, one chain on each side of the driver, and every
 # port buffer is moved to its pin.
-export PRE_RESIZE_TCL = $(TOP_FLOW)/pre_resize.tcl
+export PRE_RESIZE_TCL = $(ROW_FLOW)/pre_resize.tcl
 export TOP_CONTROL_PINS = cmd_start cfg_slot_map* rst_n scan_en test_mode
 export TOP_CONTROL_BUFFER = sg13g2_buf_8
 export TOP_CONTROL_SIDES = both
@@ -51,8 +55,29 @@ export TOP_PORT_BUFFER_INSET = 2
 export PRE_CTS_TCL = $(ROW_FLOW)/clock_trunk.tcl
 export TOP_REGISTER_TAPS = 8
 
-# Repair after the tree
-# Sign-off's extraction read the long select nets into the broadcast
-# registers up to 0.65 ns slower than the flow's estimate (run 029), so the
-# repair after the tree works to a setup margin of 0.8 ns.
-export SETUP_SLACK_MARGIN = 0.8
+# The trunk and the register tree run 2.8 mm each way on sg13g2_buf_8, whose
+# slew at 800 um is still under 0.2 ns, where sg13g2_buf_16 took 0.3 mW more
+# for a shorter insertion that no budget asks for. The leaf trees put
+# repeaters 400 um apart, not 200, which took 0.36 mW off the placement
+# estimate. The pads ahead of the taps are delay cells where one lands the
+# branch nearer the latest, in place of chains of up to seven buffers, and
+# the taps themselves keep to buffers (run 035).
+export TOP_TRUNK_BUFFER = sg13g2_buf_8
+export CTS_BUF_DISTANCE = 400
+export TOP_PAD_BUFFERS = sg13g2_buf_4 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1
+export TOP_TAP_SIZES = sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16
+
+# Repair
+# Sign-off's slow corner takes the extracted wire capacitance times 1.12
+# (run 032), and the repairs at placement, after the tree and after global
+# routing take the same factor (flow/slow_wire_rc.tcl). After the repairs
+# every driver whose slew is over 0.75 ns is sized up, or buffered where its
+# cell has no larger size (flow/strong_drivers.tcl), so that no weak driver
+# is left on a long net, where the slew made the flow and sign-off differ
+# most.
+export TOP_SLOW_WIRE_CAP = 1.12
+export TOP_DRIVER_SLEW = 0.75
+export TOP_DRIVER_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export POST_CTS_TCL = $(ROW_FLOW)/post_cts.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(ROW_FLOW)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(ROW_FLOW)/post_global_route.tcl
