@@ -49,8 +49,8 @@ test-grade-views:
 # the abstracts of the tile and the top must equal release 1.2's, kept in
 # checks/released/ (checks/pin_abstract.tcl wrote them from release 1.2's
 # hand-off views).
-# The row derivative has a top of its own outline, so only its tile is held
-# to the released abstract (eco/eco.mk).
+# The row derivative has a top of its own outline, which is held to release
+# 1.5's (eco/eco.mk). An entry LEVEL:REFERENCE names the reference file.
 RELEASED_VIEWS := checks/released
 RELEASED_VIEW_LEVELS ?= $(TILE_MODULE) $(TOP_MODULE)
 
@@ -62,8 +62,10 @@ endif
 check-released-views:
 	$(MAKE) --no-print-directory handoff
 	failed=0; \
-	for level in $(RELEASED_VIEW_LEVELS); do \
-	  tclsh checks/grade_lefs.tcl $(RELEASED_VIEWS)/$${level}_1_2.lef $(HANDOFF)/$$level.lef || failed=1; \
+	for entry in $(RELEASED_VIEW_LEVELS); do \
+	  level=$${entry%%:*}; reference=$${entry#*:}; \
+	  if [ "$$reference" = "$$entry" ]; then reference=$${level}_1_2; fi; \
+	  tclsh checks/grade_lefs.tcl $(RELEASED_VIEWS)/$$reference.lef $(HANDOFF)/$$level.lef || failed=1; \
 	done; \
 	exit $$failed
 

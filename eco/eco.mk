@@ -178,7 +178,7 @@ PIN_TABLE := doc/pins_row.rst
 PIN_TABLE_TITLE := Bellingham-SSC row derivative pins
 LAYOUT_OUTLINE := height 740
 LAYOUT_SCAN_SIDE := north
-RELEASED_VIEW_LEVELS := ssc_tile
+RELEASED_VIEW_LEVELS := ssc_tile ssc_top:ssc_top_row_1_5
 else
 ifneq ($(SLOTS),12)
 $(error CHECKED_TOP=12slot checks the 12-slot derivative and needs SLOTS=12)
