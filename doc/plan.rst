@@ -1758,6 +1758,74 @@ of 2.8 ns, and the skew between the tile pins 0.042 ns with OCV. The worst
 recovery check of the compute reset has +3.18 ns, against the estimate of
 about +5.6 ns, and the tiles' ``rst_n`` arrive with +4.1 ns or more.
 
+Power recovery
+~~~~~~~~~~~~~~
+
+On the counted measure the row top of release 1.5 is 43.30 mW against the
+goal of 42.157 mW (section Goals on two measures), so release 1.7 lays it
+out again with the same outline, pins, bumps, tile and function. On
+sign-off's measure it must come to about 32.2 mW to meet that goal, 1.14 mW
+below its 33.36 mW.
+
+Sign-off's power table of release 1.5, grouped by the names that the
+layout scripts and the repairs give their cells, shows where the row spends
+more than the shipped two-row top (run 035):
+
+================================  ============  ============  ==============
+Class                             Two-row (mW)  Row (mW)      Difference
+================================  ============  ============  ==============
+leaf trees                        1.170         1.768         +0.598
+repair on the broadcast nets      0.396         0.934         +0.538
+other repair buffers              0.660         1.353         +0.693
+clock trunk and register tree     0.669         1.080         +0.411
+logic, registers and the rest     2.704         2.947         +0.243
+pads, taps, clock gates           1.075         1.018         -0.057
+================================  ============  ============  ==============
+
+Most of it is wire along 5.5 mm, and some of it follows from three choices
+that the row can make otherwise:
+
+* The spare flops were clocked from the register taps. The row's own
+  free-running registers stand in a few groups of 6 to 110, and the spare
+  clusters every 240 um, so a tap's tree ran out 1.4 mm for flops that do
+  nothing. Each spare flop now joins the gated tree whose register stands
+  nearest, mostly the fill buffers' and the blend's, which run only while
+  their gates are open. An ECO that uses one moves its clock pin onto a
+  free-running leaf in metal.
+* The trunk, the register tree and the leaf trees were built for a
+  two-row top, on ``sg13g2_buf_16`` every 800 um and repeaters every
+  200 um. The row has no clock budget that needs them: its insertion was
+  3.43 ns against 5.9 ns.
+* Repair worked to a setup margin of 0.8 ns, which the flow needed because
+  its slow corner read long nets lighter than sign-off. The flow now takes
+  sign-off's slow-corner wire capacitance (1.12 times the extraction's) and
+  sizes up every driver left with a slew over 0.75 ns, so the margin goes.
+
+Each change was judged at the clock tree with the power estimate of the
+top's own cells (``make power-estimate``, the pin activity of release 1.5's
+sign-off run), which reads about 15% under sign-off's table:
+
+=============================================  ============  ==========
+Change                                         Estimate,     Saving
+                                               after tree    (mW)
+=============================================  ============  ==========
+release 1.5                                    7.58
+spare flops on gated trees, step counters      7.22          0.36
+held at the middle, no margin, slew margin
+trunk and register tree on ``sg13g2_buf_8``    6.99          0.23
+leaf repeaters 400 um apart                    6.98          0.25
+delay cells among the pads                     6.65          0.57
+all together, strong drivers for the slew      6.21          1.36
+margin
+=============================================  ============  ==========
+
+The savings do not add up exactly, because every change moves the pads
+that even out the taps. Together they take about 1.3 mW off the estimate
+after global routing (7.90 to 6.61 mW), which would put the row near
+31.9 mW at sign-off. The sequencer's step counters, which started the row's
+worst setup path (+0.085 ns), are held beside the broadcast's registers,
+where their operand select ends.
+
 
 12-slot derivative
 ------------------
