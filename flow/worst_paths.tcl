@@ -14,6 +14,10 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(TOP_SLOW_WIRE_CAP)] && $::env(TOP_SLOW_WIRE_CAP) ne ""} {
+  set ::env(TOP_SLOW_WIRE_CORNER) ""
+  source [file join [file dirname [info script]] slow_wire_rc.tcl]
+}
 if {$::env(PATHS_PARASITICS) eq "spef"} {
   read_spef $::env(PATHS_SPEF)
 } else {

@@ -33,7 +33,7 @@ TOP := $(BUILD)/ssc_top_row
 TOP_NAME := ssc_top_row
 TOP_CONFIG := flow/ssc_top_row/config.mk
 TOP_SOURCES := build/map_resend/
-TOP_LAYOUT_FILES := flow/ssc_top/config.mk $(sort $(wildcard flow/ssc_top_row/*.tcl))
+TOP_LAYOUT_FILES := flow/ssc_top/config.mk $(sort $(wildcard flow/ssc_top_row/*.tcl)) flow/slow_wire_rc.tcl flow/strong_drivers.tcl
 else
 $(error TOP_LAYOUT is two_rows or row, and the row only with SLOTS=6, not $(TOP_LAYOUT) with SLOTS=$(SLOTS))
 endif
@@ -319,7 +319,11 @@ paths:
 # have run on the final layout first.
 SLACKS := $(TOP)/slacks
 SLACKS_SIGNOFF = $(SIGNOFF_OUT)/$(TOP_NAME)$(VARIANT)/timing/func/slow_1p08V_125C/sta.tsv
-slack_paths = PATHS_LIBS=$(TILE_ABSTRACT)/$(TILE_MODULE)_slow.lib PATHS_DATABASE=$(1) PATHS_SDC=constraints/ssc_top_func.sdc \
+# A layout whose repairs take sign-off's slow-corner wire capacitance has
+# its estimates read with the same factor, from its settings.
+SLACK_WIRE_CAP = $(shell sed -n 's/^export TOP_SLOW_WIRE_CAP = //p' $(TOP_CONFIG))
+slack_paths = TOP_SLOW_WIRE_CAP=$(if $(filter spef,$(2)),,$(SLACK_WIRE_CAP)) \
+  PATHS_LIBS=$(TILE_ABSTRACT)/$(TILE_MODULE)_slow.lib PATHS_DATABASE=$(1) PATHS_SDC=constraints/ssc_top_func.sdc \
   PATHS_CLOCKS=propagated PATHS_PARASITICS=$(2) PATHS_SPEF=$(3) PATHS_COUNT=100000 PATHS_OUT=$(SLACKS)/$(4).tsv \
   PLATFORM_DIR=$(PLATFORM_DIR) $(pnr) flow/worst_paths.tcl > $(SLACKS)/$(4).log 2>&1
 
