@@ -20,8 +20,8 @@ $(SLOT12_SOURCES)/applied: $(SLOT12_SOURCES)/stamps/sources
 	for patch in $(SLOT12_PATCHES); do \
 	  patch -p1 -s -f --no-backup-if-mismatch -d $(SLOT12_SOURCES) < $$patch || exit 1; \
 	done
-	mv $(SLOT12_SOURCES)/rtl/ssc_tile.sv $(SLOT12_SOURCES)/rtl/$(TILE_MODULE).sv
-	mv $(SLOT12_SOURCES)/rtl/ssc_top.sv $(SLOT12_SOURCES)/rtl/$(TOP_MODULE).sv
+	mv $(SLOT12_SOURCES)/rtl/ssc_tile.sv $(SLOT12_SOURCES)/rtl/ssc_tile_12slot.sv
+	mv $(SLOT12_SOURCES)/rtl/ssc_top.sv $(SLOT12_SOURCES)/rtl/ssc_top_12slot.sv
 	touch $@
 
 $(sort $(filter $(SLOT12_SOURCES)/%,$(TILE_RTL) $(TOP_SYNTH_RTL))) $(SLOT12_SOURCES)/tb/ssc_top_tb.sv $(SLOT12_SOURCES)/tests/cases: $(SLOT12_SOURCES)/applied ;
@@ -65,7 +65,7 @@ slot12-bank-formal: $(SLOT12_SOURCES)/applied
 slot12-accumulator-formal: $(SLOT12_SOURCES)/applied
 	mkdir -p $(SLOT12_FORMAL)
 	sed -e 's|^rtl/|$(SLOT12_SOURCES)/rtl/|' -e 's|^formal/|$(SLOT12_SOURCES)/formal/|' -e 's|512x64|1024x64|g' \
-	  -e 's|ssc_tile\.sv|$(TILE_MODULE).sv|g' formal/accumulator_bound.sby > $(SLOT12_FORMAL)/accumulator_bound.sby
+	  -e 's|ssc_tile\.sv|ssc_tile_12slot.sv|g' formal/accumulator_bound.sby > $(SLOT12_FORMAL)/accumulator_bound.sby
 	grep -q '^$(SLOT12_SOURCES)/formal/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv$$' $(SLOT12_FORMAL)/accumulator_bound.sby
 	sby -f -d $(SLOT12_FORMAL)/accumulator_bound $(SLOT12_FORMAL)/accumulator_bound.sby
 
