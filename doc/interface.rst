@@ -545,6 +545,16 @@ Port                    Dir    Function
 ``wr_addr[9:0]``        in     SRAM word address, 0 to 1,007
 ======================  =====  ============================================================
 
+The tile's ``rst_n`` is the output of the top's compute reset synchronizer.
+It falls at any time, rises just after a rising edge of ``clk``, and is low
+at two rising edges of ``clk`` at least. ``cmd_start`` comes from a
+sequencer register on the same reset and is low while ``rst_n`` is low. With
+``test_mode`` low, the tile's datapath clock passes the edges that end
+cycles ``s`` to ``s+341`` of an update, 342 in all, and no edge while the
+tile is idle or in reset. The results depend only on the edges from the end
+of ``s+2`` on, and an edge passed beyond these changes no port of the tile.
+It is seen only in power.
+
 For example, the header ``14B0000000000000`` starts a refill of slot 11 in
 tile 4: type 1 in bits 63:60, tile 4 in bits 58:56 and slot 11 (binary 1011)
 in bits 55:52. Its 84 payload words go to word addresses 924 to 1,007 of

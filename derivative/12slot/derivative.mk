@@ -84,3 +84,48 @@ test-slot12-decoder-formal: $(SLOT12_SOURCES)/applied
 	    > $(SLOT12_FORMAL)/six_slot_range/run.log 2>&1; then \
 	  echo "the decoder proof passed a decoder with the six-slot range"; exit 1; fi
 	grep -E "DONE \(FAIL" $(SLOT12_FORMAL)/six_slot_range/run.log
+
+# ---------------------------------------------------------------------------
+# Tile against copies with one change
+# The tile runs beside a copy that loses the reset of reduce_last or of
+# window_end, or whose datapath gate passes edges beyond its enable, with the
+# reset and start that the top gives it. k-induction proves their outputs
+# equal in every cycle from reset. tile_variant.sh writes the copies.
+SLOT12_VARIANT := $(SLOT12_FORMAL)/tile_variant
+SLOT12_VARIANT_SBY = sed -e 's|^rtl/|$(SLOT12_SOURCES)/rtl/|' -e 's|^tb/|$(SLOT12_SOURCES)/tb/|' \
+  -e 's|: variant/|: $(SLOT12_VARIANT)/variant/|' derivative/12slot/formal/tile_variant.sby
+
+# Argument: tasks
+define slot12_variants
+	for task in $(1); do \
+	  derivative/12slot/formal/tile_variant.sh $$task $(SLOT12_SOURCES)/rtl/ssc_feeder.sv \
+	    $(SLOT12_SOURCES)/rtl/ssc_tile_12slot.sv $(SLOT12_VARIANT)/variant/$$task || exit 1; \
+	done
+endef
+
+.PHONY: slot12-variant-formal test-slot12-variant-formal
+slot12-formal: slot12-variant-formal
+
+slot12-variant-formal: $(SLOT12_SOURCES)/applied
+	mkdir -p $(SLOT12_VARIANT)
+	$(call slot12_variants,reduce_last window_end gate_open)
+	$(SLOT12_VARIANT_SBY) > $(SLOT12_VARIANT)/tile_variant.sby
+	grep -q '^$(SLOT12_SOURCES)/rtl/ssc_feeder.sv$$' $(SLOT12_VARIANT)/tile_variant.sby
+	status=0; \
+	for task in reduce_last window_end gate_open; do \
+	  sby -f -d $(SLOT12_VARIANT)/$$task $(SLOT12_VARIANT)/tile_variant.sby $$task || status=1; \
+	done; \
+	exit $$status
+
+# Each bad copy must give a counterexample from reset: a tag that keeps its
+# value through a reset, and a gate that may also drop edges
+test-slot12-variant-formal: $(SLOT12_SOURCES)/applied
+	mkdir -p $(SLOT12_VARIANT)/bad
+	$(call slot12_variants,reduce_last_kept window_end_kept gate_dropped)
+	$(SLOT12_VARIANT_SBY) | sed -e 's/^mode prove/mode bmc/' -e 's/^depth .*/depth 20/' > $(SLOT12_VARIANT)/bad/tile_variant.sby
+	for task in reduce_last_kept window_end_kept gate_dropped; do \
+	  if sby -f -d $(SLOT12_VARIANT)/bad/$$task $(SLOT12_VARIANT)/bad/tile_variant.sby $$task \
+	      > $(SLOT12_VARIANT)/bad/$$task.log 2>&1; then \
+	    echo "the variant proof passed a bad copy ($$task)"; exit 1; fi; \
+	  grep -E "DONE \(FAIL" $(SLOT12_VARIANT)/bad/$$task.log || exit 1; \
+	done
