@@ -1,10 +1,13 @@
 #!/usr/bin/env tclsh
 # Pin placement of a released layout, as place_pin commands
-#   released_pins.tcl LAYOUT.def OUT.tcl
+#   released_pins.tcl LAYOUT.def OUT.tcl [RELEASE]
 # Every signal pin of the DEF is written with its layer, centre and size, so
 # that another build of the same block can put its pins exactly there.
 
-lassign $argv def_path out_path
+lassign $argv def_path out_path release
+if {$release eq ""} {
+  set release "release 1.0"
+}
 set file [open $def_path]
 set text [read $file]
 close $file
@@ -53,7 +56,7 @@ if {![llength $pins]} {
 }
 
 set out [open $out_path w]
-puts $out "# Pins of [file tail $def_path] of release 1.0, written by flow/released_pins.tcl"
+puts $out "# Pins of [file tail $def_path] of $release, written by flow/released_pins.tcl"
 foreach pin [lsort -dictionary -index 0 $pins] {
   lassign $pin name layer cx cy width height
   puts $out [format "place_pin -pin_name %s -layer %s -location {%.3f %.3f} -pin_size {%.3f %.3f}" \

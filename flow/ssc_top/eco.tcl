@@ -19,11 +19,26 @@ proc eco_figures {report label} {
 }
 
 # Extracted timing of the routed database
-# The extraction reaches the timer only through a SPEF file.
+# The extraction reaches the timer only through a SPEF file. Where the
+# layout's repairs take sign-off's slow-corner wire capacitance
+# (TOP_SLOW_WIRE_CAP), the slow corner reads a copy with every capacitance
+# scaled by it.
+set eco_flow [file dirname [file normalize [info script]]]
+proc eco_read_spef {spef} {
+  if {![info exists ::env(TOP_SLOW_WIRE_CAP)] || $::env(TOP_SLOW_WIRE_CAP) eq ""} {
+    read_spef $spef
+    return
+  }
+  set slow [file rootname $spef]_slow.spef
+  exec python3 [file join $::eco_flow .. spef_scale.py] $spef $slow $::env(TOP_SLOW_WIRE_CAP)
+  read_spef -corner slow $slow
+  read_spef -corner fast $spef
+}
+
 proc eco_extract {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
-  read_spef $spef
+  eco_read_spef $spef
 }
 
 # Drivers near their load limit
@@ -54,7 +69,11 @@ puts $report "drivers within $::env(ECO_CAP_MARGIN)% of their load limit: [lleng
 # Where nothing fails, the database passes through unchanged. Otherwise the
 # fillers come out so that repair has room, and only the nets whose pins
 # changed are routed again.
-if {$setup < 0 || $hold < $::env(ECO_HOLD_MARGIN) || $antennas || [llength $loaded]} {
+set setup_margin 0
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+  set setup_margin $::env(ECO_SETUP_MARGIN)
+}
+if {$setup < $setup_margin || $hold < $::env(ECO_HOLD_MARGIN) || $antennas || [llength $loaded]} {
   report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields {slew cap} \
     -digits 3 > $::env(REPORTS_DIR)/5_eco_hold.rpt
   report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap} \
@@ -63,12 +82,12 @@ if {$setup < 0 || $hold < $::env(ECO_HOLD_MARGIN) || $antennas || [llength $load
   # extracted ones are read in again for the repair.
   remove_fillers
   global_route -start_incremental
-  read_spef $::env(RESULTS_DIR)/5_eco_routed.spef
+  eco_read_spef $::env(RESULTS_DIR)/5_eco_routed.spef
   if {[llength $loaded]} {
     repair_design -cap_margin $::env(ECO_CAP_MARGIN)
   }
-  if {$setup < 0} {
-    repair_timing -setup -setup_margin 0 -verbose
+  if {$setup < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -verbose
   }
   if {$hold < $::env(ECO_HOLD_MARGIN)} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose

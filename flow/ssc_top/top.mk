@@ -33,7 +33,8 @@ TOP := $(BUILD)/ssc_top_row
 TOP_NAME := ssc_top_row
 TOP_CONFIG := flow/ssc_top_row/config.mk
 TOP_SOURCES := build/map_resend/
-TOP_LAYOUT_FILES := flow/ssc_top/config.mk $(sort $(wildcard flow/ssc_top_row/*.tcl)) flow/slow_wire_rc.tcl flow/strong_drivers.tcl
+TOP_LAYOUT_FILES := flow/ssc_top/config.mk $(sort $(wildcard flow/ssc_top_row/*.tcl)) flow/slow_wire_rc.tcl flow/strong_drivers.tcl \
+  flow/spef_scale.py
 else
 $(error TOP_LAYOUT is two_rows or row, and the row only with SLOTS=6, not $(TOP_LAYOUT) with SLOTS=$(SLOTS))
 endif
@@ -269,7 +270,7 @@ signoff-top: final-tile
 PICTURE_TOP_MARK := clk_* fabric_clk_* $(if $(filter 135,$(GRADE)),control_*)
 # Pictures of earlier releases keep their names, so the release notes can
 # show each release's layout.
-PICTURE_RELEASE := $(if $(filter row,$(TOP_LAYOUT)),1_5,$(if $(filter 12,$(SLOTS)),1_6,1_4))
+PICTURE_RELEASE := $(if $(filter row,$(TOP_LAYOUT)),1_7,$(if $(filter 12,$(SLOTS)),1_6,1_4))
 .PHONY: pictures-top
 pictures-top:
 	$(MAKE) --no-print-directory final-top TILE_VIEWS=final

@@ -16,9 +16,13 @@ export TOP_SPINE_ROWS = 45
 export PRE_MACRO_PLACE_TCL = $(ROW_FLOW)/keepouts.tcl
 
 # Pins
-# pins.tcl places every pin by edge from the tiles and the spine
-export IO_CONSTRAINTS = $(ROW_FLOW)/pins.tcl
-export PRE_IO_PLACEMENT_TCL = $(ROW_FLOW)/pins.tcl
+# pins.tcl placed every pin of release 1.5 by edge from the tiles and the
+# spine, and the pin placer followed the cells. The row's later layouts put
+# every pin where release 1.5 has it, from the list that
+# flow/released_pins.tcl wrote from release 1.5's final layout, so that the
+# abstract stays release 1.5's.
+export IO_CONSTRAINTS = $(ROW_FLOW)/pins_released.tcl
+export PRE_IO_PLACEMENT_TCL = $(ROW_FLOW)/pins_released.tcl
 
 # Drivers of all six tiles
 # The compute reset's synchronizer, the sequencer's commands and the
@@ -81,3 +85,12 @@ export TOP_DRIVER_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export POST_CTS_TCL = $(ROW_FLOW)/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(ROW_FLOW)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ROW_FLOW)/post_global_route.tcl
+
+# ECO on the routed database
+# The ECO stage times the slow corner with the extraction's capacitance
+# times the same factor, and repairs every endpoint under 0.3 ns there: with
+# pins fixed at release 1.5's, detailed routing left the operand select into
+# the broadcast registers 1.0 ns below the global-route estimate, and
+# sign-off read it at -0.69 ns where the flow's extraction read +0.14 ns
+# (run 036).
+export ECO_SETUP_MARGIN = 0.3
