@@ -5,6 +5,9 @@
 # decoder proofs and the ECO's synthesis run.
 
 ECO_SOURCES := build/map_resend
+# The mask comparison reads GDS through KLayout's Python module, which the
+# flow's environment names in PYTHON_EXE; without it, the python3 on PATH.
+PYTHON_EXE ?= python3
 ECO_PATCHES := $(sort $(wildcard eco/map_resend/*.patch))
 ECO_RELEASED := $(sort $(wildcard rtl/*.sv model/*.py model/*.rst tb/*.sv tb/pending tb/bound/*.sv tb/cells/*.v tests/cases/* formal/*.sv))
 
