@@ -65,6 +65,17 @@ set antennas [check_antennas]
 set loaded [eco_loaded_pins $::env(ECO_CAP_MARGIN)]
 puts $report "drivers within $::env(ECO_CAP_MARGIN)% of their load limit: [llength $loaded] [lrange $loaded 0 9]"
 
+# Tile clock pins
+# Where a layout's settings give ECO_TILE_PIN_TOLERANCE, the tile clock pins
+# are timed on the extraction, and pins further apart than that are balanced
+# by the sizes of the pads ahead of their taps (eco_tile_pins.tcl).
+set tile_pins_apart 0
+if {[info exists ::env(ECO_TILE_PIN_TOLERANCE)] && $::env(ECO_TILE_PIN_TOLERANCE) ne ""} {
+  source [file join $eco_flow eco_tile_pins.tcl]
+  lassign [eco_tile_pins::spread [eco_tile_pins::pins]] earliest latest
+  set tile_pins_apart [expr {$latest - $earliest > $::env(ECO_TILE_PIN_TOLERANCE)}]
+}
+
 # Repair
 # Where nothing fails, the database passes through unchanged. Otherwise the
 # fillers come out so that repair has room, and only the nets whose pins
@@ -73,7 +84,7 @@ set setup_margin 0
 if {[info exists ::env(ECO_SETUP_MARGIN)]} {
   set setup_margin $::env(ECO_SETUP_MARGIN)
 }
-if {$setup < $setup_margin || $hold < $::env(ECO_HOLD_MARGIN) || $antennas || [llength $loaded]} {
+if {$setup < $setup_margin || $hold < $::env(ECO_HOLD_MARGIN) || $antennas || [llength $loaded] || $tile_pins_apart} {
   report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields {slew cap} \
     -digits 3 > $::env(REPORTS_DIR)/5_eco_hold.rpt
   report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap} \
@@ -83,6 +94,10 @@ if {$setup < $setup_margin || $hold < $::env(ECO_HOLD_MARGIN) || $antennas || [l
   remove_fillers
   global_route -start_incremental
   eco_read_spef $::env(RESULTS_DIR)/5_eco_routed.spef
+  if {$tile_pins_apart} {
+    eco_tile_pins::balance $report
+    lassign [eco_figures $report "tile pins balanced"] setup hold
+  }
   if {[llength $loaded]} {
     repair_design -cap_margin $::env(ECO_CAP_MARGIN)
   }

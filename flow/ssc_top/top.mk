@@ -206,7 +206,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 # show, and writes the result as the routed database of the flow variant
 # eco, from which the final steps run.
 $(TOP)/stamps/eco: $(TOP_RESULTS)/5_route.odb FORCE
-	$(call stamp,$< $(TOP_RESULTS)/5_route.sdc $(TOP_CONFIG) flow/ssc_top/eco.tcl $(TOP_LAYOUT_FILES))
+	$(call stamp,$< $(TOP_RESULTS)/5_route.sdc $(TOP_CONFIG) flow/ssc_top/eco.tcl flow/ssc_top/eco_tile_pins.tcl $(TOP_LAYOUT_FILES))
 
 $(TOP_ECO_RESULTS)/5_route.odb: $(TOP)/stamps/eco
 	rm -f $@

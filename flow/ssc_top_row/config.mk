@@ -94,3 +94,11 @@ export POST_GLOBAL_ROUTE_TCL = $(ROW_FLOW)/post_global_route.tcl
 # sign-off read it at -0.69 ns where the flow's extraction read +0.14 ns
 # (run 036).
 export ECO_SETUP_MARGIN = 0.3
+
+# The tile clock pins share 0.10 ns of skew. The tree stage left them 0.065
+# ns apart on estimated wires, and sign-off read 0.113 ns on the routed
+# layout, the two middle tiles early (run 037). The ECO stage times them on
+# the extraction and resizes the pads ahead of a tap whose pin is more than
+# 0.02 ns early.
+export ECO_TILE_PIN_TOLERANCE = 0.02
+export ECO_TILE_CLOCK_PIN = clk

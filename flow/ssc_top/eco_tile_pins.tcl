@@ -1,0 +1,132 @@
+# Balance of the tile clock pins on the routed top
+#
+# The six tile clock pins share 0.10 ns of the clock skew (plan, section
+# Clock). The tree stage balances them on estimated wires, and detailed
+# routing with sign-off's slow-corner capacitance can move them apart again.
+# Here they are timed on the extraction at the slow corner, and each tile
+# whose pin arrives more than ECO_TILE_PIN_TOLERANCE before the latest takes
+# the sizes of the pads ahead of its tap, from TOP_PAD_BUFFERS, that land it
+# nearest the latest pin without passing it. The taps stay as built, so that
+# every pin keeps the same driver and slew, and with it the same insertion
+# delay inside the tile.
+#
+# Sourced by eco.tcl after the routed extraction is read; it needs the pads
+# named <tap>_pad*, as the tree stage names them.
+
+namespace eval eco_tile_pins {}
+
+# The clock pins of the hardened tiles
+proc eco_tile_pins::pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set pin [get_pins -quiet [$inst getName]/$::env(ECO_TILE_CLOCK_PIN)]
+      if {$pin eq ""} {
+        utl::error FLW 970 "tile [$inst getName] has no pin $::env(ECO_TILE_CLOCK_PIN)"
+      }
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] < 2} {
+    utl::error FLW 971 "[llength $pins] tile clock pins found, at least two expected"
+  }
+  return $pins
+}
+
+proc eco_tile_pins::arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+proc eco_tile_pins::spread {pins} {
+  set times [lmap pin $pins {arrival $pin}]
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+# The pads ahead of the tap that drives a pin, nearest the tap first
+proc eco_tile_pins::pads {pin} {
+  set tap [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  set pads {}
+  set cell $tap
+  while 1 {
+    set input [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    if {[llength $input] != 1} {
+      break
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![string match "[get_full_name $tap]_*pad*" [get_full_name $cell]]} {
+      break
+    }
+    lappend pads $cell
+  }
+  return $pads
+}
+
+# Every choice of sizes for a list of pads
+proc eco_tile_pins::choices {count sizes} {
+  if {$count == 0} {
+    return [list {}]
+  }
+  set result {}
+  foreach rest [choices [expr {$count - 1}] $sizes] {
+    foreach size $sizes {
+      lappend result [concat $rest [list $size]]
+    }
+  }
+  return $result
+}
+
+# Returns the number of pads resized
+proc eco_tile_pins::balance {report} {
+  set pins [pins]
+  lassign [spread $pins] earliest latest
+  puts $report [format "tile clock pins at the slow corner: %.3f to %.3f ns, spread %.3f ns" \
+    $earliest $latest [expr {$latest - $earliest}]]
+  set resized 0
+  foreach pin $pins {
+    set before [arrival $pin]
+    if {$latest - $before <= $::env(ECO_TILE_PIN_TOLERANCE)} {
+      continue
+    }
+    set pads [pads $pin]
+    if {![llength $pads]} {
+      puts $report [format "  %-28s %.3f ns, no pad ahead of its tap" [get_full_name $pin] $before]
+      continue
+    }
+    set built [lmap pad $pads {get_property $pad ref_name}]
+    foreach pad $pads {
+      unset_dont_touch $pad
+    }
+    set best [list $built $before]
+    foreach sizes [choices [llength $pads] $::env(TOP_PAD_BUFFERS)] {
+      foreach pad $pads size $sizes {
+        replace_cell $pad [get_lib_cells */$size]
+      }
+      set after [arrival $pin]
+      if {$after <= $latest && $after > [lindex $best 1]} {
+        set best [list $sizes $after]
+      }
+    }
+    foreach pad $pads size [lindex $best 0] {
+      replace_cell $pad [get_lib_cells */[regsub {^.*/} $size {}]]
+      set_dont_touch $pad
+    }
+    set chosen [lmap pad $pads {get_property $pad ref_name}]
+    foreach old $built new $chosen {
+      if {$old ne $new} {
+        incr resized
+      }
+    }
+    puts $report [format "  %-28s %.3f to %.3f ns, pads %s to %s" [get_full_name $pin] $before \
+      [arrival $pin] [join $built ,] [join $chosen ,]]
+  }
+  lassign [spread $pins] earliest latest
+  puts $report [format "after the pads: %.3f to %.3f ns, spread %.3f ns, %d pads resized" \
+    $earliest $latest [expr {$latest - $earliest}] $resized]
+  utl::info FLW 972 [format "tile clock pins within %.3f ns at the slow corner, %d pads resized" \
+    [expr {$latest - $earliest}] $resized]
+  return $resized
+}
