@@ -842,6 +842,43 @@ What differs from the released products
   power counted from their accesses it is 46.69 mW (release notes, Known
   weaknesses).
 
+Release 1.7: power on two measures, and the row top's new layout
+----------------------------------------------------------------
+
+Sign-off's power figure prices each SRAM's clock by the separate duties of
+its enables and so puts a read-heavy SRAM at about a third of the energy
+that its accesses take (plan, section Power, Goals on two measures). Every
+product's power is therefore given on two measures. The chip's power
+budget should take the counted one, which follows the SRAMs' accesses. Both
+are at the typical corner (1.20 V, 25 C) on the sustained workload.
+
+==================================  ==============  ===============  ==========
+Product                             Sign-off's, mW  Counted SRAMs,   Runs
+                                    (goal)          mW (goal)
+==================================  ==============  ===============  ==========
+two-row top, 115 MHz, 100 kHz       30.94 (33.7)    40.87 (42.157)   027, 038
+two-row top, 135 MHz, 117 kHz       34.55 (37.0)    46.05 (46.841)   027, 038
+row top, 115 MHz, 100 kHz           31.74 (33.7)    41.68 (42.157)   037, 038
+12-slot top, 115 MHz, 100 kHz       33.31 (34.5)    46.69 (46.992)   033, 038
+==================================  ==============  ===============  ==========
+
+The first run named made the layout and the second, the release run,
+signed it off again from a clean checkout.
+
+The row top of release 1.7 replaces release 1.5's in the same floorplan:
+its outline, pins, abstract (checked against release 1.5's) and bump
+array are unchanged, and so are the tile and the function. What a chip
+sees differently is its clock and its power:
+
+* The clock's insertion through the tiles is 3.816 ns at the slow corner
+  and 1.608 ns at the fast one (release 1.5: 3.429 ns slow), within the
+  5.9 ns limit. The chip's tree takes the top's latency from the new
+  Liberty views (``make handoff TOP_LAYOUT=row``), not from release 1.5's.
+* The ports' timing differs by the new layout's buffers: take every arc
+  from the new views.
+* The power is 31.74 mW on sign-off's measure and 41.68 mW with the counted
+  SRAMs (release 1.5: 33.36 and 43.30 mW).
+
 Not checked
 -----------
 

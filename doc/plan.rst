@@ -1835,7 +1835,12 @@ detailed routing made the operand select into the broadcast registers about
 The ECO stage on the routed database now times the slow corner with the
 extraction's capacitance times 1.12 and repairs every endpoint under
 0.3 ns, which gave +0.126 ns at sign-off and 31.74 mW (41.67 mW with the
-SRAMs counted).
+SRAMs counted). The own checks then found the six tile clock pins 0.113 ns
+apart at the slow corner, over their 0.1 ns share (run 037): the tree stage
+had balanced them on estimated wires to 0.065 ns. The ECO stage now also
+times the tile clock pins on the extraction and resizes the pads ahead of
+an early tile's tap, which brought them to 0.061 ns with setup, hold and
+power unchanged (31.74 mW, 41.68 mW counted).
 
 
 12-slot derivative

@@ -1,6 +1,192 @@
 Bellingham-SSC releases
 =======================
 
+Release 1.7
+-----------
+
+Release 1.7 states every power goal on two measures and lays the row top
+out again to meet both. Sign-off's power check puts each SRAM at about a
+third of the energy that its counted accesses give (design review T1), so
+the goals, which release 1.3 set on sign-off's figure, are now also stated
+on the counted measure by the same definitions, with release 1.2 measured
+on it from its release commit (plan, section Power, Goals on two measures;
+run 034). On both measures the two-row products and the 12-slot derivative
+meet their goals as released. The row top of release 1.5 missed the
+counted goal by 1.14 mW, and its new layout meets both (runs 035 to 037).
+Its outline, pins, abstract, bumps, tile and function are release 1.5's.
+The release run, run 038, rebuilt every product from a clean checkout of
+commit ``1e8d377``.
+
+.. image:: ../runs/pictures/ssc_top_row_1_7.png
+   :width: 700
+
+The row top of release 1.7, 5,537.60 x 737.10 um: the six tiles (blue) on
+the south edge and the spine above them. The clock trunk (yellow) climbs the
+west margin to the spine and runs to the middle of the row.
+
+What is new
+~~~~~~~~~~~
+
+* ``checks/counted_power.toml`` holds the goals on the counted measure,
+  and ``make sram-power`` holds each top to both its goals. Release 1.2's
+  counted figures are 49.597 mW at 115 MHz and 55.108 mW at 135 MHz (run
+  034). ``checks/sram_power.py --figures-only`` gives an earlier release's
+  figures without a verdict.
+* A new layout of ``ssc_top_row``: the spare flops hang on the nearest
+  gated tree instead of the register taps, the trunk and register tree run
+  on ``sg13g2_buf_8``, the leaf repeaters stand 400 um apart, delay cells
+  serve among the pads ahead of the taps, and the sequencer's step counters
+  are held beside the broadcast registers (plan, section Row derivative,
+  Power recovery).
+* The flow's repairs for the row take sign-off's slow-corner wire
+  capacitance (1.12 times the extraction's, ``flow/slow_wire_rc.tcl``), and
+  every driver left with a slew over 0.75 ns is sized up or buffered
+  (``flow/strong_drivers.tcl``). The setup margin of 0.8 ns is gone. The
+  slack table reads the estimates with the same factor.
+* ``make power-estimate`` gives the top's own power by class at the clock
+  tree or after global routing, with the pin activity of its last sign-off
+  power run, and ``checks/power_groups.py --netlist`` gives a sign-off
+  table by the same classes.
+* The row top's abstract is held to release 1.5's
+  (``checks/released/ssc_top_row_1_5.lef``), and its pins are placed
+  where release 1.5's final layout has them
+  (``flow/ssc_top_row/pins_released.tcl``).
+* The ECO stage on the routed database times the slow corner with the same
+  1.12 factor on the extraction and repairs every endpoint under
+  ``ECO_SETUP_MARGIN`` (0.3 ns for the row), and for the row it balances
+  the six tile clock pins by the sizes of the pads ahead of their taps
+  (``flow/ssc_top/eco_tile_pins.tcl``, run 037).
+* The mask comparison of the ECO takes the ``python3`` on ``PATH`` where
+  the environment names no ``PYTHON_EXE``.
+* The 12-slot derivative's patched copy names its tile and top files after
+  their modules (``ssc_tile_12slot.sv``, ``ssc_top_12slot.sv``), review
+  finding 3. Its layout is unchanged.
+* The checked tops' settings in ``eco/eco.mk`` and the decoder-bound proof
+  on a patched copy are each written once (finding 5).
+
+Figures
+~~~~~~~
+
+Every shipped product's power on the sustained workload at the typical
+corner, on both measures, from the release run (run 038), with the run
+that made each layout:
+
+=============================  ==============  ===============  ============
+Product                        Sign-off's, mW  Counted SRAMs,   Layout's run
+                               (goal)          mW (goal)
+=============================  ==============  ===============  ============
+two-row top, 115 MHz           30.935 (33.7)   40.871 (42.157)  027
+two-row top, 135 MHz           34.554 (37.0)   46.045 (46.841)  027
+row top, 115 MHz               31.740 (33.7)   41.676 (42.157)  037
+12-slot top, 115 MHz           33.310 (34.5)   46.694 (46.992)  033
+=============================  ==============  ===============  ============
+
+The two-row figures are the shipped map re-send tops'; the base tops with
+their spares give 30.926 and 40.861 mW at 115 MHz and 34.548 and 46.038 mW
+at 135 MHz. Release 1.2 on the counted measure was 49.597 mW at 115 MHz
+and 55.108 mW at 135 MHz (run 034), which gives the counted goals.
+
+The row top, from sign-off with the release bars and the own checks in the
+release run (run 038), against release 1.5's row top (run 030):
+
+==========================================  ===============  ===============
+Figure (limit or goal)                      Row 1.5          Row 1.7
+==========================================  ===============  ===============
+Power, sign-off's measure (33.7 mW)         33.364 mW        31.740 mW
+Power, counted SRAMs (42.157 mW)            43.300 mW        41.676 mW
+Top's own cells, sign-off's measure         9.100 mW         7.476 mW
+Setup slack, slow, top / flat (0 ns)        +0.085 / +0.084  +0.126 / +0.128
+Hold slack, fast, top / flat (0 ns)         +0.062 / +0.063  +0.052 / +0.053
+Clock insertion through the tiles (5.9 ns)  3.429 ns         3.816 ns
+Clock skew through the tiles (0.6 ns)       0.299 ns         0.312 ns
+Skew between the tile clock pins (0.10 ns)  0.042 ns         0.061 ns
+Static IR drop, top (2.0%)                  0.121%           0.128%
+Placed cells of the top                     28,070           28,483
+Mutants caught, first draw / control        97% / 95%        97% / 95%
+Outline, pins, abstract, bumps              as 1.5           as 1.5
+==========================================  ===============  ===============
+
+The own checks of the row top all passed: scan shift, the four-state
+check, the bound, gate and power gate checkers, flat timing and the trees
+through the hierarchy in the functional, shift and capture modes at both
+corners, the floorplan rules with the height rule, TopMetal2 spacing, the
+pin table, the views, the tile abstract, the spare reach and the power of
+the counted SRAMs. The row's power by class is in run 037: its clock
+trunk, pads, taps, leaf trees and spare cells take 1.69 mW less than
+release 1.5's.
+
+Rebuilding
+~~~~~~~~~~
+
+From a clean checkout of ``1e8d377``::
+
+    make signoff GRADE=135 SIGNOFF_ARGS=--release
+    make signoff SIGNOFF_ARGS=--release
+    make signoff SLOTS=12 SIGNOFF_ARGS=--release
+
+The first builds, signs off and checks the 135 MHz grade, and with it the
+115 MHz tile and tops that its views check needs. The second does the same
+for the 115 MHz grade and the row top, and the third for the 12-slot
+derivative. ``make handoff TOP_LAYOUT=row`` lists the row top's views. The
+two-row products come out with run 027's final layouts and the 12-slot
+derivative with run 033's. Release 1.5's row top rebuilds from its own
+commit ``0cf8eea`` with run 030's final DEF (``159eb6dd64f6``, checked in a
+checkout of that commit during this release).
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The row top's setup has +0.126 ns at sign-off, on the operand select
+  from the sequencer's step counters into the broadcast registers. Detailed
+  routing makes these nets about 1 ns slower than the global route's
+  estimate, after the strong-driver pass has sized their drivers. The ECO
+  stage repairs them against the extraction with sign-off's slow-corner
+  factor and a margin of 0.3 ns, and still reads them 0.19 ns better than
+  sign-off does (run 036).
+* The strong-driver pass runs after the tree and after global routing, not
+  on the routed database. Sign-off reads slews up to 1.58 ns there, on the
+  write bus into ``u_tile2``, within the library's 2.5 ns.
+* Delay cells stand among the pads ahead of the row's clock taps. Their
+  delay scales between the corners otherwise than a buffer's, so the taps
+  that they balance at the slow corner drift apart at the fast one. Hold at
+  the fast corner has +0.052 ns, and the clock checks pass at every corner.
+* The six tile clock pins of the row are 0.061 ns apart at the slow corner
+  against a share of 0.10 ns. The tree stage balanced them on estimated
+  wires to 0.065 ns, the routed layout read 0.113 ns, and the ECO stage's
+  pad sizes brought them back; with the four pad cells no choice lands the
+  middle tiles nearer without passing the latest pin. A later layout should
+  balance them at the tree with the slow-corner factor, or offer the pads
+  finer steps.
+* The row's spare flops hang on gated trees, so an ECO that gives one a
+  function must also move its clock pin onto a free-running leaf in metal.
+  The project's ECO script does not use spare flops.
+* The counted measure leaves out each SRAM's other pin energies, its net
+  switching and its leakage, and sign-off's own figure stays the one that
+  is signed off. The 12-slot top meets its counted goal by 0.30 mW.
+* The power estimate of a stage reads about 15% under sign-off and takes
+  its pin activity from an earlier layout of the same netlist. It served to
+  compare layouts, not to sign them off.
+* Survivors of the released tile's and top's draws, for the release that
+  next opens the released testbench. In the tile's draw, both grades: 26,
+  91, 95 and 98 as in release 1.6 below, which the same proof covers when
+  it is run on the released tile (run once outside the make files). In the
+  top's draw (both grades, the map re-send tops and the row top): 91, a
+  tile's ``busy`` stuck at 1, the gate held open as above, and 13, a tile's
+  SRAM read enable with its ``~read_en`` term stuck at 0, which matters only
+  when a refill write and an update read meet at one SRAM port, which the
+  write-bus grant never allows. 13 needs a proof of the same form with free
+  refill writes under the tile's write rule, which has not been written. No
+  port shows any of them, so a testbench would not catch them either.
+* The SRAM probe (``checks/sram_power_probe.sv``) and the activity probe
+  share only the shape of a port list and their counters. They count
+  different things at different levels and stay apart (finding 5).
+* The whole sign-off of the row without ``--release`` runs the kit's extra
+  DRC rules, which took 3,822 s on the first routed layout.
+* The earlier releases' weaknesses still hold where they concern the
+  function, the clock structure or the checks. Release 1.5's row top is
+  superseded by this one, and a chip takes the new layout in the same
+  floorplan.
+
 Release 1.6
 -----------
 
@@ -133,19 +319,38 @@ Known weaknesses
   ``map_resend`` take slot codes 6 and 7 as out of range and set bits that
   name slots here, so they do not run on the derivative. The ``slots12_``
   cases are their derivative forms, with codes 12 to 15.
-* Mutants survive in the tile's draw (29 of 30 and 17 of 20 caught): the
-  feeder's ``busy`` stuck at 1 and ``cmd_start`` stuck at 1 in its logic,
-  which only hold the datapath clock gate open, and the lost resets of
-  ``reduce_last`` and ``window_end``. The bound gate checkers count the
-  gate's edges, but sign-off's bench cannot run them. The lost resets were
-  not analysed further and have no better test yet.
+* Mutants survive in the tile's draw (29 of 30 and 17 of 20 caught). No
+  testbench run can catch them, since none changes a port of the tile or
+  the top, and sign-off's bench may not reach inside the design. From
+  release 1.7 the tile variant proof (``make slot12-variant-formal``) shows
+  that none changes a tile output from the top's reset and start:
+
+  ======  ======================================  ==========================================
+  Mutant  Change                                  Answer                                    
+  ======  ======================================  ==========================================
+  26      ``reduce_last`` never reset             proved to change no output (task
+                                                  ``reduce_last``)
+  95      ``window_end`` never reset              proved to change no output (task
+                                                  ``window_end``)
+  91      ``cmd_start`` stuck at 1 in ``busy``    proved to change no output (task
+                                                  ``gate_open``), caught on the RTL by the
+                                                  bound gate checker
+  98      ``busy`` stuck at 1                     as 91
+  ======  ======================================  ==========================================
+
+  The tile's reset comes through the top's synchronizer and is low at two
+  clock edges at least, while it holds the sources of both tags at zero. A
+  gate held open only adds edges to registers that are loaded again before
+  a step reads them, so it costs power alone. With the gate held open in
+  all six tiles the bench passes its twelve runs, and the bound gate
+  checker fails in each. Sign-off still counts the four as survivors.
 * The bank proof takes about ten minutes on the twelve-slot decoder,
   against half a minute on the released one, so it runs in ``make
   signoff`` only. The landing checks run the decoder-bound and accumulator
   proofs on the patched copy.
 * ``ssc_tile_12slot`` and ``ssc_top_12slot`` stay in the files
   ``ssc_tile.sv`` and ``ssc_top.sv`` of the patched copy, so that the
-  patches keep the released file list.
+  patches keep the released file list (renamed in release 1.7).
 * The earlier releases' weaknesses still hold where they concern the
   function, the clock structure or the checks.
 

@@ -88,8 +88,10 @@ Sign-off's timing, clock, electrical and power checks on that layout::
 
     figures: power_mw=31.738 period_ns=8.695 setup_slack_ns=0.12632 hold_slack_ns=0.052498
 
-The record of these figures is in ``runs/signoff.csv``, and the whole
-sign-off and the own checks of this layout are the release run's (run 037).
+The record of these figures is in ``runs/signoff.csv``. The own checks of
+this layout were left to the release run, whose first attempt (run 037)
+found the six tile clock pins 0.113 ns apart, over their 0.10 ns share;
+the layout took one more step in the ECO stage there.
 
 =====================================  ==========  ==========  ==========
 Figure                                 Release     First       Final

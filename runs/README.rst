@@ -74,6 +74,22 @@ Run   Level     Stage reached        WNS     TNS     Hold    Overflow  DRC  Area
 033   all       release 1.6, clean   +0.085  0.000   +0.013  0         0    as 027, 030, 032
                 make signoff, three
                 commands
+034   release   1.2 rebuilt, SRAMs   n/a     n/a     n/a     n/a       n/a  as 021
+      1.2       counted, power
+                check alone
+035   row top   tree and global      +0.605  0.000   n/a     0         n/a  4,081,765 die
+                route, power                                                (flow's estimate,
+                estimates by class                                          with 1.12 C)
+036   row top   routed, signed off   +0.126  0.000   +0.052  0         0    465,181 logic,
+                with pins as 1.5,                                           4,081,765 die
+                ECO with 1.12 C
+037   all       release attempt;     +0.126  0.000   +0.052  0         0    465,187 logic,
+                row's tile clock                                            4,081,765 die
+                pins balanced by
+                the ECO stage
+038   all       release 1.7, clean   +0.126  0.000   +0.013  0         0    as 027, 033, 037
+                make signoff, three
+                commands
 ====  ========  ===================  ======  ======  ======  ========  ===  =============
 
 Corrections
