@@ -13,7 +13,11 @@ read_sdc $::env(PATHS_SDC)
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 if {[info exists ::env(TOP_SLOW_WIRE_CAP)] && $::env(TOP_SLOW_WIRE_CAP) ne ""} {
   set ::env(TOP_SLOW_WIRE_CORNER) ""
   source [file join [file dirname [info script]] slow_wire_rc.tcl]
@@ -22,6 +26,12 @@ if {$::env(PATHS_PARASITICS) eq "spef"} {
   read_spef $::env(PATHS_SPEF)
 } else {
   estimate_parasitics -$::env(PATHS_PARASITICS)
+}
+
+# The port budgets count from the registers' mean clock arrival, which the
+# SDC takes when it is read, so it is read again over the wires.
+if {$::clock_tree_built} {
+  read_sdc $::env(PATHS_SDC)
 }
 
 # One line a path, the worst first: slack in ns, startpoint, endpoint.

@@ -4,9 +4,26 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/5_route.odb
 read_sdc $::env(ECO_SOURCE)/5_route.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 set_propagated_clock [all_clocks]
-set report [open $::env(REPORTS_DIR)/5_eco.rpt w]
+
+# Rounds
+# top.mk runs the stage again on its own result while the last round
+# repaired something, up to ECO_ROUNDS times, so that every round starts
+# from a fresh extraction of the routed database. The first round starts
+# the report.
+set eco_round 1
+if {[info exists ::env(ECO_ROUND)]} {
+  set eco_round $::env(ECO_ROUND)
+}
+set report [open $::env(REPORTS_DIR)/5_eco.rpt [expr {$eco_round == 1 ? "w" : "a"}]]
+if {[info exists ::env(ECO_ROUND)]} {
+  puts $report "round $eco_round"
+}
 
 proc eco_figures {report label} {
   set setup [sta::worst_slack_cmd max]
@@ -22,7 +39,8 @@ proc eco_figures {report label} {
 # The extraction reaches the timer only through a SPEF file. Where the
 # layout's repairs take sign-off's slow-corner wire capacitance
 # (TOP_SLOW_WIRE_CAP), the slow corner reads a copy with every capacitance
-# scaled by it.
+# scaled by it, and the fast corner one scaled by TOP_FAST_WIRE_CAP where
+# that is given.
 set eco_flow [file dirname [file normalize [info script]]]
 proc eco_read_spef {spef} {
   if {![info exists ::env(TOP_SLOW_WIRE_CAP)] || $::env(TOP_SLOW_WIRE_CAP) eq ""} {
@@ -32,7 +50,13 @@ proc eco_read_spef {spef} {
   set slow [file rootname $spef]_slow.spef
   exec python3 [file join $::eco_flow .. spef_scale.py] $spef $slow $::env(TOP_SLOW_WIRE_CAP)
   read_spef -corner slow $slow
-  read_spef -corner fast $spef
+  if {[info exists ::env(TOP_FAST_WIRE_CAP)] && $::env(TOP_FAST_WIRE_CAP) ne ""} {
+    set fast [file rootname $spef]_fast.spef
+    exec python3 [file join $::eco_flow .. spef_scale.py] $spef $fast $::env(TOP_FAST_WIRE_CAP)
+    read_spef -corner fast $fast
+  } else {
+    read_spef -corner fast $spef
+  }
 }
 
 proc eco_extract {spef} {
@@ -67,13 +91,31 @@ puts $report "drivers within $::env(ECO_CAP_MARGIN)% of their load limit: [lleng
 
 # Tile clock pins
 # Where a layout's settings give ECO_TILE_PIN_TOLERANCE, the tile clock pins
-# are timed on the extraction, and pins further apart than that are balanced
-# by the sizes of the pads ahead of their taps (eco_tile_pins.tcl).
+# are timed on the extraction, and pins further apart than ECO_TILE_PIN_SPREAD
+# (by default the tolerance) are balanced to within the tolerance by the pads
+# ahead of their taps (eco_tile_pins.tcl).
 set tile_pins_apart 0
 if {[info exists ::env(ECO_TILE_PIN_TOLERANCE)] && $::env(ECO_TILE_PIN_TOLERANCE) ne ""} {
   source [file join $eco_flow eco_tile_pins.tcl]
+  set tile_pin_spread $::env(ECO_TILE_PIN_TOLERANCE)
+  if {[info exists ::env(ECO_TILE_PIN_SPREAD)]} {
+    set tile_pin_spread $::env(ECO_TILE_PIN_SPREAD)
+  }
   lassign [eco_tile_pins::spread [eco_tile_pins::pins]] earliest latest
-  set tile_pins_apart [expr {$latest - $earliest > $::env(ECO_TILE_PIN_TOLERANCE)}]
+  set tile_pins_apart [expr {$latest - $earliest > $tile_pin_spread}]
+  puts $report [format "tile clock pins %.3f ns apart, balanced above %.3f ns" [expr {$latest - $earliest}] $tile_pin_spread]
+}
+
+# Slow drivers on the routed database
+# Where a layout's settings give TOP_DRIVER_SLEW, every driver whose slew on
+# the extraction is over it at the slow corner is sized up or buffered as
+# before routing (strong_drivers.tcl).
+set slow_drivers 0
+if {[info exists ::env(TOP_DRIVER_SLEW)] && $::env(TOP_DRIVER_SLEW) ne ""} {
+  set ::strong_drivers_later 1
+  source [file join $eco_flow .. strong_drivers.tcl]
+  set slow_drivers [strong_drivers::count $::env(TOP_DRIVER_SLEW)]
+  puts $report "drivers over $::env(TOP_DRIVER_SLEW) ns of slew: $slow_drivers"
 }
 
 # Repair
@@ -84,7 +126,9 @@ set setup_margin 0
 if {[info exists ::env(ECO_SETUP_MARGIN)]} {
   set setup_margin $::env(ECO_SETUP_MARGIN)
 }
-if {$setup < $setup_margin || $hold < $::env(ECO_HOLD_MARGIN) || $antennas || [llength $loaded] || $tile_pins_apart} {
+set repaired [expr {$setup < $setup_margin || $hold < $::env(ECO_HOLD_MARGIN) || $antennas || [llength $loaded] \
+  || $tile_pins_apart || $slow_drivers}]
+if {$repaired} {
   report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields {slew cap} \
     -digits 3 > $::env(REPORTS_DIR)/5_eco_hold.rpt
   report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap} \
@@ -100,6 +144,9 @@ if {$setup < $setup_margin || $hold < $::env(ECO_HOLD_MARGIN) || $antennas || [l
   }
   if {[llength $loaded]} {
     repair_design -cap_margin $::env(ECO_CAP_MARGIN)
+  }
+  if {$slow_drivers} {
+    strong_drivers::repair $::env(TOP_DRIVER_SLEW)
   }
   if {$setup < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -verbose
@@ -127,4 +174,7 @@ write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
 write_db $::env(RESULTS_DIR)/5_route.odb
 eco_extract $::env(RESULTS_DIR)/5_eco_final.spef
 eco_figures $report "after ECO"
+if {!$repaired} {
+  puts $report "nothing to repair"
+}
 close $report

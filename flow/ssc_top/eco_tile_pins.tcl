@@ -1,17 +1,19 @@
 # Balance of the tile clock pins on the routed top
 #
 # The six tile clock pins share 0.10 ns of the clock skew (plan, section
-# Clock). The tree stage balances them on estimated wires, and detailed
-# routing with sign-off's slow-corner capacitance can move them apart again.
-# Here they are timed on the extraction at the slow corner, and each tile
+# Clock). The tree stage balances them on estimated wires, and routing with
+# sign-off's slow-corner capacitance and the vias can move them apart again.
+# Here they are timed on the wires at hand at the slow corner, and each tile
 # whose pin arrives more than ECO_TILE_PIN_TOLERANCE before the latest takes
 # the sizes of the pads ahead of its tap, from TOP_PAD_BUFFERS, that land it
-# nearest the latest pin without passing it. The taps stay as built, so that
-# every pin keeps the same driver and slew, and with it the same insertion
-# delay inside the tile.
+# nearest the latest pin without passing it, and up to ECO_TILE_PIN_PADS new
+# pads where the sizes fall short. The taps stay as built, so that every pin
+# keeps the same driver and slew, and with it the same insertion delay
+# inside the tile.
 #
-# Sourced by eco.tcl after the routed extraction is read; it needs the pads
-# named <tap>_pad*, as the tree stage names them.
+# Sourced after global routing with its estimates, and by eco.tcl after the
+# routed extraction is read. It needs the pads named <tap>_pad*, as the tree
+# stage names them.
 
 namespace eval eco_tile_pins {}
 
@@ -79,54 +81,108 @@ proc eco_tile_pins::choices {count sizes} {
   return $result
 }
 
-# Returns the number of pads resized
+# The sizes of a pin's pads that land it nearest the latest pin without
+# passing it, or the earliest landing where every choice passes it
+proc eco_tile_pins::size_pads {pin pads latest} {
+  set below {}
+  set earliest {}
+  foreach sizes [choices [llength $pads] $::env(TOP_PAD_BUFFERS)] {
+    foreach pad $pads size $sizes {
+      replace_cell $pad [get_lib_cells */$size]
+    }
+    set after [arrival $pin]
+    if {$after <= $latest && ($below eq "" || $after > [lindex $below 1])} {
+      set below [list $sizes $after]
+    }
+    if {$earliest eq "" || $after < [lindex $earliest 1]} {
+      set earliest [list $sizes $after]
+    }
+  }
+  set best [expr {$below ne "" ? $below : $earliest}]
+  foreach pad $pads size [lindex $best 0] {
+    replace_cell $pad [get_lib_cells */$size]
+  }
+}
+
+# A new pad at the head of the chain ahead of a pin's tap
+proc eco_tile_pins::add_pad {pin pads} {
+  set tap [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  set head [expr {[llength $pads] ? [lindex $pads end] : $tap}]
+  set input [get_pins -of_objects $head -filter "direction == input"]
+  set box [[sta::sta_to_db_inst $head] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  # The trunk's nets are held dont_touch, and stay so
+  set net [get_nets -of_objects $input]
+  set held [[sta::sta_to_db_net $net] isDoNotTouch]
+  if {$held} {
+    unset_dont_touch $net
+  }
+  insert_buffer -load_pins $input -buffer_cell [lindex $::env(TOP_PAD_BUFFERS) 0] -location $location \
+    -buffer_name [get_full_name $tap]_out_pad -net_name [get_full_name $tap]_out_padded
+  if {$held} {
+    set_dont_touch $net
+  }
+}
+
+# Each early pin first takes new sizes of its pads. Where that leaves it
+# more than the tolerance early, it takes up to ECO_TILE_PIN_PADS new pads,
+# which the stage then routes. Returns the number of pads resized or added.
 proc eco_tile_pins::balance {report} {
   set pins [pins]
   lassign [spread $pins] earliest latest
   puts $report [format "tile clock pins at the slow corner: %.3f to %.3f ns, spread %.3f ns" \
     $earliest $latest [expr {$latest - $earliest}]]
-  set resized 0
-  foreach pin $pins {
-    set before [arrival $pin]
-    if {$latest - $before <= $::env(ECO_TILE_PIN_TOLERANCE)} {
-      continue
-    }
-    set pads [pads $pin]
-    if {![llength $pads]} {
-      puts $report [format "  %-28s %.3f ns, no pad ahead of its tap" [get_full_name $pin] $before]
-      continue
-    }
-    set built [lmap pad $pads {get_property $pad ref_name}]
-    foreach pad $pads {
-      unset_dont_touch $pad
-    }
-    set best [list $built $before]
-    foreach sizes [choices [llength $pads] $::env(TOP_PAD_BUFFERS)] {
-      foreach pad $pads size $sizes {
-        replace_cell $pad [get_lib_cells */$size]
+  set most 0
+  if {[info exists ::env(ECO_TILE_PIN_PADS)]} {
+    set most $::env(ECO_TILE_PIN_PADS)
+  }
+  # A second pass, since each pad on the trunk also moves the others a little
+  set changed 0
+  foreach pass {1 2} {
+    lassign [spread $pins] earliest latest
+    foreach pin $pins {
+      set before [arrival $pin]
+      if {$latest - $before <= $::env(ECO_TILE_PIN_TOLERANCE)} {
+        continue
       }
-      set after [arrival $pin]
-      if {$after <= $latest && $after > [lindex $best 1]} {
-        set best [list $sizes $after]
+      set pads [pads $pin]
+      set built [lmap pad $pads {get_property $pad ref_name}]
+      foreach pad $pads {
+        unset_dont_touch $pad
+      }
+      set added 0
+      while 1 {
+        size_pads $pin $pads $latest
+        if {$latest - [arrival $pin] <= $::env(ECO_TILE_PIN_TOLERANCE) || $added >= $most} {
+          break
+        }
+        add_pad $pin $pads
+        incr added
+        set pads [pads $pin]
+      }
+      foreach pad $pads {
+        set_dont_touch $pad
+      }
+      set chosen [lmap pad $pads {get_property $pad ref_name}]
+      foreach old $built new [lrange $chosen 0 [expr {[llength $built] - 1}]] {
+        if {$old ne $new} {
+          incr changed
+        }
+      }
+      incr changed $added
+      if {![llength $chosen]} {
+        puts $report [format "  %-28s %.3f ns, no pad ahead of its tap" [get_full_name $pin] $before]
+      } else {
+        puts $report [format "  %-28s %.3f to %.3f ns, pads %s to %s" [get_full_name $pin] $before \
+          [arrival $pin] [join $built ,] [join $chosen ,]]
       }
     }
-    foreach pad $pads size [lindex $best 0] {
-      replace_cell $pad [get_lib_cells */[regsub {^.*/} $size {}]]
-      set_dont_touch $pad
-    }
-    set chosen [lmap pad $pads {get_property $pad ref_name}]
-    foreach old $built new $chosen {
-      if {$old ne $new} {
-        incr resized
-      }
-    }
-    puts $report [format "  %-28s %.3f to %.3f ns, pads %s to %s" [get_full_name $pin] $before \
-      [arrival $pin] [join $built ,] [join $chosen ,]]
   }
   lassign [spread $pins] earliest latest
-  puts $report [format "after the pads: %.3f to %.3f ns, spread %.3f ns, %d pads resized" \
-    $earliest $latest [expr {$latest - $earliest}] $resized]
-  utl::info FLW 972 [format "tile clock pins within %.3f ns at the slow corner, %d pads resized" \
-    [expr {$latest - $earliest}] $resized]
-  return $resized
+  puts $report [format "after the pads: %.3f to %.3f ns, spread %.3f ns, %d pads resized or added" \
+    $earliest $latest [expr {$latest - $earliest}] $changed]
+  utl::info FLW 972 [format "tile clock pins within %.3f ns at the slow corner, %d pads resized or added" \
+    [expr {$latest - $earliest}] $changed]
+  return $changed
 }

@@ -33,7 +33,7 @@ TOP := $(BUILD)/ssc_top_row
 TOP_NAME := ssc_top_row
 TOP_CONFIG := flow/ssc_top_row/config.mk
 TOP_SOURCES := build/map_resend/
-TOP_LAYOUT_FILES := flow/ssc_top/config.mk $(sort $(wildcard flow/ssc_top_row/*.tcl)) flow/slow_wire_rc.tcl flow/strong_drivers.tcl \
+TOP_LAYOUT_FILES := flow/ssc_top/config.mk $(sort $(wildcard flow/ssc_top_row/*.tcl)) flow/slow_wire_rc.tcl flow/strong_drivers.tcl flow/layer_rc.tcl flow/ssc_top/eco_tile_pins.tcl \
   flow/spef_scale.py
 else
 $(error TOP_LAYOUT is two_rows or row, and the row only with SLOTS=6, not $(TOP_LAYOUT) with SLOTS=$(SLOTS))
@@ -204,16 +204,31 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 # ECO on the routed database
 # eco.tcl repairs what the extracted timing and the router's last checks
 # show, and writes the result as the routed database of the flow variant
-# eco, from which the final steps run.
+# eco, from which the final steps run. Where a layout's settings give
+# ECO_ROUNDS, the stage runs again on its own result, each round from a
+# fresh extraction, until a round has nothing to repair or the rounds are
+# spent.
+ECO_ROUNDS = $(or $(shell sed -n 's/^export ECO_ROUNDS = //p' $(TOP_CONFIG)),1)
+TOP_ECO_REPORT = $(TOP)/reports/ihp-sg13g2/$(TOP_MODULE)/eco/5_eco.rpt
 $(TOP)/stamps/eco: $(TOP_RESULTS)/5_route.odb FORCE
 	$(call stamp,$< $(TOP_RESULTS)/5_route.sdc $(TOP_CONFIG) flow/ssc_top/eco.tcl flow/ssc_top/eco_tile_pins.tcl $(TOP_LAYOUT_FILES))
 
 $(TOP_ECO_RESULTS)/5_route.odb: $(TOP)/stamps/eco
 	rm -f $@
-	$(TOP_FLOW) FLOW_VARIANT=eco ECO_SOURCE=$(abspath $(TOP_RESULTS)) RUN_SCRIPT=$(abspath flow/ssc_top/eco.tcl) \
-	  RUN_LOG_NAME_STEM=5_eco run
+	if [ $(ECO_ROUNDS) = 1 ]; then \
+	  $(TOP_FLOW) FLOW_VARIANT=eco ECO_SOURCE=$(abspath $(TOP_RESULTS)) RUN_SCRIPT=$(abspath flow/ssc_top/eco.tcl) \
+	    RUN_LOG_NAME_STEM=5_eco run; \
+	else \
+	  source=$(abspath $(TOP_RESULTS)); \
+	  for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	    $(TOP_FLOW) FLOW_VARIANT=eco ECO_SOURCE=$$source ECO_ROUND=$$round RUN_SCRIPT=$(abspath flow/ssc_top/eco.tcl) \
+	      RUN_LOG_NAME_STEM=5_eco_$$round run; \
+	    source=$(abspath $(TOP_ECO_RESULTS)); \
+	    if tail -1 $(TOP_ECO_REPORT) | grep -q "^nothing to repair"; then break; fi; \
+	  done; \
+	fi
 	test -f $@
-	cat $(TOP)/reports/ihp-sg13g2/$(TOP_MODULE)/eco/5_eco.rpt
+	cat $(TOP_ECO_REPORT)
 
 # Final reports, GDS and the files that sign-off reads
 # The platform's layer map puts pin shapes on the drawing datatype of their
@@ -270,7 +285,7 @@ signoff-top: final-tile
 PICTURE_TOP_MARK := clk_* fabric_clk_* $(if $(filter 135,$(GRADE)),control_*)
 # Pictures of earlier releases keep their names, so the release notes can
 # show each release's layout.
-PICTURE_RELEASE := $(if $(filter row,$(TOP_LAYOUT)),1_7,$(if $(filter 12,$(SLOTS)),1_6,1_4))
+PICTURE_RELEASE := $(if $(filter row,$(TOP_LAYOUT)),1_8,$(if $(filter 12,$(SLOTS)),1_6,1_4))
 .PHONY: pictures-top
 pictures-top:
 	$(MAKE) --no-print-directory final-top TILE_VIEWS=final
@@ -314,7 +329,8 @@ paths:
 # Flow against sign-off
 # make slack-table times the top's routed layout as the flow saw it at three
 # stages (placement estimate after the tree, global routing estimate, the
-# flow's own extraction of the final layout) and lists the slack at sign-off's
+# flow's own extraction of the final layout, as the ECO stage reads it at the
+# slow corner) and lists the slack at sign-off's
 # worst setup endpoints beside sign-off's, at the slow corner in the
 # functional mode. The repair margin is read from this table. Sign-off must
 # have run on the final layout first.
@@ -322,8 +338,12 @@ SLACKS := $(TOP)/slacks
 SLACKS_SIGNOFF = $(SIGNOFF_OUT)/$(TOP_NAME)$(VARIANT)/timing/func/slow_1p08V_125C/sta.tsv
 # A layout whose repairs take sign-off's slow-corner wire capacitance has
 # its estimates read with the same factor, from its settings.
+# A layout that takes the kit's via resistances has its estimates read with
+# them as well.
 SLACK_WIRE_CAP = $(shell sed -n 's/^export TOP_SLOW_WIRE_CAP = //p' $(TOP_CONFIG))
+SLACK_LAYER_RC = $(if $(shell grep -l '^export LAYER_PARASITICS_FILE' $(TOP_CONFIG)),flow/layer_rc.tcl)
 slack_paths = TOP_SLOW_WIRE_CAP=$(if $(filter spef,$(2)),,$(SLACK_WIRE_CAP)) \
+  LAYER_PARASITICS_FILE=$(SLACK_LAYER_RC) TECH_LEF=$(TECH_LEF) \
   PATHS_LIBS=$(TILE_ABSTRACT)/$(TILE_MODULE)_slow.lib PATHS_DATABASE=$(1) PATHS_SDC=constraints/ssc_top_func.sdc \
   PATHS_CLOCKS=propagated PATHS_PARASITICS=$(2) PATHS_SPEF=$(3) PATHS_COUNT=100000 PATHS_OUT=$(SLACKS)/$(4).tsv \
   PLATFORM_DIR=$(PLATFORM_DIR) $(pnr) flow/worst_paths.tcl > $(SLACKS)/$(4).log 2>&1
@@ -335,7 +355,7 @@ slack-table:
 	mkdir -p $(SLACKS)
 	$(call slack_paths,$(TOP_RESULTS)/4_cts.odb,placement,,placement)
 	$(call slack_paths,$(TOP_RESULTS)/5_1_grt.odb,global_routing,,global_route)
-	$(call slack_paths,$(TOP_ECO_RESULTS)/6_final.odb,spef,$(TOP_ECO_RESULTS)/6_final.spef,extracted)
+	$(call slack_paths,$(TOP_ECO_RESULTS)/6_final.odb,spef,$(TOP_ECO_RESULTS)/$(if $(SLACK_WIRE_CAP),5_eco_final_slow,6_final).spef,extracted)
 	python3 flow/slack_table.py $(SLACKS_SIGNOFF) placement=$(SLACKS)/placement.tsv \
 	  global_route=$(SLACKS)/global_route.tsv extracted=$(SLACKS)/extracted.tsv --out $(SLACKS)/table.tsv
 

@@ -6,6 +6,12 @@
 ROW_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(ROW_FLOW)/../ssc_top/config.mk
 
+# Layer and via values
+# Every stage, the ECO stage and the final extraction take the kit's via
+# resistances in place of the platform's, which are a tenth of them
+# (flow/layer_rc.tcl, run 039).
+export LAYER_PARASITICS_FILE = $(ROW_FLOW)/../layer_rc.tcl
+
 # Floorplan
 # Six tiles in one row on the south edge, and a spine of 45 rows above them.
 # No wire runs down a channel, so the channels are 10 um and the spine gets
@@ -88,17 +94,28 @@ export POST_GLOBAL_ROUTE_TCL = $(ROW_FLOW)/post_global_route.tcl
 
 # ECO on the routed database
 # The ECO stage times the slow corner with the extraction's capacitance
-# times the same factor, and repairs every endpoint under 0.3 ns there: with
-# pins fixed at release 1.5's, detailed routing left the operand select into
-# the broadcast registers 1.0 ns below the global-route estimate, and
-# sign-off read it at -0.69 ns where the flow's extraction read +0.14 ns
-# (run 036).
-export ECO_SETUP_MARGIN = 0.3
+# times the same factor and the fast corner with sign-off's 0.88, sizes up
+# the drivers whose slew on the extraction is over TOP_DRIVER_SLEW, and
+# repairs every endpoint under ECO_SETUP_MARGIN. With the kit's via
+# resistances the flow's extraction reads every endpoint of release 1.7's
+# row within 0.063 ns of sign-off, where it read the operand select 0.19 ns
+# better before (run 039), so the margin covers that lead alone. Each round
+# starts from a fresh extraction of the last, until one has nothing left to
+# repair.
+export ECO_SETUP_MARGIN = 0.07
+export TOP_FAST_WIRE_CAP = 0.88
+export ECO_ROUNDS = 3
 
-# The tile clock pins share 0.10 ns of skew. The tree stage left them 0.065
-# ns apart on estimated wires, and sign-off read 0.113 ns on the routed
-# layout, the two middle tiles early (run 037). The ECO stage times them on
-# the extraction and resizes the pads ahead of a tap whose pin is more than
-# 0.02 ns early.
+# The tile clock pins share 0.10 ns of skew. The tree stage balances them
+# on placement estimates, which count no vias, and with the kit's via
+# resistances the routed pins of the 135 MHz grade came out 0.25 ns apart,
+# the middle tiles early (run 040). After global routing, and again in each
+# ECO round on the extraction, a pin more than 0.02 ns early takes new sizes
+# of the pads ahead of its tap and, where those do not reach, up to two more
+# pads. An ECO round balances them only when they are more than 0.05 ns
+# apart, half their share, since each round moves them by a few
+# hundredths and every pad adds to the trunk's load.
 export ECO_TILE_PIN_TOLERANCE = 0.02
+export ECO_TILE_PIN_SPREAD = 0.05
+export ECO_TILE_PIN_PADS = 2
 export ECO_TILE_CLOCK_PIN = clk
