@@ -66,7 +66,7 @@ VARIANT := -135
 COMPUTE_PERIOD := 7.407
 SRAM_CLOCK_LEAD := 0.2
 SIGNOFF_GRADE := -D grade=135 -D variant=$(VARIANT) -D build=$(BUILD)
-SIGNOFF_TOP_GRADE := $(SIGNOFF_GRADE) -D top_design=designs/ssc_top$(VARIANT).json
+SIGNOFF_TOP_GRADE = $(SIGNOFF_GRADE) -D top_design=designs/$(TOP_NAME)$(VARIANT).json
 else
 $(error GRADE is 115 or 135, not $(GRADE))
 endif
@@ -266,9 +266,9 @@ TILE_PLACED := $(TILE_RESULTS)/3_place.odb
 # The steps run one after the other, each in its own make, and every step
 # runs even when an earlier one failed, so that one run shows every failure:
 # the tile, the base top, the map re-send ECO on the base top, the own checks
-# of the base top and then those of the ECO's top, which ships. At 115 MHz
-# the row derivative is laid out after the tile, and its sign-off runs
-# beside the two-row steps, with its log in build/signoff_row.log. Only the
+# of the base top and then those of the ECO's top, which ships. In both
+# grades the row derivative is laid out after the tile, and its sign-off runs
+# beside the two-row steps, with its log in the grade's signoff_row.log. Only the
 # sign-off command runs there, so no two makes check the same stages at
 # once. The row's own checks follow the two-row checks, with which they
 # share the proofs' folders. The tops and the checks run on the routed
@@ -291,26 +291,27 @@ else
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-tile || status=1; \
-	if [ "$(GRADE)" = 115 ]; then \
-	  $(MAKE) --no-print-directory final-top check-bumps TOP_LAYOUT=row TILE_VIEWS=final \
-	    BUMPS_DEF=$(BUILD)/ssc_top_row/final/$(TOP_MODULE).def || status=1; \
-	  signoff run signoff/ssc_top_row.toml $(SIGNOFF_ARGS) > $(BUILD)/signoff_row.log 2>&1 & row=$$!; \
-	fi; \
+	$(MAKE) --no-print-directory final-top check-bumps TOP_LAYOUT=row TILE_VIEWS=final \
+	  BUMPS_DEF=$(BUILD)/ssc_top_row/final/$(TOP_MODULE).def || status=1; \
+	$(MAKE) --no-print-directory signoff-row-run > $(BUILD)/signoff_row.log 2>&1 & row=$$!; \
 	$(MAKE) --no-print-directory signoff-top TILE_VIEWS=final || status=1; \
 	$(MAKE) --no-print-directory signoff-eco TILE_VIEWS=final || status=1; \
 	$(MAKE) --no-print-directory own-checks TILE_VIEWS=final CHECKED_TOP=base || status=1; \
 	$(MAKE) --no-print-directory own-checks formal TILE_VIEWS=final || status=1; \
-	if [ "$(GRADE)" = 115 ]; then \
-	  wait $$row || { status=1; echo "make signoff: the row derivative's sign-off failed"; }; \
-	  cat $(BUILD)/signoff_row.log; \
-	  $(MAKE) --no-print-directory own-checks TOP_LAYOUT=row TILE_VIEWS=final || status=1; \
-	fi; \
+	wait $$row || { status=1; echo "make signoff: the row derivative's sign-off failed"; }; \
+	cat $(BUILD)/signoff_row.log; \
+	$(MAKE) --no-print-directory own-checks TOP_LAYOUT=row TILE_VIEWS=final || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a step failed"; fi; \
 	exit $$status
 endif
 
 signoff-tile: final-tile
 	signoff run signoff/$(TILE_MODULE).toml $(SIGNOFF_GRADE) $(SIGNOFF_ARGS)
+
+# The row's sign-off alone, on the layout that make signoff built first
+.PHONY: signoff-row-run
+signoff-row-run:
+	signoff run signoff/ssc_top_row.toml $(SIGNOFF_GRADE) -D top_design=designs/ssc_top_row$(VARIANT).json $(SIGNOFF_ARGS)
 
 .PHONY: clean-tile
 clean-tile:

@@ -7,8 +7,12 @@
 GRADE_REFERENCE ?= build/$(HANDOFF_NAME)
 GRADE_CHECKS ?= $(BUILD)/$(CHECKS_NAME)/grades
 
+# The row derivative's abstracts are held to the released ones in both
+# grades (check-released-views below), which makes this check redundant for
+# it and spares its 115 MHz grade a rebuild in the faster grade's run.
 .PHONY: check-grade-views test-grade-views
-ifeq ($(GRADE),135)
+ifeq ($(GRADE)-$(CHECKED_TOP),135-row)
+else ifeq ($(GRADE),135)
 own-checks: check-grade-views
 endif
 

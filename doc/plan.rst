@@ -1211,6 +1211,7 @@ two-row, 115 MHz            33.7        42.157      15% below release 1.2's 49.5
 two-row, 135 MHz            37.0        46.841      15% below release 1.2's 55.108 mW (43.616 mW
                                                     with six SRAMs counted at 2.716 mW, not 0.801)
 row, 115 MHz                33.7        42.157      the two-row goal at 115 MHz
+row, 135 MHz                37.0        46.841      the two-row goal at 135 MHz
 12-slot, 115 MHz            34.5        46.992      the two-row goal at 115 MHz plus six times
                                                     3.179 less 2.373 mW, the counted 1024x64 on its
                                                     workload against the 512x64 on the two-row one

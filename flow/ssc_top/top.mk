@@ -5,10 +5,10 @@
 # Layout of the top
 # TOP_LAYOUT=two_rows is the top of releases 1.0 to 1.4, with the tiles in two
 # rows of three. TOP_LAYOUT=row builds the row derivative of release 1.5,
-# ssc_top_row, with the six tiles in one row, at 115 MHz only. It is laid out
-# from the copy of the RTL with the map re-send patch applied (eco/eco.mk),
-# in a folder of its own, and its flow settings and scripts add to the
-# two-row top's.
+# ssc_top_row, with the six tiles in one row, in either grade on that grade's
+# tile. It is laid out from the copy of the RTL with the map re-send patch
+# applied (eco/eco.mk), in a folder of its own, and its flow settings and
+# scripts add to the two-row top's.
 # The 12-slot derivative (SLOTS=12) is laid out in the two-row outline from
 # its own patched copy, and its settings and scripts add to the two-row top's
 # as well.
@@ -26,9 +26,6 @@ TOP_CONFIG := flow/ssc_top_12slot/config.mk
 TOP_SOURCES := $(SLOT12_SOURCES)/
 TOP_LAYOUT_FILES := flow/ssc_top/config.mk $(sort $(wildcard flow/ssc_top_12slot/*.tcl))
 else ifeq ($(TOP_LAYOUT)-$(SLOTS),row-6)
-ifneq ($(GRADE),115)
-$(error the row derivative is built at 115 MHz only)
-endif
 TOP := $(BUILD)/ssc_top_row
 TOP_NAME := ssc_top_row
 TOP_CONFIG := flow/ssc_top_row/config.mk
