@@ -90,27 +90,39 @@ test-slot12-decoder-formal: $(SLOT12_SOURCES)/applied
 # The tile runs beside a copy that loses the reset of reduce_last or of
 # window_end, or whose datapath gate passes edges beyond its enable, with the
 # reset and start that the top gives it. k-induction proves their outputs
-# equal in every cycle from reset. tile_variant.sh writes the copies.
+# equal in every cycle from reset. The harness, the copy script and the task
+# file are those of the released tile (formal/formal.mk), here with the
+# 12-slot tile, a 16-bit slot map and the 1024x64 macro, whose model is the
+# released macro's model with the wider address.
 SLOT12_VARIANT := $(SLOT12_FORMAL)/tile_variant
 SLOT12_VARIANT_SBY = sed -e 's|^rtl/|$(SLOT12_SOURCES)/rtl/|' -e 's|^tb/|$(SLOT12_SOURCES)/tb/|' \
-  -e 's|: variant/|: $(SLOT12_VARIANT)/variant/|' derivative/12slot/formal/tile_variant.sby
+  -e 's|^formal/RM_IHPSG13_1P_512x64_c2_bm_bist.sv|$(SLOT12_VARIANT)/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv|' \
+  -e 's|512x64|1024x64|g' -e 's|ssc_tile\.sv|ssc_tile_12slot.sv|g' -e 's|-D TILE=ssc_tile |-D TILE=ssc_tile_12slot |' \
+  -e 's|-D SLOT_MAP_BITS=12 |-D SLOT_MAP_BITS=16 |' -e 's|build/formal/tile_variant/|$(SLOT12_VARIANT)/|' formal/tile_variant.sby
 
-# Argument: tasks
+# Arguments: tasks and the task file to write
 define slot12_variants
+	mkdir -p $(SLOT12_VARIANT) $(dir $(2))
+	sed -e 's/RM_IHPSG13_1P_512x64_c2_bm_bist/RM_IHPSG13_1P_1024x64_c2_bm_bist/' -e 's/\[8:0\]/[9:0]/g' \
+	  formal/RM_IHPSG13_1P_512x64_c2_bm_bist.sv > $(SLOT12_VARIANT)/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv
+	test $$(grep -c '\[9:0\]' $(SLOT12_VARIANT)/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv) = $$(grep -c '\[8:0\]' formal/RM_IHPSG13_1P_512x64_c2_bm_bist.sv)
+	grep -q '^module RM_IHPSG13_1P_1024x64_c2_bm_bist (' $(SLOT12_VARIANT)/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv
 	for task in $(1); do \
-	  derivative/12slot/formal/tile_variant.sh $$task $(SLOT12_SOURCES)/rtl/ssc_feeder.sv \
+	  formal/tile_variant.sh $$task $(SLOT12_SOURCES)/rtl/ssc_feeder.sv \
 	    $(SLOT12_SOURCES)/rtl/ssc_tile_12slot.sv $(SLOT12_VARIANT)/variant/$$task || exit 1; \
 	done
+	$(SLOT12_VARIANT_SBY) > $(2)
+	grep -q '^$(SLOT12_SOURCES)/rtl/ssc_tile_12slot.sv$$' $(2)
+	grep -q '^$(SLOT12_VARIANT)/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv$$' $(2)
+	test $$(grep -c ' -D TILE=ssc_tile_12slot -D SLOT_MAP_BITS=16 .* RM_IHPSG13_1P_1024x64_c2_bm_bist.sv .* ssc_tile_12slot.sv ' $(2)) = 2
+	! grep -q '512x64\|build/formal/' $(2)
 endef
 
 .PHONY: slot12-variant-formal test-slot12-variant-formal
 slot12-formal: slot12-variant-formal
 
 slot12-variant-formal: $(SLOT12_SOURCES)/applied
-	mkdir -p $(SLOT12_VARIANT)
-	$(call slot12_variants,reduce_last window_end gate_open)
-	$(SLOT12_VARIANT_SBY) > $(SLOT12_VARIANT)/tile_variant.sby
-	grep -q '^$(SLOT12_SOURCES)/rtl/ssc_feeder.sv$$' $(SLOT12_VARIANT)/tile_variant.sby
+	$(call slot12_variants,reduce_last window_end gate_open,$(SLOT12_VARIANT)/tile_variant.sby)
 	status=0; \
 	for task in reduce_last window_end gate_open; do \
 	  sby -f -d $(SLOT12_VARIANT)/$$task $(SLOT12_VARIANT)/tile_variant.sby $$task || status=1; \
@@ -120,9 +132,8 @@ slot12-variant-formal: $(SLOT12_SOURCES)/applied
 # Each bad copy must give a counterexample from reset: a tag that keeps its
 # value through a reset, and a gate that may also drop edges
 test-slot12-variant-formal: $(SLOT12_SOURCES)/applied
-	mkdir -p $(SLOT12_VARIANT)/bad
-	$(call slot12_variants,reduce_last_kept window_end_kept gate_dropped)
-	$(SLOT12_VARIANT_SBY) | sed -e 's/^mode prove/mode bmc/' -e 's/^depth .*/depth 20/' > $(SLOT12_VARIANT)/bad/tile_variant.sby
+	$(call slot12_variants,reduce_last_kept window_end_kept gate_dropped,$(SLOT12_VARIANT)/bad/tile_variant.sby)
+	sed -i -e 's/^mode prove/mode bmc/' -e 's/^depth .*/depth 20/' $(SLOT12_VARIANT)/bad/tile_variant.sby
 	for task in reduce_last_kept window_end_kept gate_dropped; do \
 	  if sby -f -d $(SLOT12_VARIANT)/bad/$$task $(SLOT12_VARIANT)/bad/tile_variant.sby $$task \
 	      > $(SLOT12_VARIANT)/bad/$$task.log 2>&1; then \

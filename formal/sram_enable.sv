@@ -1,19 +1,21 @@
-// The 12-slot tile beside a copy with one change, both driven as the top
-// drives them. The copy loses the reset of one feeder tag, or its datapath
-// gate passes edges beyond its enable, for which GATE_OPEN selects the
-// invariants. The two tiles' outputs must be equal in every cycle from reset.
-module tile_variant (
+// The released tile beside a copy whose SRAM write enable ignores the read,
+// both driven as the top drives them, with refill writes free in every cycle
+// but those that the tile's write rule forbids. The copy differs only when a
+// registered write meets an update read, and the two tiles' outputs must be
+// equal in every cycle from reset. OPEN_WRITES drops the write rule and the
+// check that it implies.
+module sram_enable (
   input logic        clk,
   input logic        reset_n,
   input logic        start,
-  input logic [15:0] cfg_slot_map,
-  input logic [79:0] op_data
+  input logic [11:0] cfg_slot_map,
+  input logic [79:0] op_data,
+  input logic        wr_en,
+  input logic [8:0]  wr_addr,
+  input logic [63:0] wr_data
 );
 
   // Reset and start as the top makes them
-  // The tile's reset comes through the top's synchronizer, so it is low at
-  // two clock edges at least, and cmd_start is a sequencer register on the
-  // same reset.
   logic rst_n;
   logic cmd_start;
 
@@ -32,9 +34,27 @@ module tile_variant (
     end
   end
 
+  // Cycles since the last start
+  // The count saturates at 336, and a reset ends it, since the reset also
+  // stops the update's reads.
+  localparam logic [8:0] READ_CYCLES = 9'd336;
+
+  logic [8:0] since_start;
+  logic       update_reads;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      since_start <= READ_CYCLES;
+    end else if (cmd_start) begin
+      since_start <= 9'd1;
+    end else if (since_start != READ_CYCLES) begin
+      since_start <= since_start + 9'd1;
+    end
+  end
+
+  assign update_reads = cmd_start || since_start != READ_CYCLES;
+
   // Tiles
-  // Refill writes are tied off, because the SRAM model returns free data on
-  // every read, the same in both tiles.
   logic        reference_valid;
   logic [47:0] reference_data;
   logic        reference_scan;
@@ -42,15 +62,15 @@ module tile_variant (
   logic [47:0] variant_data;
   logic        variant_scan;
 
-  ssc_tile_12slot reference (
+  ssc_tile reference (
     .clk          (clk),
     .rst_n        (rst_n),
     .cmd_start    (cmd_start),
     .cfg_slot_map (cfg_slot_map),
     .op_data      (op_data),
-    .wr_en        (1'b0),
-    .wr_addr      (10'd0),
-    .wr_data      (64'd0),
+    .wr_en        (wr_en),
+    .wr_addr      (wr_addr),
+    .wr_data      (wr_data),
     .res_valid    (reference_valid),
     .res_data     (reference_data),
     .scan_en      (1'b0),
@@ -59,15 +79,15 @@ module tile_variant (
     .scan_out     (reference_scan)
   );
 
-  ssc_tile_12slot_variant variant (
+  ssc_tile_variant variant (
     .clk          (clk),
     .rst_n        (rst_n),
     .cmd_start    (cmd_start),
     .cfg_slot_map (cfg_slot_map),
     .op_data      (op_data),
-    .wr_en        (1'b0),
-    .wr_addr      (10'd0),
-    .wr_data      (64'd0),
+    .wr_en        (wr_en),
+    .wr_addr      (wr_addr),
+    .wr_data      (wr_data),
     .res_valid    (variant_valid),
     .res_data     (variant_data),
     .scan_en      (1'b0),
@@ -78,8 +98,9 @@ module tile_variant (
 
   // Environment
   // Both tiles start in reset with the same contents in every register and
-  // latch that has no reset. An update starts only when the previous one is
-  // done.
+  // latch that has no reset, and both SRAM models watch the same address.
+  // An update starts only when the previous one is done, and wr_en is low
+  // in cycles s to s+335 of every update.
   logic first = 1'b1;
 
   always_ff @(posedge clk) begin
@@ -95,37 +116,47 @@ module tile_variant (
       assume (reference.write_addr == variant.write_addr);
       assume (reference.write_data == variant.write_data);
       assume (reference.u_write_gate.u_cell.enable_latched == variant.u_write_gate.u_cell.enable_latched);
-`ifndef GATE_OPEN
       assume (reference.u_clock_gate.u_cell.enable_latched == variant.u_clock_gate.u_cell.enable_latched);
-`endif
+      assume (reference.u_sram.u_macro.watched_address == variant.u_sram.u_macro.watched_address);
+      assume (reference.u_sram.u_macro.watched_word == variant.u_sram.u_macro.watched_word);
+      assume (reference.u_sram.u_macro.read_register == variant.u_sram.u_macro.read_register);
     end
-    assume (reference.read_data == variant.read_data);
+    assume (reference.u_sram.u_macro.other_word == variant.u_sram.u_macro.other_word);
     assume (!(cmd_start && reference.busy));
+`ifndef OPEN_WRITES
+    assume (!(wr_en && update_reads));
+`endif
   end
 
   // Compressor trees
-  // The script cuts the partial products and compressor trees of the lanes
-  // and of the reduction out of both tiles, leaving their registers and the
-  // reduction's final adder. The trees' last two rows are then free, and
-  // are equal in both tiles whenever the trees' inputs are.
+  // As in the tile variant proof, the script cuts the partial products and
+  // compressor trees out of both tiles, and their last two rows are equal
+  // in both tiles whenever the trees' inputs are.
   localparam int LANE_SUM = 45;
   localparam int LANE_CARRY = 46;
   localparam int REDUCE_SUM = 18;
   localparam int REDUCE_CARRY = 19;
 
   for (genvar i = 0; i < 4; i++) begin : g_lane
+    logic same_operands;
+    logic same_products;
+
+    assign same_operands = reference.g_lane[i].coefficient == variant.g_lane[i].coefficient &&
+                           reference.g_lane[i].operand == variant.g_lane[i].operand;
+    assign same_products = reference.g_lane[i].u_lane.sum_register == variant.g_lane[i].u_lane.sum_register &&
+                           reference.g_lane[i].u_lane.carry_register == variant.g_lane[i].u_lane.carry_register;
+
     always_comb begin
       if (first) begin
-        assume (reference.g_lane[i].coefficient == variant.g_lane[i].coefficient);
-        assume (reference.g_lane[i].operand == variant.g_lane[i].operand);
-        assume (reference.g_lane[i].u_lane.sum_register == variant.g_lane[i].u_lane.sum_register);
-        assume (reference.g_lane[i].u_lane.carry_register == variant.g_lane[i].u_lane.carry_register);
+        assume (same_operands);
+        assume (same_products);
       end
-      if (reference.g_lane[i].coefficient == variant.g_lane[i].coefficient &&
-          reference.g_lane[i].operand == variant.g_lane[i].operand) begin
+      if (same_operands) begin
         assume (reference.g_lane[i].u_lane.row[LANE_SUM] == variant.g_lane[i].u_lane.row[LANE_SUM]);
         assume (reference.g_lane[i].u_lane.row[LANE_CARRY] == variant.g_lane[i].u_lane.row[LANE_CARRY]);
       end
+      assert (same_operands);
+      assert (same_products);
     end
   end
 
@@ -137,11 +168,16 @@ module tile_variant (
   end
 
   // Induction invariant
-  // The feeders and accumulators hold the same state, except that the tag
-  // whose reset the copy drops may differ in reset until the first edge.
+  // Every register and latch of the two tiles holds the same value. A read
+  // of step n comes in cycle s+1+n, so the feeder's step counters give the
+  // cycles since the start, and the write register was loaded in a cycle
+  // that the write rule keeps free.
   logic same_feeder;
   logic same_tags;
   logic same_accumulator;
+  logic same_writes;
+  logic same_macro;
+  logic [8:0] read_step;
 
   assign same_feeder = reference.u_feeder.read_en == variant.u_feeder.read_en &&
                        reference.u_feeder.read_addr == variant.u_feeder.read_addr &&
@@ -158,63 +194,35 @@ module tile_variant (
                      reference.u_feeder.multiply_last == variant.u_feeder.multiply_last &&
                      reference.u_feeder.reduce_valid == variant.u_feeder.reduce_valid &&
                      reference.u_feeder.reduce_first == variant.u_feeder.reduce_first &&
+                     reference.u_feeder.reduce_last == variant.u_feeder.reduce_last &&
                      reference.u_feeder.step_valid == variant.u_feeder.step_valid &&
                      reference.u_feeder.row_clear == variant.u_feeder.row_clear &&
-                     reference.u_feeder.accumulate_last == variant.u_feeder.accumulate_last;
+                     reference.u_feeder.accumulate_last == variant.u_feeder.accumulate_last &&
+                     reference.u_feeder.window_end == variant.u_feeder.window_end;
   assign same_accumulator = reference.u_accumulator.acc == variant.u_accumulator.acc &&
                             reference.u_accumulator.res_data == variant.u_accumulator.res_data &&
-                            reference.u_accumulator.res_valid == variant.u_accumulator.res_valid;
+                            reference.u_accumulator.res_valid == variant.u_accumulator.res_valid &&
+                            reference.u_reduce.total == variant.u_reduce.total;
+  assign same_writes = reference.write_en == variant.write_en &&
+                       reference.write_addr == variant.write_addr &&
+                       reference.write_data == variant.write_data &&
+                       reference.u_write_gate.u_cell.enable_latched == variant.u_write_gate.u_cell.enable_latched &&
+                       reference.u_clock_gate.u_cell.enable_latched == variant.u_clock_gate.u_cell.enable_latched;
+  assign same_macro = reference.u_sram.u_macro.watched_address == variant.u_sram.u_macro.watched_address &&
+                      reference.u_sram.u_macro.watched_word == variant.u_sram.u_macro.watched_word &&
+                      reference.u_sram.u_macro.read_register == variant.u_sram.u_macro.read_register;
+  assign read_step = 9'(48 * reference.u_feeder.row) + 9'(12 * reference.u_feeder.point) + 9'(reference.u_feeder.group);
 
   always_comb begin
     assert (same_feeder);
     assert (same_tags);
-    assert (reference.u_feeder.reduce_last == variant.u_feeder.reduce_last || !rst_n);
-    assert (reference.u_feeder.window_end == variant.u_feeder.window_end || !rst_n);
     assert (same_accumulator);
-    assert (!reference.write_en && !variant.write_en);
-    assert (reference.u_write_gate.u_cell.enable_latched == variant.u_write_gate.u_cell.enable_latched);
-  end
-
-  // Datapath registers
-  // With the gate held open the copy also loads them between updates, so
-  // they are equal only in the cycles in which the next stage reads them.
-  // The reference's gate is open in every cycle that holds a step.
-  logic reference_steps;
-
-  assign reference_steps = reference.u_feeder.read_en || reference.u_feeder.fetch_valid ||
-                           reference.u_feeder.multiply_valid || reference.u_feeder.reduce_valid ||
-                           reference.step_valid || reference.window_end;
-
-  always_comb begin
-    assert (!reference_steps || reference.busy);
-  end
-
-  for (genvar i = 0; i < 4; i++) begin : g_lane_state
-    logic same_operands;
-    logic same_products;
-
-    assign same_operands = reference.g_lane[i].coefficient == variant.g_lane[i].coefficient &&
-                           reference.g_lane[i].operand == variant.g_lane[i].operand;
-    assign same_products = reference.g_lane[i].u_lane.sum_register == variant.g_lane[i].u_lane.sum_register &&
-                           reference.g_lane[i].u_lane.carry_register == variant.g_lane[i].u_lane.carry_register;
-
-    always_comb begin
-`ifdef GATE_OPEN
-      assert (!reference.u_feeder.multiply_valid || same_operands);
-      assert (!reference.u_feeder.reduce_valid || same_products);
-`else
-      assert (same_operands);
-      assert (same_products);
-`endif
-    end
-  end
-
-  always_comb begin
-`ifdef GATE_OPEN
-    assert (!reference.step_valid || reference.u_reduce.total == variant.u_reduce.total);
-`else
-    assert (reference.u_reduce.total == variant.u_reduce.total);
-    assert (reference.u_clock_gate.u_cell.enable_latched == variant.u_clock_gate.u_cell.enable_latched);
+    assert (same_writes);
+    assert (same_macro);
+    assert (!reference.u_feeder.read_en || (reference.u_feeder.row <= 3'd6 && reference.u_feeder.group <= 4'd11 &&
+                                            since_start == read_step + 9'd1));
+`ifndef OPEN_WRITES
+    assert (!(reference.write_en && reference.read_en));
 `endif
   end
 

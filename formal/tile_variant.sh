@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Copy of the 12-slot tile and its feeder for the tile_variant proof
+# Copy of a tile and its feeder for the tile_variant proof
 #   tile_variant.sh TASK FEEDER.sv TILE.sv FOLDER
 set -euo pipefail
 task=$1
@@ -35,17 +35,18 @@ sed "${edits[@]}" "$feeder" > "$folder/ssc_feeder_variant.sv"
 # Tile
 # extra_edges has no driver, so the proof takes it as a free bit in every
 # cycle.
-edits=(-e 's/^module ssc_tile_12slot #(/module ssc_tile_12slot_variant #(/' -e 's/^  ssc_feeder #(/  ssc_feeder_variant #(/')
+edits=(-e 's/^module ssc_tile[a-z0-9_]* #(/module ssc_tile_variant #(/' -e 's/^  ssc_feeder #(/  ssc_feeder_variant #(/')
 if [ -z "$register" ]; then
   edits+=(-e 's/^  logic                  busy;$/  logic                  busy;\n  wire                   extra_edges;/'
           -e "s/^    \.enable      (busy | cmd_start),\$/    .enable      $gate,/")
 fi
-sed "${edits[@]}" "$tile" > "$folder/ssc_tile_12slot_variant.sv"
+sed "${edits[@]}" "$tile" > "$folder/ssc_tile_variant.sv"
 
 # Every edit must have taken
 grep -q '^module ssc_feeder_variant' "$folder/ssc_feeder_variant.sv"
-grep -q '^  ssc_feeder_variant #(' "$folder/ssc_tile_12slot_variant.sv"
-grep -qF "    .enable      $gate," "$folder/ssc_tile_12slot_variant.sv"
+grep -q '^module ssc_tile_variant #(' "$folder/ssc_tile_variant.sv"
+grep -q '^  ssc_feeder_variant #(' "$folder/ssc_tile_variant.sv"
+grep -qF "    .enable      $gate," "$folder/ssc_tile_variant.sv"
 if [ -n "$register" ]; then
   if grep -q "^      $register <= 1'b0;\$" "$folder/ssc_feeder_variant.sv"; then exit 1; fi
   case $task in
