@@ -118,16 +118,31 @@ ssc_top_map_resend-135,timed_endpoints,27144
 ssc_top_map_resend-135,wire_length_um,1.96553e+06
 ssc_top_row,bench_latency_cycles,112
 ssc_top_row,bench_sample_cycles,354
-ssc_top_row,cell_area_um2,465187
+ssc_top_row,cell_area_um2,465780
 ssc_top_row,core_area_um2,4.03967e+06
 ssc_top_row,die_area_um2,4.08176e+06
 ssc_top_row,excepted_endpoints,1808
 ssc_top_row,exceptions,10
-ssc_top_row,hold_slack_ns,0.052498
+ssc_top_row,hold_slack_ns,0.081956
 ssc_top_row,max_delays_ns,8.695
 ssc_top_row,period_ns,8.695
-ssc_top_row,power_mw,31.7399
-ssc_top_row,setup_slack_ns,0.126322
+ssc_top_row,power_mw,31.7862
+ssc_top_row,setup_slack_ns,0.745967
 ssc_top_row,synth_cells,20582
 ssc_top_row,timed_endpoints,27144
-ssc_top_row,wire_length_um,2.87387e+06
+ssc_top_row,wire_length_um,2.87095e+06
+ssc_top_row-135,bench_latency_cycles,112
+ssc_top_row-135,bench_sample_cycles,354
+ssc_top_row-135,cell_area_um2,482592
+ssc_top_row-135,core_area_um2,4.03967e+06
+ssc_top_row-135,die_area_um2,4.08176e+06
+ssc_top_row-135,excepted_endpoints,1808
+ssc_top_row-135,exceptions,10
+ssc_top_row-135,hold_slack_ns,0.050761
+ssc_top_row-135,max_delays_ns,7.407
+ssc_top_row-135,period_ns,7.407
+ssc_top_row-135,power_mw,35.3134
+ssc_top_row-135,setup_slack_ns,0.125295
+ssc_top_row-135,synth_cells,20656
+ssc_top_row-135,timed_endpoints,27144
+ssc_top_row-135,wire_length_um,2.95493e+06

@@ -106,16 +106,29 @@ if {[info exists ::env(ECO_TILE_PIN_TOLERANCE)] && $::env(ECO_TILE_PIN_TOLERANCE
   puts $report [format "tile clock pins %.3f ns apart, balanced above %.3f ns" [expr {$latest - $earliest}] $tile_pin_spread]
 }
 
+# Register branches
+# Where a layout's settings give ECO_BRANCH_SPREAD, the mean arrivals of the
+# register taps' and clock gates' branches are timed on the extraction as
+# well, and branches further apart than that are balanced to within
+# ECO_BRANCH_TOLERANCE by the same pads.
+set branches_apart 0
+if {[info exists ::env(ECO_BRANCH_SPREAD)] && $::env(ECO_BRANCH_SPREAD) ne ""} {
+  set branches [eco_tile_pins::branches]
+  lassign [eco_tile_pins::spread $branches] earliest latest
+  set branches_apart [expr {$latest - $earliest > $::env(ECO_BRANCH_SPREAD)}]
+  puts $report [format "register branches %.3f ns apart, balanced above %.3f ns" [expr {$latest - $earliest}] $::env(ECO_BRANCH_SPREAD)]
+}
+
 # Slow drivers on the routed database
-# Where a layout's settings give TOP_DRIVER_SLEW, every driver whose slew on
+# Where a layout's settings give ECO_DRIVER_SLEW, every driver whose slew on
 # the extraction is over it at the slow corner is sized up or buffered as
 # before routing (strong_drivers.tcl).
 set slow_drivers 0
-if {[info exists ::env(TOP_DRIVER_SLEW)] && $::env(TOP_DRIVER_SLEW) ne ""} {
+if {[info exists ::env(ECO_DRIVER_SLEW)] && $::env(ECO_DRIVER_SLEW) ne ""} {
   set ::strong_drivers_later 1
   source [file join $eco_flow .. strong_drivers.tcl]
-  set slow_drivers [strong_drivers::count $::env(TOP_DRIVER_SLEW)]
-  puts $report "drivers over $::env(TOP_DRIVER_SLEW) ns of slew: $slow_drivers"
+  set slow_drivers [strong_drivers::count $::env(ECO_DRIVER_SLEW)]
+  puts $report "drivers over $::env(ECO_DRIVER_SLEW) ns of slew: $slow_drivers"
 }
 
 # Repair
@@ -127,7 +140,7 @@ if {[info exists ::env(ECO_SETUP_MARGIN)]} {
   set setup_margin $::env(ECO_SETUP_MARGIN)
 }
 set repaired [expr {$setup < $setup_margin || $hold < $::env(ECO_HOLD_MARGIN) || $antennas || [llength $loaded] \
-  || $tile_pins_apart || $slow_drivers}]
+  || $tile_pins_apart || $branches_apart || $slow_drivers}]
 if {$repaired} {
   report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields {slew cap} \
     -digits 3 > $::env(REPORTS_DIR)/5_eco_hold.rpt
@@ -142,11 +155,15 @@ if {$repaired} {
     eco_tile_pins::balance $report
     lassign [eco_figures $report "tile pins balanced"] setup hold
   }
+  if {$branches_apart} {
+    eco_tile_pins::balance $report $branches "register branches" reach $::env(ECO_BRANCH_TOLERANCE)
+    lassign [eco_figures $report "branches balanced"] setup hold
+  }
   if {[llength $loaded]} {
     repair_design -cap_margin $::env(ECO_CAP_MARGIN)
   }
   if {$slow_drivers} {
-    strong_drivers::repair $::env(TOP_DRIVER_SLEW)
+    strong_drivers::repair $::env(ECO_DRIVER_SLEW)
   }
   if {$setup < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -verbose

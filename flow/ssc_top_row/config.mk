@@ -95,14 +95,19 @@ export POST_GLOBAL_ROUTE_TCL = $(ROW_FLOW)/post_global_route.tcl
 # ECO on the routed database
 # The ECO stage times the slow corner with the extraction's capacitance
 # times the same factor and the fast corner with sign-off's 0.88, sizes up
-# the drivers whose slew on the extraction is over TOP_DRIVER_SLEW, and
-# repairs every endpoint under ECO_SETUP_MARGIN. With the kit's via
+# the drivers whose slew on the extraction is over ECO_DRIVER_SLEW, and
+# repairs every endpoint under ECO_SETUP_MARGIN. Its slew limit is looser
+# than the one before routing: at 0.75 ns the first round sized up about
+# 800 drivers, and the row at 135 MHz then came out 0.03 mW over its counted
+# power goal (run 041), while the slews that matter, such as release 1.7's
+# 1.58 ns on the write bus into u_tile2, are well over 1.0 ns. With the kit's via
 # resistances the flow's extraction reads every endpoint of release 1.7's
 # row within 0.063 ns of sign-off, where it read the operand select 0.19 ns
 # better before (run 039), so the margin covers that lead alone. Each round
 # starts from a fresh extraction of the last, until one has nothing left to
 # repair.
 export ECO_SETUP_MARGIN = 0.07
+export ECO_DRIVER_SLEW = 1.0
 export TOP_FAST_WIRE_CAP = 0.88
 export ECO_ROUNDS = 3
 
@@ -119,3 +124,14 @@ export ECO_TILE_PIN_TOLERANCE = 0.02
 export ECO_TILE_PIN_SPREAD = 0.05
 export ECO_TILE_PIN_PADS = 2
 export ECO_TILE_CLOCK_PIN = clk
+
+# The top's registers share 0.25 ns of skew. The tree stage balanced their
+# branches to 0.14 ns on placement estimates, and routing at 135 MHz left
+# them 0.30 ns apart, the middle register taps late (run 041). After global
+# routing, and in an ECO round when the branches' mean arrivals are more than
+# 0.12 ns apart, they are balanced to within 0.05 ns by the same pads. Late
+# branches take faster pads before early ones take more, and the loose
+# tolerance leaves most pads as built, since each pad's toggling costs power
+# that the row at 135 MHz does not have.
+export ECO_BRANCH_SPREAD = 0.12
+export ECO_BRANCH_TOLERANCE = 0.05
