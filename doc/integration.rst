@@ -879,6 +879,42 @@ sees differently is its clock and its power:
 * The power is 31.74 mW on sign-off's measure and 41.68 mW with the counted
   SRAMs (release 1.5: 33.36 and 43.30 mW).
 
+Release 1.8: the row at 135 MHz
+-------------------------------
+
+The row derivative now comes in both grades. The row at 135 MHz has the
+same outline, pins on the same layers at the same places, bump array,
+abstract and function as the row at 115 MHz, so it drops into the same
+floorplan. ``make handoff GRADE=135 TOP_LAYOUT=row`` writes its views into
+``build/grade135/handoff_row``. Release 1.8 also lays the row at 115 MHz
+out again, with the same outline, pins and function as release 1.7's row:
+a chip takes its new views in place of release 1.7's.
+
+What differs from the row at 115 MHz, from the row runs of release 1.8
+(runs 041 and 042):
+
+=====================================  ======================  ======================
+Figure                                 Row, 115 MHz            Row, 135 MHz
+=====================================  ======================  ======================
+tile inside                            the 115 MHz tile        the 135 MHz tile
+``clk`` period in func                 8.695 ns                7.407 ns
+``clk`` insertion, slow / fast         4.017 / 1.674 ns        4.366 / 1.804 ns
+``clk`` skew, every sink, slow         0.247 ns                0.367 ns
+power, sign-off's measure              31.79 mW at 100 kHz     35.31 mW at 117 kHz
+power, counted SRAMs                   41.72 mW                46.80 mW
+IR drop, top                           0.113%                  0.144%
+=====================================  ======================  ======================
+
+* The tile's views are the 135 MHz tile's, with its own clock tree and
+  margins. Neither the tile views nor the top views of the two grades may
+  be mixed.
+* The chip's tree takes the top's latency from the grade's own Liberty
+  views. Both grades' insertion is within the 5.9 ns limit.
+* The ports have the same budgets in both grades, but the 135 MHz views
+  carry their own arcs and a 7.407 ns clock: take every arc from them.
+* The power is at the typical corner on the sustained workload. The
+  chip's power budget should take the counted figure.
+
 Not checked
 -----------
 

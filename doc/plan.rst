@@ -1843,6 +1843,163 @@ times the tile clock pins on the extraction and resizes the pads ahead of
 an early tile's tap, which brought them to 0.061 ns with setup, hold and
 power unchanged (31.74 mW, 41.68 mW counted).
 
+The row at 135 MHz
+~~~~~~~~~~~~~~~~~~
+
+Release 1.8 adds the 135 MHz grade of the row. It is a new top layout over
+the released 135 MHz tile (release 1.4), in release 1.7's row outline, pins
+and bumps, with release 1.7's function. Its limits are the two-row 135 MHz
+grade's, and its power goals those of that grade, 37.0 mW on sign-off's
+measure and 46.841 mW counted (section Goals on two measures).
+
+The period budget comes from the row's sign-off at 115 MHz. A path keeps
+its delay in the faster grade, since the tile's port budgets and the top's
+uncertainty of 0.261 ns stay, so release 1.7's slack less 1.288 ns is what
+the same layout would have at 7.407 ns:
+
+==========================================  ===========  ============  ============
+Path                                        1.7, 115     Same layout,  Measured,
+                                            MHz (ns)     135 MHz (ns)  135 MHz (ns)
+==========================================  ===========  ============  ============
+operand select into the broadcast           +0.126       -1.162        +0.301
+registers (step counters, 24:1 select)
+state write-back, blend to the fill buffer  +0.498       -0.790        +0.560
+sensor and weight inputs, west pins to the  +0.675       -0.613        +0.125
+fill buffer and the sequencer
+blend's own paths (select, multiply)        +0.995       -0.293        +0.417
+``cmd_start`` and the slot map to a tile    +1.106       -0.182        +0.722
+write bus into tile 0                       +1.236       -0.052        +0.898
+tile 0's results into the blend's select    +1.305       +0.017        +0.750
+actuator outputs                            +1.449       +0.161        +0.372
+operand broadcast into the tiles            +2.883       +1.595        +2.315
+compute reset, recovery                     +3.621       +2.333        +2.453
+==========================================  ===========  ============  ============
+
+The measured column is sign-off's on the final layout (run 041). The
+repair took the first six rows, and the control chains carry the commands.
+The broadcast into the tiles is timed by the 135 MHz tile's view, whose
+inputs leave more time than the 115 MHz tile's.
+
+Every top path that the repair must shorten is one that it already sizes
+and buffers at 115 MHz, and none needs a new pipeline stage, which the
+latency bound of 120 cycles would not allow. What the row at 115 MHz could
+not show is how far the flow's timing is from sign-off's on these 5 mm
+nets: its ECO stage needed 0.3 ns of margin, and at 135 MHz that margin is
+a quarter of the largest miss above.
+
+The flow's timing against sign-off's
+....................................
+
+Run 039 found the cause. The platform's layer file gives every via a
+tenth of the technology LEF's resistance, and the flow's extraction takes
+the via resistance from the database, where that file left it. Sign-off
+sets the LEF's values before it extracts. The router builds long nets on
+Metal4 and Metal5 as stairs of short steps, with a via at each, so the
+flow read such a net's resistance at 40% of sign-off's and its path up to
+0.46 ns better. Both rows now take the LEF's via resistances in every stage
+(``flow/layer_rc.tcl``), and the flow's extraction then reads every endpoint
+within 0.063 ns of sign-off.
+
+The global route's estimate stays further off, because detailed routing
+adds steps that the guides do not have: on the row at 135 MHz, the nets
+over 50 fF carry 1.29 times the estimate's capacitance at the median, and
+806 drivers have a slew over 0.75 ns on the extraction against none on the
+estimate after the strong-driver pass. So the ECO stage works in rounds.
+Each round extracts the routed database afresh, times the slow corner with
+1.12 times the capacitance and the fast one with 0.88, as sign-off does,
+sizes up every driver over 1.0 ns of slew, repairs setup to 0.07 ns and
+hold to 0.02 ns, and routes what it changed. A round that finds nothing to
+repair ends the stage, and there are three at most. The margin of 0.07 ns is
+the largest lead of the flow's extraction over sign-off's on either row's
+new layout (0.053 ns at 135 MHz and 0.045 ns at 115 MHz, run 041).
+
+Clock tree and tile pins
+........................
+
+The tree is release 1.7's: the trunk to the middle node on
+``sg13g2_buf_8``, eight register slices, a tap for each tile pin with pads
+ahead of it, and at 135 MHz the tile taps trimmed by the pair of pad and
+tap sizes, as in the two-row 135 MHz grade. The pads balance the tile pins
+with the tile's own insertion delay at the slew that reaches each pin. The
+tree stage does this on placement estimates, which count no via, so on the
+first routed layout at 135 MHz the pins came out 0.25 ns apart against
+their share of 0.1 ns, the middle tiles early (run 040). The pins are
+therefore balanced again after global routing, on its estimates, and in
+each ECO round on the extraction when they are more than 0.05 ns apart. An
+early pin takes new sizes of its pads and, where those do not reach, up to
+two more pads, so that it lands within 0.02 ns of the latest without
+passing it. The register branches moved the same way, to 0.30 ns apart
+after routing, so their mean arrivals are balanced by the same pads after
+global routing and in an ECO round when they are more than 0.12 ns apart,
+to the latest arrival that every branch can reach and within 0.05 ns.
+
+The pads are buffers and delay cells, chosen at the slow corner. A delay
+cell is slower against a buffer at the slow corner than at the fast one,
+so a pin that the pads hold back by a delay cell arrives relatively earlier
+at the fast corner, and the spread of the pins there differs from the slow
+one. Hold is then met at the fast corner by repair, not by the pads: the
+flow repairs hold after the tree, after global routing and in each ECO
+round with both corners loaded, on the pads as built, and the flat timing
+check gives the pins' spread and the hold slack through the hierarchy at
+both corners. The row at 115 MHz and at 135 MHz record both spreads.
+
+Power
+.....
+
+By runs 027 and 038 the two-row top at 135 MHz is 46.045 mW on the
+counted measure, 0.796 mW under its goal of 46.841 mW, with its own cells
+at 7.985 mW. The tiles and their SRAMs are the same in both tops, so the
+row at 135 MHz meets the counted goal if its own cells stay under about
+8.78 mW on sign-off's measure. The row at 115 MHz spends 7.474 mW in its own
+cells, which would be 8.77 mW at 135 MHz if all of it followed the clock,
+so the faster row has almost nothing to spend on the repair that its
+period needs. Its own cells were estimated after the tree and after global
+routing, before any routing (run 040), and sign-off's table of the final
+layout by the classes of run 035 is:
+
+=============================  ============  ============  ==========
+Class                          Two-row,      Row, 135 MHz  Difference
+                               135 MHz (mW)  (mW)          (mW)
+=============================  ============  ============  ==========
+clock trunk and register tree  0.798         0.982         +0.184
+pads ahead of the clock taps   0.762         0.382         -0.380
+clock taps and gates           0.572         0.399         -0.173
+leaf trees                     1.422         0.914         -0.508
+repair on the broadcast nets   0.427         1.123         +0.696
+other repair buffers           0.830         1.677         +0.847
+registers, logic and spares    3.174         3.266         +0.092
+total                          7.985         8.743         +0.758
+=============================  ============  ============  ==========
+
+The clock is where the row saves, as at 115 MHz: one trunk to the middle
+and eight slices against the two-row top's trunk through both rows. The
+repair along the 5.5 mm spine is where it spends. Two choices of the
+routed stage were judged by this budget (runs 040 and 041). Balancing the
+register branches to the latest of them took 0.14 mW in pads, so late
+branches take faster pads first and the branches are balanced only to
+0.05 ns. Sizing up every driver over 0.75 ns of slew on the extraction
+touched about 800 drivers, so the routed stage takes 1.0 ns, which still
+catches the slow edges on long nets.
+
+Changes from release 1.7's row layout
+.....................................
+
+Both rows take these changes, so the row at 115 MHz is laid out again and
+signed off in full with them:
+
+* The LEF's via resistances in every stage and extraction, for the reason
+  above (run 039).
+* The ECO stage in rounds from a fresh extraction, with the strong-driver
+  pass on the routed database at 1.0 ns and sign-off's fast-corner
+  capacitance, and a margin of 0.07 ns in place of 0.3 ns. The strong-driver
+  pass had run before routing only, and sign-off read up to 1.58 ns of slew
+  on the write bus into ``u_tile2`` of release 1.7.
+* The tile pins balanced after global routing as well as in the ECO stage,
+  with pads added where resizing falls short.
+* The register branches of ``clk`` balanced after global routing and in
+  the ECO stage by their mean arrival, since routing at 135 MHz left them
+  0.30 ns apart against the top's share of 0.25 ns (run 041).
+
 
 12-slot derivative
 ------------------

@@ -1,6 +1,170 @@
 Bellingham-SSC releases
 =======================
 
+Release 1.8
+-----------
+
+Release 1.8 adds the 135 MHz grade of the row derivative, ``ssc_top_row`` on
+the released 135 MHz tile, in release 1.7's row outline, pins and bumps and
+with release 1.7's function (plan, section Row derivative, The row at
+135 MHz). It also finds why the flow's timing of the row read better than
+sign-off's: the flow's extraction took a tenth of the kit's via resistance
+(run 039). Both rows are laid out with the kit's values and with an ECO
+stage that works in rounds from a fresh extraction, so the row at 115 MHz
+has a new layout as well and is signed off again in full. The two-row
+products and the 12-slot derivative rebuild with their final DEFs. The
+release run, run 042, rebuilt every product from a clean checkout of commit
+``66600c8``.
+
+.. image:: ../runs/pictures/ssc_top_row_1_8-135.png
+   :width: 700
+
+The row at 135 MHz, 5,537.60 x 737.10 um: the six 135 MHz tiles (blue) on
+the south edge and the spine above them, with the clock trunk (yellow) up
+the west margin to the middle of the row and the control chains marked.
+
+What is new
+~~~~~~~~~~~
+
+* ``TOP_LAYOUT=row`` builds in either grade, on that grade's tile, and
+  ``make signoff GRADE=135`` lays out, signs off and checks the row at
+  135 MHz beside the two-row tops, as ``make signoff`` does at 115 MHz.
+  ``make handoff GRADE=135 TOP_LAYOUT=row`` writes its views into
+  ``build/grade135/handoff_row``. Its sign-off configuration is the row's,
+  with the grade's limits and goals and ``designs/ssc_top_row-135.json``,
+  and its counted power goal, 46.841 mW, is in ``checks/counted_power.toml``.
+  The landing checks take it through placement with the same checks as the
+  row at 115 MHz.
+* ``flow/layer_rc.tcl`` sets every via back to the technology LEF's
+  resistance after the platform's layer values, in every stage, the ECO
+  stage and the final extraction of both rows. The flow's extraction then
+  reads every endpoint within 0.053 ns of sign-off, where it read the
+  row's worst path 0.19 ns better (runs 039 and 041).
+* The ECO stage runs up to three rounds, each from a fresh extraction of
+  the last, and stops at the first that has nothing to repair. It times
+  the fast corner with sign-off's 0.88 capacitance factor, sizes up the
+  drivers whose slew on the extraction is over 1.0 ns, and repairs setup to
+  0.07 ns, in place of release 1.7's 0.3 ns.
+* The tile clock pins are balanced after global routing as well as in the
+  ECO stage, and an early pin may take up to two more pads. The register
+  branches of ``clk`` are balanced by their mean arrival in both steps,
+  late branches taking faster pads before early ones take more (run 041).
+* ``make tile-variant-formal`` and ``make sram-enable-formal`` prove that the
+  released tile's mutant survivors and the top's survivor 13 change no
+  output of the tile. They run in the landing checks and in the own checks,
+  each with bad inputs that give counterexamples, and the 12-slot tile's
+  proof now runs from the same harness (``formal/``).
+* The slack table reads the port budgets over the wires, and its
+  extraction column is the ECO stage's, with the slow corner's factor.
+
+Figures
+~~~~~~~
+
+The two row layouts, from their sign-off runs and own checks (run 041, the
+same figures in the release run 042), against release 1.7's row:
+
+=============================================  ================  ================  ================
+Figure (limit or goal)                         Row 1.7, 115 MHz  Row 1.8, 115 MHz  Row 1.8, 135 MHz
+=============================================  ================  ================  ================
+Power, sign-off's measure (33.7 / 37.0 mW)     31.740 mW         31.786 mW         35.313 mW
+Power, counted SRAMs (42.157 / 46.841 mW)      41.676 mW         41.722 mW         46.804 mW
+Top's own cells, sign-off's measure            7.476 mW          7.522 mW          8.743 mW
+Setup slack, slow, top / flat (0 ns)           +0.126 / +0.128   +0.746 / +0.655   +0.125 / +0.041
+Hold slack, fast, top / flat (0 ns)            +0.052 / +0.053   +0.082 / +0.064   +0.051 / +0.013
+Clock insertion, slow (5.9 ns)                 3.816 ns          4.017 ns          4.366 ns
+Clock skew through the tiles, slow (0.6 ns)    0.312 ns          0.247 ns          0.367 ns
+Skew over the top's registers (0.25 ns)        not recorded      0.115 ns          0.108 ns
+Tile clock pins apart, slow / fast (0.10 ns)   0.061 / 0.030 ns  0.033 / 0.018 ns  0.022 / 0.030 ns
+Static IR drop, tile / top (1.0% / 2.0%)       0.025% / 0.128%   0.025% / 0.113%   0.029% / 0.144%
+Placed cells, top / in all                     28,483 / 96,229   28,523 / 96,269   29,810 / 96,470
+=============================================  ================  ================  ================
+
+Both rows keep release 1.7's outline (5,537.60 x 737.10 um, die area
+4,081,765 um2 against 4,150,000 um2), pins, bumps and function, and their
+abstracts equal release 1.5's. Latency (112 cycles) and occupancy (354
+cycles) are the released ones, and the mutants caught are 97% of the first
+draw and 95% of the control draw. The power by class of the row at
+135 MHz is in the plan (section The row at 135 MHz). The other products
+are unchanged from release 1.7, with the figures of the README.
+
+The survivors of sign-off's mutant draws in the released tile and tops,
+with their answers:
+
+======  ==========================================  ===============================================
+Mutant  Change                                      Answer
+======  ==========================================  ===============================================
+26      a feeder's ``reduce_last`` never reset      proved to change no tile output
+                                                    (``make tile-variant-formal``, task
+                                                    ``reduce_last``)
+95      ``window_end`` never reset                  proved the same way (task ``window_end``)
+91      ``cmd_start`` stuck at 1 in the feeder's    proved the same way (task ``gate_open``), and
+        ``busy``                                    caught on the RTL by the bound gate checker
+98      ``busy`` stuck at 1                         as 91
+13      an SRAM's write enable without its          proved to change no tile output while refill
+        ``~read_en`` term                           writes keep the tile's write rule (``make
+                                                    sram-enable-formal``)
+======  ==========================================  ===============================================
+
+26, 91, 95 and 98 survive in the tile's draw and 91 and 13 in the top's.
+Sign-off still counts all of them as survivors, since its bench may not
+reach inside the design and none changes a port.
+
+Rebuilding
+~~~~~~~~~~
+
+From a clean checkout of ``66600c8``::
+
+    make signoff GRADE=135 SIGNOFF_ARGS=--release
+    make handoff GRADE=135 TOP_LAYOUT=row
+    make signoff SIGNOFF_ARGS=--release
+    make handoff TOP_LAYOUT=row
+    make signoff SLOTS=12 SIGNOFF_ARGS=--release
+    make handoff SLOTS=12
+
+each pair in a checkout of its own. The first builds, signs off and checks
+the 135 MHz grade, its two-row tops and its row, with the 115 MHz tile and
+tops that the two-row views check needs. The second does the same for the
+115 MHz grade and its row, and the third for the 12-slot derivative. The
+row's final DEFs are ``7ba1941ee4f8`` at 115 MHz and ``300779472eca`` at 135 MHz.
+Release 1.7's row rebuilds from its own commit ``1e8d377`` with its final
+DEF ``20e361df0bb6`` (run 038).
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The row at 135 MHz meets its counted power goal by 0.037 mW (46.804
+  against 46.841 mW), and sign-off's by 1.69 mW. Its own cells take
+  0.76 mW more than the two-row top's at 135 MHz, in the repair along the
+  5.5 mm spine, while its clock takes 0.88 mW less.
+* The row at 135 MHz has +0.041 ns of flat setup slack, on a sensor input
+  into the fill buffer, and +0.013 ns of flat hold slack at the fast
+  corner. The flat check takes the port budgets from the mean clock
+  arrival over the registers of both levels, which the tiles' registers
+  set, and sign-off of the top from the top's registers, so port paths read
+  about 0.1 ns apart between the two.
+* The global route's estimate reads some endpoints up to 1.4 ns better than
+  sign-off (95th percentile 0.56 ns), because detailed routing adds steps
+  and detours on long nets that the guides do not have. The ECO rounds
+  repair it on the extraction; the estimate itself is not corrected.
+* The balance after global routing leaves the tile pins up to 0.1 ns apart,
+  because each pad on the trunk moves the other pins. The ECO rounds bring
+  them within 0.03 ns.
+* The pads ahead of the clock taps mix delay cells and buffers, chosen at
+  the slow corner, so the tile pins' spread differs between the corners
+  (0.022 ns slow and 0.030 ns fast at 135 MHz). Hold is met at the fast
+  corner by repair, and the flat check gives both spreads.
+* The proofs of the survivors leave out test mode and scan and the logic
+  inside the lanes' and the reduction's compressor trees. The write-enable
+  proof's bad input is seen to fail at the SRAM model's state, not at the
+  tile's ports, and that proof takes the write rule at the tile's ports,
+  which the top keeps by its write-bus grant and its own assertion in
+  simulation.
+* The row's DRC ran with the release bars only. The kit's extra rules,
+  which a run without ``--release`` adds, were not run on the new layouts.
+* The earlier releases' weaknesses still hold where they concern the
+  function, the clock structure or the checks.
+
+
 Release 1.7
 -----------
 

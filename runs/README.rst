@@ -90,6 +90,20 @@ Run   Level     Stage reached        WNS     TNS     Hold    Overflow  DRC  Area
 038   all       release 1.7, clean   +0.126  0.000   +0.013  0         0    as 027, 033, 037
                 make signoff, three
                 commands
+039   row top   1.7's layout, flow   +0.126  0.000   +0.052  0         0    as 037
+                against sign-off,
+                via resistance
+040   row, 135  first layouts;       +0.109  0.000   +0.044  0         n/a  4,081,765 die
+                tile pins after
+                routing
+041   rows      final layouts at     +0.125  0.000   +0.051  0         n/a  482,590 logic
+                135 and 115 MHz,                                            at 135 MHz,
+                clock balanced;                                             465,780 at
+                115 MHz: +0.746                                             115 MHz
+                and +0.082
+042   all       release 1.8, clean   +0.125  0.000   +0.013  0         0    as 027, 033, 041
+                make signoff, three
+                commands
 ====  ========  ===================  ======  ======  ======  ========  ===  =============
 
 Corrections
