@@ -257,8 +257,10 @@ TILE_PLACED := $(TILE_RESULTS)/3_place.odb
 -include checks/simulation.mk
 -include checks/layout.mk
 -include checks/views.mk
+-include checks/chip.mk
 -include checks/grades.mk
 -include checks/activity.mk
+-include checks/antenna.mk
 
 # ---------------------------------------------------------------------------
 # Sign-off

@@ -98,7 +98,8 @@ if {[llength $missing]} {
 unset -nocomplain ::env(FLOW_SCAN_FREE)
 set propagated [expr {$::env(CHECK_CLOCKS) eq "propagated"}]
 set ::clock_tree_built $propagated
-read_sdc $::env(CHECK_SDC)
+read_sdc $::env(CHECK_TIMING_SDC)
+figure constraints [file tail $::env(CHECK_TIMING_SDC)]
 if {$propagated} {
   set_propagated_clock [all_clocks]
 }

@@ -1,6 +1,8 @@
 # Flat timing, clock tree and floorplan rules of both levels
 
-LAYOUT_CHECKS ?= $(BUILD)/$(CHECKS_NAME)
+# The placed layouts' checks keep a folder of their own, so that a pass of
+# one stage never stands for the other's.
+LAYOUT_CHECKS ?= $(BUILD)/$(CHECKS_NAME)$(if $(filter placed,$(LAYOUT_STAGE)),/placed)
 LAYOUT_TESTS ?= $(BUILD)/$(CHECKS_NAME)/tests
 
 # Layouts
@@ -76,19 +78,31 @@ $(LAYOUT_CHECKS)/parasitics/$(TOP_MODULE).spef: $(LAYOUT_TOP_DEF) $(LAYOUT_TILE_
 	  $(pnr) checks/parasitics.tcl > $@.log 2>&1 || { tail -n 3 $@.log; exit 1; }
 
 # Flat timing and clock tree, one session a mode and corner
+# The final layouts are timed with the hand-off constraints of the mode and
+# corner, whose port budgets count from sign-off's register over the top's
+# own registers. The mode's own file would pick one over both levels, since
+# the flat netlist has no hardened tile. The mode's file still gives the
+# clock slew limits. A placed layout has no tree, and takes the mode's file.
 FLAT_SDC_func ?= constraints/ssc_top_func.sdc
 FLAT_SDC_shift ?= constraints/ssc_top_shift.sdc
 FLAT_SDC_capture ?= constraints/ssc_top_capture.sdc
+ifeq ($(LAYOUT_STAGE),final)
+flat_timing_sdc = $(HANDOFF)/$(TOP_MODULE)_$(1)_$(2).sdc
+else
+flat_timing_sdc = $(FLAT_SDC_$(1))
+endif
+$(foreach mode,func shift capture,$(foreach corner,slow fast,\
+  $(eval FLAT_TIMING_SDC_$(mode)_$(corner) ?= $(call flat_timing_sdc,$(mode),$(corner)))))
 
 define flat_session
 flat-timing: $(LAYOUT_CHECKS)/flat/$(1)_$(2)/pass
 $(LAYOUT_CHECKS)/flat/$(1)_$(2)/pass: $(LAYOUT_TILE_DEF) $(LAYOUT_TOP_DEF) $(FLAT_TILE_NETLIST) $(FLAT_TOP_NETLIST) \
-  $(FLAT_TILE_SPEF_$(2)) $(FLAT_TOP_SPEF_$(2)) $(FLAT_SDC_$(1)) $(TOP_SDC) checks/flat_timing.tcl
+  $(FLAT_TILE_SPEF_$(2)) $(FLAT_TOP_SPEF_$(2)) $(FLAT_SDC_$(1)) $(FLAT_TIMING_SDC_$(1)_$(2)) $(TOP_SDC) checks/flat_timing.tcl
 	mkdir -p $$(@D)
 	export CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_REPORTS=$$(@D) CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_LIBS="$(TILE_LIBS_$(2))" \
 	  CHECK_TILE_NETLIST=$(FLAT_TILE_NETLIST) CHECK_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	  CHECK_TILE_SPEF=$(FLAT_TILE_SPEF_$(2)) CHECK_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) CHECK_SDC=$(FLAT_SDC_$(1)) \
-	  CHECK_CLOCKS=$(FLAT_CLOCKS) CHECK_SRAM_LEAD=$(SRAM_CLOCK_LEAD); \
+	  CHECK_TIMING_SDC=$(FLAT_TIMING_SDC_$(1)_$(2)) CHECK_CLOCKS=$(FLAT_CLOCKS) CHECK_SRAM_LEAD=$(SRAM_CLOCK_LEAD); \
 	  $$(call layout_session,checks/flat_timing.tcl,$$(@D)/session.log)
 	touch $$@
 endef
@@ -124,11 +138,13 @@ $(LAYOUT_TESTS)/bad/tile.done: $(LAYOUT_TILE_DEF) $(TILE_CONFIG) checks/bad_layo
 	  $(pnr) checks/bad_layouts.tcl > $(@D)/tile.log 2>&1 || { tail -n 3 $(@D)/tile.log; exit 1; }
 	touch $@
 
-# A period of 4 ns and a hold uncertainty of 2 ns on clk
-$(LAYOUT_TESTS)/bad/tight.sdc: $(FLAT_SDC_func) checks/layout.mk
+# A period of 4 ns and a hold uncertainty of 2 ns on clk, in the timed
+# constraints of the functional mode at the slow corner
+$(LAYOUT_TESTS)/bad/tight.sdc: $(FLAT_TIMING_SDC_func_slow) checks/layout.mk
 	mkdir -p $(@D)
 	sed -e '/create_clock -name clk /s/-period [^ ]*/-period 4.0/' \
-	  -e '/-hold .*get_clocks clk\]/s/-hold [0-9.]*/-hold 2.0/' $< > $@
+	  -e '/^set_clock_uncertainty -hold .*\(get_clocks clk\]\| clk\)$$/s/-hold [0-9.]*/-hold 2.0/' $< > $@
+	grep -q -- '-period 4.0 ' $@ && grep -q -- '-hold 2.0 ' $@
 
 # A clock-path transition limit that no tree meets
 $(LAYOUT_TESTS)/bad/clock_slew.sdc: $(FLAT_SDC_func) checks/layout.mk

@@ -67,8 +67,8 @@ expect_pass utilization_on_plan "FAIL utilization" check-tile-layout LAYOUT_TILE
 
 # Flat timing and clock tree, in the functional mode at the slow corner
 session=flat/func_slow/pass
-expect tight_period "FAIL setup" $tests/tight_period/$session FLAT_SDC_func=$bad/tight.sdc
-expect tight_hold "FAIL hold" $tests/tight_hold/$session FLAT_SDC_func=$bad/tight.sdc
+expect tight_period "FAIL setup" $tests/tight_period/$session FLAT_TIMING_SDC_func_slow=$bad/tight.sdc
+expect tight_hold "FAIL hold" $tests/tight_hold/$session FLAT_TIMING_SDC_func_slow=$bad/tight.sdc
 expect clock_slew "FAIL clock_slew" $tests/clock_slew/$session FLAT_SDC_func=$bad/clock_slew.sdc FLAT_CLOCKS=propagated
 expect tile_pin_late "FAIL clock_tree: skew .* between the tile clock pins" $tests/tile_pin_late/$session \
   FLAT_TOP_SPEF_slow=$bad/tile_pin_late.spef FLAT_CLOCKS=propagated

@@ -6,13 +6,15 @@ TOP_LIBS_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(TILE)/
 TOP_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(TILE)/abstract/$(TILE_MODULE)_fast.lib
 
 $(HANDOFF)/%: private NUM_CORES := $(TOP_CORES)
+HANDOFF_MODES := func shift capture
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(HANDOFF)/$(TOP_MODULE)_$(mode)_$(corner).sdc))
 
 # The top's views must come from the top built on the routed tile
 .PHONY: handoff
 ifeq ($(TILE_VIEWS),final)
 handoff: $(HANDOFF)/$(TILE_MODULE).lef $(HANDOFF)/$(TOP_MODULE).gds $(HANDOFF)/$(TOP_MODULE).lef \
   $(HANDOFF)/$(TOP_MODULE)_slow.lib $(HANDOFF)/$(TOP_MODULE)_fast.lib \
-  $(HANDOFF)/$(TOP_MODULE)_func.sdc $(HANDOFF)/$(TOP_MODULE)_shift.sdc $(HANDOFF)/$(TOP_MODULE)_capture.sdc \
+  $(HANDOFF_SDCS) $(HANDOFF)/$(TOP_MODULE)_balance.txt \
   $(HANDOFF)/$(TILE_MODULE)_lvs.v $(HANDOFF)/$(TOP_MODULE)_lvs.v $(HANDOFF)/$(TILE_MODULE)_synth.v $(HANDOFF)/$(TOP_MODULE)_synth.v
 	ls -l $(HANDOFF)
 else
@@ -91,15 +93,28 @@ $(HANDOFF)/$(TOP_MODULE)_%.lib: $(HANDOFF)/$(TOP_MODULE).lef flow/handoff_margin
 	  tclsh flow/handoff_margins.tcl
 	head -n 3 $(SHIP_TOP)/margins/$(TOP_MODULE)_$*.txt
 
-# Constraints of each mode
-# The port budgets count from the mean clock arrival of the built tree, so
-# the files are written out from a session with the final layout loaded.
-# Unlike the views, they keep set_driving_cell.
-$(HANDOFF)/$(TOP_MODULE)_%.sdc: $(HANDOFF)/$(TOP_MODULE).gds constraints/ssc_top_%.sdc constraints/ssc_top_ports.sdc
-	HANDOFF_DATABASE=$(SHIP_RESULTS)/6_final.odb HANDOFF_MODE_SDC=constraints/ssc_top_$*.sdc \
-	  HANDOFF_LIBS_slow="$(TOP_LIBS_slow)" HANDOFF_LIBS_fast="$(TOP_LIBS_fast)" \
-	  HANDOFF_SPEF_slow=$(@D)/$(TOP_MODULE)_slow.spef HANDOFF_SPEF_fast=$(@D)/$(TOP_MODULE)_fast.spef \
-	  HANDOFF_SDC=$@ $(pnr) flow/handoff_sdc.tcl > $(SHIP_TOP)/handoff_$*.log 2>&1
+# Constraints of each mode at each corner, and the balance points
+# The port budgets count from the register nearest the mean clock arrival
+# of the built tree, which sign-off picks at each corner in a session of its
+# own, so each corner gets a file of its own, written from a session with
+# the final layout and that corner loaded. Unlike the views, they keep
+# set_driving_cell. Each session also writes the balance point of each
+# clock, and the balance table collects them.
+define handoff_sdc
+$$(HANDOFF)/$$(TOP_MODULE)_$(1)_$(2).sdc: $$(HANDOFF)/$$(TOP_MODULE).gds constraints/ssc_top_$(1).sdc \
+  constraints/ssc_top_ports.sdc constraints/ssc_grade.sdc flow/handoff_sdc.tcl
+	mkdir -p $$(SHIP_TOP)/balance
+	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_DATABASE=$$(SHIP_RESULTS)/6_final.odb \
+	  HANDOFF_MODE_SDC=constraints/ssc_top_$(1).sdc HANDOFF_LIBS="$$(TOP_LIBS_$(2))" \
+	  HANDOFF_SPEF=$$(@D)/$$(TOP_MODULE)_$(2).spef HANDOFF_SDC=$$@.part HANDOFF_BALANCE=$$(SHIP_TOP)/balance/$(1)_$(2).txt \
+	  $$(pnr) flow/handoff_sdc.tcl > $$(SHIP_TOP)/handoff_$(1)_$(2).log 2>&1 || { tail -n 3 $$(SHIP_TOP)/handoff_$(1)_$(2).log; exit 1; }
+	mv $$@.part $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(eval $(call handoff_sdc,$(mode),$(corner)))))
+$(HANDOFF)/$(TOP_MODULE)_balance.txt: $(HANDOFF_SDCS)
+	{ head -n 1 $(SHIP_TOP)/balance/func_slow.txt; \
+	  for file in $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(SHIP_TOP)/balance/$(mode)_$(corner).txt)); do \
+	    grep -v '^#' $$file; done; } > $@
 
 # Netlists with power pins for the chip's LVS
 # They are written from the same final databases as the GDS, after the
