@@ -84,6 +84,50 @@ proc eco_loaded_pins {margin} {
 
 define_process_corner -ext_model_index 0 X
 eco_extract $::env(RESULTS_DIR)/5_eco_routed.spef
+
+# Output ports as the chip times them
+# Where a layout's settings give ECO_CHIP_OUTPUTS, each output's setup
+# budget is also timed against a virtual clock at the balance point, the
+# slow corner's early arrival at the register nearest the mean. The chip
+# clocks the neighbour from a branch of its own tree, so the path gets no
+# credit for the trunk that it shares with that register, as it does
+# against the port budget itself. The written constraints leave them out.
+set chip_outputs [expr {[info exists ::env(ECO_CHIP_OUTPUTS)] && $::env(ECO_CHIP_OUTPUTS) ne ""}]
+if {$chip_outputs} {
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+  source /opt/signoff/sdc.tcl
+  set file [open $::env(ECO_SOURCE)/5_route.sdc]
+  set budgets {}
+  foreach line [split [read $file] \n] {
+    if {[regexp {^create_clock -name (\S+) -period ([0-9.]+) } $line -> clock value]} {
+      set period($clock) $value
+    }
+    if {[regexp {^set_clock_uncertainty -setup ([0-9.]+) (\S+)$} $line -> value clock]} {
+      set uncertainty($clock) $value
+    }
+    if {[regexp {^set_output_delay ([0-9.]+) -clock \[get_clocks \{(\S+)\}\] -max .*\[get_ports \{([^\}]+)\}\]$} $line -> \
+            value clock port]} {
+      dict lappend budgets $clock [list $port $value]
+    }
+  }
+  close $file
+  set ::clock_tree_built 1
+  dict for {clock ports} $budgets {
+    set pin [lindex [at_mean_arrival $clock] end]
+    with_output_to_variable text {report_arrival -scene slow -digits 6 $pin}
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):" $text -> early]} {
+      error "no slow-corner arrival of $clock at [get_full_name $pin]"
+    }
+    create_clock -name chip_$clock -period $period($clock)
+    set_clock_latency $early [get_clocks chip_$clock]
+    set_clock_uncertainty -setup $uncertainty($clock) [get_clocks chip_$clock]
+    foreach entry $ports {
+      lassign $entry port value
+      set_output_delay -clock chip_$clock -max $value -add_delay [get_ports $port]
+    }
+    puts $report [format "%d outputs of %s timed against chip_%s at %.3f ns" [llength $ports] $clock $clock $early]
+  }
+}
 lassign [eco_figures $report "routed"] setup hold
 set antennas [check_antennas]
 set loaded [eco_loaded_pins $::env(ECO_CAP_MARGIN)]
@@ -187,7 +231,9 @@ if {$repaired} {
 
 # The database goes out before the last extraction, which drops the
 # router's patches.
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+if {!$chip_outputs} {
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+}
 write_db $::env(RESULTS_DIR)/5_route.odb
 eco_extract $::env(RESULTS_DIR)/5_eco_final.spef
 eco_figures $report "after ECO"

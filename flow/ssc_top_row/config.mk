@@ -111,6 +111,14 @@ export ECO_DRIVER_SLEW = 1.0
 export TOP_FAST_WIRE_CAP = 0.88
 export ECO_ROUNDS = 3
 
+# Sign-off times an output against the register that the port budgets
+# count from, and credits the clock trunk that the two share. A chip clocks
+# the neighbour from a branch of its own tree and gives no such credit, and
+# at 135 MHz act_data[4] came out 0.016 ns short at the chip level for
+# that reason (run 043). The ECO stage therefore also times the outputs as
+# the chip does.
+export ECO_CHIP_OUTPUTS = 1
+
 # The tile clock pins share 0.10 ns of skew. The tree stage balances them
 # on placement estimates, which count no vias, and with the kit's via
 # resistances the routed pins of the 135 MHz grade came out 0.25 ns apart,
