@@ -133,16 +133,16 @@ ssc_top_row,timed_endpoints,27144
 ssc_top_row,wire_length_um,2.87095e+06
 ssc_top_row-135,bench_latency_cycles,112
 ssc_top_row-135,bench_sample_cycles,354
-ssc_top_row-135,cell_area_um2,482592
+ssc_top_row-135,cell_area_um2,487197
 ssc_top_row-135,core_area_um2,4.03967e+06
 ssc_top_row-135,die_area_um2,4.08176e+06
 ssc_top_row-135,excepted_endpoints,1808
 ssc_top_row-135,exceptions,10
-ssc_top_row-135,hold_slack_ns,0.050761
+ssc_top_row-135,hold_slack_ns,0.0506
 ssc_top_row-135,max_delays_ns,7.407
 ssc_top_row-135,period_ns,7.407
-ssc_top_row-135,power_mw,35.3134
-ssc_top_row-135,setup_slack_ns,0.125295
+ssc_top_row-135,power_mw,35.3384
+ssc_top_row-135,setup_slack_ns,0.349036
 ssc_top_row-135,synth_cells,20656
 ssc_top_row-135,timed_endpoints,27144
-ssc_top_row-135,wire_length_um,2.95493e+06
+ssc_top_row-135,wire_length_um,2.96866e+06
