@@ -32,7 +32,7 @@ define chip_session
 endef
 
 chip_inputs = $(CHIP_LIBS_$(2)) $(HANDOFF)/$(TOP_MODULE).v $(HANDOFF)/$(TOP_MODULE)_$(1)_$(2).sdc \
-  $(HANDOFF)/$(TOP_MODULE)_balance.txt $(LAYOUT_CHECKS)/flat/func_$(2)/pass checks/chip_timing.tcl
+  $(HANDOFF)/$(TOP_MODULE)_balance.txt $(LAYOUT_CHECKS)/flat/func_$(2)/pass checks/chip_timing.tcl checks/timing_report.tcl
 
 define chip_target
 $(CHIP_CHECKS)/$(1)_$(2)_$(3)/status: $(call chip_inputs,$(1),$(2))

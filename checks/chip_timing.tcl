@@ -7,18 +7,7 @@ set reports $::env(CHIP_REPORTS)
 file mkdir $reports
 set figures [open $reports/figures.txt w]
 
-set failures 0
-proc fail {check text} {
-  global failures
-  incr failures
-  puts "FAIL $check: $text"
-}
-
-proc figure {name value} {
-  global figures
-  puts $figures "$name $value"
-  puts [format "  %-40s %s" $name $value]
-}
+source [file join [file dirname [info script]] timing_report.tcl]
 
 proc stop {text} {
   puts "FAIL chip: $text"

@@ -6,18 +6,7 @@ set reports $::env(CHECK_REPORTS)
 file mkdir $reports
 set figures [open $reports/figures.txt w]
 
-set failures 0
-proc fail {check text} {
-  global failures
-  incr failures
-  puts "FAIL $check: $text"
-}
-
-proc figure {name value} {
-  global figures
-  puts $figures "$name $value"
-  puts [format "  %-36s %s" $name $value]
-}
+source [file join [file dirname [info script]] timing_report.tcl]
 
 # Clock tree limits
 # The skew limit covers every register and SRAM of both levels, and is

@@ -97,7 +97,7 @@ $(foreach mode,func shift capture,$(foreach corner,slow fast,\
 define flat_session
 flat-timing: $(LAYOUT_CHECKS)/flat/$(1)_$(2)/pass
 $(LAYOUT_CHECKS)/flat/$(1)_$(2)/pass: $(LAYOUT_TILE_DEF) $(LAYOUT_TOP_DEF) $(FLAT_TILE_NETLIST) $(FLAT_TOP_NETLIST) \
-  $(FLAT_TILE_SPEF_$(2)) $(FLAT_TOP_SPEF_$(2)) $(FLAT_SDC_$(1)) $(FLAT_TIMING_SDC_$(1)_$(2)) $(TOP_SDC) checks/flat_timing.tcl
+  $(FLAT_TILE_SPEF_$(2)) $(FLAT_TOP_SPEF_$(2)) $(FLAT_SDC_$(1)) $(FLAT_TIMING_SDC_$(1)_$(2)) $(TOP_SDC) checks/flat_timing.tcl checks/timing_report.tcl
 	mkdir -p $$(@D)
 	export CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_REPORTS=$$(@D) CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_LIBS="$(TILE_LIBS_$(2))" \
 	  CHECK_TILE_NETLIST=$(FLAT_TILE_NETLIST) CHECK_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
