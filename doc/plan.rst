@@ -563,13 +563,58 @@ tile inputs                         input delay 3.0 ns, which leaves 5.4 ns insi
 tile outputs                        output delay 3.5 ns, which leaves 4.9 ns inside the tile
 ==================================  ============================================================
 
-Every port budget counts from the mean clock arrival at the registers of
-its level, which the constraints take as their reference, and not from the
+Every port budget counts from the clock arrival at one register of its
+level, the one nearest the mean arrival over that level's own registers at
+the corner, which the constraints take as their reference, and not from the
 clock pin. The clock insertion is therefore not part of any budget above.
-The chip balances its own tree against the block's insertion delay, and the
+The chip clocks its neighbours at the top's balance point (below), and the
 top balances each tile's clock pin against the tile's insertion delay, so a
 tile's registers are clocked with the top's. The top's port budgets are
 listed in the integration notes (section Ports and budgets).
+
+Balance point
+~~~~~~~~~~~~~
+
+The balance point of a clock is the arrival of the top's reference register
+for that clock, counted from the clock pin, at one corner. Sign-off picks the
+register in a session of its own at each corner, so each product, grade and
+corner has its own. The hand-off constraints are written the same way, one
+file for each mode and corner, and name the register that the budgets count
+from. The flat timing check reads those files, and the integration notes
+give the balance points in a table (section Clocks). A chip that clocks its
+neighbour registers at the balance point, with its own 5% OCV on the
+neighbours' branch, gives the ports exactly the budgets that the block was
+signed off to.
+
+We take sign-off's reference because sign-off holds every port to it. The
+flat check used to take the mean over the registers of both levels, which
+the tiles' later registers pull toward the tiles' insertion, and no sign-off
+run held the ports to that figure (it read the row's flat setup at
+115 MHz 0.092 ns below sign-off's). The latest arrival at any register,
+which a chip might take as the block's insertion delay, lies 0.02 to
+0.34 ns after the balance point, and a chip that clocks its neighbours
+there takes that much from every input's budget.
+
+The Liberty views do not carry the balance point. Their
+``min_clock_tree_path`` and ``max_clock_tree_path`` give the earliest and
+latest arrival over the top's own registers without OCV, so a tree builder
+that balances the block by those values clocks the neighbours up to about
+0.25 ns away from the balance point. A chip's tree builder must be given the
+balance point itself, as the insertion delay of the block's clock pin.
+
+Sign-off times an output against the reference register's own arrival,
+and the path's launch register shares the trunk from the clock pin with that
+register. The timer takes the OCV of the shared part off the check (clock
+reconvergence pessimism, 0.167 ns on ``act_data[4]`` of the row at
+135 MHz). A chip clocks the neighbour from a branch of its own tree and
+cannot give that credit. The inputs get none in sign-off either, because
+the timer does not apply it to an input delay. The row at 135 MHz had
+outputs that met sign-off only with the credit, so the ECO stage of the row
+also times every output against a virtual clock at the slow corner's early
+balance point, which shares no path with the block's tree, and repairs it to
+the stage's margin of 0.07 ns. The chip-level timing run (``make
+chip-timing``) holds every product's views to the balance point in each mode
+at both corners.
 The accumulate loop is the one path that cannot be pipelined without changing
 the arithmetic. We took the carry-propagate add of the tree out of it (it is
 done in the reduction stage), so only the 48-bit add, the saturation and the
@@ -950,6 +995,30 @@ TopMetal2 lines wider than 5 um must keep 5 um apart where they run side by
 side for more than 50 um (the kit's rule TM2.bR). This applies to straps and
 rings alike, and the grid's widths and pitches are chosen for it. It is
 measured on the final layout.
+
+Antennas across the tile edge
+-----------------------------
+
+The tile's abstract carries no antenna values, so a top net that ends on a
+tile's input, or a tile net that the top's wire joins, can break the antenna
+rule in the merged GDS while the layout flow's own check passes. Sign-off's
+antenna check does not see these nets either, and the kit's antenna deck
+passes most of them, because it lets a net that holds any diffusion, a
+driver's drain included, carry the protected ratio of its rule Ant.e even
+where only a higher metal joins that diffusion. ``make strict-antenna``
+therefore runs a stricter copy of the kit's deck, made from the installed
+deck at run time, on the shipped top's GDS with the tiles and their SRAMs
+merged in. The copy counts each metal's area on a gate unless a diffusion is
+already joined at that metal, which is what the wafer sees while that metal
+is etched.
+
+Every gate is held to a cumulative metal-to-gate area ratio of 200, the
+kit's Ant.b, and every via stack to the kit's Ant.d of 20. Ratios up to 220
+are sometimes let stand with this deck, but we know of no reason for that
+margin, and the specification allows no DRC waiver on IHP, so the check
+keeps the kit's values. ``make test-strict-antenna`` shows the check failing
+on a 500 um Metal2 wire to an inverter's input whose driver only Metal3
+joins, which the kit's own deck passes.
 
 Power
 -----

@@ -1,6 +1,170 @@
 Bellingham-SSC releases
 =======================
 
+Release 1.9
+-----------
+
+Release 1.9 makes the hand-off consistent for chip integration. The port
+budgets, the hand-off constraints, the flat timing check and the
+integration notes now count from one reference for each product, grade and
+corner, the balance point, and a chip-level timing run on the hand-off views
+holds every product to it (run 043). That run found the row at 135 MHz
+0.016 ns short on ``act_data[4]``, because sign-off credited the output with
+the clock trunk that it shares with the reference register, so the row's ECO
+stage now times the outputs as the chip does, and the row at 135 MHz has a
+new layout, signed off in full (run 044). A stricter form of the kit's
+antenna deck and the kit's extra DRC rules ran on every shipped layout and
+found nothing (run 045). The main sections of the integration notes give the
+shipped products' figures, and the landing checks hold the shipped two-row
+top's floorplan, scan and equivalence. The release run, run 046, rebuilt
+every product from a clean checkout of commit ``ca8d17b``.
+
+What is new
+~~~~~~~~~~~
+
+* The hand-off constraints are written one file for each mode and corner
+  (``ssc_top_func_slow.sdc`` and so on), each from a session with that corner
+  alone, so that each names the register that sign-off's mean-arrival
+  reference picks at that corner. Release 1.8's one file a mode, written with
+  both corners loaded, named a third register. Each hand-off folder also
+  holds ``ssc_top_balance.txt``, the balance point of ``clk`` and
+  ``fabric_clk`` in every mode at both corners (plan, section Balance point).
+* The flat check times the final layouts with those files. It took the port
+  budgets from the mean over the registers of both levels before, and the
+  rows' flat setup moves to sign-off's own figures (row at 115 MHz +0.655 to
+  +0.747 ns). Every other flat figure is in run 043.
+* ``make chip-timing`` places the top's Liberty views in a chip netlist with
+  a neighbour register on every port that has a budget, clocked at the
+  balance point, and times it in each mode at both corners. It reports the
+  worst slack of each port group, and the same with the neighbours at the
+  latest arrival at any register and at the Liberty's clock tree path
+  values. ``make test-chip-timing`` shows it failing with the neighbours
+  0.5 ns late. Both run in the own checks.
+* The row's ECO stage also times every output against a virtual clock at
+  the slow corner's early balance point, which shares no path with the
+  block's tree, and repairs it to the stage's margin.
+* ``make strict-antenna`` runs a stricter copy of the kit's antenna deck,
+  made at run time from the installed deck, on the shipped top's GDS with the
+  tiles and SRAMs merged in, against the kit's ratio of 200 (plan, section
+  Antennas across the tile edge). ``make test-strict-antenna`` shows it
+  failing on a wire that the kit's deck passes.
+* The landing checks take the two-row top through placement with the row's
+  checks in both grades: floorplan and scan rules, a scan shift through
+  every chain of the placed netlists, and the equivalence of the placed top
+  with the RTL. The placed layouts' checks keep a folder of their own.
+* The integration notes give every shipped product's current figures in
+  their main sections, and the release notes hold the history.
+
+Figures
+~~~~~~~
+
+The chip-level run on each product's hand-off views, with every neighbour
+register at the balance point (runs 043 and 044, the same in the release
+run 046), and the balance point of ``clk`` at the slow corner:
+
+================  ===============  ===============  ============  ============
+Product           Chip level,      Chip level,      Balance       Latest
+                  setup, slow      hold, fast       point, slow   arrival, slow
+================  ===============  ===============  ============  ============
+two-row, 115 MHz  +1.368 ns        +0.079 ns        2.380 ns      2.540 ns
+two-row, 135 MHz  +0.187 ns        +0.055 ns        2.488 ns      2.741 ns
+row, 115 MHz      +0.751 ns        +0.093 ns        3.609 ns      4.003 ns
+row, 135 MHz      +0.324 ns        +0.065 ns        3.824 ns      4.322 ns
+12-slot, 115 MHz  +0.572 ns        +0.053 ns        2.988 ns      3.265 ns
+================  ===============  ===============  ============  ============
+
+Both corners and ``fabric_clk`` are in the integration notes (section
+Clocks, Balance point). The row at 135 MHz against release 1.8's layout
+(run 044):
+
+=============================================  ===============  ===============
+Figure (limit or goal)                         Release 1.8      Release 1.9
+=============================================  ===============  ===============
+Setup slack, slow, top / flat (0 ns)           +0.125 / +0.122  +0.349 / +0.122
+Hold slack, fast, top / flat (0 ns)            +0.051 / +0.013  +0.051 / +0.013
+Chip level at the balance point, setup, slow   -0.016 ns        +0.324 ns
+Power, sign-off's measure (37.0 mW)            35.313 mW        35.338 mW
+Power, counted SRAMs (46.841 mW)               46.804 mW        46.829 mW
+Clock insertion, slow (5.9 ns)                 4.366 ns         4.336 ns
+Clock skew through the tiles (0.6 ns)          0.367 ns         0.337 ns
+Placed cells of the top                        29,810           30,152
+=============================================  ===============  ===============
+
+Its outline, pins, abstract, bumps, tiles and function are release 1.8's,
+and the flat figures of both columns count from sign-off's reference. Every
+product's figures are in the README and the integration notes. The kit's
+extra DRC rules found no marker on any shipped tile or top, and the strict
+antenna deck none on any shipped top (run 045).
+
+For the chip
+~~~~~~~~~~~~
+
+* Clock every neighbour register at the balance point of its clock, and give
+  a clock tree builder the balance point as the insertion delay of the
+  block's clock pin, not the Liberty's clock tree path values and not the
+  latest arrival (integration notes, section Clocks, Balance point).
+* Take the hand-off SDC of the corner that is timed. The files of release
+  1.8, one a mode, are replaced by one for each mode and corner.
+* The row at 135 MHz has new views of the top, whose outputs leave up to
+  0.337 ns earlier at the slow corner (``act_data``, 6.622 to 6.285 ns). Its
+  abstract, pins and tile views are unchanged.
+
+Rebuilding
+~~~~~~~~~~
+
+From a clean checkout of ``ca8d17b``::
+
+    make signoff GRADE=135 SIGNOFF_ARGS=--release
+    make handoff GRADE=135 TOP_LAYOUT=row
+    make signoff SIGNOFF_ARGS=--release
+    make handoff TOP_LAYOUT=row
+    make signoff SLOTS=12 SIGNOFF_ARGS=--release
+    make handoff SLOTS=12
+
+each pair in a checkout of its own, then ``make strict-antenna`` with the
+product's settings (``GRADE=135``, ``TOP_LAYOUT=row``, ``SLOTS=12``) on each
+shipped top. The own checks that ``make signoff`` runs include
+``chip-timing`` and ``test-chip-timing``. The row at 135 MHz rebuilds with
+its final DEF ``4c45d9fdf8a8``, and every other product with release 1.8's.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The row at 135 MHz meets its counted power goal by 0.012 mW (46.829
+  against 46.841 mW), where release 1.8 had 0.037 mW, because the output
+  repair took 342 cells and 25 uW.
+* Only the row's ECO stage times the outputs as the chip does. The two-row
+  tops and the 12-slot derivative were closed with sign-off's trunk credit
+  on their outputs and keep their layouts. They pass the chip-level run by
+  at least 0.187 ns of setup and 0.053 ns of hold, but the credit is still
+  in their sign-off figures. The stage times output setup only, at the slow
+  corner; output hold at the fast corner without the credit is held only by
+  the chip-level run.
+* The chip-level run times the Liberty views, so it is as good as their
+  margins against the routed top, and it takes an input budget as the
+  arrival at the block's pin, leaving out the load-dependent part of the
+  driving cell's delay that sign-off adds (0.004 ns on ``sens_data[18]`` of
+  the row at 115 MHz). It times no reset port, and the tile's views only
+  inside the top's.
+* At the Liberty's clock tree path values the two-row top at 135 MHz misses
+  by 0.043 ns (scan outputs) and 0.053 ns (hold at the sensor inputs), and
+  at the latest arrival the row at 135 MHz misses hold on ``wgt_ready`` by
+  0.025 ns. A chip that balances the block by either reading fails; the
+  notes give the balance point instead.
+* The hand-off SDC may name another register than sign-off's own pick where
+  several sit at the same arrival; their arrivals agree within 0.4 ps.
+* The strict antenna deck reports no ratio where it finds no marker. Only
+  the row at 115 MHz was measured below the limit, at 199.82 against 200,
+  so the other tops' margins are not known. The deck ran on one core, 16 to
+  32 minutes a top, and is not part of ``make signoff``.
+* The base two-row tops were not run with the kit's extra DRC rules.
+* The landing checks take about 19 minutes, close to the 20 minutes they
+  aim at.
+* The earlier releases' weaknesses still hold where they concern the
+  function, the clock structure or the checks, except the flat check's
+  reference and the extra DRC rules on the rows, which this release closes.
+
+
 Release 1.8
 -----------
 
@@ -86,6 +250,11 @@ cycles) are the released ones, and the mutants caught are 97% of the first
 draw and 95% of the control draw. The power by class of the row at
 135 MHz is in the plan (section The row at 135 MHz). The other products
 are unchanged from release 1.7, with the figures of the README.
+
+A chip that holds release 1.7's row takes the new views of the row at
+115 MHz in the same floorplan. The row at 135 MHz drops into that floorplan
+as well, with the 135 MHz tile's views and its own top views, which carry a
+7.407 ns clock.
 
 The survivors of sign-off's mutant draws in the released tile and tops,
 with their answers:
@@ -269,6 +438,9 @@ Placed cells of the top                     28,070           28,483
 Mutants caught, first draw / control        97% / 95%        97% / 95%
 Outline, pins, abstract, bumps              as 1.5           as 1.5
 ==========================================  ===============  ===============
+
+At the fast corner release 1.7's row had 1.608 ns of insertion, 0.169 ns of
+skew through the tiles and its tile clock pins 0.030 ns apart (run 038).
 
 The own checks of the row top all passed: scan shift, the four-state
 check, the bound, gate and power gate checkers, flat timing and the trees
@@ -596,6 +768,7 @@ clock insertion, slow / fast        5.9 ns                  3.429 / 1.571 ns
 clock skew, slow                    0.6 ns                  0.299 ns
 skew shares: tile, top, tile pins   0.25, 0.25, 0.1 ns      0.117, 0.136, 0.042 ns
 fabric_clk insertion, slow / fast   5.9 ns                  1.407 / 0.558 ns
+fabric_clk skew, slow               none                    0.353 ns
 latency, occupancy                  120, 1,150 cycles       112, 354 cycles
 static IR drop, tile / top          1.0% / 2.0%             0.025% / 0.121%
 spare cells in the spine            as release 1.4          552 spares, 184 ties in 23
@@ -606,6 +779,9 @@ placed cells, top                   none                    28,070, of which 736
 tile                                release 1.4's           the same layout and views
 DRC, LVS, antennas                  clean                   clean
 ==================================  ======================  ===========================
+
+The top's six chains were stitched again by location along the row, in the
+two-row top's lengths (661, 661, 661, 661, 658 and 544 flops).
 
 Rebuilding
 ~~~~~~~~~~
@@ -752,6 +928,54 @@ abstracts of both levels            release 1.3's           equal               
 DRC, LVS, antennas                  clean                   clean                        clean
 ==================================  ======================  ===========================  ===========================
 
+The shipped ECO tops' own timing at the pins, at a clock slew of 0.15 ns
+and a load of 10 fF without derate, with release 1.3's in brackets:
+
+======================================  ======================  ======================
+Arc, slow / fast (ns)                   115 MHz                 135 MHz
+======================================  ======================  ======================
+``act_valid`` after ``clk``             3.826 / 1.620           4.078 / 1.690
+                                        (4.191 / 1.673)         (4.263 / 1.709)
+``refill_ready`` after ``fabric_clk``   3.129 / 1.250           2.661 / 1.142
+                                        (3.714 / 1.432)         (3.834 / 1.503)
+======================================  ======================  ======================
+
+For the chip
+~~~~~~~~~~~~
+
+* Both levels are new layouts against release 1.3, since the spares are
+  placed with the rest. The chip takes the new ``ssc_tile.gds`` and
+  ``ssc_top.gds`` on every layer once.
+* Between the base top and the shipped ECO top only metal and via masks
+  change, and no cell instance differs. A later metal-only fix on this base
+  can use the remaining spares in the same way. ``make eco-masks`` compares
+  the two GDS files layer by layer, each cell's own shapes and its
+  instances, so that a via counts on the layers that it holds:
+
+  ==========================================  =================  =================
+  Layer                                       115 MHz            135 MHz
+  ==========================================  =================  =================
+  Activ, GatPoly, Cont and other cell layers  unchanged          unchanged
+  Metal1 (via landings only) and Via1         changed, 139 vias  changed, 142 vias
+  Metal2, Via2                                changed            changed
+  Metal3, Via3                                changed            changed
+  Metal4, Via4                                changed            changed
+  Metal5                                      changed            changed
+  TopVia1, TopMetal1, TopVia2, TopMetal2      unchanged          unchanged
+  ==========================================  =================  =================
+
+* The abstracts of both levels are those of release 1.3 (and so of 1.2), in
+  size and in every pin's name, direction, layer and shape (``make
+  check-released-views``). The pin table and the bump array are unchanged.
+* The top's netlists, SPEF, Liberty models and SDC files are new, written
+  from the ECO's layout. ``make handoff`` writes the ECO top's views, and
+  ``make handoff CHECKED_TOP=base`` those of the base top under
+  ``build/handoff_base``.
+* The spare cells are in the netlists. Their inputs are tied low, their
+  outputs are open, and the spare scan flops are on no chain, so the chains
+  have release 1.3's order and lengths. The flops' clock pins are on
+  ``clk``, so they are sinks of the tile's and the top's trees.
+
 Rebuilding
 ~~~~~~~~~~
 
@@ -889,6 +1113,11 @@ capture, flat, slow / fast          0                       +4.630 / +0.066     
 clock insertion, slow / fast        5.9 ns                  2.660 / 1.157 ns             2.729 / 1.201 ns
 clock skew, slow                    0.6 ns                  0.257 ns                     0.382 ns
 fabric_clk insertion, slow / fast   5.9 ns                  1.373 / 0.611 ns             1.709 / 0.746 ns
+fabric_clk skew, slow               none                    0.217 ns                     0.283 ns
+act_valid after clk, slow / fast    none                    4.191 / 1.673 ns             4.263 / 1.709 ns
+                                                            (1.2: 3.386 / 1.440)         (1.2: 3.524 / 1.512)
+refill_ready after fabric_clk       none                    3.714 / 1.432 ns             3.834 / 1.503 ns
+                                                            (1.2: 3.123 / 1.204)         (1.2: 2.369 / 0.973)
 latency, occupancy                  120, 1,150 cycles       112, 354 cycles              112, 354 cycles
 static IR drop, tile / top          1.0% / 2.0%             0.024% / 0.090%              0.025% / 0.106%
 die area, tile / top (goals)        515,000 / 4,000,000     512,305 / 3,972,817 um2      the same
@@ -896,6 +1125,23 @@ tile utilization                    58%                     58.0%               
 abstracts of both levels            release 1.2's           equal                        equal
 DRC, LVS, antennas                  clean                   clean                        clean
 ==================================  ======================  ===========================  ===========================
+
+The clock-to-output figures are the routed top's own, at an input slew of
+0.15 ns and a load of 10 fF, without derate.
+
+For the chip
+~~~~~~~~~~~~
+
+* Both levels are new layouts in both grades. The chip takes the new
+  ``ssc_top.gds`` and ``ssc_tile.gds`` on every layer and runs its DRC and
+  LVS again. Since the abstracts are release 1.2's, a chip floorplan built
+  on release 1.0, 1.1 or 1.2 stays valid.
+* The netlists, SPEF, Liberty models and SDC files are new, written from
+  the new layouts in the same way as before, and the models' arcs differ
+  from release 1.2's (figures above).
+* The scan chains keep their clocks, and the top's chains are stitched by
+  location on the new placement, so their members follow the new layout and
+  scan patterns must be generated again.
 
 Rebuilding
 ~~~~~~~~~~
@@ -1033,6 +1279,35 @@ DRC, LVS, antennas                  clean                   clean               
 power, sustained workload           none                    39.7 mW at 100 kHz         43.6 mW at 117 kHz
 ==================================  ======================  =========================  =========================
 
+For the chip
+~~~~~~~~~~~~
+
+* The fabric software should read ``stat_error`` and send a clear with the
+  flags that it read, so that a flag that is set in between is kept. A
+  fabric that sends the mask as zero sees the behaviour of releases 1.0 and
+  1.1.
+* The top's GDS changes on every layer, the base layers included, so the
+  chip takes the new ``ssc_top.gds`` on all masks and runs its DRC and LVS
+  again.
+* The top's abstract is unchanged. ``make check-eco-abstract`` holds the
+  ECO top's LEF equal to one written from the released top in size and in
+  every pin's name, direction, layer and shape, and the pin table and the
+  bump array are those of release 1.0, so a chip floorplan built on release
+  1.0 or 1.1 stays valid.
+* The top's netlists, SPEF, Liberty models and SDC files are new, written
+  from the ECO's layout in the same way as before. The ports, budgets,
+  modes and clocks are the same, and the models differ from release 1.1's
+  by a few picoseconds.
+* The tile is not touched. Its views are those of releases 1.0 (115 MHz)
+  and 1.1 (135 MHz).
+* The scan chains, their lengths and the clock tree's cells and sinks are
+  unchanged, so scan patterns need only be generated again for the new
+  netlist's logic.
+
+At this release's commit ``make handoff`` and ``make GRADE=135 handoff``
+write the ECO tops' views, and ``TOP_SHIPPED=released`` selects the released
+top of the grade instead.
+
 Rebuilding
 ~~~~~~~~~~
 
@@ -1132,6 +1407,7 @@ capture, flat, slow / fast          0                       +3.988 / +0.023     
 clock insertion, slow / fast        5.9 ns                  2.359 / 1.036 ns           2.413 ns / 1.072 ns
 clock skew, slow                    0.6 ns                  0.203 ns                   0.269 ns
 fabric_clk insertion, slow / fast   5.9 ns                  0.955 / 0.432 ns           0.949 ns / 0.432 ns
+fabric_clk skew, slow               none                    0.022 ns                   0.032 ns
 latency, occupancy                  120, 1,150 cycles       112, 354 cycles            112, 354 cycles
 static IR drop, tile / top          1.0% / 2.0%             0.024% / 0.109%            0.027% / 0.122%
 die area, tile / top (goals)        515,000 / 4,000,000     512,305 / 3,972,817 um2    the same
@@ -1146,6 +1422,30 @@ power, sustained workload           none                    39.6 mW at 100 kHz  
 The routed 135 MHz top of release 1.1. The buffer chains of the control
 nets to the tiles stand at each tile column in yellow, beside the clock
 trunk and taps.
+
+The margins of the top's models were first measured on the 115 MHz grade's
+views, which are release 1.0's layouts (run 018). Over the chip's range the
+models as the layout tool writes them and as handed off differ from the
+routed top as below, model less routed top. A negative error is
+optimistic.
+
+===============  ======  ===================  ===================
+Arcs             Corner  As written (ns)      Handed off (ns)
+===============  ======  ===================  ===================
+setup            slow    -0.064 to +0.098     0.000 to +0.162
+setup            fast    -0.058 to +0.048     0.000 to +0.105
+hold             slow    -0.130 to +0.006     0.000 to +0.131
+hold             fast    -0.056 to +0.002     0.000 to +0.058
+clock-to-output  slow    -0.002 to +0.005     0.000 to +0.005
+clock-to-output  fast    -0.002 to +0.002     0.000 to +0.003
+===============  ======  ===================  ===================
+
+The margins reached 0.064 ns on setup and 0.130 ns on hold at the slow
+corner, and 0.003 ns on clock-to-output. A chip's timer loads its driver
+with the pin's whole capacitance, up to 0.38 pF on that top
+(``wgt_data[0]``). Between the check's points, and down to slews of
+0.02 ns and no load, the handed-off models were at most 0.0005 ns
+optimistic.
 
 Rebuilding
 ~~~~~~~~~~
@@ -1276,6 +1576,13 @@ misreading. From the top's sign-off report
     Startpoint: u_blend.select_weight[10]$_DFFE_PP_
     Endpoint: u_blend.product_high[55]$_DFFE_PP_
                                             1.2118   slack (MET)
+
+For the chip, the clock skew at the fast corner was 0.126 ns (run 013), and
+the scan chains were 670 flops in each tile's chain (chains 0 to 5), 661 in
+chains 6 to 9, 658 in chain 10 and 544 in chain 11 on ``fabric_clk`` (run
+014). In the views that run 013 built, ``act_valid`` followed ``clk`` by
+3.234 to 3.492 ns in the slow model and by 1.383 to 1.495 ns in the fast
+one, at an input slew of 0.15 ns and a load of 10 fF.
 
 Rebuilding
 ~~~~~~~~~~

@@ -104,6 +104,17 @@ Run   Level     Stage reached        WNS     TNS     Hold    Overflow  DRC  Area
 042   all       release 1.8, clean   +0.125  0.000   +0.013  0         0    as 027, 033, 041
                 make signoff, three
                 commands
+043   all       views at chip level  -0.016  n/a     +0.053  n/a       n/a  as 042
+                and one reference;
+                row 135 act\_ short
+044   row, 135  outputs timed as     +0.349  0.000   +0.051  0         0    487,197 logic
+                the chip does,
+                signed off
+045   all       extra DRC rules and  n/a     n/a     n/a     n/a       0    as 042, 044
+                strict antenna deck
+046   all       release 1.9, clean   +0.140  0.000   +0.013  0         0    as 042, 044
+                make signoff, three
+                commands
 ====  ========  ===================  ======  ======  ======  ========  ===  =============
 
 Corrections
