@@ -19,6 +19,13 @@ shipped products' figures, and the landing checks hold the shipped two-row
 top's floorplan, scan and equivalence. The release run, run 046, rebuilt
 every product from a clean checkout of commit ``ca8d17b``.
 
+.. image:: ../runs/pictures/ssc_top_row_1_9-135.png
+   :width: 700
+
+The row at 135 MHz as laid out again in this release, 5,537.60 x 737.10 um:
+the six 135 MHz tiles (blue) on the south edge and the spine above them,
+with the clock trunk (yellow) up the west margin to the middle of the row.
+
 What is new
 ~~~~~~~~~~~
 
@@ -158,8 +165,8 @@ Known weaknesses
   so the other tops' margins are not known. The deck ran on one core, 16 to
   32 minutes a top, and is not part of ``make signoff``.
 * The base two-row tops were not run with the kit's extra DRC rules.
-* The landing checks take about 19 minutes, close to the 20 minutes they
-  aim at.
+* The landing checks take about 13 minutes on a clean checkout and took
+  18 minutes on a loaded machine, against the 20 minutes they aim at.
 * The earlier releases' weaknesses still hold where they concern the
   function, the clock structure or the checks, except the flat check's
   reference and the extra DRC rules on the rows, which this release closes.

@@ -22,12 +22,16 @@ Level                   Final DEF         Verdict                     DRC time (
 ``ssc_tile_12slot``     ``98b07ea2f83b``  SIGNOFF PASS, 30 passed     1,936         0
 ECO top, 115 MHz        ``6772bc1f7b19``  SIGNOFF PASS, 32 passed     3,222         0
 ECO top, 135 MHz        ``69e6e52a8636``  SIGNOFF PASS, 32 passed     3,138         0
-row top, 115 MHz        ``7ba1941ee4f8``  ROW115                      ROW115S       0
-row top, 135 MHz        ``4c45d9fdf8a8``  ROW135                      ROW135S       0
+row top, 115 MHz        ``7ba1941ee4f8``  SIGNOFF PASS, 31 passed     8,032         0
+row top, 135 MHz        ``4c45d9fdf8a8``  SIGNOFF PASS, 30 passed     5,500         0
 ``ssc_top_12slot``      ``b62d6c43c612``  SIGNOFF PASS, 31 passed     3,420         0
 ======================  ================  ==========================  ============  =======
 
-Each top's DRC holds its tiles as black boxes checked by the tile's own run,
+The run of the row at 135 MHz was made on run 044's build, a copy of the
+release build without the locked limits' folder, so its lock check had
+nothing to compare (N/A) and it counts 30 checks; run 046's sign-off of the
+same layout passed the lock check. Each top's DRC holds its tiles as black
+boxes checked by the tile's own run,
 so the tile rows above cover the tiles' layout. The runs ran side by side
 with the release run of this release and with each other, so their times are
 on a loaded machine. A run on release 1.8's row at 135 MHz
@@ -47,8 +51,8 @@ their SRAMs merged in (plan, section Antennas across the tile edge)::
     strict antenna: PASS, 0 markers, limit 200       (row top, 115 MHz)
     strict antenna: PASS, 0 markers, limit 200       (row top, 135 MHz, run 044's layout)
     strict antenna: PASS, 0 markers, limit 200       (12-slot top)
-    BASE115
-    BASE135
+    strict antenna: PASS, 0 markers, limit 200       (base two-row top, 115 MHz)
+    strict antenna: PASS, 0 markers, limit 200       (base two-row top, 135 MHz)
 
 On the row at 115 MHz the deck took 15 min 54 s and 2.0 GB on one core,
 although it was given two threads, and the others took 30 to 32 minutes on

@@ -112,7 +112,7 @@ Run   Level     Stage reached        WNS     TNS     Hold    Overflow  DRC  Area
                 signed off
 045   all       extra DRC rules and  n/a     n/a     n/a     n/a       0    as 042, 044
                 strict antenna deck
-046   all       release 1.9, clean   +0.140  0.000   +0.013  0         0    as 042, 044
+046   all       release 1.9, clean   +0.138  0.000   +0.013  0         0    as 042, 044
                 make signoff, three
                 commands
 ====  ========  ===================  ======  ======  ======  ========  ===  =============
