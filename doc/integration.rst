@@ -126,8 +126,8 @@ Ports and budgets
 
 The port list and each port's function are in the interface specification
 (section Top ports). Every product was closed to the external budgets
-below, in both grades, and every product's SDC carries them (run 042, and
-run 044 for the row top at 135 MHz). An input delay is the time after the
+below, in both grades, and every product's SDC files carry them (run
+046). An input delay is the time after the
 clock edge at which the input settles at the pin. An output delay is the
 time that the outside needs after the pin, including the setup of the
 register that captures it. Every minimum delay is 0.0 ns, so hold inside
@@ -150,9 +150,10 @@ an input at 3.5 ns. ``refill_ready`` gets 8.0 ns, because it crosses the die
 to the fabric crossbar like the data. In the shift mode the other ports keep
 these figures at the 40 ns period.
 
-The budgets count from sign-off's reference, the mean clock arrival over the
-top's own registers, not from the clock pin. The SDC files name a register
-clock pin near that mean as the reference (``-reference_pin``). The budgets
+The budgets count from sign-off's reference, the register nearest the mean
+clock arrival over the top's own registers, not from the clock pin. The SDC
+file of each corner names that corner's register (``-reference_pin``), and
+its arrival is the balance point of section Clocks. The budgets
 hold for the neighbours once the chip's tree is built to the block as
 section Clocks describes. The inputs are constrained as driven by
 ``sg13g2_buf_4`` and the outputs as loaded by 10 fF. The sensor, weight and
@@ -626,9 +627,10 @@ Hand-off views
 the top on the routed tile's views and takes each level's parasitics and
 netlist from its sign-off run, so it must follow the ``make signoff`` of the
 same grade or derivative, and it stops if that run read another layout than
-the one in ``build``. Run 042 ran each pair of commands in a checkout of its
-own (release notes, release 1.8, Rebuilding). The final DEFs, by the first
-12 digits of their SHA-256, tell the layouts apart (run 042 unless marked).
+the one in ``build``. Run 046 ran each pair of commands in a checkout of its
+own (release notes, release 1.9, Rebuilding). The final DEFs, by the first
+12 digits of their SHA-256, tell the layouts apart (all of them run 046's,
+and equal to runs 042 and 044).
 
 =========================  ===========================================  ===============================  ======================
 Views                      Command                                      Folder                           Final DEF of the top
@@ -636,7 +638,7 @@ Views                      Command                                      Folder  
 two-row top, 115 MHz       ``make handoff``                             ``build/handoff``                ``6772bc1f7b19``
 two-row top, 135 MHz       ``make handoff GRADE=135``                   ``build/grade135/handoff``       ``69e6e52a8636``
 row top, 115 MHz           ``make handoff TOP_LAYOUT=row``              ``build/handoff_row``            ``7ba1941ee4f8``
-row top, 135 MHz           ``make handoff GRADE=135 TOP_LAYOUT=row``    ``build/grade135/handoff_row``   ``4c45d9fdf8a8`` (044)
+row top, 135 MHz           ``make handoff GRADE=135 TOP_LAYOUT=row``    ``build/grade135/handoff_row``   ``4c45d9fdf8a8``
 12-slot derivative         ``make handoff SLOTS=12``                    ``build/12slot/handoff``         ``b62d6c43c612``
 base two-row top, 115 MHz  ``make handoff CHECKED_TOP=base``            ``build/handoff_base``           ``482bf7a6fa18``
 base two-row top, 135 MHz  ``make handoff GRADE=135 CHECKED_TOP=base``  ``build/grade135/handoff_base``  ``464b2eef89c9``
