@@ -165,7 +165,7 @@ Known weaknesses
   so the other tops' margins are not known. The deck ran on one core, 16 to
   32 minutes a top, and is not part of ``make signoff``.
 * The base two-row tops were not run with the kit's extra DRC rules.
-* The landing checks take about 13 minutes on a clean checkout and took
+* The landing checks take 13 to 16 minutes on a clean checkout and took
   18 minutes on a loaded machine, against the 20 minutes they aim at.
 * The earlier releases' weaknesses still hold where they concern the
   function, the clock structure or the checks, except the flat check's
