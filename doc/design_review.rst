@@ -59,8 +59,8 @@ the step and the script that reports the figure.
        reached about 269 cycles.
      - serious
      - The update has priority. The grant is withdrawn when every other start
-       condition holds and the sample lacks one sensor word, and the bus is one
-       register deep. The latency table keeps one cycle as an allowance.
+       condition holds and the sample lacks only its last sensor word or its
+       last weight, and the bus is one register deep. The latency table keeps one cycle as an allowance.
      - ``latency_refill``, refill stream at the full fabric rate, latency at
        most 120
    * - O4
@@ -399,8 +399,8 @@ the step and the script that reports the figure.
        sample lacks only its last sensor word, because the write bus is
        then kept free and payload words and a clear stay in the FIFO.
      - minor
-     - The interface specification now excludes that state from the idle
-       condition. The rule is unchanged from release 1.0 otherwise.
+     - The interface specification now excludes that state, a sample waiting
+       for its last sensor word or its last weight, from the idle condition. The rule is unchanged from release 1.0 otherwise.
      - none; the cases read ``stat_error`` after the stream and the engine
        have drained
    * - E8

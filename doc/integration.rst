@@ -292,9 +292,12 @@ Both resets are active low. They may be asserted asynchronously and released
 at any time, because the block synchronizes the release in each domain. Each
 has a minimum length in both clocks, and both counts must be met. Both
 clocks must run while either reset is low, since the block clears its state
-in the other domain through synchronizers that count clock edges. The rules
-are the interface specification's (section Resets) and hold for every
-product.
+in the other domain through synchronizers that count clock edges. While both
+resets are high, ``fabric_clk`` may stop, inside a packet too, and the stream
+goes on when it runs again. At power-up both resets must be asserted, since
+only ``fabric_rst_n`` clears the fabric side and only ``rst_n`` the compute
+domain. The rules are the interface specification's (section Resets) and
+hold for every product.
 
 ================  ================================  ================================
 Reset             Minimum length (low)              Ready after release

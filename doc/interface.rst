@@ -111,8 +111,8 @@ reset. Once a stream has delivered its words for the sample, its ready stays
 low until the sample starts.
 
 A sample starts (the update begins) in the first cycle in which all of the
-following hold, or one cycle later when the actuator FIFO was the last to
-become ready:
+following hold, or one cycle later when the actuator FIFO became empty last or
+in the same cycle as the fill buffer became full:
 
 1. the fill buffer holds 18 sensor words and four weights,
 2. the previous update has written back all 30 states,
@@ -137,17 +137,18 @@ The latency of a sample is counted from the cycle in which its last sensor
 word is accepted to the cycle in which its last command (command 11) is first
 presented on ``act_data`` with ``act_valid`` high. It is at most 120 cycles of
 ``clk`` when the weights were accepted no later than the last sensor word, the
-previous sample has finished and ``act_ready`` is high. The bound holds while a refill is in
-progress, because the update has priority over refill writes. The derivation
+previous sample has finished, ``act_ready`` is high and the map of its bank was
+ready. The bound holds while a refill is in progress, because the update has
+priority over refill writes. The derivation
 is in the plan (section Latency).
 
 A sample occupies the engine from the cycle in which its last input word is
-accepted to the cycle in which its last state is written back. The occupancy
-is at most 1,150 cycles (it is about 360). A sample that is waiting in the
-fill buffer starts in the cycle after the previous sample's last state is
-written back, if the other start conditions hold, so a testbench can observe
-the occupancy as the rise of ``sens_ready`` when samples are offered back to
-back.
+accepted to the cycle in which ``sens_ready`` rises for the next sample, when
+samples are offered back to back. The occupancy is at most 1,150 cycles, and
+it is 354. The last state is written back two cycles before that rise: a
+sample that is waiting in the fill buffer starts in the cycle after the
+previous sample's last state is written back, if the other start conditions
+hold, and ready rises in the cycle after the start.
 
 A sample whose weights arrive after its last sensor word starts no earlier
 than the cycle after its last weight word is accepted.
@@ -274,6 +275,12 @@ refills the new grid points into free slots of every tile, then writes bank
 B's map. The weight source switches ``wgt_bank`` to B at the crossing sample.
 Once that sample has started, the slots that only A names are free again.
 
+A one-word packet acts at most 7 cycles of ``clk`` after its transfer at the
+port when no other word waits ahead of it in the refill FIFO (6 when the write
+pointer's synchronizer takes it at the first ``clk`` edge). The crossing's map
+write must therefore be taken at the port at least 7 cycles of ``clk`` before
+the crossing sample's first weight word is accepted.
+
 A sample that selects a bank whose map is not ready waits, and its fill
 buffer's ready signals fall once it is full. Its bank is not in use while its
 map-valid bit is clear, so the refills that it waits for are accepted.
@@ -325,11 +332,11 @@ all.
 A flag is set at most 4 cycles of ``clk`` after the word that decides it
 leaves the refill FIFO, and an error clear acts at most 4 cycles after its
 header leaves it. Payload words can wait in the FIFO while an update
-runs, and while a sample that lacks only its last sensor word waits to
-start, because the write bus is then kept free for the start. A testbench
-should therefore read ``stat_error`` only after the refill stream has been
-idle for 40 cycles of ``clk`` with no update running and no sample waiting
-for its last sensor word.
+runs, and while a sample that lacks only its last sensor word or its last
+weight waits to start, because the write bus is then kept free for the start.
+A testbench should therefore read ``stat_error`` only after the refill stream
+has been idle for 40 cycles of ``clk`` with no update running and no sample
+waiting for its last sensor word or its last weight.
 
 Requests that meet
 ------------------
@@ -378,7 +385,9 @@ Resets
 ------
 
 Both resets are active low and are asserted asynchronously. Each is released
-through a two-flop reset synchronizer in its own clock domain.
+through a two-flop reset synchronizer in its own clock domain. At power-up
+both resets must be asserted, since only ``fabric_rst_n`` clears the fabric
+side and only ``rst_n`` the compute domain.
 
 A compute reset (``rst_n``) clears the compute domain: the fill and active
 buffers (every state becomes zero), the actuator FIFO, the sequencer, the
@@ -533,6 +542,16 @@ A fabric that uses only slots 0 to 5 and sends the reserved bits as zero
 sees release 1.4's behaviour. Bit 55 of a refill header and bits 15, 11, 7
 and 3 of a map write are ignored by release 1.4 but name other slots here,
 and slot codes 6 and 7 no longer set flag 1.
+
+With the next grid points loaded ahead, a crossing is often a map write
+alone. It acts within the bound of section Slots, maps and validity, 7 cycles
+of ``clk`` after its transfer at the port when no other word waits ahead of
+it in the refill FIFO, so it must be taken at the port at least 7 cycles of
+``clk`` before the crossing sample's first weight word is accepted. A map
+write that comes later loses to the weight word: the crossing sample and
+every later sample on that bank blend the old grid points with the new
+weights, and each later map write into the bank is dropped with flag 2 while
+the samples keep selecting it.
 
 Two tile ports grow. Every other tile port and the timing of section Tile
 ports are unchanged.

@@ -97,8 +97,8 @@ Latency
 -------
 
 The latency is counted from the cycle ``c0`` in which the last sensor word is
-accepted, with the weights already in, the previous sample finished and
-``act_ready`` high. The last command is command 11, which is global row 11,
+accepted, with the weights already in, the previous sample finished,
+``act_ready`` high and the map of the sample's bank ready. The last command is command 11, which is global row 11,
 local row 1 of tile 5, and so comes from window 7 (local row 1, grid point 3).
 
 In the table, the event of cycle ``cN`` is the logic that works in that cycle
@@ -152,10 +152,12 @@ allowance until the testbench has measured it. The grant is never withdrawn
 while a start waits only for a ready map, because the refill that makes the
 map ready needs the bus.
 
-The occupancy of a sample runs to the write-back of its last state. Window 27
-presents its results in c343, and the last state is written back about ten
-cycles later. That makes an occupancy of about 360 cycles against the 1,150 of
-a sample period.
+The occupancy of a sample runs from its last input word to the rise of
+``sens_ready`` for the next sample, when samples come back to back. Window 27
+presents its results in c343 and the last state is written back in c352. The
+waiting sample starts in c353 and ``sens_ready`` rises in c354, two cycles
+after the write-back. That makes an occupancy of 354 cycles against the 1,150
+of a sample period.
 
 Memories and refill
 -------------------
