@@ -244,6 +244,9 @@ TILE_PLACED := $(TILE_RESULTS)/3_place.odb
 # Sources of the 12-slot derivative
 -include derivative/12slot/derivative.mk
 
+# Ready-edge ECO of every shipped top
+-include eco/ready_edge/ready_edge.mk
+
 # Hand-off views of both levels (make handoff)
 -include flow/handoff.mk
 -include flow/pin_table.mk
@@ -267,14 +270,14 @@ TILE_PLACED := $(TILE_RESULTS)/3_place.odb
 
 # The steps run one after the other, each in its own make, and every step
 # runs even when an earlier one failed, so that one run shows every failure:
-# the tile, the base top, the map re-send ECO on the base top, the own checks
-# of the base top and then those of the ECO's top, which ships. In both
-# grades the row derivative is laid out after the tile, and its sign-off runs
-# beside the two-row steps, with its log in the grade's signoff_row.log. Only the
-# sign-off command runs there, so no two makes check the same stages at
-# once. The row's own checks follow the two-row checks, with which they
-# share the proofs' folders. The tops and the checks run on the routed
-# tile's views:
+# the tile, the base top, the map re-send and ready-edge ECOs on the base top,
+# the own checks of the base top and then those of the ready-edge ECO's top,
+# which ships. In both grades the row derivative and its ready-edge ECO are
+# laid out after the tile, and the ECO's sign-off runs beside the two-row
+# steps, with its log in the grade's signoff_row.log. Only the sign-off
+# command runs there, so no two makes check the same stages at once. The
+# row's own checks follow the two-row checks, with which they share the
+# proofs' folders. The tops and the checks run on the routed tile's views:
 # with the default placed views, the checks' layout rules would rebuild the
 # top. SIGNOFF_ARGS=--release applies the release bars to every level.
 .PHONY: signoff signoff-tile
@@ -285,7 +288,7 @@ ifeq ($(SLOTS),12)
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-tile || status=1; \
-	$(MAKE) --no-print-directory signoff-top TILE_VIEWS=final || status=1; \
+	$(MAKE) --no-print-directory signoff-ready TILE_VIEWS=final || status=1; \
 	$(MAKE) --no-print-directory own-checks TILE_VIEWS=final || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a step failed"; fi; \
 	exit $$status
@@ -293,11 +296,11 @@ else
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-tile || status=1; \
-	$(MAKE) --no-print-directory final-top check-bumps TOP_LAYOUT=row TILE_VIEWS=final \
-	  BUMPS_DEF=$(BUILD)/ssc_top_row/final/$(TOP_MODULE).def || status=1; \
-	$(MAKE) --no-print-directory signoff-row-run > $(BUILD)/signoff_row.log 2>&1 & row=$$!; \
+	$(MAKE) --no-print-directory final-ready check-bumps TOP_LAYOUT=row TILE_VIEWS=final \
+	  BUMPS_DEF=$(BUILD)/ssc_top_row_ready_edge/final/$(TOP_MODULE).def || status=1; \
+	$(MAKE) --no-print-directory signoff-row-run TOP_LAYOUT=row > $(BUILD)/signoff_row.log 2>&1 & row=$$!; \
 	$(MAKE) --no-print-directory signoff-top TILE_VIEWS=final || status=1; \
-	$(MAKE) --no-print-directory signoff-eco TILE_VIEWS=final || status=1; \
+	$(MAKE) --no-print-directory signoff-ready TILE_VIEWS=final || status=1; \
 	$(MAKE) --no-print-directory own-checks TILE_VIEWS=final CHECKED_TOP=base || status=1; \
 	$(MAKE) --no-print-directory own-checks formal TILE_VIEWS=final || status=1; \
 	wait $$row || { status=1; echo "make signoff: the row derivative's sign-off failed"; }; \
@@ -313,7 +316,8 @@ signoff-tile: final-tile
 # The row's sign-off alone, on the layout that make signoff built first
 .PHONY: signoff-row-run
 signoff-row-run:
-	signoff run signoff/ssc_top_row.toml $(SIGNOFF_GRADE) -D top_design=designs/ssc_top_row$(VARIANT).json $(SIGNOFF_ARGS)
+	test "$(TOP_LAYOUT)" = row
+	signoff run signoff/$(READY_NAME).toml $(SIGNOFF_GRADE) -D ready_design=$(READY_DESIGN) $(SIGNOFF_ARGS)
 
 .PHONY: clean-tile
 clean-tile:

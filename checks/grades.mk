@@ -33,7 +33,7 @@ check-grade-views:
 
 .PHONY: grade-reference
 grade-reference:
-	$(MAKE) --no-print-directory final-tile $(if $(filter signoff-eco,$(SHIP_SIGNOFF)),final-eco,final-top) TILE_VIEWS=final
+	$(MAKE) --no-print-directory final-tile $(SHIP_FINAL) TILE_VIEWS=final
 	if ! ( $(call signoff_layout,$(TILE_MODULE)$(VARIANT),$(TILE)/final/$(TILE_MODULE).def) ); then \
 	  $(MAKE) --no-print-directory signoff-tile; fi
 	if ! ( $(call signoff_layout,$(SHIP_NAME)$(VARIANT),$(SHIP_TOP)/final/$(TOP_MODULE).def) ); then \
