@@ -1,6 +1,6 @@
 # Bellingham-SSC top level: sign-off configuration
 include = ["signoff/ssc_top.limits.toml", "signoff/grade$grade.toml", "signoff/power$grade.toml",
-  "signoff/ssc_top_setup.toml", "signoff/ssc_top_bumps.toml"]
+  "signoff/ssc_top_setup.toml", "signoff/ssc_top_resets.toml", "signoff/ssc_top_bumps.toml"]
 name = "ssc_top$variant"
 design = "$top_design"
 

@@ -3,7 +3,7 @@
 # exceptions, crossings and port budgets. Its bench runs the released cases
 # and the derivative's on the patched copy of the RTL.
 include = ["signoff/ssc_top_12slot.limits.toml", "signoff/grade115.toml", "signoff/ssc_top_setup.toml",
-  "signoff/ssc_top_12slot_bumps.toml"]
+  "signoff/ssc_top_resets.toml", "signoff/ssc_top_12slot_bumps.toml"]
 name = "ssc_top_12slot"
 design = "$top_design"
 

@@ -5,7 +5,7 @@
 # cases that do not fit in its twelve runs run with
 # -D ready_design=eco/ready_edge/ssc_top_12slot_released.json --only bench.
 include = ["signoff/ssc_top_12slot.limits.toml", "signoff/grade115.toml", "signoff/ssc_top_setup.toml",
-  "signoff/ssc_top_12slot_bumps.toml", "signoff/ssc_top_ready_edge_frozen.toml"]
+  "signoff/ssc_top_12slot_bumps.toml", "signoff/ssc_top_ready_edge_setup.toml"]
 name = "ssc_top_12slot_ready_edge"
 design = "$ready_design"
 

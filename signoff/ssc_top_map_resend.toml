@@ -2,7 +2,7 @@
 # The ECO is made on the routed base top of each grade, with its spare cells,
 # and keeps its tile views, modes, exceptions, crossings and power setup.
 include = ["signoff/ssc_top_map_resend.limits.toml", "signoff/grade$grade.toml", "signoff/power$grade.toml",
-  "signoff/ssc_top_setup.toml", "signoff/ssc_top_bumps.toml"]
+  "signoff/ssc_top_setup.toml", "signoff/ssc_top_resets.toml", "signoff/ssc_top_bumps.toml"]
 name = "ssc_top_map_resend$variant"
 design = "$eco_design"
 

@@ -3,7 +3,7 @@
 # spare cells, and keeps its tile views, modes, exceptions, crossings and
 # power setup. Its bench runs on the copy with both ECOs' patches.
 include = ["signoff/ssc_top_map_resend.limits.toml", "signoff/grade$grade.toml", "signoff/power$grade.toml",
-  "signoff/ssc_top_setup.toml", "signoff/ssc_top_bumps.toml", "signoff/ssc_top_ready_edge_frozen.toml"]
+  "signoff/ssc_top_setup.toml", "signoff/ssc_top_bumps.toml", "signoff/ssc_top_ready_edge_setup.toml"]
 name = "ssc_top_ready_edge$variant"
 design = "$ready_design"
 

@@ -3,7 +3,7 @@
 # of the RTL with the map re-send patch applied. Its bench runs the eleven
 # other released cases and map_resend on that copy, as the ECO's does.
 include = ["signoff/ssc_top_row.limits.toml", "signoff/grade$grade.toml", "signoff/power$grade.toml",
-  "signoff/ssc_top_setup.toml", "signoff/ssc_top_row_bumps.toml"]
+  "signoff/ssc_top_setup.toml", "signoff/ssc_top_resets.toml", "signoff/ssc_top_row_bumps.toml"]
 name = "ssc_top_row$variant"
 design = "$top_design"
 

@@ -113,14 +113,9 @@ scheme = "qualified"
 from = ["u_refill_fifo.word_data", "u_refill_fifo.word_last"]
 reason = "FIFO words, written on fabric_clk and read on clk only once the write pointer has come through its synchroniser"
 
-# Reset release, synchronized in the domain it resets. In shift and capture
-# the test mode passes both resets straight to the registers.
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "fabric_rst_n"]
-modes = ["func"]
-reason = "both resets are released through ssc_reset_sync in each domain that they reset"
-
+# Resets in functional use: each top's own file (ssc_top_resets.toml, or the
+# ready-edge ECO's setup). In shift and capture the test mode passes both
+# resets straight to the registers.
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "fabric_rst_n"]
