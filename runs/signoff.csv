@@ -86,6 +86,21 @@ ssc_top_12slot,setup_slack_ns,0.407758
 ssc_top_12slot,synth_cells,21208
 ssc_top_12slot,timed_endpoints,28053
 ssc_top_12slot,wire_length_um,2.19989e+06
+ssc_top_12slot_ready_edge,bench_latency_cycles,112
+ssc_top_12slot_ready_edge,bench_sample_cycles,354
+ssc_top_12slot_ready_edge,cell_area_um2,466283
+ssc_top_12slot_ready_edge,core_area_um2,5.21576e+06
+ssc_top_12slot_ready_edge,die_area_um2,5.24647e+06
+ssc_top_12slot_ready_edge,excepted_endpoints,2210
+ssc_top_12slot_ready_edge,exceptions,10
+ssc_top_12slot_ready_edge,hold_slack_ns,0.058042
+ssc_top_12slot_ready_edge,max_delays_ns,8.695
+ssc_top_12slot_ready_edge,period_ns,8.695
+ssc_top_12slot_ready_edge,power_mw,33.3102
+ssc_top_12slot_ready_edge,setup_slack_ns,0.407721
+ssc_top_12slot_ready_edge,synth_cells,21196
+ssc_top_12slot_ready_edge,timed_endpoints,28056
+ssc_top_12slot_ready_edge,wire_length_um,2.20022e+06
 ssc_top_map_resend,bench_latency_cycles,112
 ssc_top_map_resend,bench_sample_cycles,354
 ssc_top_map_resend,cell_area_um2,448208
@@ -116,6 +131,36 @@ ssc_top_map_resend-135,setup_slack_ns,0.154705
 ssc_top_map_resend-135,synth_cells,20656
 ssc_top_map_resend-135,timed_endpoints,27144
 ssc_top_map_resend-135,wire_length_um,1.96553e+06
+ssc_top_ready_edge,bench_latency_cycles,112
+ssc_top_ready_edge,bench_sample_cycles,354
+ssc_top_ready_edge,cell_area_um2,448208
+ssc_top_ready_edge,core_area_um2,3.94204e+06
+ssc_top_ready_edge,die_area_um2,3.97282e+06
+ssc_top_ready_edge,excepted_endpoints,1816
+ssc_top_ready_edge,exceptions,10
+ssc_top_ready_edge,hold_slack_ns,0.084795
+ssc_top_ready_edge,max_delays_ns,8.695
+ssc_top_ready_edge,period_ns,8.695
+ssc_top_ready_edge,power_mw,30.9351
+ssc_top_ready_edge,setup_slack_ns,0.537205
+ssc_top_ready_edge,synth_cells,20584
+ssc_top_ready_edge,timed_endpoints,27147
+ssc_top_ready_edge,wire_length_um,1.95773e+06
+ssc_top_ready_edge-135,bench_latency_cycles,112
+ssc_top_ready_edge-135,bench_sample_cycles,354
+ssc_top_ready_edge-135,cell_area_um2,450566
+ssc_top_ready_edge-135,core_area_um2,3.94204e+06
+ssc_top_ready_edge-135,die_area_um2,3.97282e+06
+ssc_top_ready_edge-135,excepted_endpoints,1816
+ssc_top_ready_edge-135,exceptions,10
+ssc_top_ready_edge-135,hold_slack_ns,0.062055
+ssc_top_ready_edge-135,max_delays_ns,7.407
+ssc_top_ready_edge-135,period_ns,7.407
+ssc_top_ready_edge-135,power_mw,34.5544
+ssc_top_ready_edge-135,setup_slack_ns,0.154547
+ssc_top_ready_edge-135,synth_cells,20647
+ssc_top_ready_edge-135,timed_endpoints,27147
+ssc_top_ready_edge-135,wire_length_um,1.9659e+06
 ssc_top_row,bench_latency_cycles,112
 ssc_top_row,bench_sample_cycles,354
 ssc_top_row,cell_area_um2,465780
@@ -146,3 +191,33 @@ ssc_top_row-135,setup_slack_ns,0.349036
 ssc_top_row-135,synth_cells,20656
 ssc_top_row-135,timed_endpoints,27144
 ssc_top_row-135,wire_length_um,2.96866e+06
+ssc_top_row_ready_edge,bench_latency_cycles,112
+ssc_top_row_ready_edge,bench_sample_cycles,354
+ssc_top_row_ready_edge,cell_area_um2,465780
+ssc_top_row_ready_edge,core_area_um2,4.03967e+06
+ssc_top_row_ready_edge,die_area_um2,4.08176e+06
+ssc_top_row_ready_edge,excepted_endpoints,1816
+ssc_top_row_ready_edge,exceptions,10
+ssc_top_row_ready_edge,hold_slack_ns,0.081956
+ssc_top_row_ready_edge,max_delays_ns,8.695
+ssc_top_row_ready_edge,period_ns,8.695
+ssc_top_row_ready_edge,power_mw,31.7863
+ssc_top_row_ready_edge,setup_slack_ns,0.745963
+ssc_top_row_ready_edge,synth_cells,20584
+ssc_top_row_ready_edge,timed_endpoints,27147
+ssc_top_row_ready_edge,wire_length_um,2.87125e+06
+ssc_top_row_ready_edge-135,bench_latency_cycles,112
+ssc_top_row_ready_edge-135,bench_sample_cycles,354
+ssc_top_row_ready_edge-135,cell_area_um2,487197
+ssc_top_row_ready_edge-135,core_area_um2,4.03967e+06
+ssc_top_row_ready_edge-135,die_area_um2,4.08176e+06
+ssc_top_row_ready_edge-135,excepted_endpoints,1816
+ssc_top_row_ready_edge-135,exceptions,10
+ssc_top_row_ready_edge-135,hold_slack_ns,0.050599
+ssc_top_row_ready_edge-135,max_delays_ns,7.407
+ssc_top_row_ready_edge-135,period_ns,7.407
+ssc_top_row_ready_edge-135,power_mw,35.3386
+ssc_top_row_ready_edge-135,setup_slack_ns,0.349047
+ssc_top_row_ready_edge-135,synth_cells,20647
+ssc_top_row_ready_edge-135,timed_endpoints,27147
+ssc_top_row_ready_edge-135,wire_length_um,2.9688e+06
