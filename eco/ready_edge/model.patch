@@ -47,7 +47,7 @@
              self.refill_end = trigger_time
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -1351,8 +1351,41 @@
+@@ -1351,8 +1351,48 @@
      return script
  
  
@@ -55,7 +55,9 @@
 +# The reset falls at 32 offsets 0.5 ns apart in the fabric_clk period before the edge that offers the chosen
 +# word, missing both clock edges. The fabric takes refill_ready 8.0 ns before its edge, the port's full output
 +# budget. Both sides must agree on whether that edge took the word, so the map write that follows is dropped
-+# with flag 3 alone.
++# with flag 3 alone. After the sweep, a compute reset with the stream idle, then cell (0,0) is refilled and
++# mapped and runs two samples. These end refills with refill_last, write every word of the FIFO and run updates,
++# which the bound checkers need to see.
 +READY_BUDGET_PS = 8000
 +READY_EDGE_OFFSETS_PS = [160 + 500 * step for step in range(32)]
 +
@@ -63,6 +65,7 @@
 +def ready_edge(name, seed, word_name):
 +    script = CaseScript(name, seed, matrix_of,
 +                        [HEADER, "# compute reset in the fabric_clk period before the %s of a refill" % word_name])
++    stage = Stage(script, seed)
 +    script.setting("ready_budget", READY_BUDGET_PS)
 +    script.reset("both")
 +    script.sync()
@@ -73,6 +76,10 @@
 +        script.reset("compute", "before", word, offset, cut=cut)
 +        script.packet([map_header(0, (0, 1, 2, 3))])
 +        script.check_error(FLAG_MAP)
++
++    script.comment("normal traffic after the sweep")
++    script.reset("compute")
++    reload(script, stage, 0, (0, 0), (0, 1, 2, 3), [(0.4, 0.6), (0.45, 0.6)])
 +    return script
 +
 +

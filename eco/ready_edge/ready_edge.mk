@@ -9,7 +9,8 @@
 READY_SOURCES := build/ready_edge
 READY_PATCHES := $(sort $(wildcard eco/ready_edge/*.patch))
 SLOT12_READY_SOURCES := build/12slot/ready_edge
-SLOT12_READY_PATCHES := eco/ready_edge/rtl.patch eco/ready_edge/tb.patch $(sort $(wildcard eco/ready_edge/12slot/*.patch))
+SLOT12_READY_PATCHES := eco/ready_edge/rtl.patch eco/ready_edge/tb.patch eco/ready_edge/bound.patch \
+  $(sort $(wildcard eco/ready_edge/12slot/*.patch))
 
 .PHONY: ready-sources ready-model ready-cases
 ready-sources: $(READY_SOURCES)/applied $(SLOT12_READY_SOURCES)/applied
@@ -157,7 +158,12 @@ SHIP_NAME := $(READY_NAME)
 CHECK_RTL := $(sort $(TILE_RTL) $(READY_TOP_RTL))
 BOUND_TB := $(READY_COPY)/tb/ssc_top_tb.sv
 BOUND_CASES_DIR := $(READY_COPY)/tests/cases
-$(READY_COPY)/tb/ssc_top_tb.sv $(READY_COPY)/tests/cases: $(READY_COPY)/applied ;
+BOUND_CHECKERS := $(addprefix $(READY_COPY)/tb/bound/,ssc_state_checker.sv ssc_gate_checker.sv ssc_power_gate_checker.sv)
+BOUND_BINDS := $(addprefix $(READY_COPY)/tb/bound/,ssc_binds.sv ssc_power_binds.sv)
+ifeq ($(CHECKED_TOP),12slot)
+BOUND_CASES += ready_edge_last ready_edge_header
+endif
+$(READY_COPY)/tb/ssc_top_tb.sv $(READY_COPY)/tests/cases $(BOUND_CHECKERS) $(BOUND_BINDS): $(READY_COPY)/applied ;
 own-checks: ready-checks
 endif
 

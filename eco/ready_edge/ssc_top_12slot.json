@@ -56,14 +56,14 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+case=workload +cases=build/12slot/ready_edge/tests/cases",
+      "+case=latency_refill +cases=build/12slot/ready_edge/tests/cases",
+      "+case=stalls +cases=build/12slot/ready_edge/tests/cases",
       "+case=slots12_workload +cases=build/12slot/ready_edge/tests/cases",
       "+case=slots12_crossing +cases=build/12slot/ready_edge/tests/cases",
       "+case=slots12_last_word +cases=build/12slot/ready_edge/tests/cases",
       "+case=slots12_codes +cases=build/12slot/ready_edge/tests/cases",
       "+case=slots12_in_use +cases=build/12slot/ready_edge/tests/cases",
       "+case=slots12_resets +cases=build/12slot/ready_edge/tests/cases",
-      "+case=slots12_errors +cases=build/12slot/ready_edge/tests/cases",
-      "+case=slots12_error_mask +cases=build/12slot/ready_edge/tests/cases",
       "+case=slots12_map_resend +cases=build/12slot/ready_edge/tests/cases",
       "+case=ready_edge_last +cases=build/12slot/ready_edge/tests/cases",
       "+case=ready_edge_header +cases=build/12slot/ready_edge/tests/cases"

@@ -55,14 +55,14 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+case=latency_refill +cases=build/12slot/ready_edge/tests/cases",
-      "+case=stalls +cases=build/12slot/ready_edge/tests/cases",
       "+case=power_up +cases=build/12slot/ready_edge/tests/cases",
       "+case=crossing +cases=build/12slot/ready_edge/tests/cases",
       "+case=fabric_reset +cases=build/12slot/ready_edge/tests/cases",
       "+case=compute_reset +cases=build/12slot/ready_edge/tests/cases",
       "+case=wrong_length +cases=build/12slot/ready_edge/tests/cases",
-      "+case=both_resets +cases=build/12slot/ready_edge/tests/cases"
+      "+case=both_resets +cases=build/12slot/ready_edge/tests/cases",
+      "+case=slots12_errors +cases=build/12slot/ready_edge/tests/cases",
+      "+case=slots12_error_mask +cases=build/12slot/ready_edge/tests/cases"
     ]
   },
   "spec": "doc/interface.rst",

@@ -55,8 +55,8 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+case=latency_refill +cases=build/ready_edge/tests/cases",
-      "+case=stalls +cases=build/ready_edge/tests/cases",
+      "+case=wrong_length +cases=build/ready_edge/tests/cases",
+      "+case=bad_codes +cases=build/ready_edge/tests/cases",
       "+case=errors +cases=build/ready_edge/tests/cases"
     ]
   },

@@ -57,12 +57,12 @@
     "plusargs": [
       "+case=workload +cases=build/ready_edge/tests/cases",
       "+case=power_up +cases=build/ready_edge/tests/cases",
+      "+case=latency_refill +cases=build/ready_edge/tests/cases",
       "+case=crossing +cases=build/ready_edge/tests/cases",
       "+case=fabric_reset +cases=build/ready_edge/tests/cases",
       "+case=compute_reset +cases=build/ready_edge/tests/cases",
-      "+case=wrong_length +cases=build/ready_edge/tests/cases",
-      "+case=bad_codes +cases=build/ready_edge/tests/cases",
       "+case=both_resets +cases=build/ready_edge/tests/cases",
+      "+case=stalls +cases=build/ready_edge/tests/cases",
       "+case=error_mask +cases=build/ready_edge/tests/cases",
       "+case=map_resend +cases=build/ready_edge/tests/cases",
       "+case=ready_edge_last +cases=build/ready_edge/tests/cases",
