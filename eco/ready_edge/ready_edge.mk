@@ -177,7 +177,9 @@ READY_CHECKS := $(BUILD)/checks/ready_edge
 ready-checks: ready-model $(if $(filter 6,$(SLOTS)),test-ready-cases)
 
 # The two ready-edge cases must fail on the copy with every ready-edge patch
-# but the RTL's, on the word that the fabric counts and the block refused.
+# but the RTL's, on the word that the fabric counts and the block refused,
+# and the FIFO's gate checker must refuse that copy's refill_ready, which
+# falls between fabric_clk edges, in the released compute_reset case.
 READY_UNMENDED := $(READY_CHECKS)/unmended
 READY_UNMENDED_RTL := $(addprefix $(READY_UNMENDED)/,$(sort $(TILE_RTL) $(TOP_RTL)))
 
@@ -199,3 +201,11 @@ test-ready-cases: $(READY_SOURCES)/applied
 	    { echo "$$name failed for another reason"; grep -m 3 "^ERROR" $$folder/sim.log; exit 1; }; \
 	  echo "$$name failed without the ready-edge RTL patch, as it must"; \
 	done
+	if $(MAKE) --no-print-directory bound-checks SIM_OUT=$(READY_CHECKS)/unmended BOUND_CASES=compute_reset \
+	    BOUND_RTL="$(READY_UNMENDED_RTL)" BOUND_TB=$(READY_UNMENDED)/tb/ssc_top_tb.sv \
+	    BOUND_CASES_DIR=$(READY_UNMENDED)/tests/cases \
+	    BOUND_CHECKERS="$(subst $(READY_COPY)/,$(READY_UNMENDED)/,$(BOUND_CHECKERS))" \
+	    BOUND_BINDS="$(subst $(READY_COPY)/,$(READY_UNMENDED)/,$(BOUND_BINDS))" > $(READY_CHECKS)/unmended_bound.log 2>&1; then \
+	  echo "the bound checkers passed the copy without the ready-edge RTL patch"; exit 1; fi
+	grep -m 1 "refill_ready changed to 0 between fabric_clk edges" $(READY_CHECKS)/unmended/bound/compute_reset/sim.log
+	echo "the FIFO's gate checker refused the copy without the ready-edge RTL patch, as it must"
