@@ -21,21 +21,29 @@ row top, 135 MHz    ``ssc_top``         ``ssc_tile``         135 MHz          1.
 12-slot derivative  ``ssc_top_12slot``  ``ssc_tile_12slot``  115 MHz          1.6      runs 031 to 033
 ==================  ==================  ===================  ===============  =======  ===============
 
-The two-row top ships as the layout of release 1.4's map re-send ECO
-(``ssc_top_map_resend`` in sign-off), which was made on spare cells of the
-base two-row top. The base top, with its spares and without the ECO, has hand-off
-views of its own but is not a product. The row top holds the two-row top's
+Every product ships with the ready-edge ECO of release 1.10, a metal-only
+change on spare cells of its routed top (``ssc_top_ready_edge``,
+``ssc_top_row_ready_edge`` and ``ssc_top_12slot_ready_edge`` in sign-off).
+The two-row top's ECO starts from the layout of release 1.4's map re-send
+ECO, which was made on spare cells of the base two-row top. The base top,
+with its spares and without either ECO, has hand-off views of its own but is
+not a product. The row top holds the two-row top's
 tile of its grade. The 12-slot derivative holds twelve grid-point slots a
 tile in a 1024x64 SRAM. The two-row top and the row top both keep the module
 name ``ssc_top``, so a chip cannot hold both.
 
-The release run of 1.9 (run 046) rebuilt every product from a clean
-checkout of commit ``ca8d17b``. Its final DEFs equal those of runs 027, 033
-and 041, and for the row top at 135 MHz, which was laid out again in this
-release, run 044's. Figures of run 042, release 1.8's release run, hold for
-the same layouts. Each figure below carries the run record
-(``runs/``) that made it, either in the last row of its table or in brackets
-after it. The figures of earlier releases and of superseded layouts are in
+The release run of 1.10 (run 048) rebuilt every product from a clean
+checkout of commit ``1cf6908``. Its start layouts equal those of runs 027,
+033, 041 and 044 by their final DEFs, and the ready-edge ECO changed four
+nets and two spares of each. Run 048 measured the sign-off, flat timing,
+clock, balance point, chip-level, power and view margin figures of this
+document again on the ECO tops and found each within 0.001 ns, 0.001 mW or
+0.001% of the figure that the runs before it measured on the start layouts,
+except the ``fabric_clk`` of the row at 135 MHz, which moved by up to 4 ps
+and carries run 048. The key arcs of the timing models (section Timing
+models) were written again from the ECO tops but not compared with the
+table. Each figure below carries the run record (``runs/``) that
+made it, either in the last row of its table or in brackets after it. The figures of earlier releases and of superseded layouts are in
 the release notes, each under its release.
 
 Outlines and pins
@@ -127,7 +135,7 @@ Ports and budgets
 The port list and each port's function are in the interface specification
 (section Top ports). Every product was closed to the external budgets
 below, in both grades, and every product's SDC files carry them (run
-046). An input delay is the time after the
+048). An input delay is the time after the
 clock edge at which the input settles at the pin. An output delay is the
 time that the outside needs after the pin, including the setup of the
 register that captures it. Every minimum delay is 0.0 ns, so hold inside
@@ -196,8 +204,8 @@ share inside a tile (0.25 ns)              0.117 ns        0.241 ns        0.116
 share over the top's registers (0.25 ns)   0.124 ns        0.193 ns        0.115 ns        0.106 ns        0.172 ns
 tile clock pins apart (0.10 ns)            0.052 ns        0.042 ns        0.033 ns        0.040 ns        0.039 ns
 tile clock pins apart, fast (0.10 ns)      0.030 ns (042)  0.044 ns (042)  0.018 ns        0.016 ns        0.051 ns (042)
-``fabric_clk`` insertion (5.9 ns)          1.293 ns        1.492 ns        1.172 ns (042)  1.186 ns        1.813 ns
-``fabric_clk`` insertion, fast (5.9 ns)    0.571 ns        0.663 ns        0.488 ns (042)  0.518 ns        0.779 ns
+``fabric_clk`` insertion (5.9 ns)          1.293 ns        1.492 ns        1.172 ns (042)  1.190 ns (048)  1.813 ns
+``fabric_clk`` insertion, fast (5.9 ns)    0.571 ns        0.663 ns        0.488 ns (042)  0.520 ns (048)  0.779 ns
 ``fabric_clk`` skew                        0.087 ns (042)  0.131 ns (042)  0.226 ns (042)  0.076 ns        0.224 ns (042)
 Run                                        026             026             041             044             033
 =========================================  ==============  ==============  ==============  ==============  ==============
@@ -229,7 +237,8 @@ or SRAM of either level and the Liberty views' clock tree path values,
 which are not the balance point. The hand-off SDC files of each corner name
 the register (``-reference_pin``), and ``ssc_top_balance.txt`` in each
 hand-off folder gives the same figures for every mode (run 044 for the row
-at 135 MHz, run 042 for the others).
+at 135 MHz, run 042 for the others, and run 048 for the row's ``fabric_clk``
+at 135 MHz, which the ready-edge ECO moved by 3 ps).
 
 ================  ======  =======  ==============  =======  ==============  ==============  ==============
 Product           Corner  ``clk``  early to late   latest   clock tree      ``fabric_clk``  early to late
@@ -241,8 +250,8 @@ two-row, 135 MHz  slow    2.488    2.364 to 2.613  2.741    2.134 to 2.581  1.30
                   fast    1.082    1.028 to 1.137  1.204    0.921 to 1.140  0.583           0.553 to 0.612
 row, 115 MHz      slow    3.609    3.429 to 3.789  4.003    3.540 to 3.766  0.985           0.935 to 1.034
                   fast    1.491    1.416 to 1.565  1.667    1.437 to 1.568  0.420           0.399 to 0.441
-row, 135 MHz      slow    3.824    3.632 to 4.015  4.322    3.739 to 4.052  1.081           1.027 to 1.135
-                  fast    1.573    1.494 to 1.651  1.777    1.527 to 1.687  0.458           0.435 to 0.480
+row, 135 MHz      slow    3.824    3.632 to 4.015  4.322    3.739 to 4.052  1.084           1.030 to 1.138
+                  fast    1.573    1.494 to 1.651  1.777    1.527 to 1.687  0.459           0.436 to 0.482
 12-slot, 115 MHz  slow    2.988    2.839 to 3.138  3.265    2.690 to 3.081  1.539           1.462 to 1.616
                   fast    1.303    1.238 to 1.368  1.422    1.142 to 1.348  0.692           0.657 to 0.727
 ================  ======  =======  ==============  =======  ==============  ==============  ==============
@@ -328,11 +337,17 @@ bound, reset pin to every register  8.695 ns (run 042)  7.407 ns (run 042)
 A compute reset alone clears the whole compute domain: the fill and active
 buffers (every state becomes zero), the actuator FIFO, the sequencer, the
 decoder with both map banks, every slot's valid and stale bits and
-``stat_error``. It also holds the FIFO's write side and ``refill_ready``
-low. SRAM contents are kept, but a word being written when the reset is
-asserted may be damaged. The fabric side's in-packet flag is kept, so if the
-stream was inside a packet, the words up to and including the next one with
-``refill_last`` are discarded after the reset. The sensor and actuator
+``stat_error``. It also clears the FIFO's write side at once, and
+``refill_ready`` falls just after the next ``fabric_clk`` edge, so the
+fabric's register, which samples it with the full 8.0 ns budget, sees the
+same handshake as the block. A word taken at that edge is counted as the
+fabric counts it and is not written. SRAM contents are kept, but a word
+being written when the reset is asserted may be damaged. The fabric side's
+in-packet flag is kept, so if the stream was inside a packet, the words up
+to and including the next one with ``refill_last`` are discarded after the
+reset. A fabric that samples ``refill_ready`` at its edge, as the budget
+allows, therefore agrees with the block on the packet framing after a
+compute reset alone. The sensor and actuator
 streams carry no sample framing, so ``rst_n`` must also reset the
 sensor-interface and amplifier-interface blocks.
 
@@ -630,25 +645,25 @@ Hand-off views
 the top on the routed tile's views and takes each level's parasitics and
 netlist from its sign-off run, so it must follow the ``make signoff`` of the
 same grade or derivative, and it stops if that run read another layout than
-the one in ``build``. Run 046 ran each pair of commands in a checkout of its
-own (release notes, release 1.9, Rebuilding). The final DEFs, by the first
-12 digits of their SHA-256, tell the layouts apart (all of them run 046's,
-and equal to runs 042 and 044).
+the one in ``build``. Run 048 ran each pair of commands in a checkout of its
+own (release notes, release 1.10, Rebuilding). The final DEFs, by the first
+12 digits of their SHA-256, tell the layouts apart (all of them run 048's;
+the ECO tops' equal run 047's and the base tops' runs 042 and 046).
 
 =========================  ===========================================  ===============================  ======================
 Views                      Command                                      Folder                           Final DEF of the top
 =========================  ===========================================  ===============================  ======================
-two-row top, 115 MHz       ``make handoff``                             ``build/handoff``                ``6772bc1f7b19``
-two-row top, 135 MHz       ``make handoff GRADE=135``                   ``build/grade135/handoff``       ``69e6e52a8636``
-row top, 115 MHz           ``make handoff TOP_LAYOUT=row``              ``build/handoff_row``            ``7ba1941ee4f8``
-row top, 135 MHz           ``make handoff GRADE=135 TOP_LAYOUT=row``    ``build/grade135/handoff_row``   ``4c45d9fdf8a8``
-12-slot derivative         ``make handoff SLOTS=12``                    ``build/12slot/handoff``         ``b62d6c43c612``
+two-row top, 115 MHz       ``make handoff``                             ``build/handoff``                ``d88efe17e137``
+two-row top, 135 MHz       ``make handoff GRADE=135``                   ``build/grade135/handoff``       ``fb5d8e5fb33e``
+row top, 115 MHz           ``make handoff TOP_LAYOUT=row``              ``build/handoff_row``            ``f96af57b963b``
+row top, 135 MHz           ``make handoff GRADE=135 TOP_LAYOUT=row``    ``build/grade135/handoff_row``   ``1c5867840427``
+12-slot derivative         ``make handoff SLOTS=12``                    ``build/12slot/handoff``         ``20d52bdfd72a``
 base two-row top, 115 MHz  ``make handoff CHECKED_TOP=base``            ``build/handoff_base``           ``482bf7a6fa18``
 base two-row top, 135 MHz  ``make handoff GRADE=135 CHECKED_TOP=base``  ``build/grade135/handoff_base``  ``464b2eef89c9``
 =========================  ===========================================  ===============================  ======================
 
-The base two-row top is the ECO's starting point and differs from the
-shipped top only in metal and vias. Its power is 30.926 mW on sign-off's
+The base two-row top is the map re-send ECO's starting point and differs
+from the shipped top only in metal and vias. Its power is 30.926 mW on sign-off's
 measure and 40.861 mW with the counted SRAMs at 115 MHz, and 34.548 and
 46.038 mW at 135 MHz (run 042). The tiles of every folder are these:
 
@@ -714,11 +729,11 @@ The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 needed only where the chip opens the top's hierarchy.
 
 Every shipped tile and top passed the kit's DRC deck with its extra rules,
-LVS and sign-off's antenna check with no marker (runs 045 and 046). The top
+LVS and sign-off's antenna check with no marker (runs 045 and 048). The top
 GDS of every shipped product, with its tiles and SRAMs merged in, also
 passed a stricter form of the kit's antenna deck that sees the nets across
 the tile edge, against the kit's ratio of 200 (plan, section Antennas
-across the tile edge, run 045). The chip's own checks of the merged GDS
+across the tile edge, run 048). The chip's own checks of the merged GDS
 should still include the antenna rules, since a chip wire that ends on a
 block pin adds to that pin's ratio.
 

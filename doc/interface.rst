@@ -377,8 +377,13 @@ error clear and a fabric reset                   a clear that waits in the FIFO 
                                                  header is being checked when the flush arrives has no effect.
                                                  A clear that has acted before the reset is asserted is kept,
                                                  since the flags belong to the compute domain
-reset and a transfer in flight                   the transfer does not happen: ready is low from the cycle in
-                                                 which the reset is asserted
+reset and a transfer in flight                   the transfer does not happen. ``sens_ready``, ``wgt_ready`` and
+                                                 ``act_valid`` are low from the cycle in which ``rst_n`` is
+                                                 asserted, and ``refill_ready`` from the cycle in which
+                                                 ``fabric_rst_n`` is asserted. After ``rst_n`` alone
+                                                 ``refill_ready`` falls just after the first ``fabric_clk`` edge
+                                                 after ``rst_n`` falls. A word taken at that edge counts for the
+                                                 in-packet flag, as the fabric counts it, and is not written
 ===============================================  ==============================================================
 
 Resets
@@ -393,8 +398,12 @@ A compute reset (``rst_n``) clears the compute domain: the fill and active
 buffers (every state becomes zero), the actuator FIFO, the sequencer, the
 decoder with both map banks, every valid and stale bit and ``stat_error``. It
 holds ``sens_ready``, ``wgt_ready`` and ``act_valid`` low, and ``stat_error``
-at zero. Through a reset synchronizer in the fabric domain it also holds the
-FIFO's write side in reset and ``refill_ready`` low. SRAM contents are not
+at zero. It also clears the FIFO's write side at once and holds it in reset
+until a reset synchronizer in the fabric domain releases it. ``refill_ready``
+changes only just after a ``fabric_clk`` edge, so it falls just after the
+first edge after ``rst_n`` falls (or the second, when ``rst_n`` falls within
+the setup time of the first), and stays low until the write side is
+released. A word taken at that edge is not written. SRAM contents are not
 cleared and may be damaged by a reset that is asserted in a write cycle, but no
 sample can start until slots have been refilled and a map written. Both
 map-valid bits are clear after a compute reset, so no map write is a re-send
@@ -402,10 +411,16 @@ until a map has been accepted. Maps sent again at once are dropped with flag 3
 in release 1.4 as in release 1.3.
 
 The fabric side keeps a flag, cleared only by ``fabric_rst_n``, that is set
-while the stream is inside a packet (after a word without ``refill_last``). If
-the flag is set when a compute reset ends, the fabric side discards the words
-that follow up to and including the next word with ``refill_last``. If the
-stream was between packets, nothing is discarded.
+while the stream is inside a packet (after a word without ``refill_last``). It
+counts every word taken at the port, the word taken at the edge at which
+``refill_ready`` falls included, so it agrees with a fabric that samples
+``refill_ready`` with the port's 8.0 ns budget. If the flag is set when a
+compute reset ends, the fabric side discards the words that follow up to and
+including the next word with ``refill_last``. If the stream was between
+packets, nothing is discarded. For example, when the last word of a slot
+refill is taken at the edge at which ``refill_ready`` falls, the stream is
+between packets and the next packet acts. When a slot refill's header is taken
+there, its payload is discarded up to its last word with no flag.
 
 A fabric reset (``fabric_rst_n``) clears the FIFO's write side and holds
 ``refill_ready`` low. Its assertion is also synchronized into the compute

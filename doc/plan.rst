@@ -229,8 +229,11 @@ refill words, ``fabric_clk`` to ``clk``        asynchronous FIFO, Gray-coded poi
                                                pointer into ``clk``
 FIFO read pointer, ``clk`` to ``fabric_clk``   Gray-coded pointer synchronizer                      2
 ``rst_n`` release in ``clk``                   reset synchronizer                                   2
-``rst_n`` into the fabric domain               reset synchronizer in ``fabric_clk``, holds the      2
-                                               FIFO write side in reset and ``refill_ready`` low
+``rst_n`` into the fabric domain               reset synchronizer in ``fabric_clk``, clears the     2
+                                               FIFO write side at once and releases it
+``rst_n`` assertion into ``refill_ready``      taken as data at the next ``fabric_clk`` edge by     1
+                                               ``refill_ready`` and ``write_side_up``, which settle
+                                               before the fabric and the in-packet flag sample them
 ``fabric_rst_n`` release in ``fabric_clk``     reset synchronizer                                   2
 ``fabric_rst_n`` assertion into ``clk``        level synchronizer, clears the FIFO read side and    2
                                                the decoder's packet state synchronously
@@ -244,7 +247,24 @@ replay old ones.
 
 The fabric side keeps its in-packet flag in the fabric domain, reset only by
 ``fabric_rst_n``. After a compute reset alone it decides whether the rest of
-a packet is discarded. This needs no crossing.
+a packet is discarded, so it must count exactly the words that the fabric
+counts. The fabric's register samples ``refill_ready`` with the port's full
+8.0 ns budget, and a ready that fell between edges would be seen high by the
+fabric and low by the flag. ``refill_ready`` and the write side's up flag
+(``write_side_up``) are therefore reset only by ``fabric_rst_n``, and take the
+compute reset's assertion as data at the next ``fabric_clk`` edge, from the
+write side's reset synchronizer, which clears the write side itself at once.
+A word taken at that edge is counted on both sides and is not written.
+
+When ``rst_n`` falls within the setup and hold window of that edge, the two
+flops can go metastable. ``refill_ready`` then has the slack of its output
+path to settle before the fabric samples it (4.1 to 6.9 ns at the slow corner
+over the products, run 048), and ``write_side_up`` and the in-packet flag have a
+whole cycle. That is a single-stage synchronizer with several nanoseconds of
+settling time. The timer sees the path as a ``fabric_clk`` path from the
+synchronizer's output, and the reason of the sign-off setup's reset entry
+states what holds at the assertion. The change is made by an ECO on every
+product (section The ready-edge ECO).
 
 Scan
 ----
@@ -1527,6 +1547,55 @@ load. Metal1 to Metal5 and Via1 to Via4 change, and the cell layers and
 TopVia1 to TopMetal2 do not: the incremental global route moves some
 neighbours' wires, and held to Metal2 and Metal3 they broke the antenna
 rule, so the ECO keeps every routing layer open.
+
+The ready-edge ECO
+~~~~~~~~~~~~~~~~~~
+
+The change sits in the refill FIFO's write side (section Clocks, modes and
+resets). In gates it is::
+
+    refill_ready.D        = write_rst & ready_next
+    write_side_up.D       = write_rst            (was tied high)
+    RESET_B of both flops = packet_rst           (was write_rst)
+
+where ``write_rst`` is the write side's reset synchronizer output,
+``packet_rst`` the fabric reset synchronizer's output and ``ready_next`` the
+released next state of ``refill_ready`` (the FIFO is not full). Every
+product's top already has these registers and nets, so the change takes
+one NAND2 and one inverter from the spares and moves four register pins.
+That is too small for the map re-send's search for changed registers, so
+the patch is written by hand (``eco/ready_edge/patch.tcl``): it names the
+nets by the register pins that carry them in the start layout, the two
+spares and the four pins. Sign-off's equivalence check proves the result
+against the synthesis of the patched RTL, register by register, resets
+included.
+
+The ECO starts from each product's routed top: the map re-send ECO's two-row
+top in both grades, the row top in both grades and the 12-slot top. One
+script (``eco/ready_edge/eco.tcl``) takes the free NAND2 and inverter
+nearest to the two registers, moves the pins, routes again the nets that
+lost a pin (the ready's next-state net, the reset nets of the two flops,
+their old tie net and the spares' tie net), repairs antennas with spare
+diodes, and stops if any cell was added, removed, moved or resized or a net
+went over eight loads. The new paths run from the write side's reset
+synchronizer through the two spares to ``refill_ready`` within the FIFO's
+corner of the spine, on the 16 ns ``fabric_clk``. The ECO's own targets
+are no changed cell and at most 20 rerouted nets, against about ten
+expected, and its sign-off configuration holds the start's cells, pins,
+outline, clock tree and grid layers as the map re-send's does.
+
+Measured
+~~~~~~~~
+
+In runs 047 and 048 the ECO took a NAND2 and an inverter within 10 um of
+each other next to the FIFO on every top, and sign-off counted 7 to 9
+rerouted nets. No cell changed and no spare diode was needed. Setup and
+hold slack, power and every flat and chip-level figure stayed within
+0.001 ns and 0.001 mW of the start layouts', except the ``fabric_clk``
+insertion of the row at 135 MHz, which the rerouted nets' coupling moved by
+3 to 4 ps. The ``refill_ready`` output
+has 4.1 ns (12-slot) to 6.9 ns (row at 115 MHz) of slack at the slow
+corner.
 
 
 Row derivative
