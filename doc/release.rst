@@ -1,6 +1,160 @@
 Bellingham-SSC releases
 =======================
 
+Release 1.10
+------------
+
+Release 1.10 mends the packet framing after a compute reset alone. The
+fabric's register samples ``refill_ready`` with the port's full 8.0 ns
+budget, but a compute reset cleared it at once, between ``fabric_clk``
+edges, so for a reset that fell up to 8 ns before an edge the fabric counted
+the word offered at that edge while the block did not. The in-packet flag,
+which decides what is discarded after the reset, then disagreed with the
+fabric: a slot refill's last word left the next packet discarded without a
+flag, and a header left its payload decoded as packets. ``refill_ready``
+now falls just after the first ``fabric_clk`` edge after ``rst_n`` falls,
+and a word taken at that edge is counted on both sides and not written
+(interface specification, sections Resets and Requests that meet). The
+change is a metal-only ECO with two spare cells on every shipped top, and
+every level of every product is signed off again (runs 047 and 048). The
+interface specification and the integration notes also gain seven
+corrections and gaps, none of which changes the design.
+
+What is new
+~~~~~~~~~~~
+
+* ``refill_ready`` and the write side's up flag are reset by the fabric
+  reset alone and take the compute reset's assertion as data at the next
+  ``fabric_clk`` edge (``eco/ready_edge/rtl.patch``). The patches apply to
+  copies of the map re-send and 12-slot copies, and the released RTL,
+  bench, model, cases and earlier patches are unchanged.
+* The ECO (``eco/ready_edge/``, plan, section The ready-edge ECO) takes one
+  NAND2 and one inverter from the spares and moves four register pins on
+  the routed top of each product: the map re-send ECO's two-row top, the
+  row top and the 12-slot top. No cell is added, removed, moved or
+  resized, and four or five nets are routed again. Each ECO top has its own
+  sign-off configuration with its start's locked limits, a [frozen] table
+  and its own targets.
+* The bench's refill driver can count a word as the fabric's register does,
+  from ``refill_ready`` a set time before the edge, and a reset can be
+  asserted a set time before the edge that offers a given word. Two cases
+  sweep a compute reset across the last 16 ns before a slot refill's last
+  word and its header, and require flag 3 and no other flag from the map
+  write that follows each reset. ``make test-ready-cases`` shows both
+  failing without the RTL patch, and the FIFO's gate checker refuses a
+  ``refill_ready`` that changes between edges.
+* The interface specification and the integration notes: the start when
+  the actuator FIFO empties as the fill buffer fills, payload words that
+  wait for a sample's last weight, one definition and figure of the
+  occupancy (354 cycles to the rise of ``sens_ready``), the latency bound's
+  map condition, a stopped ``fabric_clk``, the time from a map write's
+  transfer to its action (at most 7 cycles of ``clk``), which a crossing by
+  map write alone must allow, and both resets at power-up.
+
+Figures
+~~~~~~~
+
+The ECO tops against their start layouts, from the release run (run 048).
+Setup is at the slow corner and hold at the fast corner, in ns, power is
+sign-off's measure and the measure with the counted SRAMs, and the last
+column is the slack of the ``refill_ready`` output at the slow corner, which
+is the time that a metastable ready has to settle before the fabric's
+register samples it:
+
+================  ==============  ===============  ===============  ===============  ========
+Product           Final DEF       Setup / hold     Power, mW        Chip level,      Ready
+                                  (start)          (start)          setup / hold     output
+================  ==============  ===============  ===============  ===============  ========
+two-row, 115 MHz  d88efe17e137    +0.537 / +0.085  30.935 / 40.871  +1.368 / +0.079  +5.498
+                                  (the same)       (the same)
+two-row, 135 MHz  fb5d8e5fb33e    +0.155 / +0.062  34.554 / 46.045  +0.187 / +0.055  +6.150
+                                  (the same)       (the same)
+row, 115 MHz      f96af57b963b    +0.746 / +0.082  31.786 / 41.722  +0.751 / +0.093  +6.851
+                                  (the same)       (the same)
+row, 135 MHz      1c5867840427    +0.349 / +0.051  35.339 / 46.829  +0.324 / +0.065  +6.790
+                                  (the same)       (35.338, same)
+12-slot, 115 MHz  20d52bdfd72a    +0.408 / +0.058  33.310 / 46.694  +0.572 / +0.053  +4.098
+                                  (the same)       (the same)
+================  ==============  ===============  ===============  ===============  ========
+
+No cell was added, removed, moved or resized on any top, and sign-off
+counted 7 to 9 rerouted nets against the goal of 20. Every other figure
+of the README and of the integration notes, flat timing, clock insertion
+and skew, IR drop, the chip-level run and the balance point included, came
+out of run 048 within 0.001 ns of what the runs before it gave for the start
+layouts, except the row's ``fabric_clk`` at 135 MHz, whose insertion and
+balance point moved by 3 to 4 ps. The kit's extra DRC rules ran on every
+ECO top (run 048) and found no marker, and the strict antenna deck found
+none.
+
+For the chip
+~~~~~~~~~~~~
+
+* A fabric whose register samples ``refill_ready`` with the port's full
+  8.0 ns budget now agrees with the block on the packet framing after a
+  compute reset alone. A word taken at the first ``fabric_clk`` edge after
+  ``rst_n`` falls is counted on both sides and is not written, as a
+  transfer in flight at a reset.
+* At power-up both resets must be asserted.
+* A crossing by map write alone must have its map write taken at least 7
+  cycles of ``clk`` before the crossing sample's first weight word.
+* Every product has new final DEFs, GDS, netlists and SPEF, and its views
+  are rebuilt from them. The abstracts, pins, bumps and Liberty figures are
+  those of the start layouts.
+
+Rebuilding
+~~~~~~~~~~
+
+From a clean checkout of ``1cf6908``::
+
+    make signoff GRADE=135 SIGNOFF_ARGS=--release
+    make handoff GRADE=135 TOP_LAYOUT=row
+    make signoff SIGNOFF_ARGS=--release
+    make handoff TOP_LAYOUT=row
+    make signoff SLOTS=12 SIGNOFF_ARGS=--release
+    make handoff SLOTS=12
+
+each pair in a checkout of its own, then ``make strict-antenna`` with the
+product's settings on each shipped top. The start layouts rebuild with
+their released final DEFs, and the ECO tops with the final DEFs of run 048.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* ``refill_ready`` and ``write_side_up`` sample the compute reset's
+  assertion directly, a single-stage synchronizer. When ``rst_n`` falls
+  inside their setup and hold window they can go metastable, with the
+  ``refill_ready`` output path's slack (4.1 to 6.9 ns, see Figures) to
+  settle before the fabric samples the pin. No simulation shows this, and
+  no figure of the flop's resolution time is available in the kit's
+  Liberty, so no failure rate is given.
+* At the edge at which ``refill_ready`` falls, the port still completes a
+  handshake while the write side is already in reset. The word is counted
+  for the framing and dropped, which is the only choice that agrees with a
+  fabric that cannot see the fall. The storage of word 0 is clocked at that
+  edge, and the word is never read.
+* The bench's sweep shows only the outcome in which the reset's first edge
+  takes the word: with the mend every point takes it. Whether the word is
+  left unwritten is shown by the FIFO's gate checker, not by the bench.
+* Two other asynchronous clears reach logic that the same reset does not
+  reset: the tile's SRAM write registers (a word being written at a compute
+  reset may be damaged, as the interface specification says, and no slot
+  is used again before it is refilled) and the FIFO's word clock gates
+  during a compute reset (the words written then are never read). Both
+  are harmless by the function and are left as they are.
+* The benches hold twelve runs, so three released cases of the six-slot
+  products and eight of the 12-slot derivative run from a second design
+  file with ``--only bench``, in the landing checks, and not in the sign-off
+  runs' mutants and coverage.
+* The ready-edge ECO's script repeats the antenna repair, the cell check and
+  the extraction of the map re-send ECO's script rather than sharing them,
+  because that script is part of the frozen map re-send ECO that the
+  two-row ECO starts from.
+* The time from a map write's transfer to its action (7 cycles) is counted
+  from the RTL; a probe that was not committed measured up to 5.99 cycles
+  over 47 map writes, and no committed test holds the bound.
+* The earlier releases' weaknesses still hold.
+
 Release 1.9
 -----------
 

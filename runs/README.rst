@@ -115,6 +115,13 @@ Run   Level     Stage reached        WNS     TNS     Hold    Overflow  DRC  Area
 046   all       release 1.9, clean   +0.138  0.000   +0.013  0         0    as 042, 044
                 make signoff, three
                 commands
+047   tops      ready-edge ECO on    +0.266  0.000   +0.066  0         0    as 042, 044;
+                every shipped top,                                          no cell
+                router's timer                                              changed
+048   all       release 1.10, clean  +0.138  0.000   +0.013  0         0    as 047
+                make signoff, three
+                commands; rows'
+                sign-off run again
 ====  ========  ===================  ======  ======  ======  ========  ===  =============
 
 Corrections
