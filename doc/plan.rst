@@ -232,8 +232,9 @@ FIFO read pointer, ``clk`` to ``fabric_clk``   Gray-coded pointer synchronizer  
 ``rst_n`` into the fabric domain               reset synchronizer in ``fabric_clk``, clears the     2
                                                FIFO write side at once and releases it
 ``rst_n`` assertion into ``refill_ready``      taken as data at the next ``fabric_clk`` edge by     1
-                                               ``refill_ready`` and ``write_side_up``, which settle
-                                               before the fabric and the in-packet flag sample them
+                                               ``refill_ready`` and ``write_side_up``, which
+                                               settle before the fabric and the in-packet flag
+                                               sample them
 ``fabric_rst_n`` release in ``fabric_clk``     reset synchronizer                                   2
 ``fabric_rst_n`` assertion into ``clk``        level synchronizer, clears the FIFO read side and    2
                                                the decoder's packet state synchronously
