@@ -341,7 +341,7 @@ decoder with both map banks, every slot's valid and stale bits and
 ``refill_ready`` falls just after the next ``fabric_clk`` edge, so the
 fabric's register, which samples it with the full 8.0 ns budget, sees the
 same handshake as the block. A word taken at that edge is counted as the
-fabric counts it and is not written. SRAM contents are kept, but a word
+fabric counts it and is dropped before the decoder. SRAM contents are kept, but a word
 being written when the reset is asserted may be damaged. The fabric side's
 in-packet flag is kept, so if the stream was inside a packet, the words up
 to and including the next one with ``refill_last`` are discarded after the

@@ -383,7 +383,7 @@ reset and a transfer in flight                   the transfer does not happen. `
                                                  ``fabric_rst_n`` is asserted. After ``rst_n`` alone
                                                  ``refill_ready`` falls just after the first ``fabric_clk`` edge
                                                  after ``rst_n`` falls. A word taken at that edge counts for the
-                                                 in-packet flag, as the fabric counts it, and is not written
+                                                 in-packet flag, as the fabric counts it, and is dropped
 ===============================================  ==============================================================
 
 Resets
@@ -403,7 +403,8 @@ until a reset synchronizer in the fabric domain releases it. ``refill_ready``
 changes only just after a ``fabric_clk`` edge, so it falls just after the
 first edge after ``rst_n`` falls (or the second, when ``rst_n`` falls within
 the setup time of the first), and stays low until the write side is
-released. A word taken at that edge is not written. SRAM contents are not
+released. A word taken at that edge is dropped and never reaches the
+decoder. SRAM contents are not
 cleared and may be damaged by a reset that is asserted in a write cycle, but no
 sample can start until slots have been refilled and a map written. Both
 map-valid bits are clear after a compute reset, so no map write is a re-send

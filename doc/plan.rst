@@ -255,7 +255,8 @@ fabric and low by the flag. ``refill_ready`` and the write side's up flag
 (``write_side_up``) are therefore reset only by ``fabric_rst_n``, and take the
 compute reset's assertion as data at the next ``fabric_clk`` edge, from the
 write side's reset synchronizer, which clears the write side itself at once.
-A word taken at that edge is counted on both sides and is not written.
+A word taken at that edge is counted on both sides and dropped, since the
+pointer that would pass it on is held in reset.
 
 When ``rst_n`` falls within the setup and hold window of that edge, the two
 flops can go metastable. ``refill_ready`` then has the slack of its output

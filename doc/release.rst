@@ -13,7 +13,7 @@ which decides what is discarded after the reset, then disagreed with the
 fabric: a slot refill's last word left the next packet discarded without a
 flag, and a header left its payload decoded as packets. ``refill_ready``
 now falls just after the first ``fabric_clk`` edge after ``rst_n`` falls,
-and a word taken at that edge is counted on both sides and not written
+and a word taken at that edge is counted on both sides and dropped
 (interface specification, sections Resets and Requests that meet). The
 change is a metal-only ECO with two spare cells on every shipped top, and
 every level of every product is signed off again (runs 047 and 048). The
@@ -93,7 +93,7 @@ For the chip
 * A fabric whose register samples ``refill_ready`` with the port's full
   8.0 ns budget now agrees with the block on the packet framing after a
   compute reset alone. A word taken at the first ``fabric_clk`` edge after
-  ``rst_n`` falls is counted on both sides and is not written, as a
+  ``rst_n`` falls is counted on both sides and dropped, as a
   transfer in flight at a reset.
 * At power-up both resets must be asserted.
 * A crossing by map write alone must have its map write taken at least 7
