@@ -153,6 +153,13 @@ Known weaknesses
 * The time from a map write's transfer to its action (7 cycles) is counted
   from the RTL; a probe that was not committed measured up to 5.99 cycles
   over 47 map writes, and no committed test holds the bound.
+* The landing checks grew by seven steps and take 895 s on a clean
+  checkout, and took 1,550 s beside the release run, against the
+  20 minutes that they aim at.
+* The comments of the map re-send ECO's make include (``eco/eco.mk``) still
+  call its top the shipped one. The file is part of that frozen ECO's
+  inputs, so it was left as it is, and ``eco/ready_edge/ready_edge.mk``,
+  which is read after it, takes the shipped top over.
 * The earlier releases' weaknesses still hold.
 
 Release 1.9
