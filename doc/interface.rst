@@ -111,8 +111,8 @@ reset. Once a stream has delivered its words for the sample, its ready stays
 low until the sample starts.
 
 A sample starts (the update begins) in the first cycle in which all of the
-following hold, or one cycle later when the actuator FIFO became empty last or
-in the same cycle as the fill buffer became full:
+following hold, or one cycle later when the actuator FIFO was not yet empty in
+the cycle before:
 
 1. the fill buffer holds 18 sensor words and four weights,
 2. the previous update has written back all 30 states,
@@ -564,10 +564,10 @@ alone. It acts within the bound of section Slots, maps and validity, 7 cycles
 of ``clk`` after its transfer at the port when no other word waits ahead of
 it in the refill FIFO, so it must be taken at the port at least 7 cycles of
 ``clk`` before the crossing sample's first weight word is accepted. A map
-write that comes later loses to the weight word: the crossing sample and
-every later sample on that bank blend the old grid points with the new
-weights, and each later map write into the bank is dropped with flag 2 while
-the samples keep selecting it.
+write that comes later can lose to the weight word. When it loses, the
+crossing sample and every later sample on that bank blend the old grid points
+with the new weights, and each later map write into the bank is dropped with
+flag 2 while the samples keep selecting it.
 
 Two tile ports grow. Every other tile port and the timing of section Tile
 ports are unchanged.
